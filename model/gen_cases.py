@@ -1,0 +1,676 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gen_cases.py: testbench cases from the reference model
+# ==========================================================================
+
+import argparse
+import os
+import shutil
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import csr_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# --------------------------------------------------------------------------
+# Ring and bench constants
+# --------------------------------------------------------------------------
+
+SELECT_CTRL = 0
+SELECT_RESP = 1
+SELECT_CODE = 2
+CTRL_BITS = 64
+RESP_BITS = 90
+CODE_BITS = 26
+SELECT_BITS = 4
+
+SETTLE_CYCLES = 320
+CLK_NS = 6.45
+EVENT_RING_NS = 40.0
+EVENT_HANDSHAKE_CYCLES = 6
+
+# Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
+# reversed tap order in the subtraction shows up in the path records.
+RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
+
+
+# --------------------------------------------------------------------------
+# Codes
+# --------------------------------------------------------------------------
+
+FEEDBACK = {6: (6, 5), 7: (7, 6), 8: (8, 6, 5, 4), 9: (9, 5), 10: (10, 7)}
+
+
+def m_sequence(degree):
+    state = [1] * degree
+    chips = []
+    for _ in range((1 << degree) - 1):
+        chips.append(state[-1])
+        feedback = 0
+        for tap in FEEDBACK[degree]:
+            feedback ^= state[tap - 1]
+        state = [feedback] + state[:-1]
+    assert state == [1] * degree, "LFSR period is not maximal"
+    assert sum(chips) == 1 << (degree - 1), "m-sequence is not balanced"
+    return np.array(chips, dtype=np.int64)
+
+
+def code_for(length):
+    """Chip bits (0 or 1) of the probe of a given length."""
+    for degree in FEEDBACK:
+        if length == (1 << degree) - 1:
+            return m_sequence(degree)
+    if length == 256:
+        return np.concatenate([m_sequence(8), [0]])
+    if length == 1009:
+        return m_sequence(10)[:1009]
+    raise ValueError(f"no code of length {length}")
+
+
+def code_words(codes):
+    """SRAM words for {code_sel: chip bits}; tap g holds chip (-g) mod L."""
+    words = {}
+    for select, chips in codes.items():
+        length = len(chips)
+        for tap in range(length):
+            key = (tap // model.TAPS, tap % model.TAPS)
+            bit = int(chips[(-tap) % length])
+            words[key] = words.get(key, 0) | (bit << select)
+    return words
+
+
+# --------------------------------------------------------------------------
+# Ring operations
+# --------------------------------------------------------------------------
+
+def ring_op(bits, data, next_select):
+    return bits + SELECT_BITS, data | (next_select << bits)
+
+
+def ctrl_word(settings, load, code_len=None, code_sel=None):
+    code_len = settings.code_len if code_len is None else code_len
+    code_sel = settings.code_sel if code_sel is None else code_sel
+    word = code_len & 0x3FF
+    word |= (code_sel & 0xF) << 10
+    word |= load << 14
+    word |= settings.track_en << 15
+    word |= (settings.loop_shift & 0xF) << 16
+    word |= (settings.nco_freq & 0xFFFFF) << 20
+    word |= (settings.lead & 0xFF) << 40
+    word |= (settings.threshold & 0xFFFF) << 48
+    return word
+
+
+def resp_word(response):
+    word = 0
+    for index, value in enumerate(response):
+        word |= (value & 0x3FF) << (10 * index)
+    return word
+
+
+def configuration(settings, words):
+    ops = [ring_op(CTRL_BITS, ctrl_word(settings, 0), SELECT_CODE)]
+    keys = sorted(words)
+    for index, (part, address) in enumerate(keys):
+        data = words[(part, address)] | (address << 16) | (part << 24)
+        following = SELECT_CODE if index < len(keys) - 1 else SELECT_RESP
+        ops.append(ring_op(CODE_BITS, data, following))
+    ops.append(ring_op(RESP_BITS, resp_word(settings.resp), SELECT_CTRL))
+    ops.append(ring_op(CTRL_BITS, ctrl_word(settings, 1), SELECT_CTRL))
+    return ops
+
+
+# --------------------------------------------------------------------------
+# Case description
+# --------------------------------------------------------------------------
+
+@dataclass
+class Path:
+    delay: int
+    amplitude: float
+    phase: float = 0.0
+    doppler: float = 0.0
+    start: int = 0
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    length: int
+    periods: int
+    prealign: int
+    paths: list
+    noise: float = 8.0
+    impulses: float = 0.002
+    carrier: float = 0.0
+    track_en: int = 0
+    loop_shift: int = 0
+    nco_freq: int = 0
+    lead: int = 0
+    threshold: int = 2
+    fullscale: bool = False
+    gaps: bool = False
+    flip: int = None
+    change: dict = field(default_factory=dict)
+    note: str = ""
+
+
+# --------------------------------------------------------------------------
+# Channel
+# --------------------------------------------------------------------------
+
+def period_starts(case):
+    starts = [case.prealign]
+    for number in range(case.periods):
+        length = case.length
+        if "code_len" in case.change and number >= case.change["length_period"]:
+            length = case.change["code_len"]
+        starts.append(starts[-1] + length)
+    return starts
+
+
+def transmitted(case, index, starts):
+    """Chip values (+1 or -1) sent at sample times `index`."""
+    chips = 1 - 2 * code_for(case.length)
+    values = chips[(index - case.prealign) % case.length]
+    if "code_len" in case.change:
+        switch = starts[case.change["length_period"]]
+        second = 1 - 2 * code_for(case.change["code_len"])
+        later = index >= switch
+        values = np.where(later, second[(index - switch) % len(second)], values)
+    if case.flip is not None:
+        values = np.where(index >= starts[case.flip], -values, values)
+    return values
+
+
+def received(case, rng, starts):
+    total = starts[-1]
+    index = np.arange(total)
+    if case.fullscale:
+        level = np.where(transmitted(case, index, starts) > 0, 127, -128)
+        head = rng.choice([127, -128], size=(2, case.prealign))
+        x_i = level.copy()
+        x_q = level.copy()
+        x_i[:case.prealign] = head[0]
+        x_q[:case.prealign] = head[1]
+        return x_i, x_q
+
+    pulse = np.array(RESPONSE, dtype=float) / 256.0
+    signal = np.zeros(total, dtype=complex)
+    for path in case.paths:
+        shaped = np.zeros(total)
+        for offset, weight in zip(model.SPAN, pulse):
+            shaped += weight * transmitted(case, index - path.delay - offset, starts)
+        rotation = np.exp(1j * (path.phase + 2 * np.pi * (case.carrier + path.doppler)
+                                * index / model.PHASE_MOD))
+        signal += np.where(index >= path.start, path.amplitude * rotation * shaped, 0)
+    signal += case.noise * (rng.standard_normal(total) + 1j * rng.standard_normal(total))
+    x_i = np.clip(np.floor(signal.real + 0.5), -128, 127).astype(np.int64)
+    x_q = np.clip(np.floor(signal.imag + 0.5), -128, 127).astype(np.int64)
+
+    # impulse interference drives the converter to full scale
+    for component in (x_i, x_q):
+        hits = rng.random(total) < case.impulses
+        component[hits] = rng.choice([127, -128], size=int(hits.sum()))
+    return x_i, x_q
+
+
+# --------------------------------------------------------------------------
+# smp_valid gaps
+# --------------------------------------------------------------------------
+
+def gap_plan(case, rng, starts):
+    """Idle cycles before each valid sample, and marks on idle cycles."""
+    total = starts[-1]
+    before = np.zeros(total + 1, dtype=np.int64)
+    idle_marks = set()
+    if case.change.get("gap"):
+        period, chip, cycles = case.change["gap"]
+        before[starts[period] + chip] = cycles
+    if not case.gaps:
+        return before, idle_marks
+
+    length = case.length
+    singles = rng.random(total) < 0.05
+    before[:total][singles] += 1
+    for _ in range(10):
+        before[rng.integers(1, total)] += int(rng.integers(2, 10))
+
+    # idle cycles around the period boundaries
+    before[starts[3]] += 25
+    before[starts[5] + 1] += 1
+    before[starts[8] + length - 1] += 40
+    before[starts[11] + 60] += 150
+    before[case.prealign // 2] += 7
+    idle_marks.add(case.prealign // 2)
+    for sample in np.flatnonzero(before[:total]):
+        if rng.random() < 0.3:
+            idle_marks.add(int(sample))
+    return before, idle_marks
+
+
+# --------------------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------------------
+
+def cases():
+    return [
+        Case("workload", seed=1101, length=1023, periods=26, prealign=150,
+             paths=[Path(775, 40.0, 0.4, 0.0),
+                    Path(790, 20.0, 2.1, 40.0),
+                    Path(812, 14.0, -1.3, -90.0),
+                    Path(860, 10.0, 0.9, 128.0),
+                    Path(1000, 12.0, -2.6, -200.0),
+                    Path(62, 12.0, 1.7, 60.0),
+                    Path(940, 16.0, -0.5, 25.0, start=150 + 19 * 1023 + 300)],
+             noise=14.0, carrier=37.0, nco_freq=20, track_en=1, loop_shift=1,
+             lead=8, threshold=0,
+             note="longest code, all 32 paths, tracking loop, window ending at bin L - 1"),
+        Case("gaps", seed=1202, length=127, periods=20, prealign=60,
+             paths=[Path(5, 45.0, 0.3), Path(9, 20.0, 1.9, 30.0),
+                    Path(60, 16.0, -2.2, -50.0), Path(100, 12.0, 2.8)],
+             noise=8.0, carrier=-700.0, nco_freq=0, track_en=1, loop_shift=0,
+             lead=2, threshold=1, gaps=True,
+             note="single and burst smp_valid gaps, stray marks, tracking loop"),
+        Case("len511", seed=1303, length=511, periods=10, prealign=200,
+             paths=[Path(300, 45.0, 1.0), Path(305, 25.0, -0.7, 80.0),
+                    Path(340, 18.0, 2.5, -120.0), Path(450, 12.0, 0.2),
+                    Path(20, 15.0, -1.8, 200.0)],
+             noise=16.0, carrier=300.0, nco_freq=290, lead=10, threshold=2,
+             note="511-chip code on the full-size build"),
+        Case("len63", seed=1404, length=63, periods=25, prealign=20,
+             paths=[Path(50, 50.0, 0.6), Path(55, 22.0, -1.1, 100.0),
+                    Path(10, 16.0, 2.0, -300.0)],
+             noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0,
+             note="shortest code, Doppler window ending at bin L - 1"),
+        Case("len1009", seed=1505, length=1009, periods=4, prealign=100,
+             paths=[Path(1007, 40.0, -0.9), Path(3, 25.0, 1.4, 50.0),
+                    Path(300, 15.0, 0.1), Path(620, 12.0, 2.9)],
+             noise=12.0, carrier=-60.0, nco_freq=-60, threshold=1,
+             note="span across the short last block, three blocks read"),
+        Case("twopaths", seed=1606, length=255, periods=4, prealign=80,
+             paths=[Path(100, 50.0, 0.5), Path(110, 40.0, -2.0, 60.0),
+                    Path(200, 15.0, 1.2)],
+             noise=10.0, carrier=100.0, nco_freq=100, threshold=2,
+             note="two strong paths in block 6"),
+        Case("fullscale", seed=1707, length=256, periods=5, prealign=300,
+             paths=[], noise=0.0, nco_freq=16, threshold=40, fullscale=True, flip=2,
+             note="full-scale samples, partial sums at both extremes, even L"),
+        # Snapshot 3 needs eight passes during period 4, which is only 127
+        # chips long. A 300-cycle stall early in period 4 lets them finish, so
+        # that the record is not cut.
+        Case("lchange", seed=1808, length=255, periods=8, prealign=40,
+             paths=[Path(120, 18.0, 0.2), Path(12, 16.0, 1.5), Path(30, 14.0, -0.8),
+                    Path(45, 12.0, 2.4), Path(70, 10.5, -2.9), Path(150, 9.5, 0.7),
+                    Path(180, 9.0, -1.6), Path(225, 8.0, 1.1), Path(127, 6.5, -0.3)],
+             noise=6.0, carrier=0.0, threshold=1,
+             change={"code_len": 127, "code_sel": 1, "length_period": 4,
+                     "code_period": 5, "land_period": 3, "land_chip": 60,
+                     "gap": (4, 10, 300)},
+             note="code length 255 to 127 by a ring write, stale bins at or above L"),
+        Case("wrap", seed=1909, length=255, periods=26, prealign=90,
+             paths=[Path(230, 50.0, 0.8), Path(240, 25.0, -1.0, 70.0),
+                    Path(250, 18.0, 2.2, -90.0), Path(10, 20.0, -2.5, 30.0),
+                    Path(20, 12.0, 0.4)],
+             noise=10.0, carrier=150.0, nco_freq=0, track_en=1, loop_shift=0,
+             lead=8, threshold=2,
+             note="Doppler window wrapping past bin L - 1"),
+    ]
+
+
+# --------------------------------------------------------------------------
+# Self-checks
+# --------------------------------------------------------------------------
+
+def reference_bins(case, settings, words, data, marks, run, numbers, rng):
+    """Direct sums for a few bins, with scalar derotation."""
+    start = int(np.flatnonzero(marks)[0])
+    derotated = []
+    phase = 0
+    frequency = settings.nco_freq
+    starts = [start]
+    for snapshot in run.snapshots:
+        starts.append(starts[-1] + snapshot.length)
+    for index, sample in enumerate(data):
+        if index >= start:
+            number = np.searchsorted(starts, index, side="right") - 1
+            adj = run.snapshots[number - 2].adj if number >= 2 else 0
+            frequency = settings.nco_freq + adj
+        x_i = model.signed(int(sample) >> 8, 8)
+        x_q = model.signed(int(sample), 8)
+        table = (phase >> 12) & 0xFF
+        cos = int(model.COS_TABLE[table])
+        sin = int(model.SIN_TABLE[table])
+        y_i = max(-127, min(127, (x_i * cos + x_q * sin + 64) >> 7))
+        y_q = max(-127, min(127, (x_q * cos - x_i * sin + 64) >> 7))
+        derotated.append((y_i, y_q))
+        phase = (phase + frequency) % model.PHASE_MOD
+
+    for number in numbers:
+        snapshot = run.snapshots[number]
+        length = snapshot.length
+        for chip in list(rng.integers(0, length, 6)) + [0, length - 1]:
+            now = starts[number] + int(chip)
+            sums = np.zeros((2, model.PARTITIONS), dtype=np.int64)
+            for tap in range(length):
+                bit = (words[(tap // model.TAPS, tap % model.TAPS)] >> snapshot.code) & 1
+                sample = derotated[now - tap] if now - tap >= 0 else (0, 0)
+                sign = -1 if bit else 1
+                sums[0, tap // model.TAPS] += sign * sample[0]
+                sums[1, tap // model.TAPS] += sign * sample[1]
+            assert (sums[0] == snapshot.psum_i[:, chip]).all(), f"{case.name}: psum I at {chip}"
+            assert (sums[1] == snapshot.psum_q[:, chip]).all(), f"{case.name}: psum Q at {chip}"
+            assert sums[0].sum() >> 2 == snapshot.bins_i[chip]
+            assert sums[1].sum() >> 2 == snapshot.bins_q[chip]
+
+
+class UnmaskedModel(model.CsrModel):
+    """Rebuilds block maxima from stale bins at or above L as well."""
+
+    def block_maximum(self, half, block, length):
+        return super().block_maximum(half, block, model.MAX_BINS)
+
+
+def strongest_delay(case, number):
+    active = [p for p in case.paths if p.start <= case.prealign]
+    length = case.length
+    if "code_len" in case.change and number >= case.change["length_period"]:
+        length = case.change["code_len"]
+    return max(active, key=lambda p: p.amplitude).delay % length
+
+
+def self_check(case, settings, words, data, marks, changes, run, records, rng):
+    numbers = sorted({0, 1, len(run.snapshots) - 1})
+    reference_bins(case, settings, words, data, marks, run, numbers, rng)
+
+    # every partial sum fits 16 bits
+    for snapshot in run.snapshots:
+        assert np.abs(snapshot.psum_i).max() <= 32512
+        assert np.abs(snapshot.psum_q).max() <= 32512
+
+    # the records do not depend on the snapshot buffer's start contents
+    noise = rng.integers(-32768, 32768, size=(2, 2, model.MAX_BINS))
+    again = model.CsrModel(settings, words, snapshot_init=noise).run(data, marks, changes)
+    assert again.snapshot == records.snapshot
+    assert again.path == records.path
+    assert again.doppler == records.doppler
+
+    # Doppler banks against a floating-point DFT of the same windows
+    for record in range(len(records.doppler) // max(1, model.window_for(case.length))):
+        first = 16 * (record // model.BANKS)
+        window = model.window_for(run.snapshots[first].length)
+        beats = records.doppler[record * window:(record + 1) * window]
+        bank = (beats[0][1] >> 59) & 7
+        start = (beats[0][1] >> 48) & 0x3FF
+        assert bank == record % model.BANKS
+        expected = np.zeros(window, dtype=complex)
+        for step in range(model.BANKS):
+            snapshot = run.snapshots[first + step]
+            index = (start + np.arange(window)) % snapshot.length
+            values = snapshot.bins_i[index] + 1j * snapshot.bins_q[index]
+            expected += values * np.exp(-2j * np.pi * bank * step / model.BANKS)
+        got = np.array([model.signed(d >> 24, 24) + 1j * model.signed(d, 24) for _, d in beats])
+        assert np.abs(got - expected).max() <= 4 + 1e-3 * np.abs(expected).max(), \
+            f"{case.name}: Doppler record {record}"
+
+    # peaks at the channel delays
+    if not case.fullscale:
+        for snapshot in run.snapshots[1:]:
+            if snapshot.number == case.change.get("length_period"):
+                continue
+            power = snapshot.bins_i ** 2 + snapshot.bins_q ** 2
+            expected = strongest_delay(case, snapshot.number)
+            assert int(np.argmax(power)) == expected, \
+                f"{case.name}: snapshot {snapshot.number} peaks at {np.argmax(power)}"
+            assert snapshot.paths and snapshot.paths[0][0] == expected
+
+    if case.name == "workload":
+        full = [len(s.paths) for s in run.snapshots[1:]]
+        assert min(full) == model.paths_for(case.length), f"workload paths {full}"
+        adj = [s.adj for s in run.snapshots]
+        assert any(adj), "tracking loop never moved"
+        start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
+        assert start + model.window_for(case.length) == case.length
+        found = {p[0] for s in run.snapshots[20:] for p in s.paths}
+        assert 940 in found, "path that starts in the second set is not found"
+
+    if case.name == "gaps":
+        assert any(s.adj for s in run.snapshots), "tracking loop never moved"
+        assert run.snapshots[-1].mark_err == 1 and run.snapshots[11].mark_err == 0
+
+    if case.name == "len63":
+        start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
+        assert start + model.window_for(case.length) == case.length
+
+    if case.name == "len1009":
+        for snapshot in run.snapshots[1:]:
+            assert snapshot.paths[0][0] == 1007
+
+    if case.name == "twopaths":
+        for snapshot in run.snapshots[1:]:
+            bins = [p[0] for p in snapshot.paths]
+            assert 100 in bins and 110 in bins, f"twopaths: {bins}"
+
+    if case.name == "fullscale":
+        extremes = [(s.psum_i[0].max(), s.psum_i[0].min()) for s in run.snapshots]
+        assert max(e[0] for e in extremes) == 32512
+        assert min(e[1] for e in extremes) == -32512
+        assert all((s.psum_i[1:] == 0).all() for s in run.snapshots)
+        phase = (case.nco_freq * np.arange(len(data))) % model.PHASE_MOD
+        table = phase >> 12
+        x_i = np.array([model.signed(int(d) >> 8, 8) for d in data])
+        x_q = np.array([model.signed(int(d), 8) for d in data])
+        raw_i = (x_i * model.COS_TABLE[table] + x_q * model.SIN_TABLE[table] + 64) >> 7
+        raw_q = (x_q * model.COS_TABLE[table] - x_i * model.SIN_TABLE[table] + 64) >> 7
+        assert (np.abs(raw_i) > 127).any() and (np.abs(raw_q) > 127).any(), "clamp unused"
+
+    if case.name == "lchange":
+        stale = UnmaskedModel(settings, words).run(data, marks, changes)
+        assert stale.path != records.path, "lchange does not reach a stale bin"
+        assert len(run.snapshots[3].paths) == 8
+
+    if case.name == "wrap":
+        start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
+        assert start + model.window_for(case.length) > case.length
+
+
+# --------------------------------------------------------------------------
+# Writer
+# --------------------------------------------------------------------------
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def beat_lines(beats):
+    return [f"{last} {data:016x}" for last, data in beats]
+
+
+def build(case, out_dir):
+    rng = np.random.default_rng(case.seed)
+    settings = model.Settings(code_len=case.length, code_sel=0, track_en=case.track_en,
+                              loop_shift=case.loop_shift, nco_freq=case.nco_freq,
+                              lead=case.lead, threshold=case.threshold, resp=RESPONSE)
+    codes = {0: code_for(case.length)}
+    changes = []
+    if "code_len" in case.change:
+        codes[case.change["code_sel"]] = code_for(case.change["code_len"])
+        changes = [model.PeriodChange(case.change["length_period"],
+                                      code_len=case.change["code_len"]),
+                   model.PeriodChange(case.change["code_period"],
+                                      code_sel=case.change["code_sel"])]
+    words = code_words(codes)
+    ops = configuration(settings, words)
+
+    # samples
+    starts = period_starts(case)
+    x_i, x_q = received(case, rng, starts)
+    data = ((x_i & 0xFF) << 8) | (x_q & 0xFF)
+    marks = np.zeros(len(data), dtype=bool)
+    marks[starts[:-1]] = True
+    if case.gaps:
+        marks[starts[12] + 40] = True
+
+    # model
+    run = model.CsrModel(settings, words)
+    records = run.run(data, marks, changes)
+    self_check(case, settings, words, data, marks, changes, run, records, rng)
+
+    # cycles
+    before, idle_marks = gap_plan(case, rng, starts)
+    lines = []
+    line_of_sample = np.zeros(len(data), dtype=np.int64)
+    for index in range(len(data)):
+        for idle in range(int(before[index])):
+            mark = int(index in idle_marks and idle == 0)
+            junk = int(rng.integers(0, 1 << 16))
+            lines.append(f"0 {mark} {junk:04x}")
+        line_of_sample[index] = len(lines)
+        lines.append(f"1 {int(marks[index])} {int(data[index]):04x}")
+    longest = max(case.length, case.change.get("code_len", 0))
+    tail = 2 * longest + 1000
+    lines += ["0 0 0000"] * tail
+
+    # mid-run ring write
+    events = []
+    if "code_len" in case.change:
+        change = case.change
+
+        # The update reaches clk about one ring clock per shifted bit, plus
+        # the update strobe and the two-flop request, after its first shift.
+        flight = round((CTRL_BITS + SELECT_BITS + 1) * EVENT_RING_NS / CLK_NS) \
+            + EVENT_HANDSHAKE_CYCLES
+        land_start = int(line_of_sample[starts[change["land_period"]]])
+        line = land_start + change["land_chip"] - flight
+        width, value = ring_op(CTRL_BITS, ctrl_word(settings, 1, change["code_len"],
+                                                    change["code_sel"]), SELECT_CTRL)
+        events.append(f"{line} {width} {value:x}")
+
+        # landing window of +-30 cycles against the period boundaries
+        earliest = line + flight - 30
+        latest = line + flight + 30
+        length_start = int(line_of_sample[starts[change["length_period"]]])
+        code_start = int(line_of_sample[starts[change["code_period"]]])
+        assert land_start < earliest and latest < length_start
+        assert latest + 256 + 30 < code_start and earliest + 256 > length_start
+
+    # files
+    folder = os.path.join(out_dir, case.name)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "ring.txt"), [f"{w} {v:x}" for w, v in ops])
+    write_lines(os.path.join(folder, "stim.txt"), lines)
+    write_lines(os.path.join(folder, "snap.txt"), beat_lines(records.snapshot))
+    write_lines(os.path.join(folder, "path.txt"), beat_lines(records.path))
+    write_lines(os.path.join(folder, "dop.txt"), beat_lines(records.doppler))
+    if events:
+        write_lines(os.path.join(folder, "events.txt"), events)
+
+    meta = [
+        ("seed", case.seed),
+        ("taps", model.TAPS),
+        ("code_len", case.length),
+        ("periods", case.periods),
+        ("paths", model.paths_for(case.length)),
+        ("window", model.window_for(case.length)),
+        ("snapshot_beats", model.snapshot_beats_for(case.length)),
+        ("ring_ops", len(ops)),
+        ("settle_cycles", SETTLE_CYCLES),
+        ("samples", len(data)),
+        ("prealign_samples", case.prealign),
+        ("align_line", int(line_of_sample[case.prealign])),
+        ("cycles", len(lines)),
+        ("tail_cycles", tail),
+        ("snap_beats", len(records.snapshot)),
+        ("path_beats", len(records.path)),
+        ("dop_beats", len(records.doppler)),
+        ("track_en", case.track_en),
+        ("events", len(events)),
+    ]
+    if events:
+        meta += [("event_ring_ns", int(EVENT_RING_NS)),
+                 ("event_land_period", case.change["land_period"]),
+                 ("event_len_period", case.change["length_period"]),
+                 ("event_code_period", case.change["code_period"]),
+                 ("code_len_after", case.change["code_len"])]
+    write_lines(os.path.join(folder, "meta.txt"), [f"{k} {v}" for k, v in meta])
+
+    size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+    return {"name": case.name, "length": case.length, "periods": case.periods,
+            "ring_ops": len(ops), "cycles": len(lines), "size": size,
+            "beats": (len(records.snapshot), len(records.path), len(records.doppler)),
+            "note": case.note}
+
+
+# --------------------------------------------------------------------------
+# Case index
+# --------------------------------------------------------------------------
+
+def write_index(out_dir, rows):
+    title = "Testbench cases"
+    lines = [
+        ".. " + "=" * 74,
+        ".. README.rst: testbench cases from the reference model",
+        ".. " + "=" * 74,
+        "",
+        "=" * len(title),
+        title,
+        "=" * len(title),
+        "",
+        "Every file in this folder is generated by ``model/gen_cases.py`` and",
+        "must not be edited by hand. Run ``python3 model/gen_cases.py`` from the",
+        "repository root to write them again. The formats are described in the",
+        "reference model's README.",
+        "",
+        "The cases are listed below. Cycles count the lines of ``stim.txt``.",
+        "",
+    ]
+    header = ("Case", "L", "Periods", "Ring ops", "Cycles", "Beats", "Purpose")
+    cells = [header] + [(r["name"], str(r["length"]), str(r["periods"]), str(r["ring_ops"]),
+                         str(r["cycles"]), "/".join(str(b) for b in r["beats"]), r["note"])
+                        for r in rows]
+    widths = [max(len(row[i]) for row in cells) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines += [".. table:: Cases", ""]
+    lines.append("   " + rule)
+    lines.append("   " + "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
+    lines.append("   " + rule)
+    for row in cells[1:]:
+        lines.append("   " + "  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+    lines.append("   " + rule)
+    lines += ["", "Beats are given as snapshot, path and Doppler beats."]
+    write_lines(os.path.join(out_dir, "README.rst"), lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    args = parser.parse_args()
+
+    selected = [c for c in cases() if not args.names or c.name in args.names]
+    unknown = set(args.names) - {c.name for c in selected}
+    if unknown:
+        parser.error(f"unknown case {', '.join(sorted(unknown))}")
+
+    rows = []
+    for case in selected:
+        folder = os.path.join(args.out, case.name)
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        row = build(case, args.out)
+        rows.append(row)
+        print(f"{row['name']:10s} L={row['length']:4d} periods={row['periods']:2d} "
+              f"ring_ops={row['ring_ops']:4d} cycles={row['cycles']:6d} "
+              f"beats={row['beats']} size={row['size'] // 1024} KiB")
+    if not args.names:
+        write_index(args.out, rows)
+
+
+if __name__ == "__main__":
+    main()

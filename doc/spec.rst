@@ -471,3 +471,691 @@ A reset of one domain alone clears only the request and acknowledge flops on
 its side and never the held data. A transfer in flight therefore either
 completes with its own data or is dropped. Each reset sets the reset-seen
 bit of the other domain asynchronously.
+
+6 Bin latency
+=============
+
+The bin latency is counted in ``clk`` edges. Edge 1 takes chip b of a
+period from ``smp_data``, and the count ends at the edge that writes bin b
+into the snapshot buffer. The limit is 14 edges, and the latency must be the
+same in every build, because absolute path delay is calibrated against the
+time mark. The pipeline below gives 13.
+
+.. table:: Bin pipeline
+
+   ======  ====================================================  =======================
+   Edge    Stage                                                 Place
+   ======  ====================================================  =======================
+   1       input register                                        top, west column
+   2       derotation products                                   top, west column
+   3       derotation sum, rounding and clamp, into the          top, west column
+           delay-line source register
+   4       delay-line tap 0, weights and active taps applied     partition
+   5 to 8  adder tree, two levels a stage, ``psum`` registered   partition
+           at edge 8
+   9       partial-sum transport register                        channel A, below each
+                                                                 partition
+   10      combiner input register                               channel A, centre
+   11      four-way sum, shifted right by 2                      channel A, centre
+   12      SRAM address and data register, bin power beside it   channel A, centre
+   13      SRAM write                                            snapshot row
+   ======  ====================================================  =======================
+
+A valid bit travels beside every stage. A cycle with ``smp_valid`` low holds
+the delay line and the bin counter, and the bin of every valid sample is
+still written exactly 12 edges after edge 1.
+
+At ``TAPS`` = 256 each partition sums 256 taps, which takes eight adder
+levels, two in each of edges 5 to 8. At ``TAPS`` = 128 there are seven
+levels. The stage registers stay at edges 5 to 8 and the last stage then
+holds one level, so the partial sums leave the partition at edge 8 and the
+latency is 13 in both builds.
+
+The longest hop of the pipeline is edge 9 to edge 10, from the transport
+register below ``u_corr0`` or ``u_corr3`` to the combiner at the centre of
+channel A. It is about 2,100 um long and is routed on Metal5 and the thick
+metals with repeaters. The transport register sits about 100 um below the
+partition, so the long route starts from a register and has the whole
+period.
+
+6.1 Measurement at the ports
+----------------------------
+
+The testbench sees the bin write only through the snapshot record. The
+output reader presents snapshot beat j a fixed number of cycles R after
+bin 2j + 1 is written, provided that it is not behind the writer. That holds
+in a period when ``rec_ready`` has been high since the start of the period
+before it, because snapshot beats have priority on the stream.
+
+The delay R is a constant of the top-level RTL.
+
+.. table:: Snapshot reader delay
+
+   ======  ===================  ==========================================
+   Symbol  RTL parameter        Value
+   ======  ===================  ==========================================
+   R       ``SNAP_READ_DELAY``  fixed with the top-level RTL, in cycles
+   ======  ===================  ==========================================
+
+With edge 1 taking chip 2j + 1 of period n, beat j of snapshot n is driven
+onto ``rec_data`` by edge 13 + R. For every beat that carries a bin 2j + 1,
+the testbench subtracts R from the measured delay and reports the largest
+result as ``bin_latency_cycles``. Every result must be exactly 13, with or
+without gaps in ``smp_valid``.
+
+7 Extraction pass budget
+========================
+
+A pass runs from the edge that registers the chosen peak to the edge that
+registers the next peak, so it contains the rebuild of the block maxima and
+the 64-way maximum tree. The limit for an uncontended pass is 29 cycles. The
+plan is 18 cycles when the span touches at most two blocks and 22 when it
+touches three.
+
+A block of 16 bins holds four bins in each bank, so two blocks take 8 reads
+a bank and three take 12. The nine span bins hold at most three bins of any
+bank. They are read first in each bank, bin p first in its own, so that the
+subtraction starts before the other reads return. The write-back of each bank
+follows its reads, because the port is single. Every SRAM read takes three
+stages: address register, macro, first flop.
+
+The pass is scheduled as follows, counted in edges after the peak register.
+
+.. table:: Pass schedule
+
+   ==================================================  ==========  ============
+   Step                                                Two blocks  Three blocks
+   ==================================================  ==========  ============
+   peak register (block j, position, Pp)               0           0
+   read address registers, one a bank an edge          1 to 8      1 to 12
+   macro reads                                         2 to 9      2 to 13
+   read data in the first flop                         3 to 10     3 to 14
+   products vI x h(k) and vQ x h(k), nine taps         4           4
+   rounding (+128, shift right by 8)                   5           5
+   subtraction and saturation of the nine span bins    6           6
+   write-back address and data registers               9 to 11     13 to 15
+   write-back in the macros                            10 to 12    14 to 16
+   bin power of each value, new values in place        4 to 11     4 to 15
+   16-way maximum of each block read, bins below L     12 to 13    16 to 17
+   block maxima registers                              14          18
+   64-way maximum tree, two levels an edge             15 to 17    19 to 21
+   next peak register                                  18          22
+   ==================================================  ==========  ============
+
+The next pass reads from edge 19 (or 23) on, after the last write, so a pass
+that returns to a block reads the values written by the one before.
+
+Three blocks are read only when the span covers the whole of a last block of
+fewer than 8 bins, that is when L mod 16 is 1 to 7 (at L = 1,009, block 63
+holds bin 1,008 alone). At 63, 127, 255, 511 and 1,023 chips the last block
+holds 15 bins and every pass takes 18 cycles.
+
+7.1 Latest start
+----------------
+
+Snapshot n + 2 is written into the same half as snapshot n from the end of
+period n + 1. A pass therefore starts only while at least 24 bins of period
+n + 1 remain, which covers a 22-cycle pass with 2 cycles to spare. P passes
+of 22 cycles that end 8 cycles before the period end must start by bin
+L - 8 - 22 x P, which is the latest start of section 3.6. The last of those
+passes starts at bin L - 30, inside the 24-bin rule.
+
+.. table:: Extraction window
+
+   ============================================  =========  =========
+   Quantity                                      L = 1,023  L = 511
+   ============================================  =========  =========
+   passes P                                      32         16
+   latest start, bin of period n + 1             311        151
+   last pass start allowed, bin L - 24           999        487
+   end of 18-cycle passes from the latest start  887        439
+   end of 22-cycle passes from the latest start  1,015      503
+   ============================================  =========  =========
+
+At L = 1,023 the Doppler reader finishes with snapshot n at most 290 cycles
+into period n + 1 (section 8), before the latest start. The extractor never
+shares the banks with it there, and 32 passes of 18 cycles from cycle 290
+end by cycle 866.
+
+The reader's bound of W + 34 cycles passes the latest start at lengths up
+to 671 chips. At L = 511 the reader may run until cycle 162, against a
+latest start of 151. The extractor then starts at bin 151 and shares the banks with the
+reader, which has priority, for at most 11 cycles. Those passes are not
+uncontended and do not count in ``pass_cycles``. The 16 passes still end by
+bin 450, before the 24-bin rule stops them.
+
+Gaps in ``smp_valid`` hold the writer, so they only add cycles to the
+extractor's window, which is counted in bins.
+
+8 Snapshot-period timeline
+==========================
+
+The timeline below follows snapshot n with the stream never stalled and no
+gaps. Cycle 0 is the cycle in which bin 0 of snapshot n is written, so
+period n + 1 starts at cycle L.
+
+.. table:: Timeline of snapshot n
+
+   ============================================  ===============  ===============
+   Event                                         L = 1,023        L = 511
+   ============================================  ===============  ===============
+   writer, bins 0 to L - 1 into half n mod 2     0 to 1,022       0 to 510
+   output reader, beat j                         2j + 1 + R       2j + 1 + R
+   output reader, last beat                      1,022 + R        510 + R
+   Doppler reader, window ending at bin L - 1    767 to 1,313     383 to 673
+   extractor on snapshot n, latest start         1,334            662
+   extractor, last pass start allowed            2,022            998
+   snapshot n + 2 written into the same half     from 2,046       from 1,022
+   ============================================  ===============  ===============
+
+8.1 Writer and output reader
+----------------------------
+
+The writer puts one bin a cycle into the half n mod 2, in bank rotation. The
+output reader reads bins 2j and 2j + 1 together, from the two banks that the
+writer has just left, and has a beat ready every two cycles. Because snapshot
+beats have priority, the stream takes each beat at once, and the reader keeps
+up with the writer. Once the writer has left the half, a reader that has
+fallen behind catches up at one beat a cycle.
+
+8.2 Doppler reader
+------------------
+
+In an accumulating set the Doppler reader reads each window bin of snapshot
+n once it has been written, one bin every two cycles, because each Doppler
+bank needs a read and a write for every bin. A 4-entry buffer lets it fetch
+up to four bins ahead on any bank slot that the writer and the output reader
+leave free. A window that wraps past bin L - 1 is read head first, from bin
+0, and its tail follows behind the writer.
+
+The worst case is a window that ends at bin L - 1. Its W reads run at the
+two-cycle pace from cycle L - W and end at cycle L + W - 2. The last Doppler
+write of snapshot n must come at most W + 34 cycles after the period end
+(290 cycles into period n + 1 at L = 1,023, and 162 at L = 511). That leaves
+36 cycles after the last read, about 8 of them for the pipeline (snapshot
+read, twiddle, Doppler read, add, write) and the rest for bank slots lost to
+an output reader that is catching up. Section 9.1 tightens the bound for
+short codes.
+
+A wrapped window is no worse. With w0 = 1,000 at L = 1,023 the 233 head bins
+are read by about cycle 470 and the 23 tail bins from cycle 1,000, so the
+reader finishes about 30 cycles after the period end.
+
+In an unloading set the Doppler reader is idle. In the period with q = 8 + k,
+bank k sends its W words as the stream takes them and is cleared word by word
+behind the reads. Bank 0 starts only after the eighth snapshot's last
+accumulation write, at most 290 cycles into the period at L = 1,023, which
+leaves 730 cycles for 256 reads and 256 clears.
+
+8.3 Extractor
+-------------
+
+The extractor works on snapshot n during period n + 1 in half n mod 2, which
+the writer no longer uses. It starts once the output reader and the Doppler
+reader have finished with snapshot n, and at the latest at bin
+L - 8 - 22 x P of period n + 1 (section 7.1). For a snapshot of an unloading
+set the Doppler reader has nothing to read, and the extractor starts once
+the last snapshot beat has gone, about R cycles into the next period.
+
+8.4 Records in each period
+--------------------------
+
+Each period carries the snapshot being written, the path list of the
+snapshot before it, and in an unloading set one Doppler bank.
+
+.. table:: Records sent in period n
+
+   =========  ==========  ==========  ===========  =========  =======
+   Phase q    Snapshot    Path list   Doppler      L = 1,023  L = 511
+   =========  ==========  ==========  ===========  =========  =======
+   0 to 7     n           n - 1       none         544        272
+   8 to 15    n           n - 1       bank q - 8   800        400
+   =========  ==========  ==========  ===========  =========  =======
+
+The path list of snapshot n - 1 is ready when its extraction ends in period
+n. Its deadline is the start of extraction of snapshot n + 1, so it can
+finish early in period n + 1 after a stall.
+
+9 Output beat budget
+====================
+
+An unloading period at L = 1,023 carries S + P + W = 512 + 32 + 256 = 800
+beats in 1,023 cycles. Snapshot beats go first and are ready one every two
+cycles, so the snapshot takes 512 cycles spread over the period. The other
+511 cycles carry the 288 path and Doppler beats, with 223 cycles to spare.
+At L = 511 the period carries 256 + 16 + 128 = 400 beats, and 111 of the 255
+cycles between snapshot beats are spare.
+
+9.1 Recorder stall
+------------------
+
+The period with q = 8 has the least room. Bank 0 can send its first beat
+only after the eighth snapshot's last accumulation write (section 3.8), plus
+three cycles of read latency. The path list of the eighth snapshot is
+completed in the same period and goes ahead of the Doppler beats. A stall of
+T cycles within the period takes only T / 2 cycles from the path and Doppler
+beats, because the other half would have carried snapshot beats. Those wait
+and go out at one beat a cycle once the writer has left the half, early in
+the next period and before their deadline at the extractor start.
+
+The table derives the stall that cuts no record, with the Doppler window at
+the end of the range.
+
+.. table:: Room in the first unloading period
+
+   ==============================================  =========  =======
+   Quantity                                        L = 1,023  L = 511
+   ==============================================  =========  =======
+   last accumulation write, W + 34                 290        162
+   first Doppler beat                              293        165
+   cycles left in the period                       730        346
+   of which snapshot beats                         365        173
+   cycles for path and Doppler beats               365        173
+   path and Doppler beats                          288        144
+   spare cycles                                    77         29
+   recorder stall that cuts no record, 2 x spare   154        58
+   ==============================================  =========  =======
+
+At L = 1,023 the recorder can therefore hold ``rec_ready`` low for up to 150
+cycles in any period without losing a path or any other beat. The figure is
+rounded down from 154 to cover R. At L = 511 the allowance is 58 cycles. A
+longer stall first cuts the Doppler record of bank 0 at the end of the
+period. The path list is never the first record cut, because its deadline
+lies more than a period after it is ready.
+
+With a reader finish of W + d cycles after the period end, the spare cycles
+in that period are floor((L - W - d - 3) / 2) - P - W, which stays at or
+above zero for d up to L - 3W - 2P - 3. The bound of section 8.2 is
+therefore W + d with d the lesser of 34 and L - 3W - 2P - 3. That is 34
+from about 200 chips up, 20 at L = 127 and 8 at L = 63. At those two lengths
+the first unloading period has no room for a stall when the window ends at
+bin L - 1.
+
+10 SRAM read and hold budgets
+=============================
+
+The figures in this section are estimates from the kit's Liberty files at
+the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the
+standard cells and -55 C for the SRAMs). Sign-off on the routed layout
+replaces them.
+
+10.1 Read path
+--------------
+
+The SRAM clock-to-output is up to 5.41 ns at the slow corner (256x48 at the
+largest characterized load), against a period of 6.45 ns. The read data are
+therefore taken into the first flop after the macro pins with no logic
+between, and the SRAM clock pin arrives 0.3 to 0.5 ns before the registers
+(section 13).
+
+.. table:: Read path at the slow corner
+
+   ===================================================  ==========
+   Item                                                 ns
+   ===================================================  ==========
+   clock period                                         6.45
+   SRAM clock early, least                              +0.30
+   setup uncertainty                                    -0.20
+   clock-to-output, 256x48                              -5.41
+   route from the pins to the first flop                -0.05
+   first-flop setup, sg13g2_sdfrbpq_1                   -0.32
+   OCV, 5% of about 2 ns of clock path below the tap    -0.10
+   margin                                               0.67
+   ===================================================  ==========
+
+10.2 Input hold
+---------------
+
+Address and data hold at the macros is 0.85 to 1.09 ns at the slow corner
+and 0.34 to 0.42 ns at the fast corner. The early SRAM clock helps hold by
+its own offset, but the least offset of 0.3 ns is not enough. One
+sg13g2_dlygate4sd3_1 is placed at each driven address and data pin. The
+worst pin, ``A_DIN`` of the 256x48, is shown.
+
+.. table:: Hold at 256x48 A_DIN
+
+   ===================================================  ======  ======
+   Item                                                 Slow    Fast
+   ===================================================  ======  ======
+   launch clock-to-output, sg13g2_sdfrbpq_1             0.39    0.17
+   route                                                0.05    0.02
+   SRAM clock early, least (scaled at fast)             0.30    0.13
+   hold requirement                                     -1.09   -0.42
+   hold uncertainty                                     -0.05   -0.05
+   OCV                                                  -0.10   -0.05
+   slack without a delay cell                           -0.50   -0.20
+   sg13g2_dlygate4sd3_1                                 +0.66   +0.29
+   slack with it                                        +0.16   +0.09
+   ===================================================  ======  ======
+
+The delay cell costs about 0.7 ns of setup, against more than 4 ns of margin
+at the SRAM inputs. The controls (``A_MEN``, ``A_WEN``, ``A_REN``) need
+0.37 to 0.41 ns at slow and 0.18 to 0.19 ns at fast, which the path meets
+without a delay cell (+0.18 ns at slow, +0.03 ns at fast). They are left to
+the hold repair if sign-off shows otherwise. ``A_BM`` and ``A_DLY`` are tied
+high and the BIST pins are tied off, so they have no hold check.
+
+The driven address and data pins are counted below.
+
+.. table:: Delay cells at the SRAM inputs
+
+   ==========  =====  =======  =======  ===========
+   Memory      Count  Address  Data in  Delay cells
+   ==========  =====  =======  =======  ===========
+   code        4      8        16       96
+   snapshot    8      8        32       320
+   Doppler     8      8        48       448
+   total       20                       864
+   ==========  =====  =======  =======  ===========
+
+At 16.33 um2 each, the 864 cells take 14,109 um2.
+
+10.3 Hold-buffer area
+---------------------
+
+Hold buffers, these delay cells included, must stay under 2% of the cell
+area of the whole design, with each partition counted four times. From the
+estimates of section 12 the whole design has about 4 x 0.73 + 0.84 =
+3.76 mm2 of cells, so the limit is about 75,000 um2. The SRAM delay cells
+take 14,100 um2 of it (19%), which leaves about 61,000 um2 for the rest of
+the hold repair, the delay-line hops included. A hold buffer inside
+``csr_corr`` counts four times. The project's own script measures the area
+on the final netlists of both levels.
+
+11 Partition port budgets
+=========================
+
+One constraint set with port budgets serves all four instances of
+``csr_corr``, so each budget must hold at every instance position. This
+section will carry the budgets and their derivation, which start from these
+facts:
+
+* ``dl_in`` and ``dl_out`` are register to register, from the source
+  register in the west column into ``u_corr0`` and from each partition to
+  the next, across a 20 um channel with almost no logic between.
+* Those hops are hold-critical under 5% OCV unless the four taps arrive
+  together, which is why the tap-to-tap spread is held within 100 ps
+  (section 13).
+* ``psum_i`` and ``psum_q`` are registered at the partition's south edge and
+  go to the transport registers in channel A directly below (edge 9).
+* ``dl_en`` and the ``cfg_*`` inputs come from registers in channel A below
+  the partition.
+
+12 Die and partition outline
+============================
+
+12.1 Partition
+--------------
+
+A partition is estimated at 26,000 cells. About 6,600 of them are scan
+flops (sg13g2_sdfrbpq_1, 63.5 um2), and the other 19,400 average about
+16 um2, which gives about 730,000 um2 of cells. At 62% utilization that needs
+1,177,000 um2, and the code SRAM (236.8 by 118.8 um) with a 10 um halo adds
+about 33,000 um2. The partition is set at 1,400 by 860 um (1,204,000 um2),
+which gives 62% over the area outside the macro halo.
+
+12.2 Die
+--------
+
+The die is a 4:1 strip of 5,900 by 1,475 um (8.70 mm2). Its width holds the
+west column, the four partitions with plain channels between them, and an
+east margin.
+
+.. table:: Columns, west to east
+
+   =========================  ==========
+   Column                     Width, um
+   =========================  ==========
+   west column                200
+   channel                    20
+   ``u_corr0``                1,400
+   channel                    20
+   ``u_corr1``                1,400
+   channel                    20
+   ``u_corr2``                1,400
+   channel                    20
+   ``u_corr3``                1,400
+   east margin                20
+   total                      5,900
+   =========================  ==========
+
+The channels are 20 um wide against the limit of 40 um. Each carries one
+delay-line hop, and the one between ``u_corr1`` and ``u_corr2`` also carries
+the clock trunk.
+
+The regions, north to south, are these. The SRAM rows are 118.78 um high.
+
+.. table:: Regions, north to south
+
+   ===============  ==========  ================================================
+   Region           Height, um  Contents
+   ===============  ==========  ================================================
+   north margin     20          clock pin at the middle, sample pins over the
+                                west column
+   partition band   860         west column (input stage, NCO, ring, resets,
+                                west-edge pins), ``u_corr0`` to ``u_corr3``
+   channel A        170         H-tree taps, transport registers, combiner,
+                                block maxima, maximum tree, extractor
+   snapshot row     119         8 snapshot SRAMs, 3,333 um, centred, pins
+                                facing north
+   channel B        170         Doppler lanes, output reader, path list,
+                                output stage
+   Doppler row      119         4 Doppler SRAMs each side of a 200 um gap at
+                                the centre, pins facing north
+   south margin     17          clearance between the Doppler row and the edge
+   total            1,475
+   ===============  ==========  ================================================
+
+The Doppler row is 2 x 4 x 596.48 + 200 = 4,972 um wide. The recorder pins
+(69) sit in the 200 um gap at a pitch of about 2.9 um, the sample pins (18)
+in the western third of the north edge, and the ring, reset and scan pins
+(51) on the west edge.
+
+The top's 30,000 cells are estimated at about 0.84 mm2, taking the
+partitions' mean cell area of 28 um2. The top's own regions (the west
+column, channels A and B, and the space beside the SRAM rows) hold about
+2.6 mm2, so the top is placed at about 32%, which leaves room for the routes
+that the SRAMs block on Metal1 to Metal4.
+
+Both outlines are set again at RTL freeze from the synthesized area, and the
+die outline then stays fixed.
+
+13 Clocking
+===========
+
+13.1 H-tree
+-----------
+
+The tree of ``clk`` is a scripted H-tree on Metal5, TopMetal1 and TopMetal2.
+The coordinates below are in um from the south-west corner of the die.
+
+.. table:: H-tree nodes
+
+   ==========================  ==============  ===================================
+   Node                        Position        Drives
+   ==========================  ==============  ===================================
+   root buffer                 (2,950, 1,460)  trunk
+   trunk                       x = 3,050       down the channel between
+                                               ``u_corr1`` and ``u_corr2``
+   first split                 (3,050, 510)    west and east branches, 1,420 um
+   second splits               (1,630, 510),   two taps each, 710 um
+                               (4,470, 510)
+   taps                        (920, 510),     the partition ``clk`` pin 85 um
+                               (2,340, 510),   north, the top's subtree in its
+                               (3,760, 510),   quarter, and the SRAM branches
+                               (5,180, 510)
+   ==========================  ==============  ===================================
+
+The root sits under the clock pin at the middle of the north edge, and the
+trunk runs 100 um east of it, because the partition array is centred on
+x = 3,050 and not on the die. That jog lies before the first split and adds
+nothing to the tap spread. From the first split every path to a tap has the
+same length, layers and buffers, and each tap buffer drives the same load.
+
+The top's subtree in each quarter is built from the tap net with its
+insertion matched to the partition's internal insertion. The SRAM clock pins
+hang on short branches from the same taps and arrive 0.3 to 0.5 ns before
+the registers, which gives the read path its margin (section 10.1). The
+registers' own spread must then stay within 0.3 ns, so that the skew between
+any two sinks stays within 0.5 + 0.3 = 0.8 ns.
+
+13.2 Targets
+------------
+
+The clock targets are these. The project's own script measures them on the
+final layout.
+
+.. table:: Clock targets
+
+   ============================================  ==================
+   Figure                                        Limit
+   ============================================  ==================
+   tap-to-tap spread, slow corner                100 ps
+   insertion delay to any flop or SRAM           5.1 ns
+   skew between any two sinks                    0.8 ns
+   SRAM clock pin ahead of the registers         0.3 to 0.5 ns
+   registers' spread                             0.3 ns
+   ============================================  ==================
+
+The plan spends about 1.5 ns from the clock pin to a tap and about 1.5 ns
+from a tap to a partition register, which leaves about 2 ns of the insertion
+limit unused.
+
+13.3 Ring clock
+---------------
+
+``ring_clk`` has an ordinary tree in the west column, where all of its flops
+sit. In ``shift`` mode both clocks run at 25 MHz on their own trees.
+
+14 Power
+========
+
+The static IR-drop limit of 3% per rail is shared as 1% in a partition and 2%
+at the top, because the drops of the two levels add. At the nominal 1.2 V
+that is 12 mV and 24 mV.
+
+.. table:: Power grid by level
+
+   ==========  ========================================================
+   Level       Grid
+   ==========  ========================================================
+   partition   Metal1 rails, Metal5 straps east to west, TopMetal1
+               straps north to south, supply pins on TopMetal1
+   top         TopMetal2 straps east to west across the die, joined to
+               the partitions' TopMetal1 pins. TopMetal1 and Metal5
+               straps in its own regions. Metal5 grids over the SRAMs,
+               joined to their Metal4 supply pins.
+   ==========  ========================================================
+
+Electromigration is checked by a project script against the DC
+current-density limits of the technology LEF (1 mA per um of width on
+Metal1, 2 on Metal2 to Metal5, 15 on TopMetal1 and 16 on TopMetal2, and the
+via limits of the same file), with the currents of the static IR analysis at
+the workload's activity.
+
+15 Resets
+=========
+
+15.1 Reset of one domain
+------------------------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through two-flop synchronizers, each in its own clock. A reset of one domain
+alone does the following.
+
+.. table:: Effect of each reset alone
+
+   ================  =========================================================
+   Reset             Effect
+   ================  =========================================================
+   ``rst_n``         every ``clk`` register, the partitions included, returns
+                     to its reset value. The block is unaligned, the NCO
+                     phase and ``adj`` are 0, the delay line holds zeros, the
+                     Doppler banks are not valid, the weights in use and the
+                     shadow weights are cleared (bit value 0, weight +1),
+                     and no record is in progress. The ``clk`` side of the configuration clears
+                     its request synchronizer and acknowledge flop, and the
+                     settings return to the reset values of section 5.1. The
+                     SRAMs keep their contents. ``clk_rst_seen`` is set on
+                     the ring side.
+   ``ring_rst_n``    every ``ring_clk`` register returns to its reset value.
+                     The selector is 0 (CTRL), the shift register is 0, and
+                     the ring side clears its request flop and acknowledge
+                     synchronizer. The held registers keep their data, and
+                     the ``clk`` side keeps its settings and goes on working.
+                     ``ring_rst_seen`` is set on the ``clk`` side.
+   ================  =========================================================
+
+A transfer in flight is never applied with cleared data. It either completes
+with its own held data or is dropped.
+
+15.2 Ports during and after a reset
+-----------------------------------
+
+No port accepts a transfer while the logic behind it is in reset. While
+``rst_n`` is low, samples are ignored, ``rec_valid`` is low and updates from
+the ring are refused. While ``ring_rst_n`` is low, ``ring_out`` is low and
+shifts and updates are ignored. The interface specification, section 9,
+gives the first cycle in which each port accepts a transfer again.
+
+15.3 Minimum length
+-------------------
+
+Each reset must be held low for at least 200 ns. The length is set by the
+handshake between the clocks, counted in ``ring_clk`` periods, the slower
+clock, because it must bound every flop of the handshake. The worst case is
+``rst_n`` arriving just after the ring side has seen the acknowledge of a
+transfer: the ``clk`` side must not leave reset while the request is still
+high, or it would apply the same data twice.
+
+.. table:: Minimum reset length
+
+   =========================================================  =======  ======
+   Step                                                       Periods  ns
+   =========================================================  =======  ======
+   reset asserted between two edges of the far-side clock     1        40
+   two-flop synchronizer on the far side                      2        80
+   request or acknowledge flop on the far side changes        1        40
+   margin before the reset side's synchronizer is released    1        40
+   total                                                      5        200
+   =========================================================  =======  ======
+
+The same 200 ns is 31 ``clk`` periods. It also covers the two-flop
+synchronizer that brings ``rst_n`` into the ring domain, so the ring side
+always sees a reset of the ``clk`` side and refuses updates during it. A
+``ring_rst_n`` alone needs less (its far side is ``clk``), and the same
+length is required for both to keep one rule. Every flop of both domains is
+cleared at the asserting edge, so no pipeline needs clock cycles to clear.
+
+15.4 Reset tests
+----------------
+
+The reset rules call for the tests below. All are planned runs of the
+top-level testbench and are not written yet.
+
+.. table:: Reset tests
+
+   ======================================================  ==========================================
+   Test                                                    Checks
+   ======================================================  ==========================================
+   ``rst_n`` alone in mid-traffic                          records stop without a beat after the
+                                                           reset, the first Doppler records after it
+                                                           are tagged not valid, ``clk_rst_seen``
+   ``ring_rst_n`` alone in mid-traffic                     the stream is not disturbed,
+                                                           ``ring_rst_seen``, settings kept
+   an access in the first cycle after each reset ends      sample, ``rec_ready``, shift and update
+                                                           at the first edge allowed, and one
+                                                           edge earlier
+   each reset at 200 ns, alone and together                every transfer completes once or is
+                                                           dropped
+   reset from a random start state                         flops and SRAMs loaded at random first
+   reset in each cycle of a ring-to-``clk`` transfer       as for 200 ns, once for every cycle of
+                                                           the handshake
+   ======================================================  ==========================================
+
+16 RTL freeze
+=============
+
+RTL freeze has not been declared. At freeze the cell counts are taken from
+synthesis, ``TAPS`` is confirmed, and the partition and die outlines of
+section 12 are set from the synthesized area and join the limits.

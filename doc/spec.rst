@@ -303,6 +303,36 @@ the extractor's start for snapshot n (snapshot record), the start of
 extraction of snapshot n + 1 (path record of n, which has a single buffer),
 and the end of the unloading period (Doppler record).
 
+3.11 Further rules
+------------------
+
+The rules below settle cases that the sections above leave open. The
+reference model follows them.
+
+* The ring selector resets to CTRL.
+* P, the span's modulus, the mask of bins below L and the length of the path
+  record use the L of snapshot n, also when the snapshot is extracted in a
+  period with another L. The latest start of the extractor uses the same L
+  and P, and is never earlier than bin 0.
+* For a Doppler set, w0 and W are fixed at q = 0 from that period's L.
+  Each snapshot's window bin i is (w0 + i) mod its own L.
+* A set is valid when all eight snapshots are clean and share one L and one
+  code. Every code swap counts as a change, even to the same code. A change
+  that takes effect at q = 0 keeps the set valid.
+* Unused path entries have bits [15:0] at 0. ``ext_cut`` is set on every
+  beat of a path record whose extraction was cut.
+* ``mark_err`` in the status of snapshot n counts errors in samples up to
+  the end of period n. A missing mark at chip 0 of period n + 1 counts in
+  period n + 1.
+* The tracking update needs first paths in both n - 1 and n. The value of
+  ``adj`` in force in period m is the value after snapshot m - 2, and 0 for
+  m < 2.
+* ``clean`` is 1 for every snapshot but snapshot 0 after a reset, however
+  many samples came before alignment.
+* The path record of the last snapshot and the Doppler unload of the last
+  period are sent without further samples, because neither waits for the
+  next period to start.
+
 4 Ports
 =======
 

@@ -3,6 +3,8 @@
 # ==========================================================================
 
 import math
+import os
+import re
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -11,9 +13,27 @@ import numpy as np
 # Constants
 # --------------------------------------------------------------------------
 
-TAPS = 256
+PARAMS_FILE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                           "rtl", "csr_params.vh")
+
+
+def read_taps(path=PARAMS_FILE):
+    """TAPS as the RTL build defines it in `CSR_TAPS."""
+    with open(path) as handle:
+        found = re.findall(r"^\s*`define\s+CSR_TAPS\s+(\d+)\s*(?://.*)?$",
+                           handle.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{path} must define CSR_TAPS exactly once")
+    return int(found[0])
+
+
+TAPS = read_taps()
+if not 128 <= TAPS <= 256:
+    raise ValueError(f"CSR_TAPS {TAPS} is outside 128 to 256")
 PARTITIONS = 4
 MAX_BINS = PARTITIONS * TAPS
+MIN_LENGTH = 63
+MAX_LENGTH = MAX_BINS - 1
 BLOCK = 16
 BLOCKS = MAX_BINS // BLOCK
 PHASE_MOD = 1 << 20
@@ -329,6 +349,8 @@ class CsrModel:
                 code_generation += 1
             if number in length_changes or number in code_changes:
                 weight = self.weights(code, length)
+            if not MIN_LENGTH <= length <= MAX_LENGTH:
+                raise ValueError(f"code length {length} is outside {MIN_LENGTH} to {MAX_LENGTH}")
             if start + length > total:
                 raise ValueError(f"samples end inside period {number}")
 

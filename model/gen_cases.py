@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import functools
 import os
 import shutil
 import sys
@@ -33,6 +34,9 @@ CLK_NS = 6.45
 EVENT_RING_NS = 40.0
 EVENT_HANDSHAKE_CYCLES = 6
 
+# A weight load reads every word of the 256-word code SRAM, whatever TAPS is.
+LOAD_CYCLES = 256
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -59,16 +63,33 @@ def m_sequence(degree):
     return np.array(chips, dtype=np.int64)
 
 
+def periodic_sidelobes(chips):
+    """Largest periodic autocorrelation sidelobe of each row of +-1 chips."""
+    spectrum = np.fft.rfft(chips, axis=-1)
+    correlation = np.fft.irfft(spectrum * np.conj(spectrum), chips.shape[-1], axis=-1)
+    return np.abs(np.rint(correlation[..., 1:])).max(axis=-1).astype(np.int64)
+
+
+@functools.lru_cache(maxsize=None)
+def code_shift(length):
+    """Start chip of a probe cut from the next longer m-sequence."""
+    sequence = 1 - 2 * m_sequence(length.bit_length())
+    rows = np.array([np.roll(sequence, -shift)[:length] for shift in range(len(sequence))])
+    return int(np.argmin(periodic_sidelobes(rows)))
+
+
 def code_for(length):
     """Chip bits (0 or 1) of the probe of a given length."""
-    for degree in FEEDBACK:
-        if length == (1 << degree) - 1:
-            return m_sequence(degree)
-    if length == 256:
-        return np.concatenate([m_sequence(8), [0]])
-    if length == 1009:
-        return m_sequence(10)[:1009]
-    raise ValueError(f"no code of length {length}")
+    if not model.MIN_LENGTH <= length <= model.MAX_LENGTH:
+        raise ValueError(f"no code of length {length}")
+    degree = length.bit_length()
+    sequence = m_sequence(degree)
+    if length == len(sequence):
+        return sequence
+    chips = np.roll(sequence, -code_shift(length))[:length]
+    sidelobe = periodic_sidelobes(1 - 2 * chips)
+    assert sidelobe <= 3 * np.sqrt(length), f"probe of {length} chips has a sidelobe of {sidelobe}"
+    return chips
 
 
 def code_words(codes):
@@ -157,6 +178,7 @@ class Case:
     gaps: bool = False
     flip: int = None
     change: dict = field(default_factory=dict)
+    check: str = ""
     note: str = ""
 
 
@@ -259,23 +281,31 @@ def gap_plan(case, rng, starts):
 # --------------------------------------------------------------------------
 
 def cases():
+    # sizes that follow TAPS
+    longest = model.MAX_LENGTH
+    window_start = longest - model.window_for(longest)
+    direct = window_start + 8
+    short_block = model.MAX_BINS - model.BLOCK + 1
+    even = model.MAX_BINS - 2
+
     return [
-        Case("workload", seed=1101, length=1023, periods=26, prealign=150,
-             paths=[Path(775, 40.0, 0.4, 0.0),
-                    Path(790, 20.0, 2.1, 40.0),
-                    Path(812, 14.0, -1.3, -90.0),
-                    Path(860, 10.0, 0.9, 128.0),
-                    Path(1000, 12.0, -2.6, -200.0),
+        Case("workload", seed=1101, length=longest, periods=26, prealign=150,
+             paths=[Path(direct, 40.0, 0.4, 0.0),
+                    Path(direct + 15, 20.0, 2.1, 40.0),
+                    Path(direct + 37, 14.0, -1.3, -90.0),
+                    Path(direct + 85, 10.0, 0.9, 128.0),
+                    Path(longest - 11, 12.0, -2.6, -200.0),
                     Path(62, 12.0, 1.7, 60.0),
-                    Path(940, 16.0, -0.5, 25.0, start=150 + 19 * 1023 + 300)],
+                    Path(direct + 109, 16.0, -0.5, 25.0, start=150 + 19 * longest + 200)],
              noise=14.0, carrier=37.0, nco_freq=20, track_en=1, loop_shift=1,
-             lead=8, threshold=0,
-             note="longest code, all 32 paths, tracking loop, window ending at bin L - 1"),
+             lead=8, threshold=0, check="workload",
+             note=f"longest code, all {model.paths_for(longest)} paths, tracking loop, "
+                  "window ending at bin L - 1"),
         Case("gaps", seed=1202, length=127, periods=20, prealign=60,
              paths=[Path(5, 45.0, 0.3), Path(9, 20.0, 1.9, 30.0),
                     Path(60, 16.0, -2.2, -50.0), Path(100, 12.0, 2.8)],
              noise=8.0, carrier=-700.0, nco_freq=0, track_en=1, loop_shift=0,
-             lead=2, threshold=1, gaps=True,
+             lead=2, threshold=1, gaps=True, check="gaps",
              note="single and burst smp_valid gaps, stray marks, tracking loop"),
         Case("len511", seed=1303, length=511, periods=10, prealign=200,
              paths=[Path(300, 45.0, 1.0), Path(305, 25.0, -0.7, 80.0),
@@ -286,21 +316,22 @@ def cases():
         Case("len63", seed=1404, length=63, periods=25, prealign=20,
              paths=[Path(50, 50.0, 0.6), Path(55, 22.0, -1.1, 100.0),
                     Path(10, 16.0, 2.0, -300.0)],
-             noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0,
+             noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0, check="window_end",
              note="shortest code, Doppler window ending at bin L - 1"),
-        Case("len1009", seed=1505, length=1009, periods=4, prealign=100,
-             paths=[Path(1007, 40.0, -0.9), Path(3, 25.0, 1.4, 50.0),
-                    Path(300, 15.0, 0.1), Path(620, 12.0, 2.9)],
-             noise=12.0, carrier=-60.0, nco_freq=-60, threshold=1,
+        Case(f"len{short_block}", seed=1505, length=short_block, periods=4, prealign=100,
+             paths=[Path(short_block - 2, 40.0, -0.9), Path(3, 25.0, 1.4, 50.0),
+                    Path(200, 15.0, 0.1), Path(410, 12.0, 2.9)],
+             noise=12.0, carrier=-60.0, nco_freq=-60, threshold=1, check="short_block",
              note="span across the short last block, three blocks read"),
         Case("twopaths", seed=1606, length=255, periods=4, prealign=80,
              paths=[Path(100, 50.0, 0.5), Path(110, 40.0, -2.0, 60.0),
                     Path(200, 15.0, 1.2)],
-             noise=10.0, carrier=100.0, nco_freq=100, threshold=2,
+             noise=10.0, carrier=100.0, nco_freq=100, threshold=2, check="twopaths",
              note="two strong paths in block 6"),
-        Case("fullscale", seed=1707, length=256, periods=5, prealign=300,
+        Case("fullscale", seed=1707, length=even, periods=5, prealign=300,
              paths=[], noise=0.0, nco_freq=16, threshold=40, fullscale=True, flip=2,
-             note="full-scale samples, partial sums at both extremes, even L"),
+             check="fullscale",
+             note="full-scale samples, every partial sum at both extremes, even L"),
         # Snapshot 3 needs eight passes during period 4, which is only 127
         # chips long. A 300-cycle stall early in period 4 lets them finish, so
         # that the record is not cut.
@@ -312,13 +343,14 @@ def cases():
              change={"code_len": 127, "code_sel": 1, "length_period": 4,
                      "code_period": 5, "land_period": 3, "land_chip": 60,
                      "gap": (4, 10, 300)},
+             check="lchange",
              note="code length 255 to 127 by a ring write, stale bins at or above L"),
         Case("wrap", seed=1909, length=255, periods=26, prealign=90,
              paths=[Path(230, 50.0, 0.8), Path(240, 25.0, -1.0, 70.0),
                     Path(250, 18.0, 2.2, -90.0), Path(10, 20.0, -2.5, 30.0),
                     Path(20, 12.0, 0.4)],
              noise=10.0, carrier=150.0, nco_freq=0, track_en=1, loop_shift=0,
-             lead=8, threshold=2,
+             lead=8, threshold=2, check="wrap",
              note="Doppler window wrapping past bin L - 1"),
     ]
 
@@ -388,13 +420,16 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
     numbers = sorted({0, 1, len(run.snapshots) - 1})
     reference_bins(case, settings, words, data, marks, run, numbers, rng)
 
-    # every partial sum fits 16 bits
+    # no partial sum goes past a full partition of clamped samples
     for snapshot in run.snapshots:
-        assert np.abs(snapshot.psum_i).max() <= 32512
-        assert np.abs(snapshot.psum_q).max() <= 32512
+        assert np.abs(snapshot.psum_i).max() <= 127 * model.TAPS
+        assert np.abs(snapshot.psum_q).max() <= 127 * model.TAPS
 
-    # the records do not depend on the snapshot buffer's start contents
-    noise = rng.integers(-32768, 32768, size=(2, 2, model.MAX_BINS))
+    # The records must not depend on the snapshot buffer's start contents. These
+    # come from a generator of their own, so that the stimulus is the same for
+    # every TAPS.
+    noise = np.random.default_rng([case.seed, 1]).integers(-32768, 32768,
+                                                           size=(2, 2, model.MAX_BINS))
     again = model.CsrModel(settings, words, snapshot_init=noise).run(data, marks, changes)
     assert again.snapshot == records.snapshot
     assert again.path == records.path
@@ -429,38 +464,51 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
                 f"{case.name}: snapshot {snapshot.number} peaks at {np.argmax(power)}"
             assert snapshot.paths and snapshot.paths[0][0] == expected
 
-    if case.name == "workload":
+    if case.check == "workload":
+        assert case.length == model.MAX_LENGTH
         full = [len(s.paths) for s in run.snapshots[1:]]
         assert min(full) == model.paths_for(case.length), f"workload paths {full}"
         adj = [s.adj for s in run.snapshots]
         assert any(adj), "tracking loop never moved"
         start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
         assert start + model.window_for(case.length) == case.length
+        late = [p.delay for p in case.paths if p.start > case.prealign]
         found = {p[0] for s in run.snapshots[20:] for p in s.paths}
-        assert 940 in found, "path that starts in the second set is not found"
+        assert set(late) <= found, "path that starts in the second set is not found"
 
-    if case.name == "gaps":
+    if case.check == "gaps":
         assert any(s.adj for s in run.snapshots), "tracking loop never moved"
         assert run.snapshots[-1].mark_err == 1 and run.snapshots[11].mark_err == 0
 
-    if case.name == "len63":
+    if case.check == "window_end":
         start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
         assert start + model.window_for(case.length) == case.length
 
-    if case.name == "len1009":
+    if case.check == "short_block":
+        assert 1 <= case.length % model.BLOCK <= 7
         for snapshot in run.snapshots[1:]:
-            assert snapshot.paths[0][0] == 1007
+            peak = snapshot.paths[0][0]
+            assert peak == case.paths[0].delay
+            blocks = {((peak + offset) % case.length) // model.BLOCK for offset in model.SPAN}
+            assert len(blocks) == 3, f"{case.name}: span of bin {peak} reads {sorted(blocks)}"
 
-    if case.name == "twopaths":
+    if case.check == "twopaths":
         for snapshot in run.snapshots[1:]:
             bins = [p[0] for p in snapshot.paths]
             assert 100 in bins and 110 in bins, f"twopaths: {bins}"
 
-    if case.name == "fullscale":
-        extremes = [(s.psum_i[0].max(), s.psum_i[0].min()) for s in run.snapshots]
-        assert max(e[0] for e in extremes) == 32512
-        assert min(e[1] for e in extremes) == -32512
-        assert all((s.psum_i[1:] == 0).all() for s in run.snapshots)
+    if case.check == "fullscale":
+        assert case.length % 2 == 0
+        active = [min(model.TAPS, max(0, case.length - part * model.TAPS))
+                  for part in range(model.PARTITIONS)]
+        for part, taps in enumerate(active):
+            high = max(s.psum_i[part].max() for s in run.snapshots)
+            low = min(s.psum_i[part].min() for s in run.snapshots)
+            assert (high, low) == (127 * taps, -127 * taps), \
+                f"fullscale: partition {part} reaches {high} and {low}"
+        extreme = 127 * sum(active)
+        assert max(s.bins_i.max() for s in run.snapshots) == extreme >> 2
+        assert min(s.bins_i.min() for s in run.snapshots) == -extreme >> 2
         phase = (case.nco_freq * np.arange(len(data))) % model.PHASE_MOD
         table = phase >> 12
         x_i = np.array([model.signed(int(d) >> 8, 8) for d in data])
@@ -469,14 +517,27 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         raw_q = (x_q * model.COS_TABLE[table] - x_i * model.SIN_TABLE[table] + 64) >> 7
         assert (np.abs(raw_i) > 127).any() and (np.abs(raw_q) > 127).any(), "clamp unused"
 
-    if case.name == "lchange":
+    if case.check == "lchange":
         stale = UnmaskedModel(settings, words).run(data, marks, changes)
         assert stale.path != records.path, "lchange does not reach a stale bin"
         assert len(run.snapshots[3].paths) == 8
 
-    if case.name == "wrap":
+    if case.check == "wrap":
         start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
         assert start + model.window_for(case.length) > case.length
+
+
+def check_taps():
+    """The model must use the TAPS of the RTL build."""
+    path = os.path.join(ROOT, "rtl", "csr_params.vh")
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("//")[0].split()
+            if words[:2] == ["`define", "CSR_TAPS"]:
+                values.append(int(words[2]))
+    assert values == [model.TAPS], f"model TAPS {model.TAPS}, {path} gives {values}"
+    assert model.BLOCKS * model.BLOCK == model.MAX_BINS == 4 * model.TAPS
 
 
 # --------------------------------------------------------------------------
@@ -558,7 +619,8 @@ def build(case, out_dir):
         length_start = int(line_of_sample[starts[change["length_period"]]])
         code_start = int(line_of_sample[starts[change["code_period"]]])
         assert land_start < earliest and latest < length_start
-        assert latest + 256 + 30 < code_start and earliest + 256 > length_start
+        assert latest + LOAD_CYCLES + 30 < code_start
+        assert earliest + LOAD_CYCLES > length_start
 
     # files
     folder = os.path.join(out_dir, case.name)
@@ -627,6 +689,9 @@ def write_index(out_dir, rows):
         "repository root to write them again. The formats are described in the",
         "reference model's README.",
         "",
+        f"The cases are written for ``TAPS`` = {model.TAPS}, the value of ``CSR_TAPS`` in",
+        "``rtl/csr_params.vh``, and must be written again whenever it changes.",
+        "",
         "The cases are listed below. Cycles count the lines of ``stim.txt``.",
         "",
     ]
@@ -653,10 +718,20 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
 
-    selected = [c for c in cases() if not args.names or c.name in args.names]
+    check_taps()
+    every = cases()
+    selected = [c for c in every if not args.names or c.name in args.names]
     unknown = set(args.names) - {c.name for c in selected}
     if unknown:
         parser.error(f"unknown case {', '.join(sorted(unknown))}")
+
+    # folders of cases that no longer exist
+    if not args.names and os.path.isdir(args.out):
+        names = {c.name for c in every}
+        for entry in sorted(os.listdir(args.out)):
+            folder = os.path.join(args.out, entry)
+            if entry not in names and os.path.isfile(os.path.join(folder, "meta.txt")):
+                shutil.rmtree(folder)
 
     rows = []
     for case in selected:

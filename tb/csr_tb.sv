@@ -1,0 +1,1396 @@
+// ============================================================================
+// csr_tb.sv : self-checking testbench of csr_top
+// ============================================================================
+`timescale 1ns/1ps
+
+module csr_tb;
+
+    // ========================================================================
+    // Constants
+    // ========================================================================
+
+    // Snapshot reader delay R (SNAP_READ_DELAY of the top-level RTL), in
+    // cycles. While it is -1 the bin latency cannot be given and the
+    // workload run fails.
+    localparam int READER_LATENCY = -1;
+
+    localparam real RESET_NS        = 200.0;
+    localparam int  STALL_ALLOWANCE = 150;
+    localparam int  SWEEP_LEN       = 64;
+
+    localparam int SEL_CTRL   = 0;
+    localparam int SEL_RESP   = 1;
+    localparam int SEL_CODE   = 2;
+    localparam int SEL_STATUS = 3;
+    localparam int SEL_BYPASS = 4;
+
+    // The cases assume that a ring reset selects CTRL.
+    localparam int RING_RESET_SELECT = SEL_CTRL;
+
+    // CTRL at reset above code_len, which is 4 x TAPS - 1
+    localparam logic [53:0] CTRL_RESET_HIGH = {16'hFFFF, 8'h00, 20'h00000, 4'h0, 1'b0, 1'b0, 4'h0};
+
+    localparam int ST_CLK_RST_SEEN  = 0;
+    localparam int ST_RING_RST_SEEN = 1;
+    localparam int ST_UPDATE_LOST   = 2;
+    localparam int ST_MARK_ERR      = 3;
+    localparam int ST_CUT           = 4;
+    localparam int ST_ALIGNED       = 5;
+    localparam int ST_LOAD_BUSY     = 6;
+
+    localparam int KIND_SNAP = 0;
+    localparam int KIND_PATH = 1;
+    localparam int KIND_DOP  = 2;
+
+    localparam int STIM_IDLE   = 0;
+    localparam int STIM_CASE   = 1;
+    localparam int STIM_SYNTH  = 2;
+
+    localparam int CHECK_OFF     = 0;
+    localparam int CHECK_COMPARE = 1;
+    localparam int CHECK_OBSERVE = 2;
+
+    localparam int READY_HIGH   = 0;
+    localparam int READY_STALLS = 1;
+
+    // ========================================================================
+    // Ports and design
+    // ========================================================================
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        ring_clk = 1'b0;
+    logic        ring_rst_n = 1'b0;
+    logic [15:0] smp_data = '0;
+    logic        smp_valid = 1'b0;
+    logic        smp_mark = 1'b0;
+    logic [63:0] rec_data;
+    logic        rec_valid;
+    logic [1:0]  rec_kind;
+    logic        rec_last;
+    logic        rec_ready = 1'b0;
+    logic        ring_in = 1'b0;
+    logic        ring_shift = 1'b0;
+    logic        ring_update = 1'b0;
+    logic        ring_out;
+    logic        scan_en = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic [20:0] scan_in = '0;
+    logic [20:0] scan_out;
+
+    csr_top dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .ring_clk    (ring_clk),
+        .ring_rst_n  (ring_rst_n),
+        .smp_data    (smp_data),
+        .smp_valid   (smp_valid),
+        .smp_mark    (smp_mark),
+        .rec_data    (rec_data),
+        .rec_valid   (rec_valid),
+        .rec_kind    (rec_kind),
+        .rec_last    (rec_last),
+        .rec_ready   (rec_ready),
+        .ring_in     (ring_in),
+        .ring_shift  (ring_shift),
+        .ring_update (ring_update),
+        .ring_out    (ring_out),
+        .scan_en     (scan_en),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // ========================================================================
+    // Run settings and results
+    // ========================================================================
+
+    string test_name = "compare";
+    string case_name = "";
+    string case_dir;
+    string cases_dir = "tests/cases";
+    bit    figures = 1'b0;
+    int    seed = 1;
+    real   clk_ns = 6.45;
+    real   ring_ns = 40.0;
+    real   watchdog_us = 0.0;
+    int    ring_wait;
+
+    int    errors = 0;
+    int    reported = 0;
+    int    report_limit = 40;
+    bit    started = 1'b0;
+
+    function automatic void fail(input string message);
+        errors++;
+        if (reported < report_limit)
+            $display("ERROR at %0.1f ns: %s", $realtime, message);
+        else if (reported == report_limit)
+            $display("ERROR further errors are counted only");
+        reported++;
+    endfunction
+
+    task automatic finish_run();
+        if (errors == 0)
+            $display("BENCH PASS");
+        else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // ========================================================================
+    // Clocks and watchdog
+    // ========================================================================
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("cases=%s", cases_dir));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("ring_ns=%f", ring_ns));
+        void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        void'($value$plusargs("report_limit=%d", report_limit));
+        void'($value$plusargs("period_ns=%f", clk_ns));
+        figures = $test$plusargs("figures");
+        started = 1'b1;
+    end
+
+    initial begin
+        wait (started);
+        forever begin
+            #(clk_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    // The ring clock starts at an odd offset so that its edges drift against clk.
+    initial begin
+        wait (started);
+        #(1.37);
+        forever begin
+            #(ring_ns / 2.0);
+            ring_clk = ~ring_clk;
+        end
+    end
+
+    bit  watchdog_set = 1'b0;
+
+    initial begin
+        wait (watchdog_set);
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog expired after %0.0f us", watchdog_us));
+        finish_run();
+    end
+
+    // ========================================================================
+    // Case data
+    // ========================================================================
+
+    int           meta [string];
+    logic [17:0]  stim [$];
+    logic [64:0]  expected [3][$];
+    int           expected_records [3];
+    int           snap_period [$];
+    int           ring_width [$];
+    logic [127:0] ring_value [$];
+    int           event_line [$];
+    int           event_width [$];
+    logic [127:0] event_value [$];
+    bit           cut_expected;
+
+    function automatic string kind_name(input int kind);
+        case (kind)
+            KIND_SNAP: return "snapshot";
+            KIND_PATH: return "path";
+            KIND_DOP:  return "Doppler";
+            default:   return "unknown";
+        endcase
+    endfunction
+
+    function automatic int meta_value(input string key);
+        if (!meta.exists(key)) begin
+            fail($sformatf("meta.txt of %s has no %s", case_name, key));
+            return 0;
+        end
+        return meta[key];
+    endfunction
+
+    task automatic load_meta();
+        int    fd;
+        string line;
+        string key;
+        int    value;
+
+        fd = $fopen({case_dir, "/meta.txt"}, "r");
+        if (fd == 0) begin
+            fail($sformatf("cannot open %s/meta.txt", case_dir));
+            return;
+        end
+        while ($fgets(line, fd) > 0)
+            if ($sscanf(line, "%s %d", key, value) == 2)
+                meta[key] = value;
+        $fclose(fd);
+    endtask
+
+    task automatic load_stim();
+        int    fd;
+        string line;
+        int    valid;
+        int    mark;
+        logic [15:0] data;
+
+        stim.delete();
+        fd = $fopen({case_dir, "/stim.txt"}, "r");
+        if (fd == 0) begin
+            fail($sformatf("cannot open %s/stim.txt", case_dir));
+            return;
+        end
+        while ($fgets(line, fd) > 0)
+            if ($sscanf(line, "%d %d %h", valid, mark, data) == 3)
+                stim.push_back({valid[0], mark[0], data});
+        $fclose(fd);
+        if (stim.size() == 0)
+            fail($sformatf("%s/stim.txt holds no cycle", case_dir));
+    endtask
+
+    task automatic load_beats(input int kind, input string file, input string count_key);
+        int    fd;
+        string line;
+        int    last;
+        logic [63:0] data;
+
+        expected[kind].delete();
+        expected_records[kind] = 0;
+        fd = $fopen({case_dir, "/", file}, "r");
+        if (fd == 0) begin
+            fail($sformatf("cannot open %s/%s", case_dir, file));
+            return;
+        end
+        while ($fgets(line, fd) > 0)
+            if ($sscanf(line, "%d %h", last, data) == 2) begin
+                expected[kind].push_back({last[0], data});
+                if (last[0])
+                    expected_records[kind]++;
+            end
+        $fclose(fd);
+        if (expected[kind].size() != meta_value(count_key))
+            fail($sformatf("%s holds %0d beats, meta.txt gives %0d", file,
+                           expected[kind].size(), meta_value(count_key)));
+    endtask
+
+    task automatic load_ring();
+        int    fd;
+        string line;
+        int    width;
+        logic [127:0] value;
+
+        ring_width.delete();
+        ring_value.delete();
+        fd = $fopen({case_dir, "/ring.txt"}, "r");
+        if (fd == 0) begin
+            fail($sformatf("cannot open %s/ring.txt", case_dir));
+            return;
+        end
+        while ($fgets(line, fd) > 0)
+            if ($sscanf(line, "%d %h", width, value) == 2) begin
+                ring_width.push_back(width);
+                ring_value.push_back(value);
+            end
+        $fclose(fd);
+        if (ring_width.size() == 0)
+            fail($sformatf("%s/ring.txt holds no operation", case_dir));
+    endtask
+
+    // The events file is optional, so a missing one is not an error.
+    task automatic load_events();
+        int    fd;
+        string line;
+        int    at;
+        int    width;
+        logic [127:0] value;
+
+        event_line.delete();
+        event_width.delete();
+        event_value.delete();
+        fd = $fopen({case_dir, "/events.txt"}, "r");
+        if (fd == 0)
+            return;
+        while ($fgets(line, fd) > 0)
+            if ($sscanf(line, "%d %d %h", at, width, value) == 3) begin
+                event_line.push_back(at);
+                event_width.push_back(width);
+                event_value.push_back(value);
+            end
+        $fclose(fd);
+    endtask
+
+    task automatic load_case();
+        if (case_name == "") begin
+            fail("no case given (+case=NAME)");
+            return;
+        end
+        case_dir = {cases_dir, "/", case_name};
+        meta.delete();
+        load_meta();
+        load_ring();
+        load_stim();
+        load_events();
+        load_beats(KIND_SNAP, "snap.txt", "snap_beats");
+        load_beats(KIND_PATH, "path.txt", "path_beats");
+        load_beats(KIND_DOP, "dop.txt", "dop_beats");
+        if (meta.exists("events") && meta["events"] != event_line.size())
+            fail($sformatf("events.txt holds %0d writes, meta.txt gives %0d",
+                           event_line.size(), meta["events"]));
+
+        // snapshot number of every expected snapshot record, and cut flags
+        snap_period.delete();
+        cut_expected = 1'b0;
+        for (int i = 0; i < expected[KIND_SNAP].size(); i++)
+            if (expected[KIND_SNAP][i][64]) begin
+                snap_period.push_back(int'(expected[KIND_SNAP][i][31:16]));
+                if (expected[KIND_SNAP][i][15])
+                    cut_expected = 1'b1;
+            end
+        for (int i = 0; i < expected[KIND_PATH].size(); i++)
+            if (expected[KIND_PATH][i][14] || expected[KIND_PATH][i][13])
+                cut_expected = 1'b1;
+        for (int i = 0; i < expected[KIND_DOP].size(); i++)
+            if (expected[KIND_DOP][i][62])
+                cut_expected = 1'b1;
+
+        $display("case %s: L %0d, %0d ring writes, %0d cycles, %0d/%0d/%0d beats, %0d events",
+                 case_name, meta_value("code_len"), ring_width.size(), stim.size(),
+                 expected[KIND_SNAP].size(), expected[KIND_PATH].size(),
+                 expected[KIND_DOP].size(), event_line.size());
+    endtask
+
+    // ========================================================================
+    // Record checker
+    // ========================================================================
+
+    int  check_mode = CHECK_OFF;
+    bit  overload = 1'b0;
+    int  position [3];
+    int  record_start [3];
+    int  record_count [3];
+    int  accepted [3];
+    int  extra [3];
+    int  cuts [3];
+    int  whole_after_overload [3];
+    int  mismatches [3];
+
+    // observed records, for runs without model data
+    int  observed_beats [3];
+    int  observed_records [3];
+    int  observed_first_length;
+    logic [63:0] observed_first_last;
+    int  observed_first_cycle;
+
+    // figures
+    int  accept_cycles [$];
+    int  latency_min;
+    int  latency_max;
+    int  latency_count;
+    int  status_latency_min;
+    int  status_latency_max;
+
+    task automatic reset_checker(input int mode);
+        check_mode = mode;
+        overload = 1'b0;
+        for (int k = 0; k < 3; k++) begin
+            position[k] = 0;
+            record_start[k] = 0;
+            record_count[k] = 0;
+            accepted[k] = 0;
+            extra[k] = 0;
+            cuts[k] = 0;
+            whole_after_overload[k] = 0;
+            mismatches[k] = 0;
+            observed_beats[k] = 0;
+            observed_records[k] = 0;
+        end
+        observed_first_length = 0;
+        observed_first_last = '0;
+        observed_first_cycle = -1;
+        accept_cycles.delete();
+        latency_min = 1 << 30;
+        latency_max = -(1 << 30);
+        latency_count = 0;
+        status_latency_min = 1 << 30;
+        status_latency_max = -(1 << 30);
+    endtask
+
+    function automatic bit cut_flag(input int kind, input logic [63:0] data);
+        case (kind)
+            KIND_SNAP: return data[15];
+            KIND_PATH: return data[13];
+            default:   return data[62];
+        endcase
+    endfunction
+
+    function automatic int next_record(input int kind, input int from);
+        int index = from;
+        while (index < expected[kind].size() && !expected[kind][index][64])
+            index++;
+        return index + 1;
+    endfunction
+
+    task automatic note_latency(input int beat, input int first_cycle);
+        int length;
+        int chip;
+        int sample;
+        int latency;
+
+        length = meta_value("code_len");
+        chip = 2 * beat + 1;
+        if (chip > length - 1)
+            chip = length - 1;
+        if (record_count[KIND_SNAP] >= snap_period.size())
+            return;
+        sample = snap_period[record_count[KIND_SNAP]] * length + chip;
+        if (sample >= sample_cycle.size())
+            return;
+        latency = first_cycle - sample_cycle[sample];
+        if (beat < meta_value("snapshot_beats") - 1) begin
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+            latency_count++;
+        end else begin
+            if (latency < status_latency_min) status_latency_min = latency;
+            if (latency > status_latency_max) status_latency_max = latency;
+        end
+    endtask
+
+    task automatic compare_beat(input int kind, input logic last, input logic [63:0] data,
+                                input int first_cycle);
+        logic [64:0] beat;
+        int          index;
+        int          in_record;
+
+        if (kind > KIND_DOP) begin
+            fail($sformatf("beat of kind %0d at cycle %0d", kind, cycle));
+            return;
+        end
+        accepted[kind]++;
+        index = position[kind];
+        if (index >= expected[kind].size()) begin
+            extra[kind]++;
+            return;
+        end
+        beat = expected[kind][index];
+        in_record = index - record_start[kind];
+
+        if (figures && kind == KIND_SNAP)
+            note_latency(in_record, first_cycle);
+
+        if (last === beat[64] && data === beat[63:0]) begin
+            position[kind]++;
+            if (last) begin
+                record_count[kind]++;
+                record_start[kind] = position[kind];
+                if (overload)
+                    whole_after_overload[kind]++;
+            end
+            return;
+        end
+
+        // A record cut at its deadline ends early with its cut flag set.
+        if (overload && last === 1'b1 && cut_flag(kind, data)) begin
+            logic [64:0] closing;
+            closing = expected[kind][next_record(kind, index) - 1];
+            case (kind)
+                KIND_SNAP:
+                    if (data[31:0] !== (closing[31:0] | 32'h8000))
+                        fail($sformatf("cut snapshot record %0d: status %h, expected %h with cut",
+                                       record_count[kind], data[31:0], closing[31:0]));
+                KIND_PATH:
+                    if (data[21:16] !== in_record[5:0])
+                        fail($sformatf("cut path record %0d: path number %0d at beat %0d",
+                                       record_count[kind], data[21:16], in_record));
+                default:
+                    if (data[63] !== closing[63] || data[61:48] !== closing[61:48])
+                        fail($sformatf("cut Doppler record %0d: tag %h, expected %h",
+                                       record_count[kind], data[63:48], closing[63:48]));
+            endcase
+            cuts[kind]++;
+            record_count[kind]++;
+            position[kind] = next_record(kind, index);
+            record_start[kind] = position[kind];
+            return;
+        end
+
+        mismatches[kind]++;
+        fail($sformatf("%s beat %0d (record %0d, beat %0d) at cycle %0d: expected %0d %h, got %0d %h",
+                       kind_name(kind), index, record_count[kind], in_record, cycle,
+                       beat[64], beat[63:0], last, data));
+        position[kind]++;
+        if (beat[64]) begin
+            record_count[kind]++;
+            record_start[kind] = position[kind];
+        end
+    endtask
+
+    task automatic observe_beat(input int kind, input logic last, input logic [63:0] data);
+        if (kind > KIND_DOP) begin
+            fail($sformatf("beat of kind %0d at cycle %0d", kind, cycle));
+            return;
+        end
+        accepted[kind]++;
+        observed_beats[kind]++;
+        if (last) begin
+            if (kind == KIND_SNAP && observed_records[kind] == 0) begin
+                observed_first_length = observed_beats[kind];
+                observed_first_last = data;
+                observed_first_cycle = cycle;
+            end
+            observed_records[kind]++;
+            observed_beats[kind] = 0;
+        end
+    endtask
+
+    task automatic check_counts();
+        for (int k = 0; k < 3; k++)
+            if (position[k] < expected[k].size())
+                fail($sformatf("%s: %0d of %0d expected beats received",
+                               kind_name(k), position[k], expected[k].size()));
+        $display("mismatched beats: snapshot %0d, path %0d, Doppler %0d",
+                 mismatches[KIND_SNAP], mismatches[KIND_PATH], mismatches[KIND_DOP]);
+        $display("records: snapshot %0d/%0d, path %0d/%0d, Doppler %0d/%0d beats, %0d beyond the case",
+                 position[KIND_SNAP], expected[KIND_SNAP].size(),
+                 position[KIND_PATH], expected[KIND_PATH].size(),
+                 position[KIND_DOP], expected[KIND_DOP].size(),
+                 extra[KIND_SNAP] + extra[KIND_PATH] + extra[KIND_DOP]);
+    endtask
+
+    // ========================================================================
+    // Cycle engine
+    // ========================================================================
+    // Inputs are driven and outputs sampled at the falling edge of clk, away
+    // from the active edge, so that netlists without delays see no race.
+
+    int  cycle = 0;
+    int  stim_mode = STIM_IDLE;
+    int  stim_line = 0;
+    int  stim_end = 0;
+    int  synth_len = SWEEP_LEN;
+    int  synth_index = 0;
+    int  synth_start_cycle = 0;
+    int  synth_lead = 0;
+    bit  synth_early = 1'b0;
+    int  ready_mode = READY_HIGH;
+    bit  ready_hold = 1'b0;
+    int  stall_left = 0;
+    int  next_event = 0;
+    bit  aligned = 1'b0;
+    int  sample_cycle [$];
+    int  long_stall_period = -1;
+    int  allowance_period = -1;
+    int  random_stall_last = -1;
+
+    bit  beat_waiting = 1'b0;
+    int  beat_first_cycle = 0;
+
+    int  event_queue_width [$];
+    logic [127:0] event_queue_value [$];
+    event ring_event_start;
+
+    function automatic int current_period();
+        if (!aligned)
+            return -1;
+        return sample_cycle.size() / meta_value("code_len");
+    endfunction
+
+    function automatic int current_chip();
+        if (!aligned)
+            return -1;
+        return sample_cycle.size() % meta_value("code_len");
+    endfunction
+
+    // rec_ready for the cycle: short random stretches in most periods, the
+    // stall allowance once in the first unloading period, which has the least
+    // room, and two whole periods late in the case
+    function automatic logic stall_ready();
+        int period;
+        int chip;
+
+        period = current_period();
+        chip = current_chip();
+        if (ready_hold)
+            return 1'b0;
+        if (stall_left > 0) begin
+            stall_left--;
+            return 1'b0;
+        end
+        if (period < 0)
+            return 1'b1;
+        if (period == long_stall_period && chip == meta_value("code_len") / 2 && !overload) begin
+            overload = 1'b1;
+            stall_left = 2 * meta_value("code_len") - 1;
+            $display("stall of %0d cycles from cycle %0d, period %0d", stall_left + 1, cycle, period);
+            return 1'b0;
+        end
+        if (period == allowance_period && chip == 2 * meta_value("code_len") / 5 && random_stall_last != period) begin
+            random_stall_last = period;
+            stall_left = STALL_ALLOWANCE - 1;
+            $display("stall of %0d cycles from cycle %0d, period %0d", STALL_ALLOWANCE, cycle, period);
+            return 1'b0;
+        end
+        if ((period < allowance_period - 1 || period > allowance_period + 1) && period < long_stall_period
+                && $urandom_range(0, 99) == 0) begin
+            stall_left = $urandom_range(0, 7);
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    task automatic drive_sample(input logic valid, input logic mark, input logic [15:0] data);
+        smp_valid = valid;
+        smp_mark = mark;
+        smp_data = data;
+        if (valid && rst_n) begin
+            if (!aligned && mark)
+                aligned = 1'b1;
+            if (aligned)
+                sample_cycle.push_back(cycle);
+        end
+    endtask
+
+    always @(negedge clk) begin : engine
+        logic        valid;
+        logic        last;
+        logic [1:0]  kind;
+        logic [63:0] data;
+        logic        ready;
+        logic [17:0] line;
+
+        cycle++;
+
+        // outputs of the cycle
+        valid = rec_valid;
+        last = rec_last;
+        kind = rec_kind;
+        data = rec_data;
+        if (valid && !beat_waiting)
+            beat_first_cycle = cycle;
+
+        // recorder
+        if (ready_mode == READY_STALLS)
+            ready = stall_ready();
+        else
+            ready = !ready_hold;
+        rec_ready = ready;
+
+        if (valid === 1'b1 && ready && rst_n) begin
+            accept_cycles.push_back(cycle);
+            if (check_mode == CHECK_COMPARE)
+                compare_beat(int'(kind), last, data, beat_first_cycle);
+            else if (check_mode == CHECK_OBSERVE)
+                observe_beat(int'(kind), last, data);
+        end
+        beat_waiting = (valid === 1'b1) && !ready && rst_n;
+
+        // samples
+        case (stim_mode)
+            STIM_CASE: begin
+                line = stim[stim_line];
+                drive_sample(line[17], line[16], line[15:0]);
+                while (next_event < event_line.size() && event_line[next_event] <= stim_line) begin
+                    event_queue_width.push_back(event_width[next_event]);
+                    event_queue_value.push_back(event_value[next_event]);
+                    next_event++;
+                    -> ring_event_start;
+                end
+                stim_line++;
+                if (stim_line >= stim_end)
+                    stim_mode = STIM_IDLE;
+            end
+            STIM_SYNTH: begin
+                if (synth_index == synth_lead)
+                    synth_start_cycle = cycle;
+                if (synth_index < synth_lead)
+                    drive_sample(synth_index == synth_lead - 1 && synth_early, synth_early, 16'($urandom));
+                else
+                    drive_sample(1'b1, (synth_index - synth_lead) % synth_len == 0, 16'($urandom));
+                synth_index++;
+            end
+            default:
+                drive_sample(1'b0, 1'b0, 16'h0000);
+        endcase
+    end
+
+    task automatic start_case_stim(input int first, input int last_line);
+        aligned = 1'b0;
+        sample_cycle.delete();
+        next_event = 0;
+        while (next_event < event_line.size() && event_line[next_event] < first)
+            next_event++;
+        stim_line = first;
+        stim_end = last_line;
+        stim_mode = STIM_CASE;
+    endtask
+
+    task automatic clk_cycles(input int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    // ========================================================================
+    // Port rules
+    // ========================================================================
+
+    bit checks_on = 1'b0;
+
+    property beat_held;
+        @(posedge clk) disable iff (!rst_n || !checks_on)
+            rec_valid && !rec_ready |=> rec_valid && $stable(rec_data) && $stable(rec_kind) && $stable(rec_last);
+    endproperty
+
+    a_beat_held: assert property (beat_held)
+        else fail("rec_valid beat changed before rec_ready took it");
+
+    a_valid_in_reset: assert property (@(posedge clk) checks_on && !rst_n |-> !rec_valid)
+        else fail("rec_valid high while rst_n is low");
+
+    a_kind_legal: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                                   rec_valid |-> rec_kind != 2'd3 && !$isunknown({rec_kind, rec_last, rec_data}))
+        else fail("rec_valid beat with kind 3 or unknown bits");
+
+    a_ring_out_in_reset: assert property (@(posedge ring_clk) checks_on && !ring_rst_n |-> !ring_out)
+        else fail("ring_out high while ring_rst_n is low");
+
+    a_ring_out_known: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !checks_on)
+                                       !$isunknown(ring_out))
+        else fail("ring_out unknown");
+
+    // The reset rules are also checked between the edges, once the reset has
+    // been low at an edge, so that a reset that falls at this instant is no race.
+    bit rst_low_at_edge = 1'b0;
+    bit ring_rst_low_at_edge = 1'b0;
+
+    always @(posedge clk)
+        rst_low_at_edge <= !rst_n;
+
+    always @(posedge ring_clk)
+        ring_rst_low_at_edge <= !ring_rst_n;
+
+    always @(negedge clk)
+        if (checks_on && rst_low_at_edge && !rst_n && rec_valid !== 1'b0)
+            fail("rec_valid not low while rst_n is low");
+
+    always @(negedge ring_clk)
+        if (checks_on && ring_rst_low_at_edge && !ring_rst_n && ring_out !== 1'b0)
+            fail("ring_out not low while ring_rst_n is low");
+
+    // ========================================================================
+    // Configuration ring
+    // ========================================================================
+
+    int           ring_select = RING_RESET_SELECT;
+    logic [127:0] ring_shadow [16];
+
+    function automatic int segment_bits(input int select);
+        case (select)
+            SEL_CTRL:   return 64;
+            SEL_RESP:   return 90;
+            SEL_CODE:   return 26;
+            SEL_STATUS: return 64;
+            default:    return 1;
+        endcase
+    endfunction
+
+    task automatic ring_forget();
+        ring_select = RING_RESET_SELECT;
+    endtask
+
+    int reset_len = 1023;
+
+    // rst_n returns the settings on the clk side to their reset values.
+    task automatic settings_reset();
+        ring_shadow[SEL_CTRL] = 128'({CTRL_RESET_HIGH, 10'(reset_len)});
+        ring_shadow[SEL_RESP] = 128'd256 << 40;
+    endtask
+
+    task automatic ring_shift_in(input int count, input logic [127:0] value, output logic [127:0] seen);
+        seen = '0;
+        for (int i = 0; i < count; i++) begin
+            @(negedge ring_clk);
+            seen[i] = ring_out;
+            ring_shift = 1'b1;
+            ring_in = value[i];
+        end
+        @(negedge ring_clk);
+        ring_shift = 1'b0;
+        ring_in = 1'b0;
+    endtask
+
+    task automatic ring_pulse_update();
+        ring_update = 1'b1;
+        @(negedge ring_clk);
+        ring_update = 1'b0;
+    endtask
+
+    task automatic ring_note_write(input int width, input logic [127:0] value);
+        int           data_bits;
+        logic [127:0] data;
+
+        data_bits = width - 4;
+        if (data_bits != segment_bits(ring_select))
+            fail($sformatf("ring write of %0d bits while segment %0d (%0d bits) is selected",
+                           width, ring_select, segment_bits(ring_select)));
+        data = value & ((128'd1 << data_bits) - 128'd1);
+        if (ring_select == SEL_CTRL)
+            data[14] = 1'b0;
+        if (ring_select != SEL_STATUS)
+            ring_shadow[ring_select] = data;
+        ring_select = int'(value[data_bits +: 4]);
+    endtask
+
+    // One write: shift, update, then a fixed wait that covers the handshake
+    task automatic ring_write(input int width, input logic [127:0] value, output logic [127:0] seen);
+        ring_shift_in(width, value, seen);
+        ring_pulse_update();
+        ring_note_write(width, value);
+        repeat (ring_wait) @(negedge ring_clk);
+    endtask
+
+    // Select another segment and leave the current one as it was written.
+    function automatic logic [127:0] reselect(input int select);
+        int bits = segment_bits(ring_select);
+        return ring_shadow[ring_select] | (128'(select) << bits);
+    endfunction
+
+    task automatic read_status(output logic [63:0] status);
+        logic [127:0] seen;
+
+        ring_write(segment_bits(ring_select) + 4, reselect(SEL_STATUS), seen);
+        ring_write(68, 128'(SEL_CTRL) << 64, seen);
+        status = seen[63:0];
+    endtask
+
+    task automatic print_status(input string label, input logic [63:0] status);
+        $display("STATUS %s: %h (rst seen %0d/%0d, lost %0d, mark_err %0d, cut %0d, aligned %0d, pass_max %0d, paths %0d)",
+                 label, status, status[ST_CLK_RST_SEEN], status[ST_RING_RST_SEEN],
+                 status[ST_UPDATE_LOST], status[ST_MARK_ERR], status[ST_CUT],
+                 status[ST_ALIGNED], status[17:12], status[59:54]);
+    endtask
+
+    task automatic expect_bit(input logic [63:0] status, input int bit_index, input logic value,
+                              input string label);
+        if (status[bit_index] !== value)
+            fail($sformatf("STATUS %s: bit %0d is %b, expected %b", label, bit_index,
+                           status[bit_index], value));
+    endtask
+
+    initial begin : event_agent
+        logic [127:0] seen;
+        forever begin
+            @(ring_event_start);
+            while (event_queue_width.size() != 0) begin
+                $display("ring write of %0d bits at stimulus line %0d, cycle %0d",
+                         event_queue_width[0], stim_line, cycle);
+                ring_write(event_queue_width[0], event_queue_value[0], seen);
+                void'(event_queue_width.pop_front());
+                void'(event_queue_value.pop_front());
+            end
+        end
+    end
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    task automatic reset_both(input real length_ns);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        ring_forget();
+        settings_reset();
+        repeat (8) @(negedge ring_clk);
+        clk_cycles(8);
+    endtask
+
+    task automatic pulse_rst(input real length_ns);
+        rst_n = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+        settings_reset();
+    endtask
+
+    // ========================================================================
+    // Sequences
+    // ========================================================================
+
+    task automatic configure(input string label);
+        logic [127:0] seen;
+        logic [63:0]  status;
+
+        foreach (ring_width[i])
+            ring_write(ring_width[i], ring_value[i], seen);
+        read_status(status);
+        print_status(label, status);
+        expect_bit(status, ST_UPDATE_LOST, 1'b0, label);
+        expect_bit(status, ST_ALIGNED, 1'b0, label);
+        clk_cycles(meta_value("settle_cycles"));
+    endtask
+
+    task automatic wait_stim();
+        wait (stim_mode == STIM_IDLE);
+        clk_cycles(200);
+    endtask
+
+    task automatic closing_status(input string label, output logic [63:0] status);
+        read_status(status);
+        print_status(label, status);
+        expect_bit(status, ST_UPDATE_LOST, 1'b0, label);
+        expect_bit(status, ST_ALIGNED, 1'b1, label);
+        expect_bit(status, ST_LOAD_BUSY, 1'b0, label);
+        expect_bit(status, ST_CLK_RST_SEEN, 1'b0, label);
+        expect_bit(status, ST_RING_RST_SEEN, 1'b0, label);
+        if (position[KIND_SNAP] > 0)
+            expect_bit(status, ST_MARK_ERR, expected[KIND_SNAP][position[KIND_SNAP] - 1][14], label);
+        expect_bit(status, ST_CUT, cut_expected || overload, label);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Figures of the workload
+    // ------------------------------------------------------------------------
+
+    task automatic report_figures(input logic [63:0] status);
+        int length;
+        int from_cycle;
+        int best;
+        int head;
+
+        length = meta_value("code_len");
+
+        // busiest window of 1,023 cycles from the first unloading period on
+        if (sample_cycle.size() <= 8 * length) begin
+            fail("the case ends before the first unloading period");
+            from_cycle = 1 << 30;
+        end else
+            from_cycle = sample_cycle[8 * length];
+        best = 0;
+        head = 0;
+        foreach (accept_cycles[i]) begin
+            if (accept_cycles[i] < from_cycle)
+                continue;
+            if (head < i)
+                head = i;
+            while (head + 1 < accept_cycles.size() && accept_cycles[head + 1] < accept_cycles[i] + 1023)
+                head++;
+            if (head - i + 1 > best)
+                best = head - i + 1;
+        end
+        $display("FIGURE beats_per_1023_cycles %0d", best);
+        if (best < 800)
+            fail($sformatf("%0d beats in the busiest 1,023 cycles, fewer than 800", best));
+
+        // bin latency
+        if (latency_count == 0)
+            fail("no snapshot beat measured for the bin latency");
+        else begin
+            $display("bin latency from smp_data to rec_data: %0d cycles over %0d beats (status beat %0d)",
+                     latency_max, latency_count, status_latency_max);
+            if (latency_min != latency_max)
+                fail($sformatf("bin latency varies from %0d to %0d cycles", latency_min, latency_max));
+            if (READER_LATENCY < 0)
+                fail("reader latency is not set, so bin_latency_cycles cannot be given");
+            else begin
+                $display("FIGURE bin_latency_cycles %0d", latency_max - READER_LATENCY);
+                if (latency_max - READER_LATENCY != 13)
+                    fail($sformatf("bin latency is %0d cycles, 13 expected", latency_max - READER_LATENCY));
+            end
+        end
+
+        $display("FIGURE pass_cycles %0d", status[17:12]);
+        if (status[17:12] == 0)
+            fail("STATUS pass_max is 0 after a run with paths");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Plain case against the model
+    // ------------------------------------------------------------------------
+
+    task automatic run_compare();
+        logic [63:0] status;
+
+        configure("after configuration");
+        reset_checker(CHECK_COMPARE);
+        start_case_stim(0, stim.size());
+        wait_stim();
+        check_counts();
+        closing_status("at the end", status);
+        if (figures)
+            report_figures(status);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Recorder stalls
+    // ------------------------------------------------------------------------
+
+    task automatic run_stalls();
+        logic [63:0] status;
+
+        if (meta_value("periods") < 19)
+            fail("the stall run needs a case of at least 19 periods");
+        allowance_period = 8;
+        long_stall_period = 15;
+        configure("after configuration");
+        reset_checker(CHECK_COMPARE);
+        ready_mode = READY_STALLS;
+        start_case_stim(0, stim.size());
+        wait_stim();
+        ready_mode = READY_HIGH;
+        check_counts();
+        $display("cut records: snapshot %0d, path %0d, Doppler %0d; whole records after the overload: %0d/%0d/%0d",
+                 cuts[KIND_SNAP], cuts[KIND_PATH], cuts[KIND_DOP], whole_after_overload[KIND_SNAP],
+                 whole_after_overload[KIND_PATH], whole_after_overload[KIND_DOP]);
+        if (!overload)
+            fail("the long stall never started");
+        if (cuts[KIND_SNAP] == 0)
+            fail("a stall of two periods cut no snapshot record");
+        if (whole_after_overload[KIND_SNAP] == 0 || whole_after_overload[KIND_PATH] == 0)
+            fail("no whole snapshot and path record after the long stall");
+        closing_status("at the end", status);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    // Ring reset alone in mid-traffic, at its minimum length. Shifts and an
+    // update are offered while it is low, and a write starts in the first
+    // ring_clk cycle after it.
+    task automatic ring_reset_in_traffic();
+        logic [127:0] seen;
+        logic [127:0] probe;
+        logic [63:0]  status;
+        realtime      fall;
+
+        @(posedge ring_clk);
+        #(ring_ns / 4.0);
+        fall = $realtime;
+        ring_rst_n = 1'b0;
+        ring_shift = 1'b1;
+        ring_in = 1'b1;
+        repeat (2) @(negedge ring_clk);
+        ring_update = 1'b1;
+        @(negedge ring_clk);
+        ring_update = 1'b0;
+        #(fall + RESET_NS - ring_ns / 2.0 - $realtime);
+        ring_shift = 1'b0;
+        ring_in = 1'b0;
+        #(fall + RESET_NS - $realtime);
+        ring_rst_n = 1'b1;
+        ring_forget();
+
+        // The first shift after the release is taken at the third ring_clk
+        // edge. Two 1s go ahead of the CTRL rewrite at the first two edges, and
+        // the first of them would reach ring_out at the last edge if taken.
+        probe = (reselect(SEL_STATUS) << 2) | 128'd3;
+        ring_shift_in(70, probe, seen);
+        if (seen[68:0] != '0)
+            fail($sformatf("ring held %h after reset: a shift during ring_rst_n was taken", seen[68:0]));
+        if (seen[69] !== 1'b0)
+            fail("shift at the second ring_clk edge after ring_rst_n was taken");
+        ring_pulse_update();
+        ring_note_write(68, probe >> 2);
+        repeat (ring_wait) @(negedge ring_clk);
+        ring_write(68, 128'(SEL_CTRL) << 64, seen);
+        status = seen[63:0];
+        print_status("after ring_rst_n", status);
+        expect_bit(status, ST_RING_RST_SEEN, 1'b1, "after ring_rst_n");
+        expect_bit(status, ST_CLK_RST_SEEN, 1'b0, "after ring_rst_n");
+        expect_bit(status, ST_UPDATE_LOST, 1'b0, "after ring_rst_n");
+        expect_bit(status, ST_ALIGNED, 1'b1, "after ring_rst_n");
+    endtask
+
+    // rst_n alone in mid-traffic, with an update offered once the ring side
+    // must have seen the reset. rst_n rises a quarter period after an edge of
+    // clk, so the first sample is taken at the third edge after it. A sample
+    // with a mark goes one edge earlier, and a mark that it took would put a
+    // mark error into snapshot 0 or move period 0 by one chip.
+    task automatic clk_reset_in_traffic();
+        logic [127:0] seen;
+        logic [127:0] write;
+        logic [63:0]  status;
+        int           first_end;
+
+        write = {60'd0, 4'(SEL_CTRL), CTRL_RESET_HIGH, 10'(SWEEP_LEN)};
+        ring_shift_in(68, write, seen);
+        @(posedge clk);
+        #(clk_ns / 4.0);
+        rst_n = 1'b0;
+        settings_reset();
+        fork
+            begin
+                repeat (int'($ceil(RESET_NS / clk_ns))) @(posedge clk);
+                #(clk_ns / 4.0);
+                stim_mode = STIM_IDLE;
+                rst_n = 1'b1;
+                synth_len = reset_len;
+                synth_lead = 2;
+                synth_early = 1'b1;
+                synth_index = 0;
+                aligned = 1'b0;
+                sample_cycle.delete();
+                reset_checker(CHECK_OBSERVE);
+                stim_mode = STIM_SYNTH;
+            end
+            begin
+                repeat (3) @(posedge ring_clk);
+                @(negedge ring_clk);
+                ring_pulse_update();
+            end
+        join
+        repeat (ring_wait) @(negedge ring_clk);
+
+        read_status(status);
+        print_status("after rst_n", status);
+        expect_bit(status, ST_CLK_RST_SEEN, 1'b1, "after rst_n");
+        expect_bit(status, ST_RING_RST_SEEN, 1'b0, "after rst_n");
+        expect_bit(status, ST_UPDATE_LOST, 1'b1, "after rst_n");
+
+        wait (synth_index >= 2 * reset_len + 200);
+        stim_mode = STIM_IDLE;
+        synth_lead = 0;
+        synth_early = 1'b0;
+        first_end = observed_first_cycle - synth_start_cycle;
+        if (observed_records[KIND_SNAP] == 0)
+            fail("no snapshot record after rst_n");
+        else begin
+            if (observed_first_length != reset_len / 2 + 1)
+                fail($sformatf("first snapshot after rst_n has %0d beats, %0d for the reset code length",
+                               observed_first_length, reset_len / 2 + 1));
+            if (observed_first_last[31:16] !== 16'd0)
+                fail($sformatf("first snapshot after rst_n is number %0d", observed_first_last[31:16]));
+            if (observed_first_last[14] !== 1'b0)
+                fail("snapshot 0 after rst_n has mark_err: the sample at the second clk edge was taken");
+            if (observed_first_last[13] !== 1'b0)
+                fail("snapshot 0 after rst_n is marked clean");
+            if (first_end >= reset_len + 200)
+                fail($sformatf("snapshot 0 ends %0d cycles after the sample at the third clk edge: that sample was not taken",
+                               first_end));
+            $display("snapshot 0 after rst_n ends %0d cycles after its first sample", first_end);
+        end
+        reset_checker(CHECK_OFF);
+    endtask
+
+    // An update at the second or the third ring_clk edge after ring_rst_n
+    // rises. The chain then holds its reset value, CTRL with all bits 0, so a
+    // taken update sets the code length to its lower limit of 63 chips.
+    task automatic ring_first_update(input int edge_number);
+        pulse_rst(RESET_NS);
+        clk_cycles(8);
+        @(posedge ring_clk);
+        #(ring_ns / 4.0);
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        ring_rst_n = 1'b1;
+        ring_forget();
+        repeat (edge_number) @(negedge ring_clk);
+        ring_pulse_update();
+        repeat (ring_wait + 4) @(negedge ring_clk);
+        if (edge_number == 3)
+            ring_shadow[SEL_CTRL] = '0;
+        observe_code_length();
+        if (edge_number == 3 && !(observed_records[KIND_SNAP] != 0 && observed_first_length == 32))
+            fail($sformatf("update at the third ring_clk edge after ring_rst_n: first snapshot of %0d beats, 32 expected",
+                           observed_first_length));
+        if (edge_number != 3 && observed_records[KIND_SNAP] != 0)
+            fail($sformatf("update at ring_clk edge %0d after ring_rst_n was taken", edge_number));
+        reset_checker(CHECK_OFF);
+    endtask
+
+    // Samples of a SWEEP_LEN code with a mark every SWEEP_LEN, from an
+    // unaligned block; the first snapshot record shows the code length.
+    task automatic observe_code_length();
+        reset_checker(CHECK_OBSERVE);
+        aligned = 1'b0;
+        sample_cycle.delete();
+        synth_len = SWEEP_LEN;
+        synth_index = 0;
+        stim_mode = STIM_SYNTH;
+        clk_cycles(2 * SWEEP_LEN + 80);
+        stim_mode = STIM_IDLE;
+        clk_cycles(2);
+    endtask
+
+    // One reset in one cycle of a CTRL transfer. The write sets the code
+    // length to SWEEP_LEN, so the outcome shows in the length of the first
+    // snapshot record: SWEEP_LEN/2 + 1 beats if the write landed, none within
+    // the window if it was dropped. Anything else is a corrupted transfer.
+    int sweep_taken;
+    int sweep_dropped;
+
+    task automatic sweep_point(input bit ring_side, input int offset);
+        logic [127:0] seen;
+        logic [127:0] write;
+
+        pulse_rst(RESET_NS);
+        clk_cycles(8);
+        write = {60'd0, 4'(SEL_CTRL), CTRL_RESET_HIGH, 10'(SWEEP_LEN)};
+        ring_shift_in(68, write, seen);
+        ring_update = 1'b1;
+        fork
+            begin
+                @(negedge ring_clk);
+                ring_update = 1'b0;
+            end
+            begin
+                @(posedge ring_clk);
+                if (ring_side) begin
+                    repeat (offset) @(posedge ring_clk);
+                    #(ring_ns / 4.0);
+                    ring_rst_n = 1'b0;
+                    #(RESET_NS);
+                    ring_rst_n = 1'b1;
+                end else begin
+                    @(posedge clk);
+                    repeat (offset) @(posedge clk);
+                    #(clk_ns / 4.0);
+                    rst_n = 1'b0;
+                    #(RESET_NS);
+                    rst_n = 1'b1;
+                end
+            end
+        join
+        ring_select = SEL_CTRL;
+        ring_shadow[SEL_CTRL] = write[63:0];
+        repeat (ring_wait + 4) @(negedge ring_clk);
+        clk_cycles(8);
+
+        observe_code_length();
+        if (observed_records[KIND_SNAP] == 0)
+            sweep_dropped++;
+        else if (observed_first_length == SWEEP_LEN / 2 + 1 && observed_first_last[31:16] === 16'd0)
+            sweep_taken++;
+        else
+            fail($sformatf("%s reset %0d cycles into a CTRL transfer: first snapshot of %0d beats, number %0d",
+                           ring_side ? "ring" : "clk", offset, observed_first_length,
+                           observed_first_last[31:16]));
+        reset_checker(CHECK_OFF);
+    endtask
+
+    task automatic run_resets();
+        logic [63:0] status;
+        int          ring_points;
+        int          clk_points;
+
+        // ring reset alone, records still compared
+        configure("after configuration");
+        reset_checker(CHECK_COMPARE);
+        start_case_stim(0, stim.size());
+        wait (stim_line >= stim.size() / 3);
+        ring_reset_in_traffic();
+        wait_stim();
+        check_counts();
+        closing_status("after the first pass", status);
+
+        // rst_n alone in mid-traffic, then a sample in its first cycle after
+        reset_checker(CHECK_OFF);
+        start_case_stim(0, stim.size());
+        wait (stim_line >= stim.size() / 2);
+        clk_reset_in_traffic();
+
+        // resets in each cycle of a transfer
+        sweep_taken = 0;
+        sweep_dropped = 0;
+        ring_points = 10;
+        clk_points = int'(10.0 * ring_ns / clk_ns) + 2;
+        for (int offset = 0; offset < ring_points; offset++)
+            sweep_point(1'b1, offset);
+        $display("ring_rst_n in %0d cycles of a transfer: %0d landed, %0d dropped",
+                 ring_points, sweep_taken, sweep_dropped);
+        sweep_taken = 0;
+        sweep_dropped = 0;
+        for (int offset = 0; offset < clk_points; offset++)
+            sweep_point(1'b0, offset);
+        $display("rst_n in %0d cycles of a transfer: %0d landed, %0d dropped",
+                 clk_points, sweep_taken, sweep_dropped);
+
+        // first update allowed after ring_rst_n, and one edge earlier
+        ring_first_update(2);
+        ring_first_update(3);
+
+        // both resets at minimum length, then the case again from the start
+        reset_both(RESET_NS);
+        read_status(status);
+        print_status("after both resets", status);
+        configure("after reconfiguration");
+        reset_checker(CHECK_COMPARE);
+        start_case_stim(0, stim.size());
+        wait_stim();
+        check_counts();
+        closing_status("at the end", status);
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    // Time of the run with a margin of one half, so that a hang ends soon
+    function automatic real estimate_us();
+        real ring_total;
+        real stim_total;
+        real sweep_total;
+        real total;
+
+        ring_total = 0.0;
+        for (int i = 0; i < ring_width.size(); i++)
+            ring_total += (ring_width[i] + 3 + ring_wait) * ring_ns;
+        ring_total += 4 * (70 + ring_wait) * ring_ns;
+        stim_total = (meta_value("settle_cycles") + stim.size() + 400) * clk_ns;
+        sweep_total = 80 * ((80 + ring_wait + 12) * ring_ns + (2 * SWEEP_LEN + 140) * clk_ns + 3 * RESET_NS);
+        case (test_name)
+            "resets": total = 2 * ring_total + 3 * stim_total + sweep_total
+                              + (2 * reset_len + 300) * clk_ns + 8 * (70 + ring_wait) * ring_ns;
+            default:  total = ring_total + stim_total;
+        endcase
+        return 1.5 * total / 1000.0 + 20.0;
+    endfunction
+
+    initial begin : main
+        wait (started);
+        void'($urandom(seed));
+        for (int i = 0; i < 16; i++)
+            ring_shadow[i] = '0;
+        ring_wait = int'($ceil((10.0 * clk_ns + 10.0 * ring_ns) / ring_ns));
+        $display("run %s, case %s: clk %0.2f ns, ring_clk %0.2f ns, %0d ring cycles after an update",
+                 test_name, case_name, clk_ns, ring_ns, ring_wait);
+
+        load_case();
+        if (errors != 0)
+            finish_run();
+        else begin
+            reset_len = 4 * meta_value("taps") - 1;
+            settings_reset();
+            if (watchdog_us == 0.0)
+                watchdog_us = estimate_us();
+            $display("watchdog at %0.0f us", watchdog_us);
+            watchdog_set = 1'b1;
+
+            // Both resets start low together for the minimum length.
+            #(RESET_NS);
+            rst_n = 1'b1;
+            ring_rst_n = 1'b1;
+            checks_on = 1'b1;
+            repeat (8) @(negedge ring_clk);
+            clk_cycles(8);
+
+            case (test_name)
+                "compare": run_compare();
+                "stalls":  run_stalls();
+                "resets":  run_resets();
+                default:   fail($sformatf("unknown test %s", test_name));
+            endcase
+
+            $display("run ends at %0.1f us, cycle %0d", $realtime / 1000.0, cycle);
+            finish_run();
+        end
+    end
+
+endmodule

@@ -17,6 +17,8 @@ is configured and read through a serial register ring on its own clock,
 they are hardened and verified on their own, so their ports are given here
 too. The function behind the ports is that of the specification,
 sections 3 and 5, and this document uses its symbols (L, P, W, S and q).
+The build has 168 taps a partition (``TAPS`` = 168), so codes are 63 to 671
+chips long.
 
 2 Clocks and resets
 ===================
@@ -206,9 +208,9 @@ STATUS is set as well.
    Doppler           end of its unloading period            the next window bin, with ``cut`` = 1
    ================  =====================================  ==============================================
 
-At L = 1,023 the recorder may hold ``rec_ready`` low for up to 150 cycles in
-any period without a cut, and at L = 511 for up to 58 (the block
-specification, section 9.1).
+At L = 671, the longest code of the build, the recorder may hold
+``rec_ready`` low for up to 84 cycles in any period without a cut, and at
+L = 511 for up to 54 (the block specification, section 9.1).
 
 7 Configuration ring
 ====================
@@ -319,13 +321,14 @@ The fields of CODE are these.
 
 .. table:: CODE fields
 
-   =========  ==========  =================================
+   =========  ==========  ==================================================
    Bits       Field       Function
-   =========  ==========  =================================
+   =========  ==========  ==================================================
    [15:0]     data        code word, bit k for code k
-   [23:16]    address     word t, the tap
+   [23:16]    address     word t, the tap. Words from TAPS (168) up are
+                          stored but never used as weights.
    [25:24]    partition   p, 0 to 3
-   =========  ==========  =================================
+   =========  ==========  ==================================================
 
 The fields of STATUS are these.
 
@@ -435,7 +438,7 @@ follows.
                                                          The Doppler reader is never cut and keeps priority.
    beats of different kinds ready together               snapshot, then path, then Doppler. A beat already
                                                          offered stays until taken.
-   recorder stall                                        up to 150 cycles a period at L = 1,023 costs nothing.
+   recorder stall                                        up to 84 cycles a period at L = 671 costs nothing.
                                                          Longer stalls cut records at their deadlines
                                                          (section 6.3).
    window start and a moving direct path                 w0 is fixed for a set at its period with q = 0, so the

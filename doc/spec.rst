@@ -20,20 +20,23 @@ valid/ready stream to the recorder.
 
 The sizing parameter ``TAPS`` (taps per partition) is defined once, as the
 macro ``CSR_TAPS`` in ``rtl/csr_params.vh``, and is never overridden at an
-instance. The build uses ``TAPS`` = 256.
+instance. The build uses ``TAPS`` = 168, which section 12.1 derives.
 
 The quantities below follow from ``TAPS`` and the code length L.
 
 .. table:: Derived sizes
 
    ==================  ===========================  ==================
-   Quantity            Rule                         L = 1,023
+   Quantity            Rule                         L = 671
    ==================  ===========================  ==================
-   L                   63 to 4 x TAPS - 1           1,023
-   Paths P             floor((L + 1) / 32)          32
-   Doppler window W    floor((L + 1) / 4) bins      256
-   Snapshot beats S    floor(L / 2) + 1             512
+   L                   63 to 4 x TAPS - 1           671
+   Paths P             floor((L + 1) / 32)          21
+   Doppler window W    floor((L + 1) / 4) bins      168
+   Snapshot beats S    floor(L / 2) + 1             336
    ==================  ===========================  ==================
+
+The snapshot bins 0 to 4 x ``TAPS`` - 1 (0 to 671) form 4 x ``TAPS`` / 16 =
+42 blocks of 16 bins.
 
 2 Clocks, resets and modes
 ==========================
@@ -125,10 +128,10 @@ Bin b of snapshot n uses the weights, active taps and L of period n.
 
 A CTRL write with ``load`` = 1 starts a background load of code
 ``code_sel`` into the shadow weights of all four partitions. The load reads
-all 256 words once, one a cycle. The new weights are used from the first
-period that starts after the load ends, or at once while unaligned. A code
-write that arrives during a load waits until the load ends, so the load
-reads the old word.
+all 256 words once, one a cycle, and words from ``TAPS`` (168) up are read
+but not used. The new weights are used from the first period that starts
+after the load ends, or at once while unaligned. A code write that arrives
+during a load waits until the load ends, so the load reads the old word.
 
 3.5 Snapshot buffer and block maxima
 ------------------------------------
@@ -137,10 +140,11 @@ Snapshot n is written into half n mod 2 of the snapshot buffer. Bin b lies
 in bank b mod 4 at address b div 4, as the word {bI[15:0], bQ[15:0]}. Bins
 at or above L are never written and keep older contents.
 
-The combiner keeps, for each block j (bins 16j to 16j + 15), the largest
-power of a bin written in this snapshot and its position (0 to 15). A bin
-replaces the maximum only if its power is strictly greater, so ties go to the
-lower bin. At the start of a snapshot all 64 maxima are 0 with position 0.
+The combiner keeps, for each block j (bins 16j to 16j + 15, j = 0 to 41),
+the largest power of a bin written in this snapshot and its position (0 to
+15). A bin replaces the maximum only if its power is strictly greater, so
+ties go to the lower bin. At the start of a snapshot all 42 maxima are 0
+with position 0.
 
 3.6 Path extraction
 -------------------
@@ -174,9 +178,12 @@ A pass is started only while at least 24 bins of period n + 1 remain to be
 written, so that no pass overlaps snapshot n + 2. If a pass could not start
 for that reason, the path record of snapshot n carries the ``ext_cut`` flag.
 
-The extractor starts when the output reader and the Doppler reader have
-finished with snapshot n, and at the latest when the writer reaches bin
-L - 8 - 22 x P of period n + 1.
+The extractor starts once the Doppler reader has finished with snapshot n
+and, in addition, either the output reader has finished with it or the
+writer has reached bin L - 8 - 22 x P of period n + 1. The extractor always
+waits for the Doppler reader, because the reader's finish is bounded and
+never depends on the recorder, and a bin that the extractor changes before
+the reader has read it would change the Doppler record.
 
 3.7 Doppler tracking loop
 -------------------------
@@ -535,11 +542,11 @@ A valid bit travels beside every stage. A cycle with ``smp_valid`` low holds
 the delay line and the bin counter, and the bin of every valid sample is
 still written exactly 12 edges after edge 1.
 
-At ``TAPS`` = 256 each partition sums 256 taps, which takes eight adder
-levels, two in each of edges 5 to 8. At ``TAPS`` = 128 there are seven
-levels. The stage registers stay at edges 5 to 8 and the last stage then
-holds one level, so the partial sums leave the partition at edge 8 and the
-latency is 13 in both builds.
+At ``TAPS`` = 168 each partition sums 168 taps in eight adder levels, two
+in each of edges 5 to 8, as at any ``TAPS`` from 129 to 256. At ``TAPS`` =
+128 there are seven levels. The stage registers stay at edges 5 to 8 and
+the last stage then holds one level, so the partial sums leave the partition
+at edge 8 and the latency is 13 at every ``TAPS`` of the range.
 
 The longest hop of the pipeline is edge 9 to edge 10, from the transport
 register below ``u_corr0`` or ``u_corr3`` to the combiner at the centre of
@@ -578,7 +585,7 @@ without gaps in ``smp_valid``.
 
 A pass runs from the edge that registers the chosen peak to the edge that
 registers the next peak, so it contains the rebuild of the block maxima and
-the 64-way maximum tree. The limit for an uncontended pass is 29 cycles. The
+the 42-way maximum tree. The limit for an uncontended pass is 29 cycles. The
 plan is 18 cycles when the span touches at most two blocks and 22 when it
 touches three.
 
@@ -608,7 +615,7 @@ The pass is scheduled as follows, counted in edges after the peak register.
    bin power of each value, new values in place        4 to 11     4 to 15
    16-way maximum of each block read, bins below L     12 to 13    16 to 17
    block maxima registers                              14          18
-   64-way maximum tree, two levels an edge             15 to 17    19 to 21
+   42-way maximum tree, two levels an edge             15 to 17    19 to 21
    next peak register                                  18          22
    ==================================================  ==========  ============
 
@@ -616,9 +623,10 @@ The next pass reads from edge 19 (or 23) on, after the last write, so a pass
 that returns to a block reads the values written by the one before.
 
 Three blocks are read only when the span covers the whole of a last block of
-fewer than 8 bins, that is when L mod 16 is 1 to 7 (at L = 1,009, block 63
-holds bin 1,008 alone). At 63, 127, 255, 511 and 1,023 chips the last block
-holds 15 bins and every pass takes 18 cycles.
+fewer than 8 bins, that is when L mod 16 is 1 to 7. At L = 657, for example,
+block 41 holds bin 656 alone, and a peak at bin 655 has a span over blocks
+40, 41 and 0. At 63, 127, 255, 511 and 671 chips the last block holds 15
+bins and every pass takes 18 cycles.
 
 7.1 Latest start
 ----------------
@@ -633,26 +641,25 @@ passes starts at bin L - 30, inside the 24-bin rule.
 .. table:: Extraction window
 
    ============================================  =========  =========
-   Quantity                                      L = 1,023  L = 511
+   Quantity                                      L = 671    L = 511
    ============================================  =========  =========
-   passes P                                      32         16
-   latest start, bin of period n + 1             311        151
-   last pass start allowed, bin L - 24           999        487
-   end of 18-cycle passes from the latest start  887        439
-   end of 22-cycle passes from the latest start  1,015      503
+   passes P                                      21         16
+   latest start, bin of period n + 1             201        151
+   last pass start allowed, bin L - 24           647        487
+   end of 18-cycle passes from the latest start  579        439
+   end of 22-cycle passes from the latest start  663        503
    ============================================  =========  =========
 
-At L = 1,023 the Doppler reader finishes with snapshot n at most 290 cycles
-into period n + 1 (section 8), before the latest start. The extractor never
-shares the banks with it there, and 32 passes of 18 cycles from cycle 290
-end by cycle 866.
+At L = 671 the Doppler reader finishes with snapshot n at most 202 cycles
+into period n + 1 (section 8.2), one cycle after the latest start. Because
+the extractor always waits for the reader, it then starts at bin 202 at
+the latest, and the 21 passes of 18 cycles end by bin 580, long before the
+24-bin rule stops them.
 
-The reader's bound of W + 34 cycles passes the latest start at lengths up
-to 671 chips. At L = 511 the reader may run until cycle 162, against a
-latest start of 151. The extractor then starts at bin 151 and shares the banks with the
-reader, which has priority, for at most 11 cycles. Those passes are not
-uncontended and do not count in ``pass_cycles``. The 16 passes still end by
-bin 450, before the 24-bin rule stops them.
+The reader's bound lies past the latest start at many shorter lengths too,
+by up to 29 cycles (at L = 223). At L = 511 the reader may run until
+cycle 162, against a latest start of 151, and the 16 passes still end by
+bin 450. No pass shares the banks with the Doppler reader.
 
 Gaps in ``smp_valid`` hold the writer, so they only add cycles to the
 extractor's window, which is counted in bins.
@@ -667,15 +674,15 @@ period n + 1 starts at cycle L.
 .. table:: Timeline of snapshot n
 
    ============================================  ===============  ===============
-   Event                                         L = 1,023        L = 511
+   Event                                         L = 671          L = 511
    ============================================  ===============  ===============
-   writer, bins 0 to L - 1 into half n mod 2     0 to 1,022       0 to 510
+   writer, bins 0 to L - 1 into half n mod 2     0 to 670         0 to 510
    output reader, beat j                         2j + 1 + R       2j + 1 + R
-   output reader, last beat                      1,022 + R        510 + R
-   Doppler reader, window ending at bin L - 1    767 to 1,313     383 to 673
-   extractor on snapshot n, latest start         1,334            662
-   extractor, last pass start allowed            2,022            998
-   snapshot n + 2 written into the same half     from 2,046       from 1,022
+   output reader, last beat                      670 + R          510 + R
+   Doppler reader, window ending at bin L - 1    503 to 873       383 to 673
+   extractor on snapshot n, latest start         872              662
+   extractor, last pass start allowed            1,318            998
+   snapshot n + 2 written into the same half     from 1,342       from 1,022
    ============================================  ===============  ===============
 
 8.1 Writer and output reader
@@ -701,21 +708,21 @@ leave free. A window that wraps past bin L - 1 is read head first, from bin
 The worst case is a window that ends at bin L - 1. Its W reads run at the
 two-cycle pace from cycle L - W and end at cycle L + W - 2. The last Doppler
 write of snapshot n must come at most W + 34 cycles after the period end
-(290 cycles into period n + 1 at L = 1,023, and 162 at L = 511). That leaves
+(202 cycles into period n + 1 at L = 671, and 162 at L = 511). That leaves
 36 cycles after the last read, about 8 of them for the pipeline (snapshot
 read, twiddle, Doppler read, add, write) and the rest for bank slots lost to
 an output reader that is catching up. Section 9.1 tightens the bound for
 short codes.
 
-A wrapped window is no worse. With w0 = 1,000 at L = 1,023 the 233 head bins
-are read by about cycle 470 and the 23 tail bins from cycle 1,000, so the
+A wrapped window is no worse. With w0 = 650 at L = 671 the 147 head bins
+are read by about cycle 300 and the 21 tail bins from cycle 650, so the
 reader finishes about 30 cycles after the period end.
 
 In an unloading set the Doppler reader is idle. In the period with q = 8 + k,
 bank k sends its W words as the stream takes them and is cleared word by word
 behind the reads. Bank 0 starts only after the eighth snapshot's last
-accumulation write, at most 290 cycles into the period at L = 1,023, which
-leaves 730 cycles for 256 reads and 256 clears.
+accumulation write, at most 202 cycles into the period at L = 671, which
+leaves 466 cycles for 168 reads and 168 clears.
 
 8.3 Extractor
 -------------
@@ -736,10 +743,10 @@ snapshot before it, and in an unloading set one Doppler bank.
 .. table:: Records sent in period n
 
    =========  ==========  ==========  ===========  =========  =======
-   Phase q    Snapshot    Path list   Doppler      L = 1,023  L = 511
+   Phase q    Snapshot    Path list   Doppler      L = 671    L = 511
    =========  ==========  ==========  ===========  =========  =======
-   0 to 7     n           n - 1       none         544        272
-   8 to 15    n           n - 1       bank q - 8   800        400
+   0 to 7     n           n - 1       none         357        272
+   8 to 15    n           n - 1       bank q - 8   525        400
    =========  ==========  ==========  ===========  =========  =======
 
 The path list of snapshot n - 1 is ready when its extraction ends in period
@@ -749,12 +756,22 @@ finish early in period n + 1 after a stall.
 9 Output beat budget
 ====================
 
-An unloading period at L = 1,023 carries S + P + W = 512 + 32 + 256 = 800
-beats in 1,023 cycles. Snapshot beats go first and are ready one every two
-cycles, so the snapshot takes 512 cycles spread over the period. The other
-511 cycles carry the 288 path and Doppler beats, with 223 cycles to spare.
-At L = 511 the period carries 256 + 16 + 128 = 400 beats, and 111 of the 255
-cycles between snapshot beats are spare.
+An unloading period at L = 671 carries S + P + W = 336 + 21 + 168 = 525
+beats in 671 cycles, which is 800.4 beats per 1,023 cycles against the
+required 800. Snapshot beats go first and are ready one every two cycles, so
+the snapshot takes 336 cycles spread over the period. The other 335 cycles
+carry the 189 path and Doppler beats, with 146 cycles to spare. At L = 511
+the period carries 256 + 16 + 128 = 400 beats, and 111 of the 255 cycles
+between snapshot beats are spare.
+
+The rate at the longest code holds whenever ``TAPS`` is a multiple of 8.
+Then L + 1 = 4 x ``TAPS`` is a multiple of 32, none of the floors of
+section 1 loses a beat, and an unloading period carries (L + 1) / 2 +
+(L + 1) / 32 + (L + 1) / 4 = (L + 1) x 25/32 beats in L cycles. That is at
+least 800 beats per 1,023 cycles for any L up to 1,023. At other values the
+floors of P and W lose beats. At ``TAPS`` = 167 (L = 667) the period carries
+334 + 20 + 167 = 521 beats in 667 cycles, about 799 per 1,023 cycles, and
+every value from 163 to 167 falls short in the same way.
 
 9.1 Recorder stall
 ------------------
@@ -774,24 +791,24 @@ the end of the range.
 .. table:: Room in the first unloading period
 
    ==============================================  =========  =======
-   Quantity                                        L = 1,023  L = 511
+   Quantity                                        L = 671    L = 511
    ==============================================  =========  =======
-   last accumulation write, W + 34                 290        162
-   first Doppler beat                              293        165
-   cycles left in the period                       730        346
-   of which snapshot beats                         365        173
-   cycles for path and Doppler beats               365        173
-   path and Doppler beats                          288        144
-   spare cycles                                    77         29
-   recorder stall that cuts no record, 2 x spare   154        58
+   last accumulation write, W + 34                 202        162
+   first Doppler beat                              205        165
+   cycles left in the period                       466        346
+   of which snapshot beats                         233        173
+   cycles for path and Doppler beats               233        173
+   path and Doppler beats                          189        144
+   spare cycles                                    44         29
+   recorder stall that cuts no record, 2 x spare   88         58
    ==============================================  =========  =======
 
-At L = 1,023 the recorder can therefore hold ``rec_ready`` low for up to 150
+At L = 671 the recorder can therefore hold ``rec_ready`` low for up to 84
 cycles in any period without losing a path or any other beat. The figure is
-rounded down from 154 to cover R. At L = 511 the allowance is 58 cycles. A
-longer stall first cuts the Doppler record of bank 0 at the end of the
-period. The path list is never the first record cut, because its deadline
-lies more than a period after it is ready.
+rounded down from 88 by 4 cycles to cover R. At L = 511 the allowance is
+54 cycles on the same terms. A longer stall first cuts the Doppler record of
+bank 0 at the end of the period. The path list is never the first record
+cut, because its deadline lies more than a period after it is ready.
 
 With a reader finish of W + d cycles after the period end, the spare cycles
 in that period are floor((L - W - d - 3) / 2) - P - W, which stays at or
@@ -884,13 +901,20 @@ At 16.33 um2 each, the 864 cells take 14,109 um2.
 ---------------------
 
 Hold buffers, these delay cells included, must stay under 2% of the cell
-area of the whole design, with each partition counted four times. From the
-estimates of section 12 the whole design has about 4 x 0.73 + 0.84 =
-3.76 mm2 of cells, so the limit is about 75,000 um2. The SRAM delay cells
-take 14,100 um2 of it (19%), which leaves about 61,000 um2 for the rest of
+area of the whole design, with each partition counted four times. Trial
+synthesis gives a partition 427,900 um2 of standard cells at ``TAPS`` = 168
+(456,043 um2 less the code SRAM, section 12.1). With the top's estimate of
+0.84 mm2 (section 12.3) the whole design has about 4 x 0.43 + 0.84 =
+2.55 mm2 of cells, so the limit is about 51,000 um2. The SRAM delay cells
+take 14,100 um2 of it (28%), which leaves about 37,000 um2 for the rest of
 the hold repair, the delay-line hops included. A hold buffer inside
-``csr_corr`` counts four times. The project's own script measures the area
-on the final netlists of both levels.
+``csr_corr`` counts four times.
+
+These are planning figures. Scan insertion adds about 63,000 um2 to each
+partition (4,355 flops at 14.5 um2 more each), and the top's estimate
+assumes 28 um2 a cell against the 16 um2 that the partition came to, so the
+two changes roughly cancel. The project's own script measures the area and
+the limit on the final netlists of both levels.
 
 11 Partition port budgets
 =========================
@@ -911,20 +935,56 @@ facts:
 * ``dl_en`` and the ``cfg_*`` inputs come from registers in channel A below
   the partition.
 
-12 Die and partition outline
-============================
+12 Size and outline
+===================
 
-12.1 Partition
---------------
+12.1 Partition size and TAPS
+----------------------------
 
-A partition is estimated at 26,000 cells. About 6,600 of them are scan
-flops (sg13g2_sdfrbpq_1, 63.5 um2), and the other 19,400 average about
-16 um2, which gives about 730,000 um2 of cells. At 62% utilization that needs
-1,177,000 um2, and the code SRAM (236.8 by 118.8 um) with a 10 um halo adds
-about 33,000 um2. The partition is set at 1,400 by 860 um (1,204,000 um2),
-which gives 62% over the area outside the macro halo.
+``TAPS`` is set from the partition's cell count. The plan is 26,000 cells a
+partition at ``TAPS`` = 256, and ``TAPS`` may go from 128 to 256 with the
+limits that follow from section 1. The first synthesis of ``csr_corr`` gave
+39,927 cells at ``TAPS`` = 256, 54% over the plan, because the kit has no
+full-adder cell (design review of the plan, finding 13). Trial syntheses at
+the same settings gave the counts below.
 
-12.2 Die
+.. table:: Partition size against TAPS
+
+   ======  ======  ==============
+   TAPS    Cells   Longest code
+   ======  ======  ==============
+   160     24,883  639
+   168     26,327  671
+   176     27,336  703
+   256     39,927  1,023
+   ======  ======  ==============
+
+A multiple of 8 keeps the output rate at the longest code, and the values
+from 163 to 167 do not (section 9). Of the multiples of 8, 168 comes nearest
+the plan, 1.3% over it, and the build therefore uses ``TAPS`` = 168.
+
+Codes are then 63 to 671 chips long, with up to 21 paths a snapshot, a
+168-bin Doppler window and 336 snapshot beats, and the bins 0 to 671 form
+42 blocks. At L = 671 the extractor starts at bin 201 at the latest
+(section 7.1), and an unloading period carries 525 beats in 671 cycles,
+800.4 per 1,023 cycles (section 9).
+
+The partition's cell area from trial synthesis is 456,043 um2, including
+the 28,127 um2 of the code SRAM, before scan insertion and layout. The top
+keeps its estimate of 30,000 cells until it is synthesized.
+
+12.2 Partition outline
+----------------------
+
+The first floorplan rests on the estimate of 26,000 cells at the planned
+``TAPS`` = 256. About 6,600 of them are scan flops (sg13g2_sdfrbpq_1,
+63.5 um2), and the other 19,400 average about 16 um2, which gives about
+730,000 um2 of cells. At 62% utilization that needs 1,177,000 um2, and the
+code SRAM (236.8 by 118.8 um) with a 10 um halo adds about 33,000 um2. The
+partition is set at 1,400 by 860 um (1,204,000 um2), which gives 62% over
+the area outside the macro halo.
+
+12.3 Die
 --------
 
 The die is a 4:1 strip of 5,900 by 1,475 um (8.70 mm2). Its width holds the
@@ -987,8 +1047,8 @@ column, channels A and B, and the space beside the SRAM rows) hold about
 2.6 mm2, so the top is placed at about 32%, which leaves room for the routes
 that the SRAMs block on Metal1 to Metal4.
 
-Both outlines are set again at RTL freeze from the synthesized area, and the
-die outline then stays fixed.
+Both outlines are set again at RTL freeze from the synthesized area, which is
+lower than the estimate's, and the die outline then stays fixed.
 
 13 Clocking
 ===========
@@ -1186,6 +1246,7 @@ top-level testbench and are not written yet.
 16 RTL freeze
 =============
 
-RTL freeze has not been declared. At freeze the cell counts are taken from
-synthesis, ``TAPS`` is confirmed, and the partition and die outlines of
-section 12 are set from the synthesized area and join the limits.
+RTL freeze has not been declared. ``TAPS`` is set at 168 from trial
+synthesis (section 12.1). At freeze the cell counts are taken again from
+synthesis, and the partition and die outlines of section 12 are set from the
+synthesized area and join the limits.

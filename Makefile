@@ -1,0 +1,152 @@
+# ============================================================================
+# Makefile : Schwerinka-CSR build, partition and top level
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-corr synth-top floorplan-corr floorplan-top place-corr place-top \
+        views-corr check-floorplan-corr check-floorplan-top test-check-floorplan clean
+
+BUILD := build
+# Technology and cells from the flow's platform, which sign-off reads too
+CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+TECH_LEF    := $(CELLS)/lef/sg13g2_tech.lef
+CELL_LEF    := $(CELLS)/lef/sg13g2_stdcell.lef
+CELL_SLOW   := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_lef     = $(SRAMS)/lef/RM_IHPSG13_1P_$(1)_c2_bm_bist.lef
+sram_slow    = $(SRAMS)/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_slow_1p08V_125C.lib
+
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes. Each stage has a
+# stamp NAME.sha, which holds the hashes of its inputs and its settings and is
+# rewritten only when they differ, so its date moves only with the content.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Partition csr_corr
+# ----------------------------------------------------------------------------
+CORR       := $(BUILD)/csr_corr
+CORR_RTL   := $(call design_files,csr_corr) rtl/csr_params.vh
+CORR_SDC   := constraints/csr_corr.func.sdc
+CORR_LIBS  := $(CELL_SLOW) $(call sram_slow,256x16)
+CORR_LEFS  := $(TECH_LEF) $(CELL_LEF) $(call sram_lef,256x16)
+CORR_SYNTH := SYNTH_TOP=csr_corr SYNTH_FILES="$(call design_files,csr_corr)" SYNTH_INCLUDE=rtl \
+              SYNTH_SDC=$(CORR_SDC) SYNTH_LEFS="$(CORR_LEFS)" SYNTH_LIBS="$(CORR_LIBS)" \
+              SYNTH_RESETS=rst_n SYNTH_BLACKBOXES= SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$(CORR)/1_synth.v \
+              SYNTH_REPORTS=$(CORR)/reports
+CORR_FLOW  := BUILD_DIR=$(CORR) FLOW_SDC=$(CORR_SDC) THREADS=$(THREADS)
+
+synth-corr: $(CORR)/1_synth.v
+floorplan-corr: $(CORR)/2_floorplan.odb
+place-corr: $(CORR)/3_place.def
+views-corr: $(CORR)/views/csr_corr.lef
+
+$(CORR)/1_synth.sha: FORCE
+	$(call stamp,$(CORR_RTL) $(CORR_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CORR_LIBS),$(CORR_SYNTH))
+
+$(CORR)/1_synth.v: $(CORR)/1_synth.sha
+	@mkdir -p $(CORR)/logs
+	$(CORR_SYNTH) $(SYNTH_RUN) > $(CORR)/logs/1_synth.log 2>&1 || { tail -20 $(CORR)/logs/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|cells" $(CORR)/logs/1_synth.log | tail -3
+
+$(CORR)/2_floorplan.sha: $(CORR)/1_synth.v FORCE
+	$(call stamp,$< flow/setup.tcl flow/corr_config.tcl flow/corr_floorplan.tcl $(CORR_SDC),$(CORR_FLOW))
+
+$(CORR)/2_floorplan.odb: $(CORR)/2_floorplan.sha
+	$(CORR_FLOW) $(PNR_RUN) $(PNR_LOG) $(CORR)/logs/2_floorplan.log flow/corr_floorplan.tcl > /dev/null
+
+$(CORR)/3_place.sha: $(CORR)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/corr_config.tcl flow/scan.tcl flow/corr_place.tcl $(CORR_SDC),$(CORR_FLOW))
+
+$(CORR)/3_place.odb $(CORR)/3_place.def &: $(CORR)/3_place.sha
+	$(CORR_FLOW) $(PNR_RUN) $(PNR_LOG) $(CORR)/logs/3_place.log flow/corr_place.tcl > /dev/null
+	@grep -E "^(wns|tns|utilization)" $(CORR)/reports/3_place.rpt
+
+# Abstract and one timing view per corner, each in a session of its own
+$(CORR)/views.sha: $(CORR)/3_place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/corr_views.tcl $(CORR_SDC),$(CORR_FLOW))
+
+$(CORR)/views/csr_corr.lef: $(CORR)/views.sha
+	@mkdir -p $(CORR)/views
+	grep -v set_driving_cell $(CORR_SDC) > $(CORR)/views/csr_corr.views.sdc
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner VIEW_DB=$(CORR)/3_place.odb $(CORR_FLOW) \
+	        $(PNR_RUN) $(PNR_LOG) $(CORR)/logs/views_$$corner.log flow/corr_views.tcl > /dev/null || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Top level csr_top
+# ----------------------------------------------------------------------------
+TOP        := $(BUILD)/csr_top
+TOP_RTL     = $(call design_files,csr_top) rtl/csr_params.vh
+TOP_SDC    := constraints/csr_top.func.sdc
+TOP_LIBS   := $(CELL_SLOW) $(foreach kind,256x32 256x48,$(call sram_slow,$(kind))) $(CORR)/views/csr_corr_slow.lib
+TOP_LEFS   := $(TECH_LEF) $(CELL_LEF) $(foreach kind,256x32 256x48,$(call sram_lef,$(kind))) $(CORR)/views/csr_corr.lef
+TOP_SYNTH   = SYNTH_TOP=csr_top SYNTH_FILES="$(call design_files,csr_top)" SYNTH_INCLUDE=rtl \
+              SYNTH_SDC=$(TOP_SDC) SYNTH_LEFS="$(TOP_LEFS)" SYNTH_LIBS="$(TOP_LIBS)" \
+              SYNTH_RESETS="rst_n ring_rst_n" SYNTH_BLACKBOXES=csr_corr SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$(TOP)/1_synth.v \
+              SYNTH_REPORTS=$(TOP)/reports
+TOP_FLOW   := BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) CORR_VIEWS=$(CORR)/views THREADS=$(THREADS)
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.def
+
+$(TOP)/1_synth.sha: $(CORR)/views/csr_corr.lef FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_LIBS) $(TOP_LEFS),$(TOP_SYNTH))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha
+	@mkdir -p $(TOP)/logs
+	$(TOP_SYNTH) $(SYNTH_RUN) > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
+
+$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v FORCE
+	$(call stamp,$< $(CORR)/views/csr_corr.lef flow/setup.tcl flow/top_config.tcl flow/top_floorplan.tcl $(TOP_SDC),$(TOP_FLOW))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
+	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/2_floorplan.log flow/top_floorplan.tcl > /dev/null
+
+$(TOP)/3_place.sha: $(TOP)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/top_config.tcl flow/scan.tcl flow/top_place.tcl $(TOP_SDC),$(TOP_FLOW))
+
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sha
+	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/3_place.log flow/top_place.tcl > /dev/null
+	@grep -E "^(wns|tns|utilization)" $(TOP)/reports/3_place.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan checks
+# ----------------------------------------------------------------------------
+check-floorplan-corr: $(CORR)/3_place.def
+	CHECK_LEVEL=corr CHECK_DEF=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/3_place.def
+	CHECK_LEVEL=top CHECK_DEF=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on a placed partition whose code SRAM is turned.
+test-check-floorplan: $(CORR)/3_place.def
+	@mkdir -p $(BUILD)/tests
+	sed -E '/RM_IHPSG13_1P_256x16/ s/\) (N|FN|S|FS) ;/) S ;/' $< > $(BUILD)/tests/turned_sram.def
+	if CHECK_LEVEL=corr CHECK_DEF=$(BUILD)/tests/turned_sram.def $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	        > $(BUILD)/tests/turned_sram.log 2>&1; then \
+	    echo "check-floorplan passed a turned SRAM"; exit 1; \
+	fi
+	grep "^FAIL  sram" $(BUILD)/tests/turned_sram.log
+
+clean:
+	rm -rf $(CORR) $(TOP)

@@ -1,0 +1,70 @@
+# csr_top: sign-off configuration of the top level
+
+include = "signoff/csr_top.limits.toml"
+design  = "designs/csr_top.json"
+
+[files]
+synth = "build/csr_top/1_synth.v"
+def   = "build/csr_top/6_final.def"
+gds   = "build/csr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/csr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csr_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "csr_corr"
+lef  = "build/csr_corr/views/csr_corr.lef"
+gds  = "build/csr_corr/6_final.gds"
+lib  = { slow = "build/csr_corr/views/csr_corr_slow.lib", typical = "build/csr_corr/views/csr_corr_typ.lib", fast = "build/csr_corr/views/csr_corr_fast.lib" }
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.u_ring.req", "u_config.u_settings.ack"]
+reason = "request and acknowledge of the configuration handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.u_ring.held_kind", "u_config.u_ring.held_capture", "u_config.u_ring.held_data", "u_config.u_settings.status_held"]
+reason = "held registers, read only after the synchronized request or acknowledge and never changed while it is raised"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_config.u_ring.clk_rst_seen", "u_config.u_settings.ring_rst_seen"]
+reason = "sticky reset-seen bits, set asynchronously by the other domain's reset and cleared by a ring read"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "outside resets, released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the resets are held by the tester"
+
+# Scan flops, chain wiring and the clock gates' test pins are added after
+# synthesis and compared in functional mode.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan, and inferred clock gates get scan_mode on their test pin there"

@@ -12,7 +12,7 @@ module csr_tb;
     // Snapshot reader delay R (SNAP_READ_DELAY of the top-level RTL), in
     // cycles. While it is -1 the bin latency cannot be given and the
     // workload run fails.
-    localparam int READER_LATENCY = -1;
+    localparam int READER_LATENCY = 3;
 
     localparam real RESET_NS        = 200.0;
     localparam int  STALL_ALLOWANCE = 150;

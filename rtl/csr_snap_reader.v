@@ -1,0 +1,254 @@
+// ============================================================================
+// csr_snap_reader.v : snapshot record reader behind the writer
+// ============================================================================
+module csr_snap_reader (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        wr_first,
+    input  wire        wr_done,
+    input  wire [15:0] wr_period,
+    input  wire [9:0]  wr_bin,
+    input  wire [9:0]  wr_len,
+    input  wire        wr_clean,
+    input  wire [3:0]  wr_q,
+    input  wire        wr_mark_err,
+    output wire        rd_req,
+    output wire        rd_half,
+    output wire        rd_pair,
+    output wire [7:0]  rd_addr,
+    input  wire        rd_gnt,
+    input  wire [63:0] rd_data,
+    input  wire        rd_dvalid,
+    input  wire        ext_start,
+    input  wire [15:0] ext_snap,
+    output reg         rdr_done,
+    output reg  [15:0] rdr_done_snap,
+    output wire        snap_valid,
+    output wire [63:0] snap_data,
+    output wire        snap_last,
+    input  wire        snap_take,
+    output reg         cut_event
+);
+
+    localparam KIND_DATA   = 2'd0;
+    localparam KIND_TAIL   = 2'd1;
+    localparam KIND_STATUS = 2'd2;
+
+    // ------------------------------------------------------------------------
+    // Snapshot contexts, indexed by the snapshot number modulo 4
+    // ------------------------------------------------------------------------
+    // Four contexts keep the status of records that a stall of two periods
+    // leaves unsent.
+    reg [3:0]  ctx_valid;
+    reg [3:0]  ctx_complete;
+    reg [3:0]  ctx_mark;
+    reg [3:0]  ctx_clean;
+    reg [63:0] ctx_number;
+    reg [39:0] ctx_len;
+    reg [15:0] ctx_q;
+
+    wire [1:0] wr_slot = wr_period[1:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctx_valid    <= 4'd0;
+            ctx_complete <= 4'd0;
+            ctx_mark     <= 4'd0;
+            ctx_clean    <= 4'd0;
+            ctx_number   <= 64'd0;
+            ctx_len      <= 40'd0;
+            ctx_q        <= 16'd0;
+        end else begin
+            if (wr_first) begin
+                ctx_valid[wr_slot]           <= 1'b1;
+                ctx_complete[wr_slot]        <= 1'b0;
+                ctx_clean[wr_slot]           <= wr_clean;
+                ctx_number[16*wr_slot +: 16] <= wr_period;
+                ctx_len[10*wr_slot +: 10]    <= wr_len;
+                ctx_q[4*wr_slot +: 4]        <= wr_q;
+            end
+            if (wr_done) begin
+                ctx_complete[wr_slot] <= 1'b1;
+                ctx_mark[wr_slot]     <= wr_mark_err;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fetch side
+    // ------------------------------------------------------------------------
+    reg        fetch_on;
+    reg [15:0] fetch_number;
+    reg [8:0]  fetch_beat;
+    reg        out_on;
+    reg [15:0] out_number;
+    reg        deadline_any;
+    reg [15:0] deadline_number;
+    reg [1:0]  fifo_count;
+    reg        tag1_valid;
+    reg [1:0]  tag1_kind;
+    reg [1:0]  tag1_slot;
+    reg        tag2_valid;
+    reg [1:0]  tag2_kind;
+    reg [1:0]  tag2_slot;
+
+    wire [1:0]  slot        = fetch_number[1:0];
+    wire [9:0]  len         = ctx_len[10*slot +: 10];
+    wire        complete    = ctx_complete[slot];
+    wire        ready       = fetch_on & ctx_valid[slot] & (ctx_number[16*slot +: 16] == fetch_number);
+    wire [8:0]  last_beat   = len[9:1];
+    wire        full_beat   = fetch_beat < last_beat;
+    wire [9:0]  available   = complete ? len : wr_bin;
+    wire [9:0]  pair_end    = {fetch_beat, 1'b0} + 10'd2;
+    wire        data_ready  = full_beat ? (pair_end <= available) : (available == len);
+    wire        need_read   = full_beat | len[0];
+    wire [2:0]  used        = {1'b0, fifo_count} + {2'd0, tag1_valid} + {2'd0, tag2_valid};
+    wire        cut_mode;
+    wire        want        = ready & data_ready & (used < 3'd3) & ~cut_mode;
+    wire        fetch       = want & (~need_read | rd_gnt);
+    wire [1:0]  fetch_kind  = full_beat ? KIND_DATA : (len[0] ? KIND_TAIL : KIND_STATUS);
+
+    assign rd_req  = want & need_read;
+    assign rd_half = fetch_number[0];
+    assign rd_pair = fetch_beat[0];
+    assign rd_addr = fetch_beat[8:1];
+
+    // ------------------------------------------------------------------------
+    // Arriving beat
+    // ------------------------------------------------------------------------
+    wire [31:0] arrive_status = {ctx_number[16*tag2_slot +: 16], 1'b0, ctx_mark[tag2_slot],
+                                 ctx_clean[tag2_slot], 9'd0, ctx_q[4*tag2_slot +: 4]};
+    wire        arrive        = tag2_valid & (rd_dvalid | (tag2_kind == KIND_STATUS));
+    wire [63:0] arrive_data   = (tag2_kind == KIND_DATA) ? rd_data :
+                                (tag2_kind == KIND_TAIL) ? {rd_data[63:32], arrive_status} :
+                                                           {32'd0, arrive_status};
+    wire        arrive_last   = tag2_kind != KIND_DATA;
+
+    // ------------------------------------------------------------------------
+    // Beat queue
+    // ------------------------------------------------------------------------
+    reg [64:0] entry0;
+    reg [64:0] entry1;
+    reg [64:0] entry2;
+
+    // A record is overdue once extraction has started on its snapshot. It
+    // then ends with one status beat, and every queued beat is dropped.
+    wire [1:0]  out_slot   = out_number[1:0];
+    wire        out_known  = ctx_valid[out_slot] & (ctx_number[16*out_slot +: 16] == out_number);
+    wire [31:0] cut_status = {out_number, 1'b1, out_known & ctx_mark[out_slot], out_known & ctx_clean[out_slot],
+                              9'd0, out_known ? ctx_q[4*out_slot +: 4] : 4'd0};
+    wire [15:0] overdue_by = deadline_number - out_number;
+
+    assign cut_mode = out_on & deadline_any & (overdue_by < 16'h8000);
+
+    wire [64:0] head      = cut_mode ? {1'b1, 32'd0, cut_status} :
+                            (fifo_count != 2'd0) ? entry0 : {arrive_last, arrive_data};
+    wire        take_fifo = snap_take & ~cut_mode & (fifo_count != 2'd0);
+    wire        bypass    = snap_take & ~cut_mode & (fifo_count == 2'd0);
+    wire        push      = arrive & ~bypass;
+    wire [1:0]  push_slot = take_fifo ? fifo_count - 2'd1 : fifo_count;
+    wire        finished  = snap_take & head[64];
+    wire [15:0] start_by  = ext_snap - out_number;
+    wire        cut_start = ext_start & out_on & (start_by < 16'h8000) & ~(finished & (ext_snap == out_number));
+
+    assign snap_valid = cut_mode | (fifo_count != 2'd0) | arrive;
+    assign snap_data  = head[63:0];
+    assign snap_last  = head[64];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry0     <= 65'd0;
+            entry1     <= 65'd0;
+            entry2     <= 65'd0;
+            fifo_count <= 2'd0;
+        end else if (cut_mode) begin
+            fifo_count <= 2'd0;
+        end else begin
+            if (take_fifo) begin
+                entry0 <= entry1;
+                entry1 <= entry2;
+            end
+            if (push) begin
+                if (push_slot == 2'd0) begin
+                    entry0 <= {arrive_last, arrive_data};
+                end else if (push_slot == 2'd1) begin
+                    entry1 <= {arrive_last, arrive_data};
+                end else begin
+                    entry2 <= {arrive_last, arrive_data};
+                end
+            end
+            fifo_count <= fifo_count + {1'b0, push} - {1'b0, take_fifo};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequence of records
+    // ------------------------------------------------------------------------
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_on        <= 1'b0;
+            fetch_number    <= 16'd0;
+            fetch_beat      <= 9'd0;
+            out_on          <= 1'b0;
+            out_number      <= 16'd0;
+            deadline_any    <= 1'b0;
+            deadline_number <= 16'd0;
+            tag1_valid      <= 1'b0;
+            tag1_kind       <= KIND_DATA;
+            tag1_slot       <= 2'd0;
+            tag2_valid      <= 1'b0;
+            tag2_kind       <= KIND_DATA;
+            tag2_slot       <= 2'd0;
+            rdr_done        <= 1'b0;
+            rdr_done_snap   <= 16'd0;
+            cut_event       <= 1'b0;
+        end else begin
+            rdr_done  <= 1'b0;
+            cut_event <= cut_start;
+
+            // first snapshot after reset
+            if (!fetch_on && wr_first) begin
+                fetch_on     <= 1'b1;
+                fetch_number <= wr_period;
+                out_on       <= 1'b1;
+                out_number   <= wr_period;
+            end
+
+            if (ext_start) begin
+                deadline_any    <= 1'b1;
+                deadline_number <= ext_snap;
+            end
+
+            tag1_valid <= fetch;
+            tag2_valid <= tag1_valid & ~cut_mode;
+            if (fetch) begin
+                tag1_kind <= fetch_kind;
+                tag1_slot <= slot;
+            end
+            if (tag1_valid) begin
+                tag2_kind <= tag1_kind;
+                tag2_slot <= tag1_slot;
+            end
+
+            // an overdue record restarts the fetch side at the next record
+            if (cut_mode) begin
+                fetch_beat   <= 9'd0;
+                fetch_number <= out_number + 16'd1;
+            end else if (fetch) begin
+                if (fetch_beat == last_beat) begin
+                    fetch_beat   <= 9'd0;
+                    fetch_number <= fetch_number + 16'd1;
+                end else begin
+                    fetch_beat <= fetch_beat + 9'd1;
+                end
+            end
+
+            if (finished) begin
+                rdr_done      <= 1'b1;
+                rdr_done_snap <= out_number;
+                out_number    <= out_number + 16'd1;
+            end
+        end
+    end
+
+endmodule

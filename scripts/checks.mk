@@ -1,0 +1,251 @@
+# ============================================================================
+# checks.mk : the project's own checks on the final layouts
+# ============================================================================
+
+.PHONY: checks check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop \
+        check-netlists test-checks test-clock-arrivals test-hold-area test-flat-timing test-em-check \
+        test-scan-shift test-xprop
+
+CHECKS      := $(BUILD)/checks
+CHECK_TESTS := $(BUILD)/tests
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The final layouts. A missing one fails every check that needs it, and no
+# earlier stage stands in. A placed layout is checked only when named, for
+# example CORR_DB=build/csr_corr/3_place.def PARASITICS=placement.
+CORR_DB      ?= $(CORR)/6_final.def
+TOP_DB       ?= $(TOP)/6_final.def
+# auto: sign-off's extracted SPEF, else extraction of the routed layout.
+# placement: the placer's estimate, for a layout that is not routed yet.
+PARASITICS   ?= auto
+CORR_SIGNOFF := $(BUILD)/signoff/csr_corr
+TOP_SIGNOFF  := $(BUILD)/signoff/csr_top
+CORR_CHAINS  ?= $(CORR)/reports/3_place.rpt
+TOP_CHAINS   ?= $(TOP)/reports/3_place.rpt
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+# A session's log is kept and its verdict lines are printed. A session that
+# ends without a verdict, or with an error and no failed item, fails too.
+session = $(1) > $(2) 2>&1; code=$$?; grep -E '^(PASS|FAIL|NOTE)  ' $(2); \
+    if ! grep -qE '^(PASS|FAIL)  ' $(2); then echo "FAIL  $(2): no result, exit $$code"; code=1; \
+    elif [ $$code -ne 0 ] && ! grep -q '^FAIL  ' $(2); then echo "FAIL  $(2): exit $$code"; fi; \
+    [ $$code -eq 0 ] || status=1
+
+need_file = [ -f $(1) ] || { echo "FAIL  $(2): missing $(1)"; exit 1; }
+
+checks: check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics of both levels
+# ----------------------------------------------------------------------------
+CHECK_LEVELS = CHECK_CORR_NETLIST=$(CHECKS)/csr_corr/csr_corr.v CHECK_TOP_NETLIST=$(CHECKS)/csr_top/csr_top.v \
+               CHECK_CORR_SPEF="slow $(CHECKS)/csr_corr/csr_corr_slow.spef fast $(CHECKS)/csr_corr/csr_corr_fast.spef" \
+               CHECK_TOP_SPEF="slow $(CHECKS)/csr_top/csr_top_slow.spef fast $(CHECKS)/csr_top/csr_top_fast.spef" \
+               CHECK_CORR_VIEWS=$(CORR)/views CHECK_OUT=$(CHECKS)
+
+check-netlists:
+	@rm -rf $(CHECKS)/csr_corr $(CHECKS)/csr_top
+	@status=0; \
+	$(call session,CHECK_LEVEL=corr CHECK_DEF=$(CORR_DB) CHECK_OUT=$(CHECKS)/csr_corr CHECK_PARASITICS=$(PARASITICS) \
+	    CHECK_SIGNOFF_PARASITICS=$(CORR_SIGNOFF)/parasitics $(PNR_RUN) scripts/level_netlist.tcl,$(CHECKS)/netlist_corr.log); \
+	$(call session,CHECK_LEVEL=top CHECK_DEF=$(TOP_DB) CHECK_OUT=$(CHECKS)/csr_top CHECK_PARASITICS=$(PARASITICS) \
+	    CHECK_SIGNOFF_PARASITICS=$(TOP_SIGNOFF)/parasitics CORR_VIEWS=$(CORR)/views \
+	    $(PNR_RUN) scripts/level_netlist.tcl,$(CHECKS)/netlist_top.log); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock arrivals and clock-path slew
+# ----------------------------------------------------------------------------
+# Arrivals at the slow corner in func, for each level and flat. The slew
+# limit is measured at every corner and mode whose SDC sets one.
+SLEW_MODES = $(sort $(foreach mode,func shift,$(if $(shell grep -ls -- '-clock_path' constraints/*.$(mode).sdc),$(mode))))
+
+check-clock-arrivals: check-netlists
+	@status=0; \
+	for scope in corr top flat; do \
+	    $(call session,CHECK_SCOPE=$$scope CHECK_MODE=func CHECK_CORNER=slow $(CHECK_LEVELS) \
+	        $(PNR_RUN) scripts/clock_arrivals.tcl,$(CHECKS)/clock_$$scope.func.slow.log); \
+	    for mode in $(SLEW_MODES); do for corner in slow fast; do \
+	        [ $$mode.$$corner = func.slow ] && continue; \
+	        $(call session,CHECK_SCOPE=$$scope CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_LEVELS) \
+	            $(PNR_RUN) scripts/clock_arrivals.tcl,$(CHECKS)/clock_$$scope.$$mode.$$corner.log); \
+	    done; done; \
+	done; \
+	exit $$status
+
+# The bad input delays one tap by a delay cell ahead of u_corr0's clk pin and
+# limits the clock-path slew far below any buffer's.
+test-clock-arrivals: check-netlists
+	@mkdir -p $(CHECK_TESTS)/clock_arrivals/constraints
+	net=$$(awk '/ csr_corr u_corr0 /{ inside = 1 } inside && match($$0, /\.clk\([^)]*\)/) \
+	         { print substr($$0, RSTART + 5, RLENGTH - 6); exit }' $(CHECKS)/csr_top/csr_top.v); \
+	[ -n "$$net" ] || { echo "no clk net at u_corr0"; exit 1; }; \
+	awk -v net="$$net" '/ csr_corr u_corr0 /{ inside = 1 } \
+	     inside && /\.clk\(/ { sub(/\.clk\([^)]*\)/, ".clk(tap_delayed)"); inside = 0 } \
+	     /^endmodule/ { print " wire tap_delayed;"; \
+	                    print " sg13g2_dlygate4sd3_1 tap_delay (.A(" net "), .X(tap_delayed));" } { print }' \
+	    $(CHECKS)/csr_top/csr_top.v > $(CHECK_TESTS)/clock_arrivals/csr_top.v
+	{ cat constraints/csr_top.func.sdc; echo "set_max_transition 0.01 -clock_path [all_clocks]"; } \
+	    > $(CHECK_TESTS)/clock_arrivals/constraints/csr_top.func.sdc
+	$(CHECK_LEVELS) CHECK_TOP_NETLIST=$(CHECK_TESTS)/clock_arrivals/csr_top.v CHECK_SDC_DIR=$(CHECK_TESTS)/clock_arrivals/constraints \
+	    CHECK_SCOPE=top CHECK_MODE=func CHECK_CORNER=slow \
+	    $(PNR_RUN) scripts/clock_arrivals.tcl > $(CHECK_TESTS)/clock_arrivals/check.log 2>&1; \
+	code=$$?; grep -E '^(PASS|FAIL|NOTE)  ' $(CHECK_TESTS)/clock_arrivals/check.log; \
+	[ $$code -ne 0 ] && grep -q '^FAIL  tap spread top' $(CHECK_TESTS)/clock_arrivals/check.log \
+	    && grep -q '^FAIL  clock slew top' $(CHECK_TESTS)/clock_arrivals/check.log \
+	    || { echo "test-clock-arrivals: the check passed a delayed tap or an over-slewed clock"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hold-buffer area
+# ----------------------------------------------------------------------------
+hold_session = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_HOLD_LIST=$(3) CHECK_RESULT=$(4) \
+               CHECK_PARTITION_RESULT=$(5) CORR_VIEWS=$(CORR)/views $(PNR_RUN) scripts/hold_area.tcl
+
+check-hold-area:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/hold_area.corr $(CHECKS)/hold_area.top
+	@status=0; \
+	$(call session,$(call hold_session,corr,$(CORR_DB),$(CORR)/reports/hold_cells.txt,$(CHECKS)/hold_area.corr,),$(CHECKS)/hold_area_corr.log); \
+	$(call session,$(call hold_session,top,$(TOP_DB),$(TOP)/reports/hold_cells.txt,$(CHECKS)/hold_area.top,$(CHECKS)/hold_area.corr),$(CHECKS)/hold_area_top.log); \
+	exit $$status
+
+# The bad input names every buffer and inverter of the partition as a hold
+# buffer, about 3.5% of its cell area.
+test-hold-area:
+	@$(call need_file,$(CORR_DB),test-hold-area)
+	@mkdir -p $(CHECK_TESTS)/hold_area
+	awk 'FNR == NR { if ($$1 == "-" && $$3 ~ /^sg13g2_(buf|inv)_/) rename[$$2] = "hold" (900000 + count++); next } \
+	     { for (field = 1; field <= NF; field++) if ($$field in rename) $$field = rename[$$field]; print }' \
+	    $(CORR_DB) $(CORR_DB) > $(CHECK_TESTS)/hold_area/csr_corr.def
+	@if $(call hold_session,corr,$(CHECK_TESTS)/hold_area/csr_corr.def,$(CHECK_TESTS)/hold_area/none,$(CHECK_TESTS)/hold_area/result,) \
+	        > $(CHECK_TESTS)/hold_area/check.log 2>&1; then \
+	    grep -E '^(PASS|FAIL)  ' $(CHECK_TESTS)/hold_area/check.log; \
+	    echo "test-hold-area: the check passed a partition full of hold buffers"; exit 1; \
+	fi; grep '^FAIL  hold area corr' $(CHECK_TESTS)/hold_area/check.log
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+check-flat-timing: check-netlists
+	@status=0; \
+	for mode in func shift; do \
+	    $(call session,CHECK_MODE=$$mode $(CHECK_LEVELS) $(PNR_RUN) scripts/flat_timing.tcl,$(CHECKS)/flat_$$mode.log); \
+	done; \
+	exit $$status
+
+# The bad input is the top's functional SDC at a period of 1 ns.
+test-flat-timing: check-netlists
+	@mkdir -p $(CHECK_TESTS)/flat_timing/constraints
+	sed -E 's/(create_clock -name clk +-period) [0-9.]+/\1 1.0/' constraints/csr_top.func.sdc \
+	    > $(CHECK_TESTS)/flat_timing/constraints/csr_top.func.sdc
+	grep -q -- '-period 1.0 ' $(CHECK_TESTS)/flat_timing/constraints/csr_top.func.sdc
+	@if CHECK_MODE=func $(CHECK_LEVELS) CHECK_SDC_DIR=$(CHECK_TESTS)/flat_timing/constraints CHECK_OUT=$(CHECK_TESTS)/flat_timing \
+	        $(PNR_RUN) scripts/flat_timing.tcl > $(CHECK_TESTS)/flat_timing/check.log 2>&1; then \
+	    echo "test-flat-timing: the check passed a 1 ns clock"; exit 1; \
+	fi; grep '^FAIL  flat setup func slow' $(CHECK_TESTS)/flat_timing/check.log
+
+# ----------------------------------------------------------------------------
+# Electromigration
+# ----------------------------------------------------------------------------
+em_run = python3 scripts/em_check.py --lef $(TECH_LEF) --def $(1) --ir $(2) --nets VDD VSS --level $(3)
+
+check-em:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(call session,$(call em_run,$(CORR_SIGNOFF)/layout/final.def,$(CORR_SIGNOFF)/ir,corr),$(CHECKS)/em_corr.log); \
+	$(call session,$(call em_run,$(TOP_SIGNOFF)/layout/final.def,$(TOP_SIGNOFF)/ir,top),$(CHECKS)/em_top.log); \
+	exit $$status
+
+# The case's grid passes as written and must fail with 20 times its
+# currents, and with its current file gone.
+test-em-check:
+	@mkdir -p $(CHECK_TESTS)/em_check/over $(CHECK_TESTS)/em_check/missing
+	$(call em_run,tests/cases/em/grid.def,tests/cases/em,case) --nets VDD
+	awk -F, 'BEGIN { OFS = "," } NR > 1 { $$7 = sprintf("%.3e", $$7 * 20) } { print }' \
+	    tests/cases/em/VDD.current.csv > $(CHECK_TESTS)/em_check/over/VDD.current.csv
+	@if $(call em_run,tests/cases/em/grid.def,$(CHECK_TESTS)/em_check/over,case) --nets VDD \
+	        > $(CHECK_TESTS)/em_check/over.log; then \
+	    cat $(CHECK_TESTS)/em_check/over.log; echo "test-em-check: the check passed 20 times the currents"; exit 1; \
+	fi; grep '^FAIL' $(CHECK_TESTS)/em_check/over.log
+	@if $(call em_run,tests/cases/em/grid.def,$(CHECK_TESTS)/em_check/missing,case) --nets VDD \
+	        > $(CHECK_TESTS)/em_check/missing.log; then \
+	    echo "test-em-check: the check passed without a current file"; exit 1; \
+	fi; grep '^FAIL' $(CHECK_TESTS)/em_check/missing.log
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# Chain lengths come from the layout flow's report. Chains 0 to 15 are the
+# partitions' (chain c of partition p is chain 4p + c), 16 to 20 the top's.
+corr_lengths = $$(awk '$$1 == "scan_chains" { for (i = 2; i <= NF; i++) print $$i }' $(CORR_CHAINS))
+top_lengths  = $$(awk '$$1 == "scan_chains" { for (i = 2; i <= NF; i++) print $$i }' $(TOP_CHAINS))
+
+define scan_files
+{ echo $(CELL_MODELS)/sg13g2_udp.v; echo $(CELL_MODELS)/sg13g2_stdcell.v; \
+  echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+  for kind in 256x16 256x32 256x48; do echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${kind}_c2_bm_bist.v; done; \
+  echo $(1); echo tests/scan_shift/scan_shift_check.sv; echo tests/scan_shift/scan_shift_$(2)_tb.sv; } > $(3)
+endef
+
+check-scan-shift: check-netlists
+	@$(call need_file,$(CORR_CHAINS),check-scan-shift)
+	@$(call need_file,$(TOP_CHAINS),check-scan-shift)
+	@$(call scan_files,$(CHECKS)/csr_corr/csr_corr.v,corr,$(CHECKS)/scan_corr.f)
+	@$(call scan_files,$(CHECKS)/csr_corr/csr_corr.v $(CHECKS)/csr_top/csr_top.v,top,$(CHECKS)/scan_top.f)
+	@status=0; \
+	corr="" ; chain=0; for length in $(corr_lengths); do corr="$$corr +length$$chain=$$length"; chain=$$((chain + 1)); done; \
+	top=""; chain=0; for partition in 0 1 2 3; do for length in $(corr_lengths); do \
+	    top="$$top +length$$chain=$$length"; chain=$$((chain + 1)); done; done; \
+	for length in $(top_lengths); do top="$$top +length$$chain=$$length"; chain=$$((chain + 1)); done; \
+	$(call session,$(call SIM_LIST,scan_shift_corr_tb,$(CHECKS)/scan_corr.f) $$corr,$(CHECKS)/scan_corr.log); \
+	$(call session,$(call SIM_LIST,scan_shift_top_tb,$(CHECKS)/scan_top.f) $$top,$(CHECKS)/scan_top.log); \
+	exit $$status
+
+# The bad input ties the scan data pin of one flop low in a copy of the
+# partition's netlist, which breaks its chain there.
+test-scan-shift: check-netlists
+	@mkdir -p $(CHECK_TESTS)/scan_shift
+	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(CHECKS)/csr_corr/csr_corr.v > $(CHECK_TESTS)/scan_shift/csr_corr.v
+	! cmp -s $(CHECKS)/csr_corr/csr_corr.v $(CHECK_TESTS)/scan_shift/csr_corr.v
+	@$(call scan_files,$(CHECK_TESTS)/scan_shift/csr_corr.v,corr,$(CHECK_TESTS)/scan_shift/scan_corr.f)
+	@corr=""; chain=0; for length in $(corr_lengths); do corr="$$corr +length$$chain=$$length"; chain=$$((chain + 1)); done; \
+	if $(call SIM_LIST,scan_shift_corr_tb,$(CHECK_TESTS)/scan_shift/scan_corr.f) $$corr \
+	        > $(CHECK_TESTS)/scan_shift/check.log 2>&1; then \
+	    echo "test-scan-shift: the check passed a broken chain"; exit 1; \
+	fi; grep '^FAIL  scan chain' $(CHECK_TESTS)/scan_shift/check.log
+
+# ----------------------------------------------------------------------------
+# Four-state run of the RTL from all-X registers
+# ----------------------------------------------------------------------------
+define xprop_files
+{ echo +incdir+rtl; echo $(CELL_MODELS)/sg13g2_udp.v; echo $(CELL_MODELS)/sg13g2_stdcell.v; \
+  echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+  for kind in 256x16 256x32 256x48; do echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${kind}_c2_bm_bist.v; done; \
+  for file in $(call design_files,csr_top); do echo $$file; done | sed $(1); \
+  echo tests/xprop/xprop_tb.sv; } > $(2)
+endef
+
+check-xprop:
+	@mkdir -p $(CHECKS)
+	@$(call xprop_files,'',$(CHECKS)/xprop.f)
+	@status=0; $(call session,$(call SIM_LIST,xprop_tb,$(CHECKS)/xprop.f),$(CHECKS)/xprop.log); exit $$status
+
+# The bad input is the output stage without the reset of rec_kind.
+test-xprop:
+	@mkdir -p $(CHECK_TESTS)/xprop
+	sed '/^ *rec_kind  <= KIND_SNAPSHOT;/d' rtl/csr_outstage.v > $(CHECK_TESTS)/xprop/csr_outstage.v
+	! cmp -s rtl/csr_outstage.v $(CHECK_TESTS)/xprop/csr_outstage.v
+	@$(call xprop_files,'s#^rtl/csr_outstage.v$$#$(CHECK_TESTS)/xprop/csr_outstage.v#',$(CHECK_TESTS)/xprop/xprop.f)
+	grep -q '^$(CHECK_TESTS)/xprop/csr_outstage.v$$' $(CHECK_TESTS)/xprop/xprop.f
+	@if $(call SIM_LIST,xprop_tb,$(CHECK_TESTS)/xprop/xprop.f) > $(CHECK_TESTS)/xprop/check.log 2>&1; then \
+	    echo "test-xprop: the check passed an output without reset"; exit 1; \
+	fi; grep '^FAIL  xprop rec_kind' $(CHECK_TESTS)/xprop/check.log
+
+test-checks: test-clock-arrivals test-hold-area test-flat-timing test-em-check test-scan-shift test-xprop test-check-floorplan

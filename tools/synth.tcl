@@ -57,8 +57,18 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # ----------------------------------------------------------------------------
 # Synthesize
 # ----------------------------------------------------------------------------
-synthesize -effort medium
+# SYNTH_HINTS names a folder for the inner stages and hints of the
+# equivalence check. Neither changes the netlist under the register policy
+# above.
+set synth_options {-effort medium}
+if {[info exists env(SYNTH_HINTS)]} {
+    lappend synth_options -stages $env(SYNTH_HINTS)
+}
+synthesize {*}$synth_options
 write_netlist $env(SYNTH_NETLIST)
+if {[info exists env(SYNTH_HINTS)]} {
+    write_hints $env(SYNTH_HINTS)
+}
 
 # ----------------------------------------------------------------------------
 # Reports

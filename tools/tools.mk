@@ -23,6 +23,8 @@ PNR_LOG   = -log
 # ----------------------------------------------------------------------------
 SIM      := poppy
 SIM_RUN   = $(SIM) sim
+# Four-state run of a file list with the cells' timing off: $(call SIM_LIST,TOP,LIST)
+SIM_LIST  = $(SIM_RUN) -nospecify --top $(1) -f $(2)
 EQUIV    := eqcheck
 EQUIV_RUN = $(EQUIV) --config
 

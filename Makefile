@@ -80,14 +80,14 @@ $(CORR)/3_place.odb $(CORR)/3_place.def &: $(CORR)/3_place.sha
 	@grep -E "^(wns|tns|utilization)" $(CORR)/reports/3_place.rpt
 
 # Abstract and one timing view per corner, each in a session of its own
-$(CORR)/views.sha: $(CORR)/3_place.odb FORCE
+$(CORR)/views.sha: $(CORR)/6_final.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/corr_views.tcl $(CORR_SDC),$(CORR_FLOW))
 
 $(CORR)/views/csr_corr.lef: $(CORR)/views.sha
 	@mkdir -p $(CORR)/views
 	grep -v set_driving_cell $(CORR_SDC) > $(CORR)/views/csr_corr.views.sdc
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(CORR)/3_place.odb $(CORR_FLOW) \
+	    VIEW_CORNER=$$corner VIEW_DB=$(CORR)/6_final.odb $(CORR_FLOW) \
 	        $(PNR_RUN) $(PNR_LOG) $(CORR)/logs/views_$$corner.log flow/corr_views.tcl > /dev/null || exit 1; \
 	done
 
@@ -130,6 +130,14 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sha
 	@grep -E "^(wns|tns|utilization)" $(TOP)/reports/3_place.rpt
 
 # ----------------------------------------------------------------------------
+# Back end of each level and the project's own checks
+# ----------------------------------------------------------------------------
+include flow/corr_backend.mk
+include flow/top_backend.mk
+include scripts/checks.mk
+include tools/equiv.mk
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan checks
 # ----------------------------------------------------------------------------
 check-floorplan-corr: $(CORR)/3_place.def
@@ -150,3 +158,41 @@ test-check-floorplan: $(CORR)/3_place.def
 
 clean:
 	rm -rf $(CORR) $(TOP)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The test command of the README. Each level's function checks, the layout
+# flow as far as each level goes today, the early constraint checks on the
+# placed designs, the floorplan and scan checks, and equivalence of the last
+# netlist with the RTL.
+CI_FLOW     := place-corr place-top
+CI_FUNCTION := lock,design,bench,mutants
+CI_OUT      := $(BUILD)/ci
+
+.PHONY: ci ci-cases ci-function ci-flow ci-early ci-checks ci-gate
+
+ci: ci-cases ci-function ci-flow ci-gate ci-early ci-checks ci-equiv
+
+# The committed cases must be what the model writes today.
+ci-cases:
+	@mkdir -p $(CI_OUT)
+	rm -rf $(CI_OUT)/cases
+	python3 model/gen_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/cases.log
+	diff -r -q tests/cases $(CI_OUT)/cases
+
+ci-function:
+	signoff run signoff/csr_corr.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/csr_corr_function
+	signoff run signoff/csr_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/csr_top_function
+
+ci-flow: $(CI_FLOW)
+
+# Negative slack or router markers that signoff/pending does not list fail.
+ci-gate: ci-flow
+	python3 scripts/ci_gate.py --pending signoff/pending build/csr_corr build/csr_top
+
+ci-early: ci-flow
+	signoff run signoff/csr_corr.toml --early $(CORR)/3_place.def -j $(THREADS) --out $(CI_OUT)/csr_corr_early
+	signoff run signoff/csr_top.toml --early $(TOP)/3_place.def -j $(THREADS) --out $(CI_OUT)/csr_top_early
+
+ci-checks: check-floorplan-corr check-floorplan-top test-check-floorplan test-equiv

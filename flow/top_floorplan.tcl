@@ -93,8 +93,12 @@ $column setRegionType INCLUSIVE
 odb::dbBox_create $column [expr {round($core_margin_x * $dbu)}] [expr {round($band_bottom * $dbu)}] \
     [expr {$first_x - round($partition_channel * $dbu)}] [expr {round(($band_bottom + $corr_height) * $dbu)}]
 set column_group [odb::dbGroup_create $column west_column]
+# The copies of the clk reset stay free, so that each lands among the unit
+# that it releases.
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_front|u_config|u_rst_[a-z_]+)\.} [$inst getName]]} { $column_group addInst $inst }
+    set name [$inst getName]
+    if {[regexp {^u_rst_[a-z_]+\.g_copy} $name]} { continue }
+    if {[regexp {^(u_front|u_config|u_rst_[a-z_]+)\.} $name]} { $column_group addInst $inst }
 }
 
 # ----------------------------------------------------------------------------
@@ -106,8 +110,17 @@ set doppler_y  [snap $south_margin 0.42]
 set snapshot_y [snap [expr {$doppler_y + $sram_row + $channel_b}] 0.42]
 
 # Only the first place of a row is snapped, so that the macros abut exactly.
-set x [snap [expr {($die_width - 8 * $snapshot_width) / 2}] 0.48]
-foreach inst [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] {
+# The snapshot row is parted at the centre, four banks each side, because
+# the SRAMs leave only TopMetal1 for the wires between channels A and B.
+set snapshot [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+set x [snap [expr {$die_width / 2 - $snapshot_gap / 2 - 4 * $snapshot_width}] 0.48]
+foreach inst [lrange $snapshot 0 3] {
+    place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $snapshot_y] -orientation MX -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $snapshot_width}]
+}
+set x [snap [expr {$die_width / 2 + $snapshot_gap / 2}] 0.48]
+foreach inst [lrange $snapshot 4 7] {
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $snapshot_y] -orientation MX -exact
     $inst setPlacementStatus FIRM
     set x [expr {$x + $snapshot_width}]

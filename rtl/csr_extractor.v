@@ -474,8 +474,8 @@ module csr_extractor #(
     // Peak value and response terms
     // ------------------------------------------------------------------------
     reg  [31:0]  peak_value;
-    reg  [161:0] terms_i;
-    reg  [161:0] terms_q;
+    wire [161:0] terms_i;
+    wire [161:0] terms_q;
     reg  [4:0]   value_index;
 
     // One tap a cycle, the first straight from the read data
@@ -496,8 +496,6 @@ module csr_extractor #(
             peak_value  <= 32'd0;
             peak_known  <= 1'b0;
             term_count  <= 4'd0;
-            terms_i     <= 162'd0;
-            terms_q     <= 162'd0;
             value_index <= 5'd0;
             trk_valid   <= 1'b0;
             trk_i       <= 16'd0;
@@ -520,8 +518,6 @@ module csr_extractor #(
                     end
                 end
                 if (term_run) begin
-                    terms_i[18*term_count +: 18] <= rounded_i[25:8];
-                    terms_q[18*term_count +: 18] <= rounded_q[25:8];
                     term_count <= term_count + 4'd1;
                 end
             end
@@ -587,6 +583,29 @@ module csr_extractor #(
 
     // Write-back one cycle after the new values, so that a span of four
     // address groups finishes its reads before the first write.
+    // One register per tap, written with a decoded enable
+    genvar k;
+
+    generate
+        for (k = 0; k < 9; k = k + 1) begin : g_term
+            reg [17:0] term_i;
+            reg [17:0] term_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    term_i <= 18'd0;
+                    term_q <= 18'd0;
+                end else if (!new_path && term_run && (term_count == k)) begin
+                    term_i <= rounded_i[25:8];
+                    term_q <= rounded_q[25:8];
+                end
+            end
+
+            assign terms_i[18*k +: 18] = term_i;
+            assign terms_q[18*k +: 18] = term_q;
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable <= 4'd0;

@@ -4,6 +4,8 @@
 module csr_front (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        input_rst_n,
+    input  wire [3:0]  taps_rst_n,
 
     // Samples
     input  wire [15:0] smp_data,
@@ -64,9 +66,11 @@ module csr_front (
     wire [7:0]  cos_value;
     wire [7:0]  sin_value;
 
-    // Edge 1: input register
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Edge 1: input register. Its reset releases one edge before that of
+    // the other registers, so that it takes the first sample while they
+    // leave reset.
+    always @(posedge clk or negedge input_rst_n) begin
+        if (!input_rst_n) begin
             in_data  <= 16'd0;
             in_valid <= 1'b0;
             in_mark  <= 1'b0;
@@ -80,6 +84,7 @@ module csr_front (
     csr_sequencer u_sequencer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .taps_rst_n        (taps_rst_n),
         .sample_valid      (in_valid),
         .sample_mark       (in_mark),
         .cfg_code_len      (cfg_code_len),

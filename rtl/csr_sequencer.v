@@ -6,6 +6,7 @@
 module csr_sequencer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire [3:0]  taps_rst_n,
     input  wire        sample_valid,
     input  wire        sample_mark,
     input  wire [9:0]  cfg_code_len,
@@ -46,7 +47,6 @@ module csr_sequencer (
     reg  [9:0]  s2_bin;
     reg         clean;
     reg         set_ok;
-    reg  [8:0]  active_taps [0:3];
     wire [9:0]  len_limited;
     wire        in_period;
     wire [9:0]  sample_chip;
@@ -182,23 +182,28 @@ module csr_sequencer (
         for (p = 0; p < 4; p = p + 1) begin : g_taps
             localparam integer OFFSET = p * TAPS;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    active_taps[p] <= 9'd0;
+            reg [8:0] active_taps;
+
+            // Reset from the copy of the partition's own reset, since the
+            // register is placed under the partition and not beside the rest
+            // of the sequencer.
+            always @(posedge clk or negedge taps_rst_n[p]) begin
+                if (!taps_rst_n[p]) begin
+                    active_taps <= 9'd0;
                 end else if ({1'b0, len} <= OFFSET[10:0]) begin
-                    active_taps[p] <= 9'd0;
+                    active_taps <= 9'd0;
                 end else if ({1'b0, len} >= OFFSET[10:0] + TAPS_LONG) begin
-                    active_taps[p] <= TAPS_LONG[8:0];
+                    active_taps <= TAPS_LONG[8:0];
                 end else begin
-                    active_taps[p] <= len[8:0] - OFFSET[8:0];
+                    active_taps <= len[8:0] - OFFSET[8:0];
                 end
             end
         end
     endgenerate
 
-    assign corr_active_taps0 = active_taps[0];
-    assign corr_active_taps1 = active_taps[1];
-    assign corr_active_taps2 = active_taps[2];
-    assign corr_active_taps3 = active_taps[3];
+    assign corr_active_taps0 = g_taps[0].active_taps;
+    assign corr_active_taps1 = g_taps[1].active_taps;
+    assign corr_active_taps2 = g_taps[2].active_taps;
+    assign corr_active_taps3 = g_taps[3].active_taps;
 
 endmodule

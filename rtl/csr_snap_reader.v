@@ -39,40 +39,65 @@ module csr_snap_reader (
     // ------------------------------------------------------------------------
     // Four contexts keep the status of records that a stall of two periods
     // leaves unsent.
-    reg [3:0]  ctx_valid;
-    reg [3:0]  ctx_complete;
-    reg [3:0]  ctx_mark;
-    reg [3:0]  ctx_clean;
-    reg [63:0] ctx_number;
-    reg [39:0] ctx_len;
-    reg [15:0] ctx_q;
+    wire [3:0]  ctx_valid;
+    wire [3:0]  ctx_complete;
+    wire [3:0]  ctx_mark;
+    wire [3:0]  ctx_clean;
+    wire [63:0] ctx_number;
+    wire [39:0] ctx_len;
+    wire [15:0] ctx_q;
 
     wire [1:0] wr_slot = wr_period[1:0];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ctx_valid    <= 4'd0;
-            ctx_complete <= 4'd0;
-            ctx_mark     <= 4'd0;
-            ctx_clean    <= 4'd0;
-            ctx_number   <= 64'd0;
-            ctx_len      <= 40'd0;
-            ctx_q        <= 16'd0;
-        end else begin
-            if (wr_first) begin
-                ctx_valid[wr_slot]           <= 1'b1;
-                ctx_complete[wr_slot]        <= 1'b0;
-                ctx_clean[wr_slot]           <= wr_clean;
-                ctx_number[16*wr_slot +: 16] <= wr_period;
-                ctx_len[10*wr_slot +: 10]    <= wr_len;
-                ctx_q[4*wr_slot +: 4]        <= wr_q;
+    genvar index;
+
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : g_context
+            wire start  = wr_first & (wr_slot == index);
+            wire finish = wr_done & (wr_slot == index);
+
+            reg        valid;
+            reg        complete;
+            reg        mark;
+            reg        clean;
+            reg [15:0] number;
+            reg [9:0]  length;
+            reg [3:0]  phase;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid    <= 1'b0;
+                    complete <= 1'b0;
+                    mark     <= 1'b0;
+                    clean    <= 1'b0;
+                    number   <= 16'd0;
+                    length   <= 10'd0;
+                    phase    <= 4'd0;
+                end else begin
+                    if (start) begin
+                        valid    <= 1'b1;
+                        complete <= 1'b0;
+                        clean    <= wr_clean;
+                        number   <= wr_period;
+                        length   <= wr_len;
+                        phase    <= wr_q;
+                    end
+                    if (finish) begin
+                        complete <= 1'b1;
+                        mark     <= wr_mark_err;
+                    end
+                end
             end
-            if (wr_done) begin
-                ctx_complete[wr_slot] <= 1'b1;
-                ctx_mark[wr_slot]     <= wr_mark_err;
-            end
+
+            assign ctx_valid[index]          = valid;
+            assign ctx_complete[index]       = complete;
+            assign ctx_mark[index]           = mark;
+            assign ctx_clean[index]          = clean;
+            assign ctx_number[16*index +: 16] = number;
+            assign ctx_len[10*index +: 10]    = length;
+            assign ctx_q[4*index +: 4]        = phase;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Fetch side

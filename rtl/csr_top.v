@@ -36,16 +36,36 @@ module csr_top (
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
-    wire rst_sync_n;
-    wire ring_rst_sync_n;
-    wire clk_reset_in_ring_n;
+    // The input register leaves reset at the second clk edge after rst_n
+    // rises, so that the first sample is taken at the third. Every other unit
+    // has its own copy of the third stage and leaves reset one edge later,
+    // all at the same edge, before that sample reaches it.
+    wire [12:0] rst_stage_n;
+    wire        ring_rst_sync_n;
+    wire        clk_reset_in_ring_n;
 
-    csr_reset_sync u_rst_clk (
+    csr_reset_sync #(
+        .COPIES (12)
+    ) u_rst_clk (
         .clk       (clk),
         .rst_in_n  (rst_n),
         .scan_mode (scan_mode),
-        .rst_out_n (rst_sync_n)
+        .rst_out_n (rst_stage_n)
     );
+
+    wire rst_input_n     = rst_stage_n[0];
+    wire rst_front_n     = rst_stage_n[1];
+    wire rst_config_n    = rst_stage_n[2];
+    wire rst_corr0_n     = rst_stage_n[3];
+    wire rst_corr1_n     = rst_stage_n[4];
+    wire rst_corr2_n     = rst_stage_n[5];
+    wire rst_corr3_n     = rst_stage_n[6];
+    wire rst_combiner_n  = rst_stage_n[7];
+    wire rst_snap_buf_n  = rst_stage_n[8];
+    wire rst_reader_n    = rst_stage_n[9];
+    wire rst_extractor_n = rst_stage_n[10];
+    wire rst_doppler_n   = rst_stage_n[11];
+    wire rst_outstage_n  = rst_stage_n[12];
 
     csr_reset_sync u_rst_ring (
         .clk       (ring_clk),
@@ -93,7 +113,7 @@ module csr_top (
         .ring_rst_sync_n   (ring_rst_sync_n),
         .ring_rst_n        (ring_rst_n),
         .clk               (clk),
-        .rst_sync_n        (rst_sync_n),
+        .rst_sync_n        (rst_config_n),
         .rst_n             (rst_n),
         .clk_in_reset_ring (~clk_reset_in_ring_n),
         .ring_in           (ring_in),
@@ -150,7 +170,9 @@ module csr_top (
 
     csr_front u_front (
         .clk               (clk),
-        .rst_n             (rst_sync_n),
+        .rst_n             (rst_front_n),
+        .input_rst_n       (rst_input_n),
+        .taps_rst_n        ({rst_corr3_n, rst_corr2_n, rst_corr1_n, rst_corr0_n}),
         .smp_data          (smp_data),
         .smp_valid         (smp_valid),
         .smp_mark          (smp_mark),
@@ -202,16 +224,34 @@ module csr_top (
     reg dl_en2;
     reg dl_en3;
 
-    always @(posedge clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
+    always @(posedge clk or negedge rst_corr0_n) begin
+        if (!rst_corr0_n) begin
             dl_en0 <= 1'b0;
-            dl_en1 <= 1'b0;
-            dl_en2 <= 1'b0;
-            dl_en3 <= 1'b0;
         end else begin
             dl_en0 <= s2_valid;
+        end
+    end
+
+    always @(posedge clk or negedge rst_corr1_n) begin
+        if (!rst_corr1_n) begin
+            dl_en1 <= 1'b0;
+        end else begin
             dl_en1 <= s2_valid;
+        end
+    end
+
+    always @(posedge clk or negedge rst_corr2_n) begin
+        if (!rst_corr2_n) begin
+            dl_en2 <= 1'b0;
+        end else begin
             dl_en2 <= s2_valid;
+        end
+    end
+
+    always @(posedge clk or negedge rst_corr3_n) begin
+        if (!rst_corr3_n) begin
+            dl_en3 <= 1'b0;
+        end else begin
             dl_en3 <= s2_valid;
         end
     end
@@ -224,7 +264,7 @@ module csr_top (
 
     csr_corr u_corr0 (
         .clk             (clk),
-        .rst_n           (rst_sync_n),
+        .rst_n           (rst_corr0_n),
         .dl_in           (s3_data),
         .dl_en           (dl_en0),
         .dl_out          (dl_hop1),
@@ -245,7 +285,7 @@ module csr_top (
 
     csr_corr u_corr1 (
         .clk             (clk),
-        .rst_n           (rst_sync_n),
+        .rst_n           (rst_corr1_n),
         .dl_in           (dl_hop1),
         .dl_en           (dl_en1),
         .dl_out          (dl_hop2),
@@ -266,7 +306,7 @@ module csr_top (
 
     csr_corr u_corr2 (
         .clk             (clk),
-        .rst_n           (rst_sync_n),
+        .rst_n           (rst_corr2_n),
         .dl_in           (dl_hop2),
         .dl_en           (dl_en2),
         .dl_out          (dl_hop3),
@@ -287,7 +327,7 @@ module csr_top (
 
     csr_corr u_corr3 (
         .clk             (clk),
-        .rst_n           (rst_sync_n),
+        .rst_n           (rst_corr3_n),
         .dl_in           (dl_hop3),
         .dl_en           (dl_en3),
         .dl_out          (),
@@ -330,7 +370,7 @@ module csr_top (
 
     csr_combiner u_combiner (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (rst_combiner_n),
         .psum_i0       (psum_i[15:0]),
         .psum_q0       (psum_q[15:0]),
         .psum_i1       (psum_i[31:16]),
@@ -391,7 +431,7 @@ module csr_top (
 
     csr_snap_buf u_snap_buf (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (rst_snap_buf_n),
         .buf_we        (buf_we),
         .buf_half      (buf_half),
         .buf_bank      (buf_bank),
@@ -438,7 +478,7 @@ module csr_top (
 
     csr_snap_reader u_snap_reader (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (rst_reader_n),
         .wr_first      (wr_first),
         .wr_done       (wr_done),
         .wr_period     (wr_period),
@@ -482,7 +522,7 @@ module csr_top (
 
     csr_extractor u_extractor (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (rst_extractor_n),
         .cfg_threshold (cfg_threshold),
         .cfg_resp      (cfg_resp),
         .wr_done       (wr_done),
@@ -537,7 +577,7 @@ module csr_top (
 
     csr_doppler u_doppler (
         .clk            (clk),
-        .rst_n          (rst_sync_n),
+        .rst_n          (rst_doppler_n),
         .scan_mode      (scan_mode),
         .dop_rd_req     (dop_rd_req),
         .dop_rd_bin     (dop_rd_bin),
@@ -571,7 +611,7 @@ module csr_top (
     // ------------------------------------------------------------------------
     csr_outstage u_outstage (
         .clk            (clk),
-        .rst_n          (rst_sync_n),
+        .rst_n          (rst_outstage_n),
         .snap_valid     (snap_valid),
         .snap_data      (snap_data),
         .snap_last      (snap_last),

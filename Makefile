@@ -135,6 +135,8 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sha
 include flow/corr_backend.mk
 include flow/top_backend.mk
 include scripts/checks.mk
+# Equivalence takes the last netlist that the flow of each level writes.
+CORR_LAST := $(CORR)/6_final.v
 include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
@@ -166,11 +168,11 @@ clean:
 # flow as far as each level goes today, the early constraint checks on the
 # placed designs, the floorplan and scan checks, and equivalence of the last
 # netlist with the RTL.
-CI_FLOW     := place-corr place-top
+CI_FLOW     := final-corr place-top
 CI_FUNCTION := lock,design,bench,mutants
 CI_OUT      := $(BUILD)/ci
 
-.PHONY: ci ci-cases ci-function ci-flow ci-early ci-checks ci-gate
+.PHONY: ci ci-cases ci-function ci-flow ci-early ci-checks ci-gate test-ci-gate
 
 ci: ci-cases ci-function ci-flow ci-gate ci-early ci-checks ci-equiv
 
@@ -195,4 +197,13 @@ ci-early: ci-flow
 	signoff run signoff/csr_corr.toml --early $(CORR)/3_place.def -j $(THREADS) --out $(CI_OUT)/csr_corr_early
 	signoff run signoff/csr_top.toml --early $(TOP)/3_place.def -j $(THREADS) --out $(CI_OUT)/csr_top_early
 
-ci-checks: check-floorplan-corr check-floorplan-top test-check-floorplan test-equiv
+ci-checks: check-floorplan-corr check-floorplan-top test-check-floorplan test-equiv test-ci-gate
+
+# The gate must fail on a level whose report shows negative slack and router
+# markers that the pending list does not name.
+test-ci-gate:
+	@mkdir -p $(BUILD)/tests/gate_bad/reports
+	printf 'wns  -0.5\ndrc_markers  3\n' > $(BUILD)/tests/gate_bad/reports/6_final.rpt
+	if python3 scripts/ci_gate.py --pending signoff/pending $(BUILD)/tests/gate_bad; then \
+	    echo "ci_gate passed a failing level"; exit 1; \
+	fi

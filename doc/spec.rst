@@ -919,21 +919,81 @@ the limit on the final netlists of both levels.
 11 Partition port budgets
 =========================
 
-One constraint set with port budgets serves all four instances of
-``csr_corr``, so each budget must hold at every instance position. This
-section will carry the budgets and their derivation, which start from these
-facts:
+All four partitions are instances of one layout, so one set of port budgets
+must hold for every instance. A budget is counted from the mean clock
+arrival at the partition's registers. The clock tree delivers that arrival
+to every partition within the tap-to-tap spread of 0.1 ns, which each
+budget below carries as a loss. The period is 6.45 ns with 0.2 ns setup and
+0.05 ns hold uncertainty. A scan flop (``sg13g2_sdfrbpq_1``) at light load
+has a clock-to-output of about 0.45 ns at the slow corner and 0.17 ns at
+the fast corner. Buffered wire on Metal4 and Metal5 is taken at about
+0.4 ns per mm at the slow corner, which is an estimate until the top is
+routed.
 
-* ``dl_in`` and ``dl_out`` are register to register, from the source
-  register in the west column into ``u_corr0`` and from each partition to
-  the next, across a 20 um channel with almost no logic between.
-* Those hops are hold-critical under 5% OCV unless the four taps arrive
-  together, which is why the tap-to-tap spread is held within 100 ps
-  (section 13).
-* ``psum_i`` and ``psum_q`` are registered at the partition's south edge and
-  go to the transport registers in channel A directly below (edge 9).
-* ``dl_en`` and the ``cfg_*`` inputs come from registers in channel A below
-  the partition.
+The budgets of the functional mode are these. The minimum is the earliest
+that the input may change, or the time for which the output must be held,
+after the clock.
+
+.. table:: csr_corr port budgets, func mode
+
+   ======================  ========  ========  ===========================================
+   Port                    Min (ns)  Max (ns)  Far end
+   ======================  ========  ========  ===========================================
+   ``dl_in``               0.05      1.6       ``dl_out`` of the western neighbour, or the
+                                               derotator register for ``u_corr0``
+   ``dl_out``              -0.10     4.8       ``dl_in`` of the eastern neighbour
+   ``dl_en``               0.1       1.2       register in channel A under the partition
+   ``cfg_*``               0.1       2.0       configuration registers in channel A
+   ``rst_n``               0.1       3.0       reset synchronizer in the west column
+   ``psum_i``, ``psum_q``  0.0       3.5       transport registers in channel A
+   ``scan_*``              0         40%       scan ports on the west edge of the top
+   ======================  ========  ========  ===========================================
+
+In the ``shift`` mode every port has a maximum of 40% of the 40 ns period
+(16 ns) and a minimum of 0.
+
+The delay line hops from partition to partition flop to flop, across a
+20 um channel with no logic. The output delay of 4.8 ns leaves the source
+1.45 ns from its clock to the ``dl_out`` pin (6.45 - 4.8 - 0.2). The channel
+adds about 0.05 ns and the spread 0.1 ns, so ``dl_in`` arrives at most
+1.6 ns after the receiving clock, and the receiving partition keeps 4.65 ns
+for its path to tap 0. For hold, the minimum output delay of -0.10 ns makes
+the source hold ``dl_out`` for 0.15 ns after its clock, which a flop's fast
+clock-to-output meets with little or no added delay. Less the spread, the
+new value reaches ``dl_in`` no earlier than 0.05 ns after the receiving
+clock, which is the minimum input delay. Any hold margin beyond that must
+come from the receiving partition's own path to tap 0.
+
+``dl_en`` comes from one of four registers in channel A, each under its
+partition, about 0.5 ns of wire from the pin: 0.45 + 0.5 + 0.1 ns gives the
+maximum of 1.2 ns. It is the enable of the delay-line clock gate, whose
+clock pin lies ahead of the leaf registers in the tree, so it has the
+shortest budget of the controls.
+
+The configuration registers sit in channel A and can lie up to about
+2.5 mm from the pins of the farthest partition. With 0.45 ns of
+clock-to-output, about 1.2 ns of wire and the spread, ``cfg_*`` arrive by
+2.0 ns. The partition keeps 4.25 ns to fan them out to the taps and the
+code SRAM. The minimum of 0.1 ns leaves the SRAM's input hold to the
+partition's own delay cells.
+
+``rst_n`` is the synchronized reset from the west column, timed for
+recovery and removal. The farthest pin is about 5.3 mm away. With 0.45 ns
+of clock-to-output, about 2.1 ns of wire and the spread it arrives by
+3.0 ns, and the partition keeps 3.25 ns for its own reset tree.
+
+The partial sums are registered in the partition and taken by transport
+registers in channel A, 200 to 400 um from the pins. The output delay of
+3.5 ns gives the partition 2.75 ns from its clock to the pin, and the top
+3.5 ns for about 0.2 ns of wire, the transport register's setup and the
+spread.
+
+The scan ports have 40% of the period outside the partition, as the top's
+scan ports have.
+
+The top's paths to and from the partition pins are timed at the top by the
+partition's timing view, so each side is held to its share. Flat timing
+across both levels checks the sum.
 
 12 Size and outline
 ===================
@@ -1047,8 +1107,25 @@ column, channels A and B, and the space beside the SRAM rows) hold about
 2.6 mm2, so the top is placed at about 32%, which leaves room for the routes
 that the SRAMs block on Metal1 to Metal4.
 
-Both outlines are set again at RTL freeze from the synthesized area, which is
-lower than the estimate's, and the die outline then stays fixed.
+12.4 Outline at RTL freeze
+--------------------------
+
+At RTL freeze the partition was synthesized again with the production
+settings: 25,779 cells, 454,093 um2 including the code SRAM. After the scan
+swap the cells take 489,200 um2 and the SRAM 28,127 um2. At 62% of the core
+this sets the partition at 998.88 by 860 um (859,037 um2), with the height
+of the partition band kept at 860 um.
+
+The die keeps the region heights of section 12.3 and takes its width from
+them, 4 x 1,477.98 um, so that it stays a 4:1 strip of 5,912.16 by
+1,477.98 um (8.738 mm2, aspect 4.000). The four narrower partitions sit in
+the band centred under the clock pin, with 20 um channels between them,
+and the width that they leave goes to the west column and an east margin
+for the top's own logic. Channels A and B come out at 171.5 um. The
+synthesized top has 49,112 cells (section 16), so the room beside the
+partitions is used.
+
+The die never grows beyond this outline.
 
 13 Clocking
 ===========
@@ -1246,7 +1323,22 @@ top-level testbench and are not written yet.
 16 RTL freeze
 =============
 
-RTL freeze has not been declared. ``TAPS`` is set at 168 from trial
-synthesis (section 12.1). At freeze the cell counts are taken again from
-synthesis, and the partition and die outlines of section 12 are set from the
-synthesized area and join the limits.
+RTL freeze is declared at the commit that adds this section. From here on
+an RTL change needs a reason from a report, a review or a failing test.
+The counts at freeze, from the production synthesis settings, are these.
+
+.. table:: Cell counts at RTL freeze
+
+   ==========  ========  ==========  ==================================
+   Level       Cells     Registers   Note
+   ==========  ========  ==========  ==================================
+   csr_corr    25,779    4,355       one instance, TAPS = 168
+   csr_top     49,112    10,238      partitions and SRAMs as boxes
+   all         152,228               four partitions counted
+   ==========  ========  ==========  ==================================
+
+The top is 64% over its estimate of 30,000 cells. Most of it is the
+extractor (about 24,900 cells: eight 16 x 16 squarers for the block
+rebuild, two 16 x 10 multipliers, the working copy of the 42 block maxima
+and the path list), and the combiner's own block maxima. The outlines of
+section 12.4 follow from these figures.

@@ -7,13 +7,15 @@ import argparse
 import os
 import sys
 
-STAGES = ["6_final.rpt", "5_route.rpt", "4_cts.rpt", "3_place.rpt"]
+STAGES = ["6_final.rpt", "5_route.rpt", "5_global_route.rpt", "4_cts.rpt", "3_place.rpt"]
 
 # Figure in a stage report, pending check that may excuse it, and the test
 GATES = [
     ("wns", "slack", lambda value: value < 0.0),
     ("hold_wns_fast", "slack", lambda value: value < 0.0),
-    ("router_drc", "routing", lambda value: value > 0),
+    ("drc_markers", "routing", lambda value: value > 0),
+    ("wiring_faults", "routing", lambda value: value > 0),
+    ("antenna_nets", "antenna", lambda value: value > 0),
 ]
 
 

@@ -19,10 +19,14 @@ foreach sram $sram_masters {
 read_db $::env(VIEW_DB)
 
 # The view's constraints leave out the driving cells, which would add the
-# clock port's driver to every arc.
+# clock port's driver to every arc. The tree is built, so the clock is
+# propagated and the port delays count from the registers' mean arrival.
+set ::clock_tree_built 1
 read_sdc $build_dir/views/csr_corr.views.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $cell_dir/rcx_patterns.rules
+write_spef $build_dir/views/csr_corr_$corner.spef
+read_spef $build_dir/views/csr_corr_$corner.spef
 
 write_timing_model -library_name csr_corr_$corner $build_dir/views/csr_corr_$corner.lib
 if {$corner eq "slow"} {

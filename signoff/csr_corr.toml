@@ -19,6 +19,14 @@ sdc  = ["constraints/csr_corr.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# SRAMs of the top level, whose models the top-level testbench needs to run
+# this partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # Port budgets of the partition, one set for all four instances
 [[timing.port]]
 name      = "dl_in*"

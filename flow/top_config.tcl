@@ -21,6 +21,7 @@ set channel_a          170.0
 set sram_row           119.0
 set channel_b          170.0
 set doppler_gap        200.0
+set snapshot_gap       800.0
 set south_margin       17.0
 set target_aspect      4.0
 set aspect_band        {3.98 4.02}

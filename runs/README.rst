@@ -7,12 +7,19 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. The table
-gives the figures of each, at the slow corner unless stated.
+gives the figures of each, at the slow corner unless stated. Hold is at the
+fast corner. Rows of a routed layout give the sign-off figures over both
+modes, and the area includes the code SRAM. A run of the working tree rests
+on the commit named in its record.
 
 .. table:: Runs
 
-   ===  =========================  ==========  ========  ========  ========  ========  =====  ==============
-   Run  Level and stage reached    Commit      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Area (um2)
-   ===  =========================  ==========  ========  ========  ========  ========  =====  ==============
-   01   csr_corr synthesis         05ef661     +0.007    0         --        --        --     456,043
-   ===  =========================  ==========  ========  ========  ========  ========  =====  ==============
+   ===  ==================================  ============  ========  ========  =========  ========  =====  ==========
+   Run  Level and stage reached             Commit        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
+   ===  ==================================  ============  ========  ========  =========  ========  =====  ==========
+   01   csr_corr synthesis                  05ef661       +0.007    0         --         --        --     456,043
+   02   csr_corr clock tree, 60 um leaves   working tree  +0.207    0         +0.100     --        --     553,162
+   02   csr_corr clock tree, 120 um leaves  working tree  +0.225    0         +0.105     --        --     547,294
+   05   csr_corr routed, first sign-off     working tree  +0.343    0         -0.017     0         0      547,370
+   05   csr_corr routed, sign-off pass      working tree  +0.349    0         +0.057     0         0      549,794
+   ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

@@ -1,0 +1,83 @@
+# ============================================================================
+# top_backend.mk : top-level clock tree, routing, GDS and picture
+# ============================================================================
+
+.PHONY: htree-top cts-top groute-top route-top final-top gds-top image-top
+
+TOP_BACKEND := flow/setup.tcl flow/top_config.tcl flow/top_backend.tcl $(TOP_SDC)
+
+htree-top:  $(TOP)/4_1_htree.odb
+cts-top:    $(TOP)/4_cts.odb
+groute-top: $(TOP)/5_1_groute.odb
+route-top:  $(TOP)/5_route.odb
+final-top:  $(TOP)/6_final.def
+gds-top:    $(TOP)/6_final.gds
+image-top:  doc/img/csr_top.png
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The taps' subtrees follow the partition's insertion, so the partition's
+# slow view is an input of the tree.
+$(TOP)/4_1_htree.sha: $(TOP)/3_place.odb FORCE
+	$(call stamp,$< $(CORR)/views/csr_corr_slow.lib $(TOP_BACKEND) flow/top_htree.tcl,$(TOP_FLOW))
+
+$(TOP)/4_1_htree.odb: $(TOP)/4_1_htree.sha
+	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/4_1_htree.log flow/top_htree.tcl > /dev/null
+	@grep -E "tap_spread|insertion_max|skew_ns|sram_lead" $(TOP)/reports/4_1_htree_clock.rpt
+
+$(TOP)/4_cts.sha: $(TOP)/4_1_htree.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_cts.tcl,$(TOP_FLOW))
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sha
+	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/4_cts.log flow/top_cts.tcl > /dev/null
+	@grep -E "^(wns|tns|hold_wns_fast|hold_area|utilization)" $(TOP)/reports/4_cts.rpt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(TOP)/5_1_groute.sha: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_groute.tcl,$(TOP_FLOW))
+
+$(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.sha
+	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/5_1_groute.log flow/top_groute.tcl > /dev/null
+	@grep -E "^(wns|tns|hold_wns_fast|overflow)" $(TOP)/reports/5_1_groute.rpt
+
+# Detailed routing starts only from a global route without overflow.
+$(TOP)/5_route.sha: $(TOP)/5_1_groute.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_route.tcl,$(TOP_FLOW))
+
+$(TOP)/5_route.odb: $(TOP)/5_route.sha
+	@grep -qE "^overflow +0$$" $(TOP)/reports/5_1_groute.rpt || \
+	    { echo "global route of csr_top has overflow, see $(TOP)/reports/5_1_groute.rpt"; exit 1; }
+	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/5_route.log flow/top_route.tcl > /dev/null
+	@grep -E "^(wns|tns|hold_wns_fast|router_drc)" $(TOP)/reports/5_route.rpt
+
+# ----------------------------------------------------------------------------
+# Fill, final views and GDS
+# ----------------------------------------------------------------------------
+$(TOP)/6_final.sha: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_final.tcl,$(TOP_FLOW))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sha
+	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/6_final.log flow/top_final.tcl > /dev/null
+	@grep -E "^(wns|tns|hold_wns_fast|router_drc|antenna_nets|utilization)" $(TOP)/reports/6_final.rpt
+
+PYTHON_EXE ?= python3
+TOP_SRAM_GDS = $(foreach kind,256x32 256x48,$(SRAMS)/gds/RM_IHPSG13_1P_$(kind)_c2_bm_bist.gds)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(CORR)/6_final.gds scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $< --out $@ \
+	    --lyt $(CELLS)/sg13g2.lyt --map $(CELLS)/sg13g2.map \
+	    $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
+	    --gds $(CELLS)/gds/sg13g2_stdcell.gds $(foreach gds,$(TOP_SRAM_GDS),--gds $(gds)) --gds $(CORR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+# Metal2 to Metal5 and both thick metals, each in its own colour
+TOP_IMAGE_LAYERS := 10/0=4a7bd0,30/0=3fa34d,50/0=e08a2c,67/0=9b59b6,126/0=9a9a9a,134/0=c0392b
+
+doc/img/csr_top.png: $(TOP)/6_final.gds scripts/layout_image.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_image.py --gds $< --width 1200 --layers $(TOP_IMAGE_LAYERS) --out $@

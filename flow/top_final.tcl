@@ -1,0 +1,45 @@
+# ============================================================================
+# top_final.tcl : top-level fill, checks and final views
+# ============================================================================
+
+source flow/top_config.tcl
+source flow/setup.tcl
+source flow/top_backend.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain filler cells only, because the kit's decap cells break rule M1.b.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set antennas [check_antennas -report_file $build_dir/reports/6_final_antenna.rpt]
+drt::check_drc -output_file $build_dir/reports/6_final_drc.rpt
+set markers [count_markers $build_dir/reports/6_final_drc.rpt]
+set wiring_faults [check_wiring]
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches.
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $fill_cells $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rcx_rules
+stage_report 6_final [list router_drc $markers antenna_nets $antennas wiring_faults $wiring_faults]
+report_clock_figures $build_dir/reports/6_final_clock.rpt $block_views

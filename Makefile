@@ -207,3 +207,19 @@ test-ci-gate:
 	if python3 scripts/ci_gate.py --pending signoff/pending $(BUILD)/tests/gate_bad; then \
 	    echo "ci_gate passed a failing level"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from its sources to GDS, the partition's sign-off before the
+# top's (the top's levels check reads it), then the project's own checks on
+# the final layouts. Run from a clean checkout.
+.PHONY: signoff signoff-corr signoff-top
+
+signoff: signoff-corr signoff-top checks test-checks
+
+signoff-corr: gds-corr views-corr
+	signoff run signoff/csr_corr.toml -j $(THREADS)
+
+signoff-top: signoff-corr gds-top
+	signoff run signoff/csr_top.toml -j $(THREADS)

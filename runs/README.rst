@@ -21,5 +21,5 @@ on the commit named in its record.
    02   csr_corr clock tree, 60 um leaves   working tree  +0.207    0         +0.100     --        --     553,162
    02   csr_corr clock tree, 120 um leaves  working tree  +0.225    0         +0.105     --        --     547,294
    05   csr_corr routed, first sign-off     working tree  +0.343    0         -0.017     0         0      547,370
-   05   csr_corr routed, sign-off pass      working tree  +0.349    0         +0.057     0         0      549,794
+   05   csr_corr routed, sign-off pass      1b96207       +0.349    0         +0.057     0         0      549,794
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

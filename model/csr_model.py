@@ -134,10 +134,15 @@ class Settings:
 
 @dataclass
 class PeriodChange:
-    """A setting that is in force from period `period` on."""
+    """A setting that is in force from period `period` on.
+
+    code_words are code SRAM words written after the previous load, which
+    the load whose weights start in this period reads.
+    """
     period: int
     code_len: int = None
     code_sel: int = None
+    code_words: dict = None
 
 
 @dataclass
@@ -311,6 +316,7 @@ class CsrModel:
 
         length_changes = {c.period: c.code_len for c in changes if c.code_len is not None}
         code_changes = {c.period: c.code_sel for c in changes if c.code_sel is not None}
+        word_changes = {c.period: c.code_words for c in changes if c.code_words}
 
         delay_i = np.zeros(MAX_BINS + total, dtype=np.int64)
         delay_q = np.zeros(MAX_BINS + total, dtype=np.int64)
@@ -347,6 +353,7 @@ class CsrModel:
             if number in code_changes:
                 code = code_changes[number]
                 code_generation += 1
+                self.code_words.update(word_changes.get(number, {}))
             if number in length_changes or number in code_changes:
                 weight = self.weights(code, length)
             if not MIN_LENGTH <= length <= MAX_LENGTH:

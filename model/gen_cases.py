@@ -133,7 +133,7 @@ def resp_word(response):
     return word
 
 
-def configuration(settings, words):
+def configuration(settings, words, late_words=None):
     ops = [ring_op(CTRL_BITS, ctrl_word(settings, 0), SELECT_CODE)]
     keys = sorted(words)
     for index, (part, address) in enumerate(keys):
@@ -141,7 +141,13 @@ def configuration(settings, words):
         following = SELECT_CODE if index < len(keys) - 1 else SELECT_RESP
         ops.append(ring_op(CODE_BITS, data, following))
     ops.append(ring_op(RESP_BITS, resp_word(settings.resp), SELECT_CTRL))
-    ops.append(ring_op(CTRL_BITS, ctrl_word(settings, 1), SELECT_CTRL))
+    ops.append(ring_op(CTRL_BITS, ctrl_word(settings, 1), SELECT_CODE if late_words else SELECT_CTRL))
+
+    # code writes that follow the load at once, so they wait for it
+    late = sorted((late_words or {}).items())
+    for index, ((part, address), word) in enumerate(late):
+        following = SELECT_CODE if index < len(late) - 1 else SELECT_CTRL
+        ops.append(ring_op(CODE_BITS, word | (address << 16) | (part << 24), following))
     return ops
 
 
@@ -178,6 +184,8 @@ class Case:
     gaps: bool = False
     flip: int = None
     change: dict = field(default_factory=dict)
+    late_word: tuple = None
+    ring_ns: float = EVENT_RING_NS
     check: str = ""
     note: str = ""
 
@@ -251,8 +259,7 @@ def gap_plan(case, rng, starts):
     total = starts[-1]
     before = np.zeros(total + 1, dtype=np.int64)
     idle_marks = set()
-    if case.change.get("gap"):
-        period, chip, cycles = case.change["gap"]
+    for period, chip, cycles in case.change.get("gaps", []):
         before[starts[period] + chip] = cycles
     if not case.gaps:
         return before, idle_marks
@@ -342,7 +349,7 @@ def cases():
              noise=6.0, carrier=0.0, threshold=1,
              change={"code_len": 127, "code_sel": 1, "length_period": 4,
                      "code_period": 5, "land_period": 3, "land_chip": 60,
-                     "gap": (4, 10, 300)},
+                     "gaps": [(4, 10, 300)]},
              check="lchange",
              note="code length 255 to 127 by a ring write, stale bins at or above L"),
         Case("wrap", seed=1909, length=255, periods=26, prealign=90,
@@ -352,6 +359,21 @@ def cases():
              noise=10.0, carrier=150.0, nco_freq=0, track_en=1, loop_shift=0,
              lead=8, threshold=2, check="wrap",
              note="Doppler window wrapping past bin L - 1"),
+        # The first code leaves a path in block 7, at or above the new L of
+        # 94 chips, which is stronger than any bin of the new code. L mod 4
+        # = 2 gives W = L / 4 rounded down. The new L starts with set 1, so
+        # that no set mixes two window lengths, and a code word written right
+        # after the first load must wait for it.
+        Case("shorten", seed=2010, length=255, periods=26, prealign=50,
+             paths=[Path(5, 30.0, 0.3), Path(120, 16.0, 1.2, 40.0),
+                    Path(40, 14.0, -2.0, -60.0), Path(150, 12.0, 2.6)],
+             noise=6.0, carrier=80.0, nco_freq=80, lead=15, threshold=0,
+             change={"code_len": 94, "code_sel": 1, "length_period": 16,
+                     "code_period": 17, "land_period": 15, "land_chip": 60,
+                     "gaps": [(16, 10, 300)]},
+             late_word=(0, 77), ring_ns=7.0, check="shorten",
+             note="code length 255 to 94, stale maxima above L, window wrapping "
+                  "below bin 0, code write during a load"),
     ]
 
 
@@ -359,7 +381,7 @@ def cases():
 # Self-checks
 # --------------------------------------------------------------------------
 
-def reference_bins(case, settings, words, data, marks, run, numbers, rng):
+def reference_bins(case, settings, words, data, marks, run, numbers, rng, changes=()):
     """Direct sums for a few bins, with scalar derotation."""
     start = int(np.flatnonzero(marks)[0])
     derotated = []
@@ -386,11 +408,15 @@ def reference_bins(case, settings, words, data, marks, run, numbers, rng):
     for number in numbers:
         snapshot = run.snapshots[number]
         length = snapshot.length
+        in_force = dict(words)
+        for change in changes:
+            if change.code_words and number >= change.period:
+                in_force.update(change.code_words)
         for chip in list(rng.integers(0, length, 6)) + [0, length - 1]:
             now = starts[number] + int(chip)
             sums = np.zeros((2, model.PARTITIONS), dtype=np.int64)
             for tap in range(length):
-                bit = (words[(tap // model.TAPS, tap % model.TAPS)] >> snapshot.code) & 1
+                bit = (in_force[(tap // model.TAPS, tap % model.TAPS)] >> snapshot.code) & 1
                 sample = derotated[now - tap] if now - tap >= 0 else (0, 0)
                 sign = -1 if bit else 1
                 sums[0, tap // model.TAPS] += sign * sample[0]
@@ -418,7 +444,7 @@ def strongest_delay(case, number):
 
 def self_check(case, settings, words, data, marks, changes, run, records, rng):
     numbers = sorted({0, 1, len(run.snapshots) - 1})
-    reference_bins(case, settings, words, data, marks, run, numbers, rng)
+    reference_bins(case, settings, words, data, marks, run, numbers, rng, changes)
 
     # no partial sum goes past a full partition of clamped samples
     for snapshot in run.snapshots:
@@ -526,6 +552,34 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
         assert start + model.window_for(case.length) > case.length
 
+    if case.check == "shorten":
+        change = case.change
+        short = change["code_len"]
+        assert short % 4 == 2 and short & 32 == 0 and short > 63
+        assert run.snapshots[-1].length == short
+
+        # stale bins of the old code in blocks wholly at or above the new L
+        # stronger than every bin of the first snapshot of the new L
+        old = run.snapshots[change["length_period"] - 1]
+        new = run.snapshots[change["length_period"]]
+        low = -(-short // model.BLOCK) * model.BLOCK
+        stale = (old.bins_i[low:] ** 2 + old.bins_q[low:] ** 2).max()
+        assert stale > (new.bins_i ** 2 + new.bins_q ** 2).max() and stale >> 16 > case.threshold
+
+        # set 1 has the short L, and its window starts below bin 0 and wraps
+        first = run.snapshots[14].paths[0][0]
+        assert first < case.lead and (first - case.lead) % short + model.window_for(short) > short
+        window = model.window_for(short)
+        assert len(records.doppler) > 8 * model.window_for(case.length) + window
+
+        # The first load reads the old word and the second load the new one.
+        late = {key: word for c in changes if c.code_words for key, word in c.code_words.items()}
+        early = dict(words)
+        early.update(late)
+        assert model.CsrModel(settings, early).run(data, marks, changes).snapshot != records.snapshot
+        kept = [model.PeriodChange(c.period, c.code_len, c.code_sel) for c in changes]
+        assert model.CsrModel(settings, words).run(data, marks, kept).snapshot != records.snapshot
+
 
 def check_taps():
     """The model must use the TAPS of the RTL build."""
@@ -567,7 +621,15 @@ def build(case, out_dir):
                    model.PeriodChange(case.change["code_period"],
                                       code_sel=case.change["code_sel"])]
     words = code_words(codes)
-    ops = configuration(settings, words)
+    late = {}
+    if case.late_word is not None:
+        # The configuration writes the word with the bits of both codes
+        # inverted, and writes it again right after the load.
+        key = case.late_word
+        late[key] = words[key]
+        words[key] ^= (1 << settings.code_sel) | (1 << case.change["code_sel"])
+        changes[1].code_words = dict(late)
+    ops = configuration(settings, words, late)
 
     # samples
     starts = period_starts(case)
@@ -605,7 +667,7 @@ def build(case, out_dir):
 
         # The update reaches clk about one ring clock per shifted bit, plus
         # the update strobe and the two-flop request, after its first shift.
-        flight = round((CTRL_BITS + SELECT_BITS + 1) * EVENT_RING_NS / CLK_NS) \
+        flight = round((CTRL_BITS + SELECT_BITS + 1) * case.ring_ns / CLK_NS) \
             + EVENT_HANDSHAKE_CYCLES
         land_start = int(line_of_sample[starts[change["land_period"]]])
         line = land_start + change["land_chip"] - flight
@@ -655,7 +717,7 @@ def build(case, out_dir):
         ("events", len(events)),
     ]
     if events:
-        meta += [("event_ring_ns", int(EVENT_RING_NS)),
+        meta += [("event_ring_ns", int(case.ring_ns)),
                  ("event_land_period", case.change["land_period"]),
                  ("event_len_period", case.change["length_period"]),
                  ("event_code_period", case.change["code_period"]),

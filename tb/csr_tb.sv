@@ -15,6 +15,8 @@ module csr_tb;
     localparam int READER_LATENCY = 3;
 
     localparam real RESET_NS        = 200.0;
+    localparam int  LOAD_CYCLES     = 256;
+    localparam int  LOAD_MARGIN     = 16;
     localparam int  STALL_ALLOWANCE = 150;
     localparam int  SWEEP_LEN       = 64;
 
@@ -343,6 +345,9 @@ module csr_tb;
         if (meta.exists("events") && meta["events"] != event_line.size())
             fail($sformatf("events.txt holds %0d writes, meta.txt gives %0d",
                            event_line.size(), meta["events"]));
+        if (event_line.size() != 0 && $rtoi(ring_ns + 0.5) != meta_value("event_ring_ns"))
+            fail($sformatf("the ring writes of %s are timed for ring_clk at %0d ns (+ring_ns)",
+                           case_name, meta_value("event_ring_ns")));
 
         // snapshot number of every expected snapshot record, and cut flags
         snap_period.delete();
@@ -846,12 +851,30 @@ module csr_tb;
         ring_select = int'(value[data_bits +: 4]);
     endtask
 
-    // One write: shift, update, then a fixed wait that covers the handshake
+    // Update times of the last CTRL write with load = 1 and of the last write
+    realtime load_update_ns = -1.0e9;
+    realtime last_update_ns = 0.0;
+
+    // One write: shift, update, then a fixed wait that covers the handshake.
+    // A CODE write waits on the clk side until a running load ends, and the
+    // handshake stays busy meanwhile, so the wait then lasts past the load.
     task automatic ring_write(input int width, input logic [127:0] value, output logic [127:0] seen);
+        realtime busy_until;
+
         ring_shift_in(width, value, seen);
         ring_pulse_update();
+        last_update_ns = $realtime;
+        busy_until = 0.0;
+        if (ring_select == SEL_CTRL && width == 68 && value[14])
+            load_update_ns = $realtime;
+        if (ring_select == SEL_CODE)
+            busy_until = load_update_ns + (LOAD_CYCLES + LOAD_MARGIN) * clk_ns;
         ring_note_write(width, value);
         repeat (ring_wait) @(negedge ring_clk);
+        if ($realtime < busy_until) begin
+            #(busy_until - $realtime);
+            repeat (ring_wait) @(negedge ring_clk);
+        end
     endtask
 
     // Select another segment and leave the current one as it was written.
@@ -860,10 +883,13 @@ module csr_tb;
         return ring_shadow[ring_select] | (128'(select) << bits);
     endfunction
 
+    realtime capture_update_ns = 0.0;
+
     task automatic read_status(output logic [63:0] status);
         logic [127:0] seen;
 
         ring_write(segment_bits(ring_select) + 4, reselect(SEL_STATUS), seen);
+        capture_update_ns = last_update_ns;
         ring_write(68, 128'(SEL_CTRL) << 64, seen);
         status = seen[63:0];
     endtask
@@ -926,6 +952,7 @@ module csr_tb;
     task automatic configure(input string label);
         logic [127:0] seen;
         logic [63:0]  status;
+        real          since_load;
 
         foreach (ring_width[i])
             ring_write(ring_width[i], ring_value[i], seen);
@@ -933,6 +960,13 @@ module csr_tb;
         print_status(label, status);
         expect_bit(status, ST_UPDATE_LOST, 1'b0, label);
         expect_bit(status, ST_ALIGNED, 1'b0, label);
+
+        // load_busy is 1 during the 256 reads of the load, and 0 after them
+        since_load = (capture_update_ns - load_update_ns) / clk_ns;
+        if (since_load < LOAD_CYCLES - LOAD_MARGIN)
+            expect_bit(status, ST_LOAD_BUSY, 1'b1, $sformatf("%s, %0.0f cycles after the load", label, since_load));
+        else if (since_load > LOAD_CYCLES + LOAD_MARGIN)
+            expect_bit(status, ST_LOAD_BUSY, 1'b0, $sformatf("%s, %0.0f cycles after the load", label, since_load));
         clk_cycles(meta_value("settle_cycles"));
     endtask
 
@@ -1205,6 +1239,49 @@ module csr_tb;
         reset_checker(CHECK_OFF);
     endtask
 
+    // An update at the second or the third ring_clk edge after rst_n rises
+    // alone. The ring side sees the release through its own two-flop
+    // synchronizer, so the update at the second edge is refused and the one
+    // at the third is taken. The chain holds a CTRL write of SWEEP_LEN chips.
+    task automatic clk_first_update(input int edge_number);
+        logic [127:0] seen;
+        logic [127:0] write;
+        logic [63:0]  status;
+        string        label;
+
+        label = $sformatf("after an update at ring_clk edge %0d after rst_n", edge_number);
+        read_status(status);
+        write = {60'd0, 4'(SEL_CTRL), CTRL_RESET_HIGH, 10'(SWEEP_LEN)};
+        ring_shift_in(68, write, seen);
+        @(posedge ring_clk);
+        #(ring_ns / 4.0);
+        rst_n = 1'b0;
+        settings_reset();
+        #(RESET_NS);
+        @(posedge ring_clk);
+        #(ring_ns / 4.0);
+        rst_n = 1'b1;
+        repeat (edge_number) @(negedge ring_clk);
+        ring_pulse_update();
+        if (edge_number == 3)
+            ring_shadow[SEL_CTRL] = write[63:0];
+        repeat (ring_wait + 4) @(negedge ring_clk);
+
+        observe_code_length();
+        if (edge_number == 3 && !(observed_records[KIND_SNAP] != 0 && observed_first_length == SWEEP_LEN / 2 + 1))
+            fail($sformatf("update at the third ring_clk edge after rst_n: first snapshot of %0d beats, %0d expected",
+                           observed_first_length, SWEEP_LEN / 2 + 1));
+        if (edge_number != 3 && observed_records[KIND_SNAP] != 0)
+            fail($sformatf("update at ring_clk edge %0d after rst_n was taken", edge_number));
+        reset_checker(CHECK_OFF);
+
+        read_status(status);
+        print_status(label, status);
+        expect_bit(status, ST_CLK_RST_SEEN, 1'b1, label);
+        expect_bit(status, ST_RING_RST_SEEN, 1'b0, label);
+        expect_bit(status, ST_UPDATE_LOST, edge_number != 3, label);
+    endtask
+
     // Samples of a SWEEP_LEN code with a mark every SWEEP_LEN, from an
     // unaligned block; the first snapshot record shows the code length.
     task automatic observe_code_length();
@@ -1316,6 +1393,10 @@ module csr_tb;
         ring_first_update(2);
         ring_first_update(3);
 
+        // first update allowed after rst_n, and one edge earlier
+        clk_first_update(2);
+        clk_first_update(3);
+
         // both resets at minimum length, then the case again from the start
         reset_both(RESET_NS);
         read_status(status);
@@ -1347,7 +1428,8 @@ module csr_tb;
         sweep_total = 80 * ((80 + ring_wait + 12) * ring_ns + (2 * SWEEP_LEN + 140) * clk_ns + 3 * RESET_NS);
         case (test_name)
             "resets": total = 2 * ring_total + 3 * stim_total + sweep_total
-                              + (2 * reset_len + 300) * clk_ns + 8 * (70 + ring_wait) * ring_ns;
+                              + (2 * reset_len + 300) * clk_ns + 8 * (70 + ring_wait) * ring_ns
+                              + 2 * (5 * (70 + ring_wait) * ring_ns + (2 * SWEEP_LEN + 140) * clk_ns + 2 * RESET_NS);
             default:  total = ring_total + stim_total;
         endcase
         return 1.5 * total / 1000.0 + 20.0;

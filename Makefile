@@ -176,12 +176,13 @@ CI_OUT      := $(BUILD)/ci
 
 ci: ci-cases ci-function ci-flow ci-gate ci-early ci-checks ci-equiv
 
-# The committed cases must be what the model writes today.
+# The committed cases must be what the model writes today. The grid of the
+# electromigration check is hand-written and has no generator.
 ci-cases:
 	@mkdir -p $(CI_OUT)
 	rm -rf $(CI_OUT)/cases
 	python3 model/gen_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/cases.log
-	diff -r -q tests/cases $(CI_OUT)/cases
+	diff -r -q -x em tests/cases $(CI_OUT)/cases
 
 ci-function:
 	signoff run signoff/csr_corr.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/csr_corr_function

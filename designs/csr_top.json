@@ -82,7 +82,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload +figures +ring_ns=7",
+      "+case=workload +figures +ring_ns=40",
       "+case=gaps +ring_ns=7",
       "+case=len511 +ring_ns=7",
       "+case=len63 +ring_ns=7",

@@ -169,7 +169,7 @@ clean:
 # placed designs, the floorplan and scan checks, and equivalence of the last
 # netlist with the RTL.
 CI_FLOW     := final-corr place-top
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT      := $(BUILD)/ci
 
 .PHONY: ci ci-cases ci-function ci-flow ci-early ci-checks ci-gate test-ci-gate

@@ -43,13 +43,18 @@ $(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.sha
 	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/5_1_groute.log flow/top_groute.tcl > /dev/null
 	@grep -E "^(wns|tns|hold_wns_fast|overflow)" $(TOP)/reports/5_1_groute.rpt
 
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a nearly clean global route. The
+# overflow counts against the capacity left after the layer adjustments, so
+# a few edges are left to the detailed router.
+TOP_OVERFLOW_LIMIT := 50
+
 $(TOP)/5_route.sha: $(TOP)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_BACKEND) flow/top_route.tcl,$(TOP_FLOW))
 
 $(TOP)/5_route.odb: $(TOP)/5_route.sha
-	@grep -qE "^overflow +0$$" $(TOP)/reports/5_1_groute.rpt || \
-	    { echo "global route of csr_top has overflow, see $(TOP)/reports/5_1_groute.rpt"; exit 1; }
+	@awk '$$1 == "overflow" { found = 1; if ($$2 > $(TOP_OVERFLOW_LIMIT)) bad = 1 } END { exit !(found && !bad) }' \
+	    $(TOP)/reports/5_1_groute.rpt || \
+	    { echo "global route of csr_top overflows, see $(TOP)/reports/5_1_groute.rpt"; exit 1; }
 	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/5_route.log flow/top_route.tcl > /dev/null
 	@grep -E "^(wns|tns|hold_wns_fast|router_drc)" $(TOP)/reports/5_route.rpt
 

@@ -35,6 +35,7 @@ set sram_clock_tries      60
 set sram_delay_cell       sg13g2_dlygate4sd3_1
 set setup_margin          0.10
 set hold_margin           0.10
+set limit_margin          20
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -237,8 +238,10 @@ proc hold_cell_figures {file} {
     set area  0.0
     if {![file exists $file]} { return {0 0.0} }
     set channel [open $file]
+    set seen [dict create]
     foreach name [split [read $channel] \n] {
-        if {$name eq ""} continue
+        if {$name eq "" || [dict exists $seen $name]} continue
+        dict set seen $name 1
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         set master [$inst getMaster]

@@ -70,10 +70,21 @@ note_hold_cells $build_dir/reports/hold_cells.txt $sram_delay_cells
 puts "[llength $sram_delay_cells] SRAM delay cells"
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# An output register that also feeds the next scan flop drives its port
+# with no buffer between, which sign-off refuses. Every output gets a
+# buffer of its own, and later repairs keep it.
+set_opt_config -keep_port_buffers 1
+buffer_ports -outputs
+
+# ----------------------------------------------------------------------------
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
+# Slew and load keep a margin for the routed wires, which come out longer
+# than the estimate where the channels are crowded.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 
 set before_hold [instance_names]

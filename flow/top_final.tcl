@@ -1,5 +1,5 @@
 # ============================================================================
-# top_final.tcl : top-level fill, checks and final views
+# top_final.tcl : top-level routed repair, fill and final views
 # ============================================================================
 
 source flow/top_config.tcl
@@ -11,6 +11,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_values
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Hold at the fast corner moves by some tens of ps from the global routes to
+# the extracted wires, so the routed design gets its own round of repair.
+set before_hold [instance_names]
+repair_routed_timing -rounds 4 -setup_margin 0.0 -hold_margin 0.03 \
+    -extract_args [list -ext_model_file $rcx_rules]
+note_hold_cells $build_dir/reports/hold_cells.txt [new_buffers $before_hold]
 
 # ----------------------------------------------------------------------------
 # Fill

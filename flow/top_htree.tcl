@@ -77,12 +77,12 @@ set tree_row [row_below $root_x $band_bottom]
 # The north margin has no rows over the partition band, so the root buffer
 # stands at the foot of the trunk and the trunk is the clock port's own
 # net, routed on TopMetal1 down the channel.
-set root       [place_fixed ${htree_prefix}_root $htree_buffer $root_x $tree_row]
-set split_west [place_fixed ${htree_prefix}_west $htree_buffer $west_x $tree_row]
-set split_east [place_fixed ${htree_prefix}_east $htree_buffer $east_x $tree_row]
+set root       [place_fixed ${htree_prefix}_root_buf $htree_buffer $root_x $tree_row]
+set split_west [place_fixed ${htree_prefix}_west_buf $htree_buffer $west_x $tree_row]
+set split_east [place_fixed ${htree_prefix}_east_buf $htree_buffer $east_x $tree_row]
 set taps {}
 foreach x $tap_x index {0 1 2 3} {
-    lappend taps [place_fixed ${htree_prefix}_tap$index $htree_buffer $x $tree_row]
+    lappend taps [place_fixed ${htree_prefix}_tap${index}_buf $htree_buffer $x $tree_row]
 }
 
 set port_net [[$block findBTerm clk] getNet]
@@ -353,7 +353,7 @@ for {set round 0} {$round < 3} {incr round} {
             set number [lindex $stages $index]
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
                 -location [list [um [$box xCenter]] [expr {[um [$box yMin]] - 4.0 * ($number + 1)}]] \
-                -buffer_name clk_delay${index}_$number -net_name clk_delay${index}_$number
+                -buffer_name clk_delay${index}_$number -net_name clk_delay${index}_${number}_net
             lset stages $index [expr {$number + 1}]
         }
         incr grown
@@ -390,7 +390,7 @@ foreach iterm $sram_clock_pins {
                  [expr {$register_mean - $sram_clock_lead}] $branch_delay $sram_clock_tries]
 
     set name [regsub -all {[^A-Za-z0-9]+} "[$sram getName]_clk" _]
-    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_cell] $name]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_cell] ${name}_buf]
     $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [expr {$pin_y + [dbu 12.0]}]
     $buffer setPlacementStatus PLACED
     set branch [clock_net $name]

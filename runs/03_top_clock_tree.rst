@@ -41,27 +41,45 @@ late::
    0.326    2.848 ^ clockgate$_316/GCLK (sg13g2_slgcp_1)
    0.163    3.315 ^ clkbuf_leaf_0__001244_/X (sg13g2_buf_8)
 
-The table gives the figures at the slow corner, by estimate on the placed
-wires. The first column is the netlist synthesized against the partition's
-placed views (no internal insertion), the others the netlist of the routed
-partition's views.
+The gated branches of the larger gates were then moved up their subtrees,
+but the first version moved every gate, 1,010 of them by less than 0.1 ns.
+The moved gates loaded a few leaf nets with long wires, and those became the
+latest branches::
+
+   0.329   0.526   0.451   8.682 ^ clkbuf_leaf_92_clk_tap3/X (sg13g2_buf_4)
+   0.017   0.135   0.518   9.200 ^ clockgate$_858/GCLK (sg13g2_slgcp_1)
+
+A gate now moves only when its branch is 0.1 ns or more apart from its
+quarter, and only to a net within 150 um, and none needed to move in the
+last run. The table gives the figures at the slow corner, by estimate on
+the placed wires. The first column is the netlist synthesized against the
+partition's placed views (no internal insertion), the others the later
+netlists against the routed partition's views (1.668 to 1.672 ns of
+insertion).
 
 .. table:: Clock figures, slow corner, before timing repair
 
-   ===============================  ============  ============  ============
-   Figure                           One call      Gates with    Gates first
-                                                  the taps
-   ===============================  ============  ============  ============
-   tap-to-tap spread (ns)           0.648         0.029         0.022
-   registers (ns)                   2.248-4.453   1.915-3.157   2.134-2.866
-   SRAM lead (ns)                   -0.004-0.745  0.023-0.354   0.268-0.378
-   insertion, largest (ns)          4.453         3.157         2.866
-   skew (ns)                        2.205         1.241         0.732
-   ===============================  ============  ============  ============
+   ===============================  ============  ============  ============  ============
+   Figure                           One call      Gates with    Gates first,  Gates moved
+                                                  the taps      all moved     when needed
+   ===============================  ============  ============  ============  ============
+   tap-to-tap spread (ns)           0.648         0.029         0.021         0.001
+   registers (ns)                   2.248-4.453   1.915-3.157   2.009-3.050   1.942-2.494
+   SRAM lead (ns)                   -0.004-0.745  0.023-0.354   0.118-0.418   0.210-0.443
+   insertion, largest (ns)          4.453         3.157         3.050         2.494
+   skew (ns)                        2.205         1.241         1.041         0.552
+   hold cell area at global route   --            --            39,447        22,727
+   (um2)
+   ===============================  ============  ============  ============  ============
+
+Leaf clusters of up to 120 um, which shortened the partition's tree, made
+the top's eastern quarter slower (2.25 ns after its tap against 1.68 ns), so
+every other quarter needed a longer chain and the skew grew to 0.94 ns. The
+clusters stay at 60 um.
 
 The tap spread, the insertion and the skew are within the specification's
-limits, and the SRAM lead is 0.03 ns short of its window at one SRAM. The
-registers' own spread is 0.73 ns against the planned 0.3 ns. It comes from
-the depth of the subtrees (up to 14 levels) and from the quarters, whose
-means differ by up to 0.1 ns after the chains. These figures rest on wire
-estimates and were not yet measured on the routed layout.
+limits. The SRAM lead is 0.09 ns short of its window at the worst SRAM, and
+the registers' own spread is 0.55 ns against the planned 0.3 ns, which
+comes from the subtrees' depth and the remaining differences between
+quarters. These figures rest on wire estimates, and the routed figures are
+in the final reports.

@@ -22,4 +22,9 @@ on the commit named in its record.
    02   csr_corr clock tree, 120 um leaves  working tree  +0.225    0         +0.105     --        --     547,294
    05   csr_corr routed, first sign-off     working tree  +0.343    0         -0.017     0         0      547,370
    05   csr_corr routed, sign-off pass      1b96207       +0.349    0         +0.057     0         0      549,794
+   03   csr_top clock tree and repair       working tree  -0.345    -14.064   +0.099     --        --     1,356,915
+   04   csr_top global route, one row       working tree  -10.583   -1,861.4  +0.078     4,763     --     1,374,800
+   04   csr_top global route, 800 um gap    working tree  -1.509    -121.9    +0.100     141       --     1,363,278
+   06   csr_top global route, final tree    working tree  -0.226    -0.343    +0.101     20        --     1,356,698
+   06   csr_top routed and repaired         working tree  -1.252    -25.273   +0.074     --        0      1,357,024
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

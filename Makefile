@@ -137,6 +137,7 @@ include flow/top_backend.mk
 include scripts/checks.mk
 # Equivalence takes the last netlist that the flow of each level writes.
 CORR_LAST := $(CORR)/6_final.v
+TOP_LAST  := $(TOP)/6_final.v
 include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
@@ -168,7 +169,7 @@ clean:
 # flow as far as each level goes today, the early constraint checks on the
 # placed designs, the floorplan and scan checks, and equivalence of the last
 # netlist with the RTL.
-CI_FLOW     := final-corr place-top
+CI_FLOW     := final-corr final-top
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT      := $(BUILD)/ci
 

@@ -16,9 +16,13 @@ hazards. Each fault below was shown with its failing case, and the plan was
 fixed before the specification was written. The cases were worked at the
 planned ``TAPS`` = 256, with codes of up to 1,023 chips, and every fix holds
 for any ``TAPS``. The build uses ``TAPS`` = 168 (finding 13), so the
-covering runs use codes of up to 671 chips. The named runs are runs of the
-top-level testbench, and a covering test is marked planned until its run is
-recorded.
+covering runs use codes of up to 671 chips.
+
+The named runs are the runs of the top-level testbench (csr_top testbench,
+section 3). All twelve pass on the RTL in the sign-off bench check, with
+16 of 16 items, and they cover 99.1% of the RTL's lines and 98.4% of its
+branches. At the top level they catch 28 of 30 mutants, and 16 of 20 in
+control logic. Where no test covers a case, the table says so.
 
 .. table:: Findings of the review
 
@@ -26,43 +30,49 @@ recorded.
    #   Failing case                                        Severity  Fix in the plan                                Covered by
    ==  ==================================================  ========  =============================================  ===========================================
    1   ``smp_valid`` low for one cycle: the top holds but  high      ``dl_en`` port on ``csr_corr`` from four       gaps run at 127 chips, single and burst
-       all 1,024 taps shift, so the rest of the snapshot             equal registers in channel A, loaded on one    gaps, against the model (planned)
+       all 1,024 taps shift, so the rest of the snapshot             equal registers in channel A, loaded on one    gaps and stray marks, against the model
        is one chip off its weights                                   edge. The valid bit travels with the sums.
-   2   511-chip code at ``TAPS`` = 256: 544 beats, 544     high      P = floor((L + 1) / 32) and W =                len511 and len63 runs (planned)
-       Doppler reader cycles and 576 extraction cycles in            floor((L + 1) / 4) for any L from 63 to
-       a 511-cycle period                                            4 x ``TAPS`` - 1
+   2   511-chip code at ``TAPS`` = 256: 544 beats, 544     high      P = floor((L + 1) / 32) and W = floor((L + 1)  len511 and len63 runs
+       Doppler reader cycles and 576 extraction cycles in            / 4) for any L from 63 to 4 x ``TAPS`` - 1
+       a 511-cycle period
    3   whole records in turn: the Doppler unload ends 590  high      records interleaved beat by beat, with         workload run at 671 chips with 21 paths a
        cycles into the next period and 8 paths are lost              ``rec_kind`` on every beat and ``rec_last``    snapshot, ``beats_per_1023_cycles``
-       every period                                                  per record                                     (planned)
-   4   a 223-cycle stall during a late Doppler pass loses  medium    fixed latest start of the extractor, late      stall run on the workload at 671 chips,
-       3 paths, and a long stall leaves a backlog of                 snapshot records cut with a status beat, and   with ``rec_ready`` low for the allowance
-       overwritten records                                           the stall allowance derived (84 cycles at      and for two periods, checking paths, flags
-                                                                     L = 671)                                       and record ends (planned)
+       every period                                                  per record
+   4   a 223-cycle stall during a late Doppler pass loses  medium    fixed latest start of the extractor, late      stalls run on the workload: random stalls,
+       3 paths, and a long stall leaves a backlog of                 snapshot records cut with a status beat, and   150 cycles in the first unloading period
+       overwritten records                                           the stall allowance derived (84 cycles at L =  and two whole periods, with paths, cut
+                                                                     671)                                           flags and record ends checked
    5   staggered Doppler windows: a path that appears at   medium    all banks sum the same 8 snapshots, then bank  workload run at 671 chips, every Doppler
        snapshot 8 is seen by bank 7 seven times and by               k is unloaded in the k-th of the next 8        record against the model, with a path that
-       bank 0 never                                                  periods                                        starts mid-set (planned)
-   6   bank conflicts slow the Doppler reader to one read  medium    4-entry buffer and fetch-ahead on any free     bench assertion on the reader's finish,
-       in three cycles and its pass ends 557 cycles late             bank slot                                      W + 34 cycles after the period end, 202 at
-                                                                                                                    671 chips (planned)
-   7   window start at bin 1,000: reading in window order  medium    the wrapped head is read first, then the tail  wrap run (planned)
-       ends 535 cycles into the next period                          behind the writer
-   8   ``ring_rst_n`` falls while a code write is in the   high      reset clears only the request and acknowledge  reset runs in each cycle of a
-       ``clk`` synchronizer and a cleared word is                    flops, never held data. Sticky reset-seen      ring-to-``clk`` transfer, at 200 ns, alone
-       written, and a 4-cycle ``rst_n`` is missed by the             bits, updates refused while ``clk`` is in      and together, from a random start (planned)
-       ring side                                                     reset, 200 ns minimum length
-   9   after ``rst_n`` the first unloads send SRAM words   medium    a valid bit per set, set only after 8 clean    mid-traffic ``rst_n`` reset run, checking
-       that were never written                                       snapshots, and invalid unloads tagged          the first Doppler records (planned)
-   10  paths at bins 100 and 110 share block 6, and a      medium    the maxima are rebuilt from all values read,   twopaths run (planned)
-       rebuild from the nine written bins drops bin 110              with the written values in place
-   11  256x48 ``A_DIN`` hold of 1.02 to 1.09 ns at slow    medium    ``A_BM`` tied high, a delay cell at each       hold at both corners in sign-off, and the
-       is not met by the early SRAM clock, and closing it            driven address and data pin (864 cells,        project's hold-area and skew scripts
-       by skew would pass the 0.8 ns limit                           14,100 um2) counted in the hold-buffer area,   (planned)
-                                                                     registers' spread within 0.3 ns
-   12  256 taps of -128 against weight -1 sum to +32,768   medium    the derotator clamps to plus or minus 127      fullscale run (planned)
+       bank 0 never                                                  periods                                        starts in period 19, mid-set
+   6   bank conflicts slow the Doppler reader to one read  medium    4-entry buffer and fetch-ahead on any free     no test of the finish itself. The workload
+       in three cycles and its pass ends 557 cycles late             bank slot                                      and len63 runs, with the window ending at
+                                                                                                                    bin L - 1, fail on any cut record or
+                                                                                                                    ``ext_cut`` flag
+   7   window start at bin 1,000: reading in window order  medium    the wrapped head is read first, then the tail  wrap run, and shorten with a window that
+       ends 535 cycles into the next period                          behind the writer                              wraps below bin 0
+   8   ``ring_rst_n`` falls while a code write is in the   high      reset clears only the request and acknowledge  resets run: each reset at 200 ns, alone and
+       ``clk`` synchronizer and a cleared word is                    flops, never held data. Sticky reset-seen      together, and in each cycle of a CTRL
+       written, and a 4-cycle ``rst_n`` is missed by the             bits, updates refused while ``clk`` is in      transfer. The RTL runs start from reset
+       ring side                                                     reset, 200 ns minimum length                   only. The gate-level runs of sign-off start
+                                                                                                                    from random states too, and fail from the
+                                                                                                                    all-ones start (open)
+   9   after ``rst_n`` the first unloads send SRAM words   medium    a valid bit per set, set only after 8 clean    resets run: ``rst_n`` in mid-traffic, then
+       that were never written                                       snapshots, and invalid unloads tagged          both resets, with the first set's Doppler
+                                                                                                                    records not valid
+   10  paths at bins 100 and 110 share block 6, and a      medium    the maxima are rebuilt from all values read,   twopaths run, with paths at bins 100 and
+       rebuild from the nine written bins drops bin 110              with the written values in place               110
+   11  256x48 ``A_DIN`` hold of 1.02 to 1.09 ns at slow    medium    ``A_BM`` tied high, a delay cell at each       hold at both corners in sign-off, met at
+       is not met by the early SRAM clock, and closing it            driven address and data pin (864 cells,        both levels. The hold-area and
+       by skew would pass the 0.8 ns limit                           14,100 um2) counted in the hold-buffer area,   clock-arrival scripts have no passing run
+                                                                     registers' spread within 0.3 ns                on the routed top, where run 06 gives a
+                                                                                                                    register spread of 0.659 ns and SRAM leads
+                                                                                                                    from 0.161 ns
+   12  256 taps of -128 against weight -1 sum to +32,768   medium    the derotator clamps to plus or minus 127      fullscale run
        and overflow the 16-bit partial sum
-   13  without a full-adder cell a partition may reach     medium    ``TAPS`` = 168 after the first synthesis gave  run record of the first synthesis, and the
-       30,000 to 34,000 cells, and the size rule would               39,927 cells at 256. Trial syntheses gave      workload run at the longest code, 671 chips
-       pick a ``TAPS`` that cannot hold 1,023 chips                  26,327 cells at 168, the nearest to 26,000     (planned)
+   13  without a full-adder cell a partition may reach     medium    ``TAPS`` = 168 after the first synthesis gave  run 01, and the workload run at the longest
+       30,000 to 34,000 cells, and the size rule would               39,927 cells at 256. Trial syntheses gave      code, 671 chips
+       pick a ``TAPS`` that cannot hold 1,023 chips                  26,327 cells at 168, the nearest to 26,000
                                                                      among the multiples of 8, which keep 800
                                                                      beats per 1,023 cycles. The longest code is
                                                                      671 chips, with 21 paths and a 168-bin window
@@ -90,26 +100,70 @@ build's ``TAPS`` = 168, where the longest code is 671 chips.
    ==  ==================================================  ========  =============================================  ===========================================
    14  with path and Doppler beats ahead of the snapshot,  high      a ready snapshot beat goes first, so the       workload run at 671 chips,
        an unloading period at 671 chips sends the                    snapshot keeps up with the writer and the      ``beats_per_1023_cycles`` in an unloading
-       snapshot at one beat in two cycles from cycle 189             other 335 cycles carry the 189 remaining       set, and the snapshot beat delay of 13 + R
-       on. Leftovers grow each period until the                      beats (section 3.10)                           (planned)
+       snapshot at one beat in two cycles from cycle 189             other 335 cycles carry the 189 remaining       set, and ``bin_latency_cycles`` of 13 with
+       on. Leftovers grow each period until the                      beats (section 3.10)                           R = 3 on every snapshot beat
        extractor's start cuts them, and the 800 beats per
        1,023 cycles are not sustained
-   15  bin 671 is never written at L = 671, and bins 650   medium    maxima are rebuilt over bins below L only,     lchange run from a longer to a shorter
-       to 655 keep old data after L falls from 671 to                and the maxima of blocks wholly above L stay   code, with the SRAMs filled at random
-       650. A rebuild that includes them reports a path              0 (sections 3.5 and 3.6)                       before reset (planned)
-       at a delay that does not exist
-   16  the first pass ends later when the recorder         medium    the new NCO frequency applies at chip 0 of     wrap run with ``track_en`` = 1 and a stall,
-       stalls. Applied on arrival, the new frequency                 period n + 2 whatever cycle the pass ended in  against the model (planned)
-       derotates a different number of samples, so the               (section 3.7)
-       data depend on ``rec_ready``
-   17  at L = 657 block 41 holds bin 656 alone, and a      medium    every block that holds a span bin is read,     len657 run, with a path at bin 655
-       peak at bin 655 has a span over blocks 40, 41 and             three where the span crosses a short last      (planned)
+   15  bin 671 is never written at L = 671, and bins 650   medium    maxima are rebuilt over bins below L only,     lchange run from 255 to 127 chips and
+       to 655 keep old data after L falls from 671 to                and the maxima of blocks wholly above L stay   shorten run from 255 to 94, with the longer
+       650. A rebuild that includes them reports a path              0 (sections 3.5 and 3.6)                       code's bins left above L. The SRAMs are not
+       at a delay that does not exist                                                                               filled at random, since the RTL cannot
+                                                                                                                    start from a random state in the bench
+   16  the first pass ends later when the recorder         medium    the new NCO frequency applies at chip 0 of     stalls run: the workload, with the tracking
+       stalls. Applied on arrival, the new frequency                 period n + 2 whatever cycle the pass ended in  loop on, against the model under random
+       derotates a different number of samples, so the               (section 3.7)                                  stalls. The gaps and wrap runs also run the
+       data depend on ``rec_ready``                                                                                 loop
+   17  at L = 657 block 41 holds bin 656 alone, and a      medium    every block that holds a span bin is read,     len657 run, with a path at bin 655 and
+       peak at bin 655 has a span over blocks 40, 41 and             three where the span crosses a short last      three blocks read on every pass
        0. Reading two blocks leaves part of the response             block, 22 cycles a pass (section 3.6)
        unsubtracted, which comes back as false paths
        whenever L mod 16 is 1 to 7
-   18  with the window ending at bin 670, the eighth       medium    bank 0 is unloaded only after the eighth       wrap run with the window ending at the last
-       snapshot is still being added to bank 0 for up to             snapshot's last accumulation write             bin, and a bench assertion on the order
-       202 cycles of the first unloading period. An                  (section 3.8)                                  (planned)
-       unload that overtakes it sends and clears the
+   18  with the window ending at bin 670, the eighth       medium    bank 0 is unloaded only after the eighth       workload and len63 runs, with the window
+       snapshot is still being added to bank 0 for up to             snapshot's last accumulation write (section    ending at bin L - 1 and every Doppler
+       202 cycles of the first unloading period. An                  3.8)                                           record against the model. No bench
+       unload that overtakes it sends and clears the                                                                assertion checks the order itself
        upper bins early and leaves late sums in the bank
+   ==  ==================================================  ========  =============================================  ===========================================
+
+3 Changes after the plan
+========================
+
+The layout of the top level and RTL freeze changed the floorplan, the clock
+tree and the reset release. Each change was reviewed as the plan was, and
+the specification carries its fix. The last row is a failing case that is
+still open.
+
+.. table:: Changes after the plan
+
+   ==  ==================================================  ========  =============================================  ===========================================
+   #   Failing case                                        Severity  Fix or reason for none                         Covered by
+   ==  ==================================================  ========  =============================================  ===========================================
+   19  one abutted snapshot row of 3,333 um overflows      high      the row is parted at its centre by an 800 um   run 04: 141 overflowing edges and 180% in
+       global routing: 4,763 gcell edges, 388% of                    gap, four banks each side, so the crossing     the tightest place. The sign-off routing
+       capacity in the tightest place. TopMetal1 is the              wires use Metal2 and Metal4 in the gap         check passes on the routed top (run 06)
+       only vertical layer over the SRAMs, and 1,442 nets            (sections 12.3 and 12.4)
+       cross the row within its width, most of them near
+       the centre
+   20  the root buffer under the clock pin cannot be       medium    the root buffer stands at the foot of the      runs 03 and 06, with a tap spread of 9 ps
+       placed, because the north margin has no rows or               trunk in channel A at (2,950, 582) um, and     on the extracted wires. The sign-off clocks
+       supply strap over the partition band                          the clock port's own net forms the trunk. The  check passes at the top, and the
+                                                                     trunk lies before the splits and adds nothing  clock-arrival script measures the spread
+                                                                     to the tap spread (section 13.1)
+   21  one synchronizer flop drives the reset of 12,600    high      the ``clk`` reset is released through a third  resets run, with the first sample taken at
+       flops across the die, and its net cannot reach                stage of twelve equal-depth copies, one for    the third edge. The sign-off recovery check
+       them within one period                                        each unit, one ``clk`` cycle later and within  at the top misses by 0.017 ns at one copy's
+                                                                     the 200 ns minimum. The stages after the       endpoint and is open
+                                                                     first are kit scan flops with the reset on
+                                                                     their set, so scan still bypasses them and
+                                                                     clock gates form behind them (section 15.1)
+   22  at freeze the partition synthesizes to 25,779       medium    partitions of 998.88 by 860 um and a die of    the floorplan check in CI, and the sign-off
+       cells, 517,300 um2 with scan flops and the code               5,912.16 by 1,477.98 um, set at RTL freeze.    placement check at both levels (runs 05 and
+       SRAM, which fill a 1,400 by 860 um outline to                 The width that the narrower partitions leave   06)
+       about 43% against the specified 62%                           goes to the west column and an east margin
+                                                                     (section 12.4)
+   23  setup at the top misses by 1.746 ns at sign-off,    high      none yet. The output stage reads the banks of  the sign-off slack check at the top, which
+       604 of 22,616 endpoints. The paths run from the               both halves within one cycle, and a register   fails and is listed among the open items
+       snapshot banks' read registers across the gap to              stage in the output path is the likely fix
+       the output stage in channel B, mostly wire, where
+       the repair finds no room for repeaters
    ==  ==================================================  ========  =============================================  ===========================================

@@ -564,21 +564,23 @@ bin 2j + 1 is written, provided that it is not behind the writer. That holds
 in a period when ``rec_ready`` has been high since the start of the period
 before it, because snapshot beats have priority on the stream.
 
-The delay R is a constant of the top-level RTL.
+The delay R is a constant of the top-level RTL, given below.
 
 .. table:: Snapshot reader delay
 
    ======  ===================  ==========================================
    Symbol  RTL parameter        Value
    ======  ===================  ==========================================
-   R       ``SNAP_READ_DELAY``  fixed with the top-level RTL, in cycles
+   R       ``SNAP_READ_DELAY``  3 cycles
    ======  ===================  ==========================================
 
-With edge 1 taking chip 2j + 1 of period n, beat j of snapshot n is driven
-onto ``rec_data`` by edge 13 + R. For every beat that carries a bin 2j + 1,
-the testbench subtracts R from the measured delay and reports the largest
-result as ``bin_latency_cycles``. Every result must be exactly 13, with or
-without gaps in ``smp_valid``.
+The reader therefore presents beat j three cycles after bin 2j + 1 is
+written. With edge 1 taking chip 2j + 1 of period n, beat j of snapshot n
+is driven onto ``rec_data`` by edge 13 + R = 16, which is the port-to-beat
+delay. For every beat that carries a bin 2j + 1, the testbench
+subtracts R from the measured delay and reports the largest result as
+``bin_latency_cycles``. Every result must be exactly 13, with or without
+gaps in ``smp_valid``.
 
 7 Extraction pass budget
 ========================
@@ -1086,8 +1088,8 @@ The regions, north to south, are these. The SRAM rows are 118.78 um high.
                                 west-edge pins), ``u_corr0`` to ``u_corr3``
    channel A        170         H-tree taps, transport registers, combiner,
                                 block maxima, maximum tree, extractor
-   snapshot row     119         8 snapshot SRAMs, 3,333 um, centred, pins
-                                facing north
+   snapshot row     119         8 snapshot SRAMs, four each side of an 800 um
+                                gap at the centre, pins facing north
    channel B        170         Doppler lanes, output reader, path list,
                                 output stage
    Doppler row      119         4 Doppler SRAMs each side of a 200 um gap at
@@ -1096,7 +1098,9 @@ The regions, north to south, are these. The SRAM rows are 118.78 um high.
    total            1,475
    ===============  ==========  ================================================
 
-The Doppler row is 2 x 4 x 596.48 + 200 = 4,972 um wide. The recorder pins
+The Doppler row is 2 x 4 x 596.48 + 200 = 4,972 um wide, and the snapshot
+row 8 x 416.64 + 800 = 4,133 um (section 12.4 gives the reason for its
+gap). The recorder pins
 (69) sit in the 200 um gap at a pitch of about 2.9 um, the sample pins (18)
 in the western third of the north edge, and the ring, reset and scan pins
 (51) on the west edge.
@@ -1125,6 +1129,64 @@ for the top's own logic. Channels A and B come out at 171.5 um. The
 synthesized top has 49,112 cells (section 16), so the room beside the
 partitions is used.
 
+The columns at RTL freeze are these.
+
+.. table:: Columns at RTL freeze, west to east
+
+   =========================  ==========
+   Column                     Width, um
+   =========================  ==========
+   west column                928.32
+   ``u_corr0``                998.88
+   channel                    20
+   ``u_corr1``                998.88
+   channel                    20
+   ``u_corr2``                998.88
+   channel                    20
+   ``u_corr3``                998.88
+   east margin                928.32
+   total                      5,912.16
+   =========================  ==========
+
+The channel between ``u_corr1`` and ``u_corr2`` lies at the centre of the
+die, under the clock pin.
+
+The regions at RTL freeze, north to south, are these.
+
+.. table:: Regions at RTL freeze, north to south
+
+   ===============  ==========  ================================================
+   Region           Height, um  Contents
+   ===============  ==========  ================================================
+   north margin     20          clock pin at the middle, sample pins over the
+                                west column
+   partition band   860         west column (input stage, NCO, ring, resets,
+                                west-edge pins), ``u_corr0`` to ``u_corr3``,
+                                east margin
+   channel A        171.5       H-tree buffers in its top row, transport
+                                registers, combiner, block maxima, maximum
+                                tree, extractor
+   snapshot row     119         8 snapshot SRAMs, four each side of an 800 um
+                                gap at the centre, pins facing north
+   channel B        171.5       Doppler lanes, output reader, path list,
+                                output stage
+   Doppler row      119         4 Doppler SRAMs each side of a 200 um gap at
+                                the centre, pins facing north
+   south margin     17          clearance between the Doppler row and the edge
+   total            1,478
+   ===============  ==========  ================================================
+
+The snapshot row was first placed as one abutted row of 3,333 um. Its SRAMs
+block Metal1 to Metal4, so TopMetal1 is the only vertical layer over them,
+and 1,442 nets of the top cross the row, most of them near the centre where
+the combiner, the extractor and the output stage meet. Global routing then
+overflowed 4,763 gcell edges, with 388% of the capacity used in the tightest
+place. The row is therefore parted at its centre by an 800 um gap, with
+four banks each side, and the crossing wires use Metal2 and Metal4 in the
+gap. The gap lies above the 200 um gap of the Doppler row. The wires from
+the banks to the output stage in channel B are longer for it (design review
+of the plan, section 3).
+
 The die never grows beyond this outline.
 
 13 Clocking
@@ -1134,30 +1196,32 @@ The die never grows beyond this outline.
 -----------
 
 The tree of ``clk`` is a scripted H-tree on Metal5, TopMetal1 and TopMetal2.
-The coordinates below are in um from the south-west corner of the die.
+Its buffers are ``sg13g2_buf_16`` cells in the top row of channel A. The
+positions below are their placed origins, in um from the south-west corner
+of the die.
 
 .. table:: H-tree nodes
 
    ==========================  ==============  ===================================
    Node                        Position        Drives
    ==========================  ==============  ===================================
-   root buffer                 (2,950, 1,460)  trunk
-   trunk                       x = 3,050       down the channel between
+   trunk                       x = 2,956       the clock port's own net, from the
+                                               pin down the channel between
                                                ``u_corr1`` and ``u_corr2``
-   first split                 (3,050, 510)    west and east branches, 1,420 um
-   second splits               (1,630, 510),   two taps each, 710 um
-                               (4,470, 510)
-   taps                        (920, 510),     the partition ``clk`` pin 85 um
-                               (2,340, 510),   north, the top's subtree in its
-                               (3,760, 510),   quarter, and the SRAM branches
-                               (5,180, 510)
+   root buffer                 (2,950, 582)    west and east branches, 1,019 um
+   splits                      (1,931, 582),   two taps each, 509 um
+                               (3,969, 582)
+   taps                        (1,422, 582),   the partition ``clk`` pin directly
+                               (2,441, 582),   north, the top's subtree in its
+                               (3,460, 582),   quarter, and the SRAM branches
+                               (4,479, 582)
    ==========================  ==============  ===================================
 
-The root sits under the clock pin at the middle of the north edge, and the
-trunk runs 100 um east of it, because the partition array is centred on
-x = 3,050 and not on the die. That jog lies before the first split and adds
-nothing to the tap spread. From the first split every path to a tap has the
-same length, layers and buffers, and each tap buffer drives the same load.
+The root buffer stands at the foot of the trunk and not under the clock pin,
+because the north margin has no rows or supply strap over the partition
+band. The trunk lies before the splits and adds nothing to the tap spread.
+From the root every path to a tap has the same length, layers and buffers,
+and each tap buffer drives the same load.
 
 The top's subtree in each quarter is built from the tap net with its
 insertion matched to the partition's internal insertion. The SRAM clock pins
@@ -1256,6 +1320,41 @@ alone does the following.
 A transfer in flight is never applied with cleared data. It either completes
 with its own held data or is dropped.
 
+The second stage of the ``clk`` synchronizer resets only the input register.
+A single flop cannot drive the reset of about 12,600 flops across the die
+within one period, so every other unit has its own copy of a third stage,
+set by the second stage. The twelve copies have equal depth and release
+their units together, one ``clk`` edge after the input register.
+
+.. table:: Third-stage copies of the clk reset
+
+   ====  ========================================================
+   Copy  Unit
+   ====  ========================================================
+   1     front end (sequencer, NCO, derotator, load control and
+         tracking loop)
+   2     ``clk`` side of the configuration
+   3     ``u_corr0`` and its ``dl_en`` register
+   4     ``u_corr1`` and its ``dl_en`` register
+   5     ``u_corr2`` and its ``dl_en`` register
+   6     ``u_corr3`` and its ``dl_en`` register
+   7     combiner
+   8     snapshot buffer
+   9     output reader
+   10    extractor
+   11    Doppler accumulator
+   12    output stage
+   ====  ========================================================
+
+The input register takes the first sample at the third ``clk`` edge after
+``rst_n`` rises, and that sample reaches no unit that is still in reset. The second and third stages are kit scan flops (``sg13g2_sdfbbp_1``)
+that hold the reset state inverted. The pin, directly or through the second
+stage, drives their asynchronous set, and ``scan_mode`` drives their clear.
+The set has priority, so in ``scan_mode`` the reset nets follow the pin
+without a clock and scan still bypasses the synchronizer. No gate lies
+between the pin and the reset nets, which lets synthesis form clock gates
+behind the reset.
+
 15.2 Ports during and after a reset
 -----------------------------------
 
@@ -1293,12 +1392,19 @@ always sees a reset of the ``clk`` side and refuses updates during it. A
 ``ring_rst_n`` alone needs less (its far side is ``clk``), and the same
 length is required for both to keep one rule. Every flop of both domains is
 cleared at the asserting edge, so no pipeline needs clock cycles to clear.
+The third stage of the ``clk`` reset releases the units one ``clk`` cycle
+(6.45 ns) later. They still leave reset before the ring side accepts an
+update, which it does only after its own two-flop synchronizer of 40 ns
+periods, and a later release shortens no step of the table. The 200 ns
+minimum therefore holds.
 
 15.4 Reset tests
 ----------------
 
-The reset rules call for the tests below. All are planned runs of the
-top-level testbench and are not written yet.
+The reset rules call for the tests below. The resets run of the top-level
+testbench makes all of them but the reset from a random start state (csr_top
+testbench, section 5). Only the gate-level runs of sign-off start from
+random states.
 
 .. table:: Reset tests
 

@@ -25,6 +25,6 @@ on the commit named in its record.
    03   csr_top clock tree and repair       working tree  -0.345    -14.064   +0.099     --        --     1,356,915
    04   csr_top global route, one row       working tree  -10.583   -1,861.4  +0.078     4,763     --     1,374,800
    04   csr_top global route, 800 um gap    working tree  -1.509    -121.9    +0.100     141       --     1,363,278
-   06   csr_top global route, final tree    working tree  -0.226    -0.343    +0.101     20        --     1,356,698
-   06   csr_top routed and repaired         working tree  -1.252    -25.273   +0.074     --        0      1,357,024
+   06   csr_top global route, final tree    a1a8cbf       -0.226    -0.343    +0.101     20        --     1,356,698
+   06   csr_top routed and repaired         a1a8cbf       -1.252    -25.273   +0.074     --        0      1,357,024
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

@@ -14,6 +14,7 @@ GATES = [
     ("wns", "slack", lambda value: value < 0.0),
     ("hold_wns_fast", "slack", lambda value: value < 0.0),
     ("drc_markers", "routing", lambda value: value > 0),
+    ("router_drc", "routing", lambda value: value > 0),
     ("wiring_faults", "routing", lambda value: value > 0),
     ("antenna_nets", "antenna", lambda value: value > 0),
 ]

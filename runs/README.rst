@@ -27,4 +27,5 @@ on the commit named in its record.
    04   csr_top global route, 800 um gap    working tree  -1.509    -121.9    +0.100     141       --     1,363,278
    06   csr_top global route, final tree    a1a8cbf       -0.226    -0.343    +0.101     20        --     1,356,698
    06   csr_top routed and repaired         a1a8cbf       -1.252    -25.273   +0.074     --        0      1,357,024
+   07   both levels, project checks         a1a8cbf       -1.745    -155.477  +0.020     --        --     3,443,693
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

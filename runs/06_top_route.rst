@@ -103,3 +103,13 @@ routed or signed off again with it. The partition's passing run had read
 an earlier GDS of the partition than the one merged here, so lvs could not
 take the partition as clean. The drc deck and the level check had not
 finished when this record was written.
+
+The DRC step of that sign-off run was still running after two hours. Its
+finished decks reported these markers::
+
+   back.lyrdb    M1.b 1,218   metal1_pin_Offgrid 1,024
+   wells.lyrdb   NW.b1 24
+   front.lyrdb and extra decks 1, 2, 4, 5: none
+
+Decks extra0 and extra3, and the checks levels, goals, faults and record,
+had not finished when this record was written, so the run has no verdict.

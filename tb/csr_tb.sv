@@ -60,9 +60,9 @@ module csr_tb;
     // ========================================================================
 
     logic        clk = 1'b0;
-    logic        rst_n = 1'b0;
+    logic        rst_n = 1'b1;
     logic        ring_clk = 1'b0;
-    logic        ring_rst_n = 1'b0;
+    logic        ring_rst_n = 1'b1;
     logic [15:0] smp_data = '0;
     logic        smp_valid = 1'b0;
     logic        smp_mark = 1'b0;
@@ -1455,7 +1455,13 @@ module csr_tb;
             $display("watchdog at %0.0f us", watchdog_us);
             watchdog_set = 1'b1;
 
-            // Both resets start low together for the minimum length.
+            // Both resets fall together after three clk edges and stay low for
+            // the minimum length. A reset that is low from time 0 has no falling
+            // edge, so a register on a gated clock that does not run would keep
+            // its start value in simulation.
+            clk_cycles(3);
+            rst_n = 1'b0;
+            ring_rst_n = 1'b0;
             #(RESET_NS);
             rst_n = 1'b1;
             ring_rst_n = 1'b1;

@@ -143,7 +143,10 @@ module csr_doppler_ctrl (
     // ------------------------------------------------------------------------
     assign mod_negative = mod_value[11];
     assign mod_over     = !mod_negative && (mod_value[10:0] >= {1'b0, mod_len});
-    assign window       = mod_len[9:2] + {8'd0, &mod_len[1:0]};
+
+    // Later snapshots of a set keep the window length of its first one,
+    // while their start is still reduced modulo their own L.
+    assign window       = (job_s == 3'd0) ? mod_len[9:2] + {8'd0, &mod_len[1:0]} : set_w;
     assign window_end   = mod_value[10:0] + {2'b00, window};
 
     always @(posedge clk or negedge rst_n) begin

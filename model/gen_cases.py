@@ -352,13 +352,21 @@ def cases():
                      "gaps": [(4, 10, 300)]},
              check="lchange",
              note="code length 255 to 127 by a ring write, stale bins at or above L"),
+        # L drops from 255 to 232 at q = 4 of set 1. The set keeps the W of
+        # 64 bins taken at q = 0, although W at 232 would be 58, and the
+        # window of the later snapshots wraps past their own bin 231. The
+        # strongest path stays below the new L.
         Case("wrap", seed=1909, length=255, periods=26, prealign=90,
              paths=[Path(230, 50.0, 0.8), Path(240, 25.0, -1.0, 70.0),
                     Path(250, 18.0, 2.2, -90.0), Path(10, 20.0, -2.5, 30.0),
                     Path(20, 12.0, 0.4)],
              noise=10.0, carrier=150.0, nco_freq=0, track_en=1, loop_shift=0,
-             lead=8, threshold=2, check="wrap",
-             note="Doppler window wrapping past bin L - 1"),
+             lead=8, threshold=2,
+             change={"code_len": 232, "code_sel": 1, "length_period": 20,
+                     "code_period": 21, "land_period": 19, "land_chip": 60},
+             ring_ns=7.0, check="wrap",
+             note="Doppler window wrapping past bin L - 1, code length 255 to 232 "
+                  "within a set"),
         # The first code leaves a path in block 7, at or above the new L of
         # 94 chips, which is stronger than any bin of the new code. L mod 4
         # = 2 gives W = L / 4 rounded down. The new L starts with set 1, so
@@ -551,6 +559,27 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
     if case.check == "wrap":
         start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
         assert start + model.window_for(case.length) > case.length
+
+        # new L after q = 0 of an accumulating set, with another W
+        change = case.change
+        short = change["code_len"]
+        first = change["length_period"] - change["length_period"] % model.SET_LENGTH
+        assert 0 < change["length_period"] - first < change["code_period"] - first < model.BANKS
+        assert run.snapshots[first].length == case.length
+        assert run.snapshots[first + model.BANKS - 1].length == short
+        assert model.window_for(short) != model.window_for(case.length)
+
+        # compared Doppler records of that set, with its start and W
+        window = model.window_for(case.length)
+        assert start < short < start + window
+        offset = sum(model.window_for(run.snapshots[model.SET_LENGTH * (r // model.BANKS)].length)
+                     for r in range(first // model.SET_LENGTH * model.BANKS))
+        mixed = records.doppler[offset:offset + model.BANKS * window]
+        count = len(mixed) // window
+        assert count >= 1 and len(mixed) == count * window, "no Doppler record of the mixed set"
+        assert [last for last, _ in mixed] == ([0] * (window - 1) + [1]) * count
+        assert all((beat >> 48) & 0x3FF == start for _, beat in mixed)
+        assert not any(beat >> 63 for _, beat in mixed), "a set with two L is valid"
 
     if case.check == "shorten":
         change = case.change

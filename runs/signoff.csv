@@ -9,7 +9,7 @@ csr_corr,excepted_endpoints,0
 csr_corr,exceptions,4
 csr_corr,hold_slack_ns,0.056675
 csr_corr,period_ns,6.45
-csr_corr,power_mw,30.222
+csr_corr,power_mw,18.1267
 csr_corr,setup_slack_ns,0.349161
 csr_corr,synth_cells,25778
 csr_corr,timed_endpoints,26378

@@ -8,6 +8,11 @@ synth = "build/csr_top/1_synth.v"
 def   = "build/csr_top/6_final.def"
 gds   = "build/csr_top/6_final.gds"
 
+# The kit's extra rule decks are left out at the top, as a release run
+# leaves them out above 10,000 cells. They take over an hour on this die.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/csr_top.func.sdc"]

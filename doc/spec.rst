@@ -1187,6 +1187,14 @@ gap. The gap lies above the 200 um gap of the Doppler row. The wires from
 the banks to the output stage in channel B are longer for it (design review
 of the plan, section 3).
 
+Neighbouring SRAMs of a row stand 4.8 um apart, so the snapshot row is
+4,162 um and the Doppler row 5,001 um wide. Where the kit's macros abut,
+their edge shapes break the Metal1 spacing rule (M1.b) and the NWell
+spacing rule (NW.b1), which the top's first sign-off run found on every
+shared edge. The read register of each snapshot bank and the registers of
+each Doppler lane are held in a 30 um strip along their macro's pin edge,
+because the placer otherwise drew some of them up to 2 mm away from it.
+
 The die never grows beyond this outline.
 
 13 Clocking

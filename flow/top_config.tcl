@@ -30,6 +30,8 @@ set max_channel        40.0
 set core_margin_x      4.32
 set core_margin_y      7.56
 set sram_halo          10.0
+set sram_spacing       4.8
+set bank_strip         30.0
 
 # Supply straps
 set strap_width        5.0

@@ -109,39 +109,73 @@ foreach inst [$block getInsts] {
 set doppler_y  [snap $south_margin 0.42]
 set snapshot_y [snap [expr {$doppler_y + $sram_row + $channel_b}] 0.42]
 
-# Only the first place of a row is snapped, so that the macros abut exactly.
-# The snapshot row is parted at the centre, four banks each side, because
-# the SRAMs leave only TopMetal1 for the wires between channels A and B.
+# The macros of a row stand a small gap apart, since the kit's SRAMs break
+# the Metal1 and NWell spacing rules where they abut. The snapshot row is
+# parted at the centre, four banks each side, because the SRAMs leave only
+# TopMetal1 for the wires between channels A and B.
 set snapshot [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
-set x [snap [expr {$die_width / 2 - $snapshot_gap / 2 - 4 * $snapshot_width}] 0.48]
+set x [snap [expr {$die_width / 2 - $snapshot_gap / 2 - 4 * $snapshot_width - 3 * $sram_spacing}] 0.48]
 foreach inst [lrange $snapshot 0 3] {
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $snapshot_y] -orientation MX -exact
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $snapshot_width}]
+    set x [expr {$x + $snapshot_width + $sram_spacing}]
 }
 set x [snap [expr {$die_width / 2 + $snapshot_gap / 2}] 0.48]
 foreach inst [lrange $snapshot 4 7] {
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $snapshot_y] -orientation MX -exact
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $snapshot_width}]
+    set x [expr {$x + $snapshot_width + $sram_spacing}]
 }
 
 # Four Doppler banks each side of the recorder pins' gap at the centre
 set doppler [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist]
-set x [snap [expr {$die_width / 2 - $doppler_gap / 2 - 4 * $doppler_width}] 0.48]
+set x [snap [expr {$die_width / 2 - $doppler_gap / 2 - 4 * $doppler_width - 3 * $sram_spacing}] 0.48]
 foreach inst [lrange $doppler 0 3] {
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $doppler_y] -orientation MX -exact
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $doppler_width}]
+    set x [expr {$x + $doppler_width + $sram_spacing}]
 }
 set x [snap [expr {$die_width / 2 + $doppler_gap / 2}] 0.48]
 foreach inst [lrange $doppler 4 7] {
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $doppler_y] -orientation MX -exact
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $doppler_width}]
+    set x [expr {$x + $doppler_width + $sram_spacing}]
 }
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# ----------------------------------------------------------------------------
+# Bank registers beside their SRAMs
+# ----------------------------------------------------------------------------
+# The read register of a snapshot bank and the registers of a Doppler lane
+# take the macro's output with little time to spare. Left free, the placer
+# drew some of them a few millimetres away, towards their readers, so each
+# set is held in a strip along its own macro's pin edge.
+proc bank_region {name sram prefix} {
+    global block dbu sram_halo bank_strip
+    set box    [$sram getBBox]
+    set bottom [expr {[$box yMax] + round($sram_halo * $dbu)}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $bottom [$box xMax] [expr {$bottom + round($bank_strip * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        set plain [string map {"\\" ""} [$inst getName]]
+        if {[string first $prefix $plain] == 0 && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+        }
+    }
+    return [llength [$group getInsts]]
+}
+
+foreach inst $snapshot {
+    regexp {g_bank\\?\[(\d+)} [$inst getName] -> index
+    puts "snapshot bank $index: [bank_region snapshot_bank_$index $inst "u_snap_buf.g_bank\[$index\]."] cells held"
+}
+foreach inst $doppler {
+    regexp {g_lane\\?\[(\d+)} [$inst getName] -> index
+    puts "Doppler lane $index: [bank_region doppler_lane_$index $inst "u_doppler.g_lane\[$index\]."] cells held"
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -117,13 +117,13 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha
 	$(TOP_SYNTH) $(SYNTH_RUN) > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
 
 $(TOP)/2_floorplan.sha: $(TOP)/1_synth.v FORCE
-	$(call stamp,$< $(CORR)/views/csr_corr.lef flow/setup.tcl flow/top_config.tcl flow/top_floorplan.tcl $(TOP_SDC),$(TOP_FLOW))
+	$(call stamp,$< $(CORR)/views/csr_corr.lef flow/setup.tcl flow/top_config.tcl tools/top_hooks.tcl flow/top_floorplan.tcl $(TOP_SDC),$(TOP_FLOW))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
 	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/2_floorplan.log flow/top_floorplan.tcl > /dev/null
 
 $(TOP)/3_place.sha: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/top_config.tcl flow/scan.tcl flow/top_place.tcl $(TOP_SDC),$(TOP_FLOW))
+	$(call stamp,$< flow/setup.tcl flow/top_config.tcl tools/top_hooks.tcl flow/scan.tcl flow/top_place.tcl $(TOP_SDC),$(TOP_FLOW))
 
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sha
 	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/3_place.log flow/top_place.tcl > /dev/null

@@ -17,7 +17,6 @@ set cts_root_buffer       sg13g2_buf_16
 set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size      8
 set cts_cluster_diameter  60.0
-set cts_max_skew          0.15
 
 # Gated branches moved when this far from their quarter, in ns, to a net
 # within this reach, in um
@@ -55,8 +54,6 @@ set layer_adjustments {
 set diode_cell            sg13g2_antennanp
 set antenna_margin        10
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Design queries

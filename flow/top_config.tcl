@@ -52,3 +52,23 @@ set pin_layer_horizontal Metal3
 set place_density      0.65
 set scan_chains        {clk {16 17 18 19} ring_clk {20}}
 set scan_pin_edge      west
+
+# ----------------------------------------------------------------------------
+# Constraints and wire values of every stage
+# ----------------------------------------------------------------------------
+source tools/top_hooks.tcl
+
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+proc read_top_constraints {tree_built} {
+    global rcx_rules
+    if {$tree_built} {
+        set ::clock_tree_built 1
+    }
+    read_sdc $::env(FLOW_SDC)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_wire_values
+    aim_at_signoff $rcx_rules
+}

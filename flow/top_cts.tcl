@@ -13,10 +13,7 @@ read_db $build_dir/4_1_htree.odb
 # ----------------------------------------------------------------------------
 # The port budgets count from the registers' mean arrival, which exists only
 # now.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_wire_values
+read_top_constraints 1
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -74,8 +71,7 @@ puts "[llength $sram_delay_cells] SRAM delay cells"
 # ----------------------------------------------------------------------------
 # An output register that also feeds the next scan flop drives its port
 # with no buffer between, which sign-off refuses. Every output gets a
-# buffer of its own, and later repairs keep it.
-set_opt_config -keep_port_buffers 1
+# buffer of its own.
 buffer_ports -outputs
 
 # ----------------------------------------------------------------------------

@@ -7,19 +7,13 @@ source flow/setup.tcl
 source flow/top_backend.tcl
 
 read_db $build_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_wire_values
+read_top_constraints 1
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-# Hold at the fast corner moves by some tens of ps from the global routes to
-# the extracted wires, so the routed design gets its own round of repair.
 set before_hold [instance_names]
-repair_routed_timing -rounds 4 -setup_margin 0.0 -hold_margin 0.03 \
-    -extract_args [list -ext_model_file $rcx_rules]
+repair_extracted_wires $rcx_rules
 note_hold_cells $build_dir/reports/hold_cells.txt [new_buffers $before_hold]
 
 # ----------------------------------------------------------------------------
@@ -36,7 +30,7 @@ check_placement
 set antennas [check_antennas -report_file $build_dir/reports/6_final_antenna.rpt]
 drt::check_drc -output_file $build_dir/reports/6_final_drc.rpt
 set markers [count_markers $build_dir/reports/6_final_drc.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist
@@ -50,6 +44,6 @@ write_sdc $build_dir/6_final.sdc
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rcx_rules
+time_extracted_wires $rcx_rules
 stage_report 6_final [list router_drc $markers antenna_nets $antennas wiring_faults $wiring_faults]
 report_clock_figures $build_dir/reports/6_final_clock.rpt $block_views

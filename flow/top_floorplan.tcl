@@ -8,8 +8,7 @@ source flow/setup.tcl
 read_physical_views
 read_verilog $build_dir/1_synth.v
 link_design $design_name
-read_sdc $::env(FLOW_SDC)
-set_wire_values
+read_top_constraints 0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -7,10 +7,7 @@ source flow/setup.tcl
 source flow/top_backend.tcl
 
 read_db $build_dir/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_wire_values
+read_top_constraints 1
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -67,7 +64,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_net_routing -layers $htree_layers [get_nets [concat clk [lmap net [htree_nets] { $net getName }]]]
+hold_routing_layers $htree_layers [get_nets [concat clk [lmap net [htree_nets] { $net getName }]]]
 
 set congestion_file $build_dir/reports/5_1_groute_congestion.rpt
 file delete $congestion_file

@@ -7,8 +7,7 @@ source flow/setup.tcl
 source flow/top_backend.tcl
 
 read_db $build_dir/3_place.odb
-read_sdc $::env(FLOW_SDC)
-set_wire_values
+read_top_constraints 0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -147,7 +146,7 @@ set htree_net_names [concat clk [lmap net [htree_nets] { $net getName }]]
 foreach name $htree_net_names {
     assign_ndr -ndr $htree_rule -net $name
 }
-set_net_routing -layers $htree_layers [get_nets $htree_net_names]
+hold_routing_layers $htree_layers [get_nets $htree_net_names]
 
 foreach inst [concat $root $split_west $split_east $taps] {
     $inst setDoNotTouch 1
@@ -183,8 +182,7 @@ set cts_options [list \
     -buf_list                     $cts_buffers \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew                     $cts_max_skew \
-    -no_inverters]
+    {*}$cts_tool_options]
 clock_tree_synthesis -clk_nets $gated_nets {*}$cts_options
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] ring_clk] {*}$cts_options
 

@@ -7,8 +7,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 
 read_db $build_dir/2_floorplan.odb
-read_sdc $::env(FLOW_SDC)
-set_wire_values
+read_top_constraints 0
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -7,10 +7,7 @@ source flow/setup.tcl
 source flow/top_backend.tcl
 
 read_db $build_dir/5_1_groute.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_wire_values
+read_top_constraints 1
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -30,6 +27,6 @@ set markers [count_markers $build_dir/reports/5_route_drc.rpt]
 # Written ahead of extraction, which drops the router's patches.
 write_db $build_dir/5_route.odb
 
-extract_parasitics -ext_model_file $rcx_rules
+time_extracted_wires $rcx_rules
 stage_report 5_route [list router_drc $markers]
 report_clock_figures $build_dir/reports/5_route_clock.rpt $block_views

@@ -17,6 +17,23 @@ repair_extracted_wires $rcx_rules
 note_hold_cells $build_dir/reports/hold_cells.txt [new_buffers $before_hold]
 
 # ----------------------------------------------------------------------------
+# Antennas left by the repair
+# ----------------------------------------------------------------------------
+# The repair's last round can be undone after its antenna pass, which
+# leaves a few nets over the ratio. Diodes on those nets are routed in
+# place.
+if {[check_antennas] > 0} {
+    unset_dont_use $diode_cell
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    set_dont_use $diode_cell
+    detailed_route \
+        -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer \
+        -droute_end_iter 64 \
+        -or_seed 1
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Plain filler cells only, because the kit's decap cells break rule M1.b.

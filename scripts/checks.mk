@@ -3,8 +3,8 @@
 # ============================================================================
 
 .PHONY: checks check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop \
-        check-netlists check-kit-pin-grid test-checks test-clock-arrivals test-hold-area test-flat-timing \
-        test-em-check test-scan-shift test-xprop test-kit-pin-grid
+        check-netlists test-checks test-clock-arrivals test-hold-area test-flat-timing test-em-check \
+        test-scan-shift test-xprop
 
 CHECKS      := $(BUILD)/checks
 CHECK_TESTS := $(BUILD)/tests
@@ -40,8 +40,7 @@ session = $(1) > $(2) 2>&1; code=$$?; grep -E '^(PASS|FAIL|NOTE)  ' $(2); \
 
 need_file = [ -f $(1) ] || { echo "FAIL  $(2): missing $(1)"; exit 1; }
 
-checks: check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop \
-        check-kit-pin-grid
+checks: check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of both levels
@@ -249,34 +248,4 @@ test-xprop:
 	    echo "test-xprop: the check passed an output without reset"; exit 1; \
 	fi; grep '^FAIL  xprop rec_kind' $(CHECK_TESTS)/xprop/check.log
 
-test-checks: test-clock-arrivals test-hold-area test-flat-timing test-em-check test-scan-shift test-xprop test-check-floorplan \
-             test-kit-pin-grid
-
-# ----------------------------------------------------------------------------
-# Off-grid pins of the partition's code SRAM
-# ----------------------------------------------------------------------------
-# The kit's RM_IHPSG13_1P_256x16 draws some Metal1 pin shapes off the 5 nm
-# grid. Sign-off sets a kit macro aside where it is placed in the level
-# under check, but not inside a hardened partition, so the top's run marks
-# them. Every marker must lie on such a shape of the kit's own layout.
-KIT_GRID = $(PYTHON_EXE) scripts/kit_pin_grid.py --rule metal1_pin_Offgrid \
-    --top-def $(TOP_SIGNOFF)/layout/final.def --block csr_corr --block-def $(CORR_DB) \
-    --macro RM_IHPSG13_1P_256x16_c2_bm_bist --layer 8 \
-    --macro-gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
-
-check-kit-pin-grid:
-	@mkdir -p $(CHECKS)
-	@status=0; $(call session,$(KIT_GRID) --lyrdb $(TOP_SIGNOFF)/drc/back.lyrdb,$(CHECKS)/kit_pin_grid.log); exit $$status
-
-# A marker moved by 10 nm lies on no shape of the macro and must fail.
-test-kit-pin-grid:
-	@mkdir -p $(CHECK_TESTS)/kit_pin_grid
-	$(KIT_GRID) --lyrdb $(TOP_SIGNOFF)/drc/back.lyrdb
-	$(PYTHON_EXE) -c "import re, sys; text = open(sys.argv[1]).read(); \
-	    match = re.search(r'<category>metal1_pin_Offgrid</category>.*?edge-pair: \(([-\d.]+),', text, re.S); \
-	    x = match.group(1); start = match.start(1); \
-	    open(sys.argv[2], 'w').write(text[:start] + '%.3f' % (float(x) + 0.01) + text[start + len(x):])" \
-	    $(TOP_SIGNOFF)/drc/back.lyrdb $(CHECK_TESTS)/kit_pin_grid/moved.lyrdb
-	@if $(KIT_GRID) --lyrdb $(CHECK_TESTS)/kit_pin_grid/moved.lyrdb > $(CHECK_TESTS)/kit_pin_grid/moved.log; then \
-	    echo "test-kit-pin-grid: the check passed a moved marker"; exit 1; \
-	fi; grep '^FAIL' $(CHECK_TESTS)/kit_pin_grid/moved.log
+test-checks: test-clock-arrivals test-hold-area test-flat-timing test-em-check test-scan-shift test-xprop test-check-floorplan

@@ -130,7 +130,7 @@ build's ``TAPS`` = 168, where the longest code is 671 chips.
 
 The layout of the top level and RTL freeze changed the floorplan, the clock
 tree and the reset release. Each change was reviewed as the plan was, and
-the specification carries its fix. The last row is a failing case that is
+the specification carries its fix. Row 23 is a failing case that is
 still open.
 
 .. table:: Changes after the plan
@@ -161,9 +161,19 @@ still open.
        SRAM, which fill a 1,400 by 860 um outline to                 The width that the narrower partitions leave   06)
        about 43% against the specified 62%                           goes to the west column and an east margin
                                                                      (section 12.4)
-   23  setup at the top misses by 1.746 ns at sign-off,    high      none yet. The output stage reads the banks of  the sign-off slack check at the top, which
-       604 of 22,616 endpoints. The paths run from the               both halves within one cycle, and a register   fails and is listed among the open items
-       snapshot banks' read registers across the gap to              stage in the output path is the likely fix
-       the output stage in channel B, mostly wire, where
-       the repair finds no room for repeaters
+   23  setup at the top misses by 1.242 ns at sign-off,    high      none yet. The worst paths reach across the     the sign-off slack check at the top, which
+       442 of 22,616 endpoints (1.746 ns and 604 in run              die within one cycle: the extractor's span     fails and is listed among the open items
+       06). The paths run from the extractor's span                  registers and maximum tree to the banks'
+       registers and maximum tree to the snapshot                    address and enable pins, and the banks' read
+       SRAMs' address and enable pins, and from the                  registers into the terms. A register stage
+       banks' read registers into the extractor's terms              on them, or holding the combiner and the
+                                                                     tree at the centre, is the likely fix
+   24  abutted SRAMs break the Metal1 and NWell spacing    high      neighbouring SRAMs of a row stand 4.8 um       the sign-off DRC check, with no marker on
+       rules (M1.b, NW.b1) along every shared edge:                  apart (section 12.4)                           the routed top (run 08)
+       1,218 and 24 markers in the top's first sign-off
+       run
+   25  the routed stages of the top's flow were timed      high      every stage reads its constraints through one  the stage reports and sign-off of run 08
+       without the extracted wires, so the route stage               procedure that aims timing at sign-off, and    (-2.021 ns against -1.242 ns)
+       read +0.518 ns where sign-off read -1.746 ns, and             the routed stages time their own extraction
+       repair stopped on paths that sign-off failed                  (run 08)
    ==  ==================================================  ========  =============================================  ===========================================

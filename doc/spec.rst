@@ -1456,3 +1456,15 @@ extractor (about 24,900 cells: eight 16 x 16 squarers for the block
 rebuild, two 16 x 10 multipliers, the working copy of the 42 block maxima
 and the path list), and the combiner's own block maxima. The outlines of
 section 12.4 follow from these figures.
+
+The changes after freeze are listed below with their reasons.
+
+.. table:: RTL changes after freeze
+
+   ==============================  =============================================  ===============
+   Change                          Reason                                         csr_top cells
+   ==============================  =============================================  ===============
+   Doppler window length taken     A bench probe with a code length change in     49,042
+   once per set, at q = 0          mid-set differed from the model from Doppler
+                                   bin 19 on (section 3.11)
+   ==============================  =============================================  ===============

@@ -28,4 +28,7 @@ on the commit named in its record.
    06   csr_top global route, final tree    a1a8cbf       -0.226    -0.343    +0.101     20        --     1,356,698
    06   csr_top routed and repaired         a1a8cbf       -1.252    -25.273   +0.074     --        0      1,357,024
    07   both levels, project checks         a1a8cbf       -1.745    -155.477  +0.020     --        --     3,443,693
+   08   csr_top global route, strips        working tree  -1.730    -952.0    +0.066     117       --     --
+   08   csr_top routed, flow's own report   2373508       -2.021    -1,053.7  +0.081     --        0      1,531,511
+   08   csr_top routed, sign-off            2373508       -1.242    -144.7    +0.052     --        0      1,531,511
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

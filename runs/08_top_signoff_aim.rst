@@ -135,6 +135,45 @@ which the constraints hold by case analysis, so the repair left its 17
 loads on one net. The three input ports lost their buffers because the
 flow buffers only the outputs.
 
+After the pending list dropped the rows that no longer failed, a second
+full run with ``--record`` wrote the top's figures into
+``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN csr_top (not signed off): 28 passed; open: slack, electrical
+
+A clean clone of commit 2373508 through ``.ci/run`` took 87 minutes and
+passed. Its flow wrote the same final DEF of both levels, byte for byte, as
+the build that sign-off read.
+
+Project checks
+==============
+
+``make checks`` ran on both final layouts with the parasitics and supply
+currents of the first sign-off run, with 2 to 3 threads.
+
+.. table:: Project checks
+
+   ==================  ===========================================  =======
+   Check               Figure                                       Verdict
+   ==================  ===========================================  =======
+   tap spread          20 ps (limit 100 ps)                         pass
+   insertion, flat     2.981 ns (limit 5.1 ns)                      pass
+   skew, flat          0.837 ns (limit 0.8 ns)                      fail
+   register spread     0.531 ns flat, 0.496 ns top (plan 0.3 ns)    fail
+   SRAM clock lead     -0.030 to 0.431 ns flat (plan 0.3 to 0.5)    fail
+   parasitics          31 top drivers without, 15 flat              fail
+   hold-cell area      1.52% of 3,618,180 um2; top alone 3.49%      fail
+   flat setup, func    -1.242 ns at slow, TNS -146.4 ns             fail
+   flat hold, shift    pass at both corners, both modes             pass
+   electromigration    every layer of both levels within limits     pass
+   scan shift          21 chains, every bit out on time             pass
+   four-state reset    controls known in 600 cycles                 pass
+   ==================  ===========================================  =======
+
+The skew and spread grew over run 07 (0.743 and 0.412 ns), with 13% more
+cell area on the same subtrees. The first ``make checks`` stopped at the
+failing clock check, and the others were run again with ``make -k``.
+
 Not checked
 ===========
 

@@ -31,4 +31,5 @@ on the commit named in its record.
    08   csr_top global route, strips        working tree  -1.730    -952.0    +0.066     117       --     --
    08   csr_top routed, flow's own report   2373508       -2.021    -1,053.7  +0.081     --        0      1,531,511
    08   csr_top routed, sign-off            2373508       -1.242    -144.7    +0.052     --        0      1,531,511
+   08   both levels, project checks         2373508       -1.242    -146.442  +0.052     --        --     3,618,180
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

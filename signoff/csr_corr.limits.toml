@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: 998.88 x 860 um, 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 859040

@@ -92,3 +92,8 @@ max = 14
 [[goal]]
 figure = "bench_max_pass_cycles"
 max = 29
+
+# Outline at RTL freeze: 5,912.16 x 1,477.98 um; the strip never grows
+[[goal]]
+figure = "die_area_um2"
+max = 8738060

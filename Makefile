@@ -172,10 +172,16 @@ clean:
 CI_FLOW     := final-corr final-top
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT      := $(BUILD)/ci
+CI_FUNCTION_JOBS := 6
 
 .PHONY: ci ci-cases ci-function ci-flow ci-early ci-checks ci-gate test-ci-gate
 
-ci: ci-cases ci-function ci-flow ci-gate ci-early ci-checks ci-equiv
+# The function checks need no layout, so they run beside the flow, each on
+# its own share of the cores.
+ci:
+	$(MAKE) ci-cases
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) ci-gate ci-early ci-checks ci-equiv
 
 # The committed cases must be what the model writes today. The grid of the
 # electromigration check is hand-written and has no generator.
@@ -186,8 +192,8 @@ ci-cases:
 	diff -r -q -x em tests/cases $(CI_OUT)/cases
 
 ci-function:
-	signoff run signoff/csr_corr.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/csr_corr_function
-	signoff run signoff/csr_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/csr_top_function
+	signoff run signoff/csr_corr.toml --only $(CI_FUNCTION) -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/csr_corr_function
+	signoff run signoff/csr_top.toml --only $(CI_FUNCTION) -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/csr_top_function
 
 ci-flow: $(CI_FLOW)
 

@@ -130,7 +130,10 @@ def main():
     replaced, kit_names = merge_cells(layout, top, arguments.gds, arguments.allow_empty)
     joined = join_kit_copies(layout, kit_names)
     copy_datatypes(layout, arguments.copy_datatype)
-    layout.write(arguments.out)
+    # No write time in the file, so the same layout always gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"def2gds: {arguments.out}, top cell {top.name}, {replaced} cells from GDS, {joined} copies joined")
 
 

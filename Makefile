@@ -135,6 +135,7 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sha
 include flow/corr_backend.mk
 include flow/top_backend.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 # Equivalence takes the last netlist that the flow of each level writes.
 CORR_LAST := $(CORR)/6_final.v
 TOP_LAST  := $(TOP)/6_final.v

@@ -1,0 +1,412 @@
+.. ==========================================================================
+.. integration.rst : integration notes for the chip team
+.. ==========================================================================
+
+===========================================
+Schwerinka-CSR, integration notes
+===========================================
+
+1 Design
+========
+
+Schwerinka-CSR is delivered as one hard block, ``csr_top``, with four
+instances of one hardened partition, ``csr_corr``, inside it. The block
+sits between the down-converter, which abuts its north edge, and the
+recorder framer, which abuts its south edge. It has one main clock
+(``clk``), one configuration clock (``ring_clk``), two resets, one supply
+pair and 21 scan chains. What is seen at the ports and the registers is
+specified in the interface specification. These notes cover what the chip
+needs to place, connect, time and test the block.
+
+The block is not signed off. The partition passes sign-off, and the top
+level misses setup at the slow corner and some electrical checks (section
+11). The views are written from the best routed layout, and the figures in
+these notes come from the runs named beside them.
+
+2 Outline
+=========
+
+The block is a 4:1 strip. Its outline never grows.
+
+.. table:: Outline
+
+   ==========================  =======================================
+   Item                        Value
+   ==========================  =======================================
+   ``csr_top`` outline         5,912.16 by 1,477.98 um (8.738 mm2)
+   aspect                      4.000
+   core                        5,903.52 by 1,462.86 um
+   ``csr_corr`` outline        998.88 by 860 um
+   routing layers, top         Metal2 to TopMetal2
+   routing layers, partition   Metal2 to Metal5, supply on TopMetal1
+   ==========================  =======================================
+
+The four partitions stand in a band along the north edge, 20 um apart,
+centred under the clock pin, with the top's own logic in the west column,
+the east margin and the two channels south of the band. The snapshot SRAMs
+and the Doppler SRAMs form two rows below the band. The specification,
+section 12.4, gives the regions and their heights. The partitions are
+placed at these origins, all in orientation N.
+
+.. table:: Partition instances
+
+   ==========  ===================  ==================
+   Instance    Origin, um           Outline, um
+   ==========  ===================  ==================
+   u_corr0     (928.32, 598.08)     998.88 by 860
+   u_corr1     (1,947.20, 598.08)   998.88 by 860
+   u_corr2     (2,966.08, 598.08)   998.88 by 860
+   u_corr3     (3,984.96, 598.08)   998.88 by 860
+   ==========  ===================  ==================
+
+The block routes on every layer of the kit up to TopMetal2, so the chip
+cannot route over it. Its abstract blocks every layer over the whole
+outline, and the chip connects to the pins only.
+
+3 Pins
+======
+
+The signal pins are on the north, south and west edges. Sample and clock
+pins are on Metal4 on the north edge, recorder pins on Metal4 in the gap of
+the Doppler row on the south edge, and ring, reset and scan pins on Metal3
+on the west edge. The east edge has none. Positions are the pin centres in
+um from the south-west corner of the block, along the edge, and a bus runs
+from bit 0 to its highest bit. The table is generated from the final DEF
+(``make pin-table``), and ``pins/csr_top.pins.csv`` of the hand-off lists
+every pin with both coordinates.
+
+.. include:: integration_pins.rst
+
+The supply pins are described in section 6.
+
+4 Port budgets
+==============
+
+4.1 csr_top
+-----------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The constraints find that arrival on the
+built tree and name a register at it as the reference of each port delay.
+The constraints assume that an ``sg13g2_buf_4`` drives every input and that
+every output drives 10 fF. The budgets of the functional mode are these.
+
+.. table:: csr_top port budgets, func mode
+
+   =======================================  ========  ========  ========  ==================================
+   Ports                                    Clock     Min (ns)  Max (ns)  Far end
+   =======================================  ========  ========  ========  ==================================
+   ``smp_data``, ``smp_valid``,             clk       0.1       2.9       down-converter output register
+   ``smp_mark`` (in)
+   ``rec_ready`` (in)                       clk       0.1       2.6       recorder framer
+   ``rec_data``, ``rec_valid``,             clk       0.0       2.6       recorder framer input register
+   ``rec_kind``, ``rec_last`` (out)
+   ``ring_in``, ``ring_shift``,             ring_clk  0.1       16.0      configuration master
+   ``ring_update`` (in)
+   ``ring_out`` (out)                       ring_clk  0.0       16.0      configuration master
+   ``scan_en``, ``scan_mode``,              clk       0.0       2.58      tester, 40% of the period
+   ``scan_in[19:0]``, ``scan_out[19:0]``
+   ``scan_in[20]``, ``scan_out[20]``        ring_clk  0.0       16.0      tester, 40% of the period
+   ``rst_n``, ``ring_rst_n`` (in)           none      --        6.0       reset source, asynchronous
+   =======================================  ========  ========  ========  ==================================
+
+An input maximum is the latest time after the reference edge at which the
+outside has the input stable, and its minimum is the earliest time at which
+the input may change. An output maximum is the time that the outside needs
+before the next edge, and its minimum is the hold that the outside needs
+after the edge. In the ``shift`` mode every port has a maximum of 16 ns and
+a minimum of 0, against a 40 ns period. The resets are bounded to 6.0 ns
+from the pin to their synchronizers, and their release is timed inside the
+block.
+
+The reference edge lies 2.537 ns after the edge at the ``clk`` pin at the
+slow corner and 1.080 ns after it at the fast corner (final stage report of
+the layout of run 08). The chip must therefore clock the down-converter's
+output register and the recorder's input register about that much after
+the edge at the ``clk`` pin, or carry the difference in its own budget. The
+timing views (section 9) hold the same requirements as setup and hold
+arcs at the pins, counted from the ``clk`` pin, and serve the chip's timing
+directly.
+
+4.2 csr_corr
+------------
+
+The four partitions are instances of one layout and share one set of port
+budgets, the partition's budget set. It holds for every instance, because
+the tree brings the four partition clocks within the tap spread of each
+other, which every budget carries as a loss. The specification, section
+11, gives the budgets and derives them. Inside the block, the top's paths to
+the partition pins are timed with the partition's timing view, so each side
+is held to its share, and flat timing across both levels checks the sum.
+
+5 Clock at the pin
+==================
+
+The ``clk`` pin is at the middle of the north edge (x = 2,956.32 um). The
+pin's own net runs south, down the channel between ``u_corr1`` and
+``u_corr2``, to the root buffer of an H-tree in the
+top row of channel A. From the root, equal arms reach four tap buffers, one
+under each partition, and each tap drives its partition's ``clk`` pin, the
+top's own subtree in its quarter and the SRAM branches. The specification,
+section 13, gives the tree, and the hand-off carries its script. The
+arrivals are these.
+
+.. table:: Clock arrivals from the clk pin, func mode
+
+   ================================  ==================  ==================  ==================================
+   Figure                            Slow                Fast                Source
+   ================================  ==================  ==================  ==================================
+   clk pin to the four taps          0.779 to 0.799 ns   0.334 to 0.339 ns   project check (slow) and final
+                                                                             stage report (fast), run 08
+   clk pin of a partition to its     1.668 ns            0.720 ns            final stage report, run 08
+   registers
+   mean arrival at the registers     2.537 ns            1.080 ns            final stage report, run 08
+   latest arrival at a flop or SRAM  2.981 ns            --                  project check, flat, run 08
+   ================================  ==================  ==================  ==================================
+
+The block expects a clock at its pin with these properties. It uses the
+rising edge only, at every register, SRAM and port. The clock gates latch
+their enables while the clock is low.
+
+.. table:: Clock that the block expects at clk
+
+   ============================  ======================================================
+   Item                          Value
+   ============================  ======================================================
+   period                        6.45 ns in ``func`` (155 MHz), 40 ns in ``shift``
+   waveform                      50% duty cycle
+   drive                         at least that of an ``sg13g2_buf_4``, into 143 fF at
+                                 the pin (slow view), transition at most 2.5 ns
+   pulse width                   at least 0.81 ns high and 0.71 ns low (slow view)
+   jitter and outside skew       within the 0.2 ns setup and 0.05 ns hold
+                                 uncertainty of the constraints
+   ============================  ======================================================
+
+``ring_clk`` enters on the west edge and has an ordinary tree in the west
+column, where all of its registers sit. It is asynchronous to ``clk`` and
+runs at 40 ns in both modes. The two clocks need no phase relation.
+
+6 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its
+supply pins are ten ``VDD`` and ten ``VSS`` straps on TopMetal2, 5 um wide,
+that run east to west across the die from x = 4.32 um to x = 5,907.84 um.
+Each kind repeats every 151.2 um, and a ``VSS`` strap lies 75.6 um south of
+each ``VDD`` strap. Their centres are these.
+
+.. table:: Supply straps on TopMetal2, centres in um from the south edge
+
+   ======  ====================================================================
+   Net     y
+   ======  ====================================================================
+   VDD     1,463.96 1,312.76 1,161.56 1,010.36 859.16 707.96 556.76 405.56
+           254.36 103.16
+   VSS     1,388.36 1,237.16 1,085.96 934.76 783.56 632.36 481.16 329.96
+           178.76 27.56
+   ======  ====================================================================
+
+The top's straps join the partitions' TopMetal1 supply pins, and Metal5
+grids join the SRAMs' Metal4 supply pins. The static IR-drop limit of 3% per
+rail is shared as 1% in a partition and 2% at the top, because the drops of
+the two levels add. Both figures below assume an ideal supply on every
+TopMetal2 strap over its whole length, so the chip must feed every strap,
+and the drop of the chip's own grid up to the straps is not included.
+
+.. table:: Power and static IR drop at the workload
+
+   =========================  =================  ========================================
+   Figure                     Value              Source
+   =========================  =================  ========================================
+   IR drop, ``csr_top``       0.154% (1.85 mV),  sign-off, run 08
+                              share 2%
+   IR drop, ``csr_corr``      0.060% (0.72 mV),  sign-off of the partition's current GDS
+                              share 1%
+   power, ``csr_top``         101.1 mW           sign-off, run 08, typical corner, the
+                                                 partitions not counted
+   power, one ``csr_corr``    18.1 mW            sign-off of the partition's current GDS,
+                                                 typical corner
+   power, whole block         about 174 mW       sum of the two rows above (estimate)
+   =========================  =================  ========================================
+
+The top's run counts the partitions at no power, because their timing views
+carry none, so the whole block's figure is a sum and an estimate. The
+workload is the testbench's sustained run at the longest code, with
+``ring_clk`` at 40 ns, and its activity leaves out glitches. Electromigration
+is met on every layer of both levels at the same currents (run 08).
+
+7 Scan
+======
+
+Every flop is a scan flop, and every clock gate has a test pin. The block
+has 21 chains, each with its own ``scan_in[i]`` and ``scan_out[i]`` pin on
+the west edge, and no chain mixes clocks or edges. For a scan test,
+``scan_mode`` is held at 1 throughout and ``scan_en`` is 1 while shifting,
+with ``clk`` and ``ring_clk`` at 25 MHz. In ``scan_mode`` the reset
+synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly,
+and every clock gate is open. The chains are these, with their lengths
+from the placement report of the layout.
+
+.. table:: Scan chains
+
+   ===========  ==================================  ========  =================
+   Chains       Contents                            Clock     Length, flops
+   ===========  ==================================  ========  =================
+   4p + c       chain c of partition p (p and c     clk       1,089 for c = 0
+                from 0 to 3)                                  to 2, 1,088 for
+                                                              c = 3
+   16 to 19     the top's ``clk`` flops             clk       2,507, 2,507,
+                                                              2,507, 2,505
+   20           the top's ``ring_clk`` flops        ring_clk  197
+   ===========  ==================================  ========  =================
+
+The longest chain takes 2,507 shift cycles, about 100 us at 25 MHz. The
+project's scan check shifted every bit of all 21 chains through on the
+routed netlists (run 08).
+
+8 Resets
+========
+
+``rst_n`` resets the ``clk`` domain, the partitions included, and
+``ring_rst_n`` the ``ring_clk`` domain. Both are active low, asserted
+asynchronously and released through a two-flop synchronizer in their own
+clock. Each must be held low for at least 200 ns (five ``ring_clk``
+periods), so that the handshake between the clocks clears in every case.
+The specification, section 15, derives the length and gives what each
+reset alone does, and the interface specification, section 9, gives the
+first cycle in which each port accepts a transfer again. Either reset may
+be applied alone or with the other. The SRAMs keep their contents through a
+reset.
+
+9 Corners of the views
+======================
+
+The timing views are written at three corners, each in a session of its
+own. With several corners loaded, a view would take the slow corner's
+clock-to-output at the fast corner and hide hold misses at the chip.
+
+.. table:: Corners
+
+   ========  ==========================  ==========================  ==========================
+   Corner    Cells                       SRAMs                       Files
+   ========  ==========================  ==========================  ==========================
+   slow      1.08 V, 125 C               1.08 V, 125 C               ``*_slow.lib``,
+                                                                     ``*_slow.spef``
+   typical   1.20 V, 25 C                1.20 V, 25 C                ``*_typ.lib``,
+                                                                     ``*_typ.spef``
+   fast      1.32 V, -40 C               1.32 V, -55 C               ``*_fast.lib``,
+                                                                     ``*_fast.spef``
+   ========  ==========================  ==========================  ==========================
+
+The kit characterizes the SRAMs' fast corner at -55 C and the cells' at
+-40 C, and both stand as the fast corner. Every SRAM has a view at all three
+corners. The extraction rules of the flow hold one RC model, so the three
+SPEF files of a level carry the same wires. Sign-off times slow with
+maximum and fast with minimum RC, which these files do not reproduce.
+
+The top's timing views time the partitions by their own timing views, so
+their figures are estimates. The slow view of ``csr_top`` gives a minimum
+period of 8.45 ns for ``clk``, because setup at the slow corner is open
+(section 11). Its typical and fast views give 6.21 and 4.70 ns. The views
+leave out the top's path exceptions that name an end point, which are the
+bounds between ``clk`` and ``ring_clk``, so the crossings may read tighter
+in the views than in the block.
+
+10 Hand-off files
+=================
+
+``make handoff`` writes the hand-off from the final layouts of both levels
+and the partition's views into one folder (``build/handoff``, or
+``HANDOFF_OUT``). It depends on the final files by path only, so it never
+rebuilds a stage, and it stops on a missing input. On the layout of run 08
+it took 1.7 and 3.1 minutes in two runs with two threads, and wrote
+830 MB. The folder holds these files.
+
+.. table:: Hand-off folder
+
+   ===============================  =============================================================
+   Path                             Content
+   ===============================  =============================================================
+   ``gds/csr_top.gds``              layout of the block, the partitions' and SRAMs' layouts merged
+   ``gds/csr_corr.gds``             layout of the partition, as signed off
+   ``lef/csr_top.lef``              abstract of the block
+   ``lef/csr_corr.lef``             abstract of the partition
+   ``lib/csr_top_CORNER.lib``       timing view of the block, slow, typ and fast
+   ``lib/csr_corr_CORNER.lib``      timing view of the partition, slow, typ and fast
+   ``verilog/LEVEL.v``              netlist without supply pins or fill cells
+   ``verilog/LEVEL.pg.v``           netlist with supply pins and every cell
+   ``spef/LEVEL_CORNER.spef``       extracted parasitics of each level, at each corner
+   ``sdc/LEVEL.MODE.sdc``           constraints of each level and mode (``func``, ``shift``),
+                                    the partition's being its budget set
+   ``sdc/LEVEL.MODE.final.sdc``     the same, resolved on the extracted layout
+   ``sdc/LEVEL.views.sdc``          ``func`` constraints without driving cells, from which the
+                                    timing views are written
+   ``scripts/flow/top_htree.tcl``   the H-tree script, with the files that it sources
+   ``pins/LEVEL.pins.csv``          every signal pin with its layer, position and size
+   ``MANIFEST``                     every file with its size, sha256, maker and estimate mark
+   ``SHA256SUMS``                   the hashes, for ``sha256sum -c``
+   ===============================  =============================================================
+
+The committed constraints find the reference register of each port delay
+with a helper of the sign-off installation (section 4.1). The resolved
+files name that register and stand without it. They were resolved with the
+slow and fast corners loaded.
+
+The manifest gives the commit of the tree that wrote the hand-off
+(``git describe``, the full hash of HEAD and whether the tree was dirty),
+the run named by ``HANDOFF_RUN``, and for each level whether the inputs
+recorded in the stage stamps of the layout equal the files at HEAD. The
+partition's GDS and DEF are checked by hash against the partition's
+sign-off record, which must give PASS, and its views must come from the
+final database that the GDS was written from, by the hash that the views'
+stamp records. A mismatch stops the hand-off. Where no sign-off record is
+available, the manifest says so and only the database check holds. For the
+top it records the verdict of the top's sign-off record and whether that
+run read the same layout and the same partition views.
+
+11 Not checked
+==============
+
+The following was not run or does not hold for the hand-off of run 08.
+
+* The top is not signed off. Setup misses by 1.242 ns at the slow corner
+  (442 endpoints), 17 clock gates' test pins and one SRAM enable pin are
+  over their slew limit, and three inputs meet logic without a buffer. Flat
+  register skew is 0.837 ns against 0.8 ns.
+* The timing views of ``csr_top`` were not compared with flat timing or
+  with sign-off.
+* The abstract of ``csr_top`` was not read back into a test design or
+  routed to.
+* The netlists with supply pins were not put through LVS. Sign-off's LVS
+  compared each GDS with its own netlist.
+* The resolved constraints were not read by sign-off.
+* The H-tree script was copied as HEAD holds it and was not run again.
+  Its stamp in the layout equals that file.
+* The antenna values that the abstracts carry were not compared with the
+  layouts.
+
+12 Hand-off note
+================
+
+The requirements ask for a note of the measured tap-to-tap spread and the
+hold-buffer area with the hand-off. The figures below are those of the
+layout named in the table. **A later run replaces this table, and only
+this table.**
+
+.. table:: Hand-off figures (replace with each new run)
+
+   =================================  ============  ====================================  ========  ============
+   Figure                             Limit         Measured                              Run       Layout of
+   =================================  ============  ====================================  ========  ============
+   tap-to-tap spread, slow corner     100 ps        20 ps (taps 0.798, 0.799, 0.779 and   08        2373508
+                                                    0.782 ns, flat)
+   hold-buffer area, whole design     2% of cell    1.52% (54,975 of 3,618,180 um2, each  08        2373508
+                                      area          partition counted four times)
+   hold-buffer area, csr_top alone    2%            3.49% (53,378 of 1,531,511 um2),      08        2373508
+                                                    over the target
+   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            08        2373508
+   =================================  ============  ====================================  ========  ============
+
+Both figures come from the project's own checks (``make checks``) on the
+final layouts, with the parasitics of the top's sign-off run. The hold-buffer
+area counts the SRAM delay cells and every cell that hold repair added.

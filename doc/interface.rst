@@ -185,8 +185,11 @@ other. The record formats are those of the specification, section 3.9.
    3         not used
    ========  ==========  ===========  =============================================
 
-When no beat is waiting, the output stage offers a ready snapshot beat
-first, then a path beat, then a Doppler beat.
+The output stage chooses a ready snapshot beat first, then a path beat, then
+a Doppler beat. It holds one spare beat behind the port, so while a beat
+waits for ``rec_ready`` one more may already be chosen, and a beat of higher
+priority that becomes ready after it follows it. The order of the beats of
+one kind never changes.
 
 6.3 Cut records
 ---------------
@@ -209,8 +212,8 @@ STATUS is set as well.
    ================  =====================================  ==============================================
 
 At L = 671, the longest code of the build, the recorder may hold
-``rec_ready`` low for up to 84 cycles in any period without a cut, and at
-L = 511 for up to 54 (the block specification, section 9.1).
+``rec_ready`` low for up to 80 cycles in any period without a cut, and at
+L = 511 for up to 50 (the block specification, section 9.1).
 
 7 Configuration ring
 ====================
@@ -310,8 +313,11 @@ The fields of CTRL are these.
    [63:48]   ``threshold``   16'hFFFF    path threshold on Pp[31:16]
    ========  ==============  ==========  ================================================
 
-``code_len``, ``nco_freq`` and the code swap take effect at the start of the
-next period, or at once while unaligned. ``threshold``, RESP, ``lead``,
+``nco_freq`` and the code swap take effect at the start of the next period.
+``code_len`` takes effect at the start of the next period whose phase q
+(the period number modulo 16) is 0, and a code swap that falls due while a
+new ``code_len`` waits is held back with it. All of them take effect at once
+while unaligned. ``threshold``, RESP, ``lead``,
 ``loop_shift`` and ``track_en`` are read by each unit when it uses it.
 
 RESP holds h(k) for k = -4 to 4, each 10 bits signed (256 is 1.0), at bits
@@ -432,13 +438,15 @@ follows.
                                                          or set sees the change first is free.
    readers and extractor on one snapshot half            each bank serves the writer first, then the output
                                                          reader, the Doppler reader and the extractor. The
-                                                         extractor starts once both readers have finished, or
-                                                         at the latest start, bin L - 8 - 22 x P of the next
-                                                         period. A snapshot record still behind then is cut.
+                                                         extractor starts once both readers have finished and
+                                                         the path list before has been sent, or at the latest
+                                                         start, bin L - 8 - T x P of the next period (T = 22
+                                                         when L mod 16 is 1 to 7, else 20). A snapshot record
+                                                         still behind then is cut.
                                                          The Doppler reader is never cut and keeps priority.
    beats of different kinds ready together               snapshot, then path, then Doppler. A beat already
                                                          offered stays until taken.
-   recorder stall                                        up to 84 cycles a period at L = 671 costs nothing.
+   recorder stall                                        up to 80 cycles a period at L = 671 costs nothing.
                                                          Longer stalls cut records at their deadlines
                                                          (section 6.3).
    window start and a moving direct path                 w0 is fixed for a set at its period with q = 0, so the
@@ -447,10 +455,12 @@ follows.
                                                          were. There is no realignment.
    gaps in ``smp_valid``                                 the delay line and the bin counter hold. No value
                                                          changes.
-   ``code_len`` changed while running                    the new L applies from the next period. The Doppler set
-                                                         that holds the change is not valid, and in the first
-                                                         period of the new length the extraction and records of
-                                                         the last snapshot of the old length may be cut.
+   ``code_len`` changed while running                    the new L applies from the next period with q = 0, so
+                                                         every set keeps one L and stays valid. A code swap
+                                                         that falls due meanwhile waits for the same period.
+                                                         In the first period of a shorter L the extraction of
+                                                         the last snapshot of the old length may end early,
+                                                         with ``ext_cut`` on its path list.
    code load ends during a set                           the new weights apply from the next period, and that
                                                          set is not valid.
    first path of snapshot n found late                   the new NCO frequency applies from chip 0 of period
@@ -458,7 +468,8 @@ follows.
                                                          ``rec_ready``.
    bank 0 unload and the eighth accumulation             the unload starts only after the last accumulation
                                                          write.
-   extraction near the period end                        no pass starts with fewer than 24 bins of the period
-                                                         left to write. The path list then carries ``ext_cut``.
+   extraction near the period end                        no pass starts with fewer than T + 2 bins of the
+                                                         period left to write (24 when L mod 16 is 1 to 7, else
+                                                         22). The path list then carries ``ext_cut``.
    ``rst_n`` or ``ring_rst_n`` alone                     section 9, and the specification, section 15
    ====================================================  ========================================================

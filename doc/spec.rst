@@ -174,13 +174,15 @@ the period ends. One pass:
    new values in place of the old, over bins below L only. Ties go to the
    lower bin.
 
-A pass is started only while at least 24 bins of period n + 1 remain to be
-written, so that no pass overlaps snapshot n + 2. If a pass could not start
-for that reason, the path record of snapshot n carries the ``ext_cut`` flag.
+Let T be 22 when L mod 16 is 1 to 7, and 20 otherwise (the longest pass,
+section 7). A pass is started only while at least T + 2 bins of period n + 1
+remain to be written, so that no pass overlaps snapshot n + 2. If a pass
+could not start for that reason, the path record of snapshot n carries the
+``ext_cut`` flag.
 
 The extractor starts once the Doppler reader has finished with snapshot n
 and, in addition, either the output reader has finished with it or the
-writer has reached bin L - 8 - 22 x P of period n + 1. The extractor always
+writer has reached bin L - 8 - T x P of period n + 1. The extractor always
 waits for the Doppler reader, because the reader's finish is bounded and
 never depends on the recorder, and a bin that the extractor changes before
 the reader has read it would change the Doppler record.
@@ -226,8 +228,8 @@ rot(m, I, Q):
 
 For s = 0 the term is written into the bank; for s = 1 to 7 it is added.
 
-A set is valid when every snapshot in it is clean, and L and the code did
-not change during it. Snapshot 0 after a reset is not clean; all later
+A set is valid when every snapshot in it is clean and the code did not
+change during it. L never changes within a set (section 3.11). Snapshot 0 after a reset is not clean; all later
 snapshots are clean.
 
 Unloading bank 0 starts only after the last write of the set's eighth
@@ -300,9 +302,12 @@ Unused entries have bits [63:16] = 0 except the path number, and ``valid`` =
 3.10 Priority, stalls and overload
 ----------------------------------
 
-The output stage chooses a beat whenever none is waiting: a ready snapshot
-beat first, then a path beat, then a Doppler beat. Once ``rec_valid`` is
-high the beat and its kind stay until ``rec_ready`` takes it.
+The output stage chooses a beat whenever its spare entry is empty: a ready
+snapshot beat first, then a path beat, then a Doppler beat. The spare entry
+fills only while a beat waits at the port, so during a stall one beat may be
+chosen ahead of a beat of higher priority that becomes ready later. Beats of
+one kind always keep their order. Once ``rec_valid`` is high the beat and its
+kind stay until ``rec_ready`` takes it.
 
 A record that is not fully sent by its deadline is cut short: its next beat
 is its last, with ``cut`` = 1, and the rest is dropped. The deadlines are
@@ -317,15 +322,30 @@ The rules below settle cases that the sections above leave open. The
 reference model follows them.
 
 * The ring selector resets to CTRL.
-* P, the span's modulus, the mask of bins below L and the length of the path
-  record use the L of snapshot n, also when the snapshot is extracted in a
-  period with another L. The latest start of the extractor uses the same L
-  and P, and is never earlier than bin 0.
+* A written ``code_len`` takes effect at chip 0 of the first period with
+  q = 0 that starts after the write has reached the ``clk`` side, and at
+  once while the block is unaligned. The value in force at that chip 0 is
+  used, so a later write replaces an earlier one that has not yet taken
+  effect. Until then every record keeps the old L, with its S, P and W.
+* P, T, the span's modulus, the mask of bins below L and the length of the
+  path record use the L of snapshot n, also when the snapshot is extracted
+  in a period with another L. The latest start of the extractor uses the
+  same L and P, and is never earlier than bin 0.
+* A code swap that falls due while a written ``code_len`` has not yet taken
+  effect waits with it, so that the code and its length change together.
+* Snapshot q = 15 of the last set of the old L is extracted in the first
+  period of the new one. Its extraction starts about R + 3 cycles into that
+  period and a pass starts only while T + 2 bins of the new period remain, so
+  where the new L is shorter than about 10 + P x T of the old T and P, it may
+  end before P paths. Its path record then carries ``ext_cut`` on every
+  beat, the paths found are, in order, the first paths that the whole
+  extraction would find, and the other entries are unused. At 255 to 94
+  chips, for example, at most four of the eight paths are found. No other
+  record is affected.
 * For a Doppler set, w0 and W are fixed at q = 0 from that period's L.
-  Each snapshot's window bin i is (w0 + i) mod its own L.
-* A set is valid when all eight snapshots are clean and share one L and one
-  code. Every code swap counts as a change, even to the same code. A change
-  that takes effect at q = 0 keeps the set valid.
+* A set is valid when all eight snapshots are clean and share one code.
+  Every code swap counts as a change, even to the same code. A change that
+  takes effect at q = 0 keeps the set valid.
 * Unused path entries have bits [15:0] at 0. ``ext_cut`` is set on every
   beat of a path record whose extraction was cut.
 * ``mark_err`` in the status of snapshot n counts errors in samples up to
@@ -461,8 +481,9 @@ segment is loaded with its read value. CTRL, RESP and CODE read as 0.
    [63:48]   ``threshold``   16'hFFFF    path threshold on Pp[31:16]
    ========  ==============  ==========  ==========================================
 
-``code_len``, ``nco_freq`` and the code swap take effect at the start of the
-next period (at once while unaligned). ``threshold``, RESP, ``lead``,
+``nco_freq`` and the code swap take effect at the start of the next period,
+and ``code_len`` at the start of the next period with q = 0 (section 3.11).
+All three take effect at once while unaligned. ``threshold``, RESP, ``lead``,
 ``loop_shift`` and ``track_en`` are read by each unit when it uses them.
 RESP resets to h(0) = 256 and all other taps 0.
 
@@ -533,8 +554,10 @@ time mark. The pipeline below gives 13.
    9       partial-sum transport register                        channel A, below each
                                                                  partition
    10      combiner input register                               channel A, centre
-   11      four-way sum, shifted right by 2                      channel A, centre
-   12      SRAM address and data register, bin power beside it   channel A, centre
+   11      four-way sum, shifted right by 2, with its bin        channel A, centre
+           number and half, which form the write request
+   12      SRAM input registers (enables, address, data) beside  snapshot row, the
+           the bank, bin power in the combiner                   bank's strip
    13      SRAM write                                            snapshot row
    ======  ====================================================  =======================
 
@@ -553,7 +576,10 @@ register below ``u_corr0`` or ``u_corr3`` to the combiner at the centre of
 channel A. It is about 2,100 um long and is routed on Metal5 and the thick
 metals with repeaters. The transport register sits about 100 um below the
 partition, so the long route starts from a register and has the whole
-period.
+period. The hop from edge 11 to edge 12 runs from the combiner to the SRAM
+input registers of the farthest bank, about 2,100 um away at the end of the
+snapshot row, through the bank's request multiplexer. It also has the whole
+period, and each macro pin is then driven by one flop beside it.
 
 6.1 Measurement at the ports
 ----------------------------
@@ -571,13 +597,15 @@ The delay R is a constant of the top-level RTL, given below.
    ======  ===================  ==========================================
    Symbol  RTL parameter        Value
    ======  ===================  ==========================================
-   R       ``SNAP_READ_DELAY``  3 cycles
+   R       ``SNAP_READ_DELAY``  5 cycles
    ======  ===================  ==========================================
 
-The reader therefore presents beat j three cycles after bin 2j + 1 is
-written. With edge 1 taking chip 2j + 1 of period n, beat j of snapshot n
-is driven onto ``rec_data`` by edge 13 + R = 16, which is the port-to-beat
-delay. For every beat that carries a bin 2j + 1, the testbench
+The reader asks for bins 2j and 2j + 1 in the cycle after edge 13. The
+request passes the SRAM input registers (edge 14), the macro (edge 15), the
+banks' first flops (edge 16) and the reader's beat queue (edge 17), and the
+output stage drives the beat onto ``rec_data`` at edge 18. With edge 1
+taking chip 2j + 1 of period n, beat j of snapshot n is therefore driven by
+edge 13 + R = 18, which is the port-to-beat delay. For every beat that carries a bin 2j + 1, the testbench
 subtracts R from the measured delay and reports the largest result as
 ``bin_latency_cycles``. Every result must be exactly 13, with or without
 gaps in ``smp_valid``.
@@ -587,16 +615,20 @@ gaps in ``smp_valid``.
 
 A pass runs from the edge that registers the chosen peak to the edge that
 registers the next peak, so it contains the rebuild of the block maxima and
-the 42-way maximum tree. The limit for an uncontended pass is 29 cycles. The
-plan is 18 cycles when the span touches at most two blocks and 22 when it
-touches three.
+the 42-way maximum tree. The limit for an uncontended pass is 29 cycles. A
+pass takes 20 cycles when the span touches at most two blocks and at most 22
+when it touches three.
 
 A block of 16 bins holds four bins in each bank, so two blocks take 8 reads
-a bank and three take 12. The nine span bins hold at most three bins of any
-bank. They are read first in each bank, bin p first in its own, so that the
-subtraction starts before the other reads return. The write-back of each bank
-follows its reads, because the port is single. Every SRAM read takes three
-stages: address register, macro, first flop.
+a bank. Three blocks are read only when the last block holds 1 to 7 bins,
+which lie at no more than two addresses, and the reads stop at bin L - 1, so
+three blocks take at most 10 reads a bank. The nine span bins hold at most
+three bins of any bank. They are read last, each group once the response
+terms that it needs will be ready when its data arrive, and the peak bin is
+read first, on its own. The write-back of each bank follows its reads,
+because the port is single. Every SRAM read takes five stages: request,
+SRAM input register beside the bank, macro, first flop, and the extractor's
+own read register, which takes the data across the die from the first flop.
 
 The pass is scheduled as follows, counted in edges after the peak register.
 
@@ -606,65 +638,80 @@ The pass is scheduled as follows, counted in edges after the peak register.
    Step                                                Two blocks  Three blocks
    ==================================================  ==========  ============
    peak register (block j, position, Pp)               0           0
-   read address registers, one a bank an edge          1 to 8      1 to 12
-   macro reads                                         2 to 9      2 to 13
-   read data in the first flop                         3 to 10     3 to 14
-   products vI x h(k) and vQ x h(k), nine taps         4           4
-   rounding (+128, shift right by 8)                   5           5
-   subtraction and saturation of the nine span bins    6           6
-   write-back address and data registers               9 to 11     13 to 15
-   write-back in the macros                            10 to 12    14 to 16
-   bin power of each value, new values in place        4 to 11     4 to 15
-   16-way maximum of each block read, bins below L     12 to 13    16 to 17
-   block maxima registers                              14          18
-   42-way maximum tree, two levels an edge             15 to 17    19 to 21
-   next peak register                                  18          22
+   read requests, one address of all four banks        1 to 8      1 to 10
+   an edge
+   SRAM input registers                                2 to 9      2 to 11
+   macro reads                                         3 to 10     3 to 12
+   read data in the first flop                         4 to 11     4 to 13
+   read data in the extractor's register               5 to 12     5 to 14
+   products vI x h(k) and vQ x h(k), nine taps         6           6
+   rounding (+128, shift right by 8)                   7           7
+   subtraction and saturation of the nine span bins    8           8
+   write-back requests                                 11 to 13    13 to 15
+   write-back in the macros                            13 to 15    15 to 17
+   bin power of each value, new values in place        6 to 13     6 to 15
+   16-way maximum of each block read, bins below L     14 to 15    16 to 17
+   block maxima registers                              16          18
+   42-way maximum tree, two levels an edge             17 to 19    19 to 21
+   next peak register                                  20          22
    ==================================================  ==========  ============
 
-The next pass reads from edge 19 (or 23) on, after the last write, so a pass
-that returns to a block reads the values written by the one before.
+The next pass asks for its first read at edge 21 (or 23), after the last
+write. Every access of a bank keeps its order through the SRAM input
+registers, so a pass that returns to a block reads the values written by the
+one before.
 
 Three blocks are read only when the span covers the whole of a last block of
 fewer than 8 bins, that is when L mod 16 is 1 to 7. At L = 657, for example,
 block 41 holds bin 656 alone, and a peak at bin 655 has a span over blocks
-40, 41 and 0. At 63, 127, 255, 511 and 671 chips the last block holds 15
-bins and every pass takes 18 cycles.
+40, 41 and 0, read at 9 addresses in 21 cycles. At 63, 127, 255, 511 and 671
+chips the last block holds 15 bins and every pass takes 20 cycles. The
+longest pass at a code length is called T below: 22 cycles when L mod 16 is
+1 to 7, and 20 otherwise.
 
 7.1 Latest start
 ----------------
 
 Snapshot n + 2 is written into the same half as snapshot n from the end of
-period n + 1. A pass therefore starts only while at least 24 bins of period
-n + 1 remain, which covers a 22-cycle pass with 2 cycles to spare. P passes
-of 22 cycles that end 8 cycles before the period end must start by bin
-L - 8 - 22 x P, which is the latest start of section 3.6. The last of those
-passes starts at bin L - 30, inside the 24-bin rule.
+period n + 1. A pass therefore starts only while at least T + 2 bins of
+period n + 1 remain, which covers the longest pass with 2 cycles to spare.
+P passes of T cycles that end 8 cycles before the period end must start by
+bin L - 8 - T x P, which is the latest start of section 3.6. The last of
+those passes starts at bin L - 8 - T, inside the rule. The latest start is
+also reached as soon as no pass could start any more, which happens first
+only in a period shorter than the snapshot's own (section 3.11). The
+snapshot record's deadline therefore always falls inside period n + 1.
+
+The extractor always waits for the Doppler reader. Its last read request is
+granted at most W + d - 9 cycles into period n + 1, with d of section 9.1,
+because 9 cycles of pipeline follow it up to the last accumulation write.
+The first pass then starts 3 cycles later. The table gives the worst case,
+with the Doppler window ending at bin L - 1 and the reader at its bound.
 
 .. table:: Extraction window
 
-   ============================================  =========  =========
-   Quantity                                      L = 671    L = 511
-   ============================================  =========  =========
-   passes P                                      21         16
-   latest start, bin of period n + 1             201        151
-   last pass start allowed, bin L - 24           647        487
-   end of 18-cycle passes from the latest start  579        439
-   end of 22-cycle passes from the latest start  663        503
-   ============================================  =========  =========
+   ==============================================  =====  =====  =====  =====  =====  =====
+   Quantity                                        L=63   127    255    511    657    671
+   ==============================================  =====  =====  =====  =====  =====  =====
+   passes P                                        2      4      8      16     20     21
+   longest pass T                                  20     20     20     20     22     20
+   latest start, bin of period n + 1               15     39     87     183    209    243
+   Doppler reader's last grant, W + d - 9          15     42     90     154    190    194
+   first pass starts at the latest                 18     45     93     184    210    244
+   last pass starts                                38     105    233    484    628    644
+   last pass start allowed, bin L - T - 2          41     105    233    489    633    649
+   end of the P passes                             58     125    253    504    650    664
+   ==============================================  =====  =====  =====  =====  =====  =====
 
-At L = 671 the Doppler reader finishes with snapshot n at most 202 cycles
-into period n + 1 (section 8.2), one cycle after the latest start. Because
-the extractor always waits for the reader, it then starts at bin 202 at
-the latest, and the 21 passes of 18 cycles end by bin 580, long before the
-24-bin rule stops them.
+Every code length from 63 to 671 chips has room for its P passes in this
+way, because d is bounded by that room (section 9.1). Gaps in ``smp_valid``
+hold the writer, so they only add cycles to the extractor's window, which is
+counted in bins.
 
-The reader's bound lies past the latest start at many shorter lengths too,
-by up to 29 cycles (at L = 223). At L = 511 the reader may run until
-cycle 162, against a latest start of 151, and the 16 passes still end by
-bin 450. No pass shares the banks with the Doppler reader.
-
-Gaps in ``smp_valid`` hold the writer, so they only add cycles to the
-extractor's window, which is counted in bins.
+Besides the output reader, the extractor waits until the path record of the
+snapshot before has been sent, again only up to the latest start. A stall
+that ends late in a period then delays extraction rather than cutting that
+path record, whose deadline is the extractor's start.
 
 8 Snapshot-period timeline
 ==========================
@@ -681,9 +728,9 @@ period n + 1 starts at cycle L.
    writer, bins 0 to L - 1 into half n mod 2     0 to 670         0 to 510
    output reader, beat j                         2j + 1 + R       2j + 1 + R
    output reader, last beat                      670 + R          510 + R
-   Doppler reader, window ending at bin L - 1    503 to 873       383 to 673
-   extractor on snapshot n, latest start         872              662
-   extractor, last pass start allowed            1,318            998
+   Doppler reader, window ending at bin L - 1    503 to 874       383 to 674
+   extractor on snapshot n, latest start         914              694
+   extractor, last pass start allowed            1,320            1,000
    snapshot n + 2 written into the same half     from 1,342       from 1,022
    ============================================  ===============  ===============
 
@@ -709,12 +756,14 @@ leave free. A window that wraps past bin L - 1 is read head first, from bin
 
 The worst case is a window that ends at bin L - 1. Its W reads run at the
 two-cycle pace from cycle L - W and end at cycle L + W - 2. The last Doppler
-write of snapshot n must come at most W + 34 cycles after the period end
-(202 cycles into period n + 1 at L = 671, and 162 at L = 511). That leaves
-36 cycles after the last read, about 8 of them for the pipeline (snapshot
-read, twiddle, Doppler read, add, write) and the rest for bank slots lost to
-an output reader that is catching up. Section 9.1 tightens the bound for
-short codes.
+write of snapshot n must come at most W + 35 cycles after the period end
+(203 cycles into period n + 1 at L = 671, and 163 at L = 511). That leaves
+37 cycles after the last read, about 9 of them for the pipeline (snapshot
+read through the SRAM input register, twiddle, Doppler read, add, write) and
+the rest for bank slots lost to an output reader that is catching up. With
+no slot lost the reader finishes about W + 7 cycles after the period end.
+Section 9.1 tightens the bound for short codes and for the extraction
+window.
 
 A wrapped window is no worse. With w0 = 650 at L = 671 the 147 head bins
 are read by about cycle 300 and the 21 tail bins from cycle 650, so the
@@ -723,18 +772,20 @@ reader finishes about 30 cycles after the period end.
 In an unloading set the Doppler reader is idle. In the period with q = 8 + k,
 bank k sends its W words as the stream takes them and is cleared word by word
 behind the reads. Bank 0 starts only after the eighth snapshot's last
-accumulation write, at most 202 cycles into the period at L = 671, which
-leaves 466 cycles for 168 reads and 168 clears.
+accumulation write, at most 203 cycles into the period at L = 671, which
+leaves 465 cycles for 168 reads and 168 clears.
 
 8.3 Extractor
 -------------
 
 The extractor works on snapshot n during period n + 1 in half n mod 2, which
 the writer no longer uses. It starts once the output reader and the Doppler
-reader have finished with snapshot n, and at the latest at bin
-L - 8 - 22 x P of period n + 1 (section 7.1). For a snapshot of an unloading
-set the Doppler reader has nothing to read, and the extractor starts once
-the last snapshot beat has gone, about R cycles into the next period.
+reader have finished with snapshot n and the path list of snapshot n - 1
+has been sent, and at the latest at bin L - 8 - T x P of period n + 1
+(section 7.1). The Doppler reader is always waited for. For a snapshot of an
+unloading set the Doppler reader has nothing to read, and the extractor
+starts once the last snapshot beat has gone, about R + 3 cycles into the
+next period.
 
 8.4 Records in each period
 --------------------------
@@ -752,8 +803,9 @@ snapshot before it, and in an unloading set one Doppler bank.
    =========  ==========  ==========  ===========  =========  =======
 
 The path list of snapshot n - 1 is ready when its extraction ends in period
-n. Its deadline is the start of extraction of snapshot n + 1, so it can
-finish early in period n + 1 after a stall.
+n. Its deadline is the start of extraction of snapshot n, which waits for it
+up to the latest start, so it can finish early in period n + 1 after a
+stall.
 
 9 Output beat budget
 ====================
@@ -782,10 +834,12 @@ The period with q = 8 has the least room. Bank 0 can send its first beat
 only after the eighth snapshot's last accumulation write (section 3.8), plus
 three cycles of read latency. The path list of the eighth snapshot is
 completed in the same period and goes ahead of the Doppler beats. A stall of
-T cycles within the period takes only T / 2 cycles from the path and Doppler
+S cycles within the period takes only S / 2 cycles from the path and Doppler
 beats, because the other half would have carried snapshot beats. Those wait
 and go out at one beat a cycle once the writer has left the half, early in
-the next period and before their deadline at the extractor start.
+the next period and before their deadline at the extractor start. Path beats
+that a stall pushes past the period end go out in the next period too,
+because the extractor of the next snapshot waits for them (section 7.1).
 
 The table derives the stall that cuts no record, with the Doppler window at
 the end of the range.
@@ -795,30 +849,35 @@ the end of the range.
    ==============================================  =========  =======
    Quantity                                        L = 671    L = 511
    ==============================================  =========  =======
-   last accumulation write, W + 34                 202        162
-   first Doppler beat                              205        165
-   cycles left in the period                       466        346
+   last accumulation write, W + 35                 203        163
+   first Doppler beat                              206        166
+   cycles left in the period                       465        345
    of which snapshot beats                         233        173
-   cycles for path and Doppler beats               233        173
+   cycles for path and Doppler beats               232        172
    path and Doppler beats                          189        144
-   spare cycles                                    44         29
-   recorder stall that cuts no record, 2 x spare   88         58
+   spare cycles                                    43         28
+   recorder stall that cuts no record, 2 x spare   86         56
    ==============================================  =========  =======
 
-At L = 671 the recorder can therefore hold ``rec_ready`` low for up to 84
+At L = 671 the recorder can therefore hold ``rec_ready`` low for up to 80
 cycles in any period without losing a path or any other beat. The figure is
-rounded down from 88 by 4 cycles to cover R. At L = 511 the allowance is
-54 cycles on the same terms. A longer stall first cuts the Doppler record of
+rounded down from 86 by R + 1 = 6 cycles. At L = 511 the allowance is 50
+cycles on the same terms. A longer stall first cuts the Doppler record of
 bank 0 at the end of the period. The path list is never the first record
-cut, because its deadline lies more than a period after it is ready.
+cut, because its deadline lies at least the latest start into the next
+period.
 
 With a reader finish of W + d cycles after the period end, the spare cycles
 in that period are floor((L - W - d - 3) / 2) - P - W, which stays at or
-above zero for d up to L - 3W - 2P - 3. The bound of section 8.2 is
-therefore W + d with d the lesser of 34 and L - 3W - 2P - 3. That is 34
-from about 200 chips up, 20 at L = 127 and 8 at L = 63. At those two lengths
-the first unloading period has no room for a stall when the window ends at
-bin L - 1.
+above zero for d up to L - 3W - 2P - 3. In the extraction window of section
+7.1 the reader's last grant at W + d - 9 and the first pass 3 cycles later
+must leave room for P passes of T cycles, the last of them starting by bin
+L - T - 2, which holds for d up to L - W - T x P + 4. The bound
+of section 8.2 is therefore W + d with d the least of 35, L - 3W - 2P - 3
+and L - W - T x P + 4. That is 8 at L = 63, 19 at L = 127 and 35 at 255,
+511, 657 and 671, and it is at least 8 at every length from 63 to 671. At 63
+and 127 chips the first unloading period has no room for a stall when the
+window ends at bin L - 1.
 
 10 SRAM read and hold budgets
 =============================
@@ -857,8 +916,10 @@ between, and the SRAM clock pin arrives 0.3 to 0.5 ns before the registers
 
 Address and data hold at the macros is 0.85 to 1.09 ns at the slow corner
 and 0.34 to 0.42 ns at the fast corner. The early SRAM clock helps hold by
-its own offset, but the least offset of 0.3 ns is not enough. One
-sg13g2_dlygate4sd3_1 is placed at each driven address and data pin. The
+its own offset, but the least offset of 0.3 ns is not enough. Every pin of
+a snapshot SRAM is launched by its own input register beside the macro, and
+every pin of a Doppler SRAM by its lane's registers, so the route is short.
+One sg13g2_dlygate4sd3_1 is placed at each driven address and data pin. The
 worst pin, ``A_DIN`` of the 256x48, is shown.
 
 .. table:: Hold at 256x48 A_DIN
@@ -1000,8 +1061,8 @@ across both levels checks the sum.
 12 Size and outline
 ===================
 
-12.1 Partition size and TAPS
-----------------------------
+12.1 Size and TAPS
+------------------
 
 ``TAPS`` is set from the partition's cell count. The plan is 26,000 cells a
 partition at ``TAPS`` = 256, and ``TAPS`` may go from 128 to 256 with the
@@ -1027,13 +1088,93 @@ the plan, 1.3% over it, and the build therefore uses ``TAPS`` = 168.
 
 Codes are then 63 to 671 chips long, with up to 21 paths a snapshot, a
 168-bin Doppler window and 336 snapshot beats, and the bins 0 to 671 form
-42 blocks. At L = 671 the extractor starts at bin 201 at the latest
+42 blocks. At L = 671 the extractor starts at bin 243 at the latest
 (section 7.1), and an unloading period carries 525 beats in 671 cycles,
 800.4 per 1,023 cycles (section 9).
 
 The partition's cell area from trial synthesis is 456,043 um2, including
-the 28,127 um2 of the code SRAM, before scan insertion and layout. The top
-keeps its estimate of 30,000 cells until it is synthesized.
+the 28,127 um2 of the code SRAM, before scan insertion and layout.
+
+The plan's estimate of 30,000 cells at the top level does not hold, and the
+synthesized counts below replace it. The first table gives the share of
+each top-level unit. It is generated by ``scripts/unit_cells.py`` from the
+flat synthesized netlist of the top. A cell that carries a name from the RTL
+is counted in the unit whose instance name it begins with. A cell named by
+synthesis is counted in the unit whose registers, SRAMs or clock gates it
+feeds, and where it feeds several units, in the one of them that also
+drives it. The few cells that neither rule settles are counted as shared.
+The command ``python3 scripts/unit_cells.py --spec doc/spec.rst`` writes
+both tables again from the netlists and final layouts in ``build/``.
+
+.. Generated by scripts/unit_cells.py, not to be edited by hand
+
+The tables below come from the synthesized netlists of the top (sources of
+commit 7ae9aff) and of the partition (sources of commit e19ecb1), and from
+the final layouts built from them.
+
+.. table:: Synthesized cells of the top level by unit
+
+   =====================  ======  ========  =========  ===========  =====
+   Instance               Cells   Share, %  Registers  Clock gates  SRAMs
+   =====================  ======  ========  =========  ===========  =====
+   ``u_extractor``        25,587      52.2      4,639          613
+   ``u_doppler``           7,689      15.7      1,706          111      8
+   ``u_front``             5,262      10.7        593           26
+   ``u_combiner``          4,235       8.6      2,054          274
+   ``u_snap_reader``       1,704       3.5        421           56
+   ``u_config``            1,622       3.3        441           13
+   ``u_outstage``          1,552       3.2         68            9
+   ``u_snap_buf``          1,250       2.5        294           32      8
+   ``u_rst_clk``              15       0.0         14            0
+   ``u_rst_clk_in_ring``       3       0.0          2            0
+   ``u_rst_ring``              3       0.0          2            0
+   top level                   4       0.0          4            0
+   shared                     96       0.2          0            2
+   total                  49,022     100.0     10,238        1,136     16
+   =====================  ======  ========  =========  ===========  =====
+
+.. table:: Cells of the whole design
+
+   ====================================  ===========  ============
+   Level                                 Synthesized  Final layout
+   ====================================  ===========  ============
+   ``csr_corr``, one instance                 25,778        28,529
+   ``csr_corr``, 4 instances                 103,112       114,116
+   ``csr_top``, own cells                     49,022        81,450
+   whole design                              152,134       195,566
+   over the 134,000 of the requirements       +13.5%        +45.9%
+   ====================================  ===========  ============
+
+.. End of the generated tables
+
+The extractor alone takes over half of the top, because the pass budget of
+section 7 needs its arithmetic in parallel. Four lanes, one for each bank, square the I and Q of
+every value read, so that the block maxima are rebuilt within the pass
+(eight 16 x 16 squarers). Two 16 x 10 multipliers form the response terms.
+It also holds a working copy of the 42 block maxima (1,512 registers), the
+registers of the 42-way maximum tree (538) and the path list of 21 entries
+(1,155). The combiner keeps its own 42 block maxima (1,512 registers) beside
+the two squarers of the bin power. Each of the eight Doppler lanes adds a
+rotated term into 24-bit I and Q sums and registers its SRAM address, data
+and read data. The front end holds the derotator's four 8 x 8 multipliers,
+the NCO and the tracking loop's cross products. As in the partition, the kit
+has no full-adder cell, so every adder and multiplier bit costs several
+cells.
+
+The requirements give about 134,000 cells for the whole design as placed,
+that is 4 x 26,000 + 30,000. The second table sets the synthesized and
+final counts against it, each partition counted four times. Cells are the
+kit's standard cells without fill, and the 20 SRAMs and the partition boxes
+are not counted. Most of the growth from synthesis to the final layout is
+at the top. In run 08 it was 32,428 cells: 24,124 buffers and inverters of
+the clock tree and of the repair of long wires, 2,144 tie cells on the
+SRAMs' tied inputs, 1,340 delay cells for hold, the SRAM delay cells among
+them, and 418 antenna diodes.
+
+The top is the largest level, and its synthesized count is far below the
+150,000 cells a level that sign-off takes at 130 nm. It therefore gives no
+reason to set ``TAPS`` below the partition's rule above, and ``TAPS`` stays
+at 168.
 
 12.2 Partition outline
 ----------------------
@@ -1160,16 +1301,16 @@ The regions at RTL freeze, north to south, are these.
    ===============  ==========  ================================================
    north margin     20          clock pin at the middle, sample pins over the
                                 west column
-   partition band   860         west column (input stage, NCO, ring, resets,
-                                west-edge pins), ``u_corr0`` to ``u_corr3``,
-                                east margin
-   channel A        171.5       H-tree buffers in its top row, transport
-                                registers, combiner, block maxima, maximum
-                                tree, extractor
+   partition band   860         west end (input stage, NCO, tracking loop,
+                                ring, resets, west-edge pins), ``u_corr0`` to
+                                ``u_corr3``, east end (free, see below)
+   channel A        171.5       H-tree buffers in its top row, bank strips,
+                                transport registers, combiner, extractor
    snapshot row     119         8 snapshot SRAMs, four each side of an 800 um
                                 gap at the centre, pins facing north
-   channel B        171.5       Doppler lanes, output reader, path list,
-                                output stage
+   channel B        171.5       Doppler lanes, snapshot and Doppler readers,
+                                path list, output stage in the Doppler row's
+                                gap
    Doppler row      119         4 Doppler SRAMs each side of a 200 um gap at
                                 the centre, pins facing north
    south margin     17          clearance between the Doppler row and the edge
@@ -1191,9 +1332,33 @@ Neighbouring SRAMs of a row stand 4.8 um apart, so the snapshot row is
 4,162 um and the Doppler row 5,001 um wide. Where the kit's macros abut,
 their edge shapes break the Metal1 spacing rule (M1.b) and the NWell
 spacing rule (NW.b1), which the top's first sign-off run found on every
-shared edge. The read register of each snapshot bank and the registers of
-each Doppler lane are held in a 30 um strip along their macro's pin edge,
-because the placer otherwise drew some of them up to 2 mm away from it.
+shared edge. The input and read registers of each snapshot bank and the
+registers of each Doppler lane are held in a 30 um strip along their macro's
+pin edge, because the placer otherwise drew some of them up to 2 mm away
+from it. The output stage, whose registers drive the recorder pins, is held
+in the gap of the Doppler row above those pins.
+
+The two ends of the partition band are 928 um wide each, because the die
+keeps the 4:1 outline while the partitions shrank at RTL freeze. The west
+end holds the input stage, the NCO and tracking loop, the configuration ring
+and settings, and the reset synchronizers. Their pins lie on the west edge
+and over the west end, and the delay line enters ``u_corr0`` beside it.
+
+The east end is not held for any unit. A trial that fenced the block
+maxima and the first stage of the maximum tree (3,024 registers, about
+0.31 mm2 with their logic) into it placed better but overflowed 7,253
+global-route edges, most of them inside that fence, so the combiner, the
+maxima, the maximum tree and the extractor are left to the placer. Since
+every snapshot SRAM input now has its own register in the bank's strip
+(section 16), the path from that logic to any bank is a full cycle of wire
+from register to register.
+
+The west end and the output stage's region hold their unit's logic as well
+as its registers, because the placer keeps other cells out of a region. Synthesis leaves the
+logic unnamed, and each gate is given to the registers nearest to it along
+the nets. The readers and the path list are not held. Their logic shares
+gates with the extractor and the Doppler units, and the path list has 544
+nets to the extractor against 67 to the output stage.
 
 The die never grows beyond this outline.
 
@@ -1410,9 +1575,11 @@ minimum therefore holds.
 ----------------
 
 The reset rules call for the tests below. The resets run of the top-level
-testbench makes all of them but the reset from a random start state (csr_top
-testbench, section 5). Only the gate-level runs of sign-off start from
-random states.
+testbench makes all of them (csr_top testbench, sections 5 and 6). It is
+also run from random start states, with every flop and SRAM word of
+``csr_top`` set at random before the first reset, once with both resets
+together and once with ``ring_rst_n`` alone followed by ``rst_n`` alone
+(csr_top testbench, section 7).
 
 .. table:: Reset tests
 
@@ -1431,7 +1598,8 @@ random states.
                                                            dropped
    reset from a random start state                         flops and SRAMs loaded at random first
    reset in each cycle of a ring-to-``clk`` transfer       as for 200 ns, once for every cycle of
-                                                           the handshake
+                                                           the handshake, for a write and for a
+                                                           STATUS capture
    ======================================================  ==========================================
 
 16 RTL freeze
@@ -1467,4 +1635,20 @@ The changes after freeze are listed below with their reasons.
    Doppler window length taken     A bench probe with a code length change in     49,042
    once per set, at q = 0          mid-set differed from the model from Doppler
                                    bin 19 on (section 3.11)
+   SRAM input registers beside     Sign-off of the routed top: setup -1.242 ns    --
+   every snapshot bank, second     at the slow corner, 442 of 22,616 endpoints,
+   register of the read data at    on paths from the extractor to the snapshot
+   each reader, port buffer of     SRAMs' pins, from the banks' first flops into
+   the record stream (sections     the extractor's terms and from the output
+   6, 6.1, 7, 9.1)                 stage to the recorder pins
+   ``code_len``, and a code swap   The budgets of sections 7 to 9 cannot carry a
+   that falls due with it, take    length that drops within a set (255 to 94
+   effect at q = 0 (section 3.11)  cuts extraction, and bank 0's unload does      50,505
+                                   not fit)
    ==============================  =============================================  ===============
+
+The last two changes were synthesized together, with the production
+settings, and give 50,505 cells and 10,945 registers. Most of the 707
+registers added are the 344 SRAM input registers, the extractor's 128-bit read
+register, two more entries of the output reader's queue, the port buffer's
+spare entry and the extra read tags.

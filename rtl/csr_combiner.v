@@ -25,11 +25,11 @@ module csr_combiner #(
     input  wire                 s3_clean,
     input  wire [3:0]           s3_q,
     input  wire                 ev_mark_err,
-    output reg                  buf_we,
-    output reg                  buf_half,
+    output wire                 buf_we,
+    output wire                 buf_half,
     output wire [1:0]           buf_bank,
     output wire [7:0]           buf_addr,
-    output reg  [31:0]          buf_data,
+    output wire [31:0]          buf_data,
     output reg                  wr_snap_valid,
     output reg  [15:0]          wr_period,
     output reg  [9:0]           wr_bin,
@@ -64,6 +64,7 @@ module csr_combiner #(
     wire valid8  = control[19];
     wire valid9  = control[23];
     wire valid10 = control[27];
+    wire first10 = control[26];
     wire valid11 = control[31];
     wire first11 = control[30];
     wire last11  = control[29];
@@ -120,7 +121,7 @@ module csr_combiner #(
     end
 
     // ------------------------------------------------------------------------
-    // Edge 11: four-way sum
+    // Edge 11: four-way sum, its bin number and half
     // ------------------------------------------------------------------------
     wire [17:0] part_i0 = {{2{combine_in[31]}}, combine_in[31:16]};
     wire [17:0] part_i1 = {{2{combine_in[63]}}, combine_in[63:48]};
@@ -135,20 +136,37 @@ module csr_combiner #(
 
     reg signed [15:0] bin_i;
     reg signed [15:0] bin_q;
+    reg        [9:0]  write_bin;
+    reg               write_half;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bin_i <= 16'sd0;
-            bin_q <= 16'sd0;
+            bin_i      <= 16'sd0;
+            bin_q      <= 16'sd0;
+            write_bin  <= 10'd0;
+            write_half <= 1'b0;
         end else if (valid10) begin
-            bin_i <= total_i[17:2];
-            bin_q <= total_q[17:2];
+            bin_i     <= total_i[17:2];
+            bin_q     <= total_q[17:2];
+            write_bin <= first10 ? 10'd0 : write_bin + 10'd1;
+            if (first10) begin
+                write_half <= hold_period[0];
+            end
         end
     end
 
+    // The write request leaves from the edge-11 registers. The SRAM input
+    // registers beside each bank are edge 12 and the macro writes at edge 13.
+    assign buf_we   = valid11;
+    assign buf_half = write_half;
+    assign buf_bank = write_bin[1:0];
+    assign buf_addr = write_bin[9:2];
+    assign buf_data = {bin_i, bin_q};
+
     // ------------------------------------------------------------------------
-    // Edge 12: SRAM address and data, squares of the bin value
+    // Edge 12: squares of the bin value
     // ------------------------------------------------------------------------
+    reg        bin_we;
     reg [9:0]  buf_bin;
     reg        buf_first;
     reg        buf_last;
@@ -161,9 +179,7 @@ module csr_combiner #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            buf_we    <= 1'b0;
-            buf_half  <= 1'b0;
-            buf_data  <= 32'd0;
+            bin_we    <= 1'b0;
             buf_bin   <= 10'd0;
             buf_first <= 1'b0;
             buf_last  <= 1'b0;
@@ -171,24 +187,17 @@ module csr_combiner #(
             square_i  <= 31'd0;
             square_q  <= 31'd0;
         end else begin
-            buf_we    <= valid11;
+            bin_we    <= valid11;
             buf_first <= valid11 & first11;
             buf_last  <= valid11 & last11;
             buf_mark  <= mark11;
             if (valid11) begin
-                buf_data <= {bin_i, bin_q};
-                buf_bin  <= first11 ? 10'd0 : buf_bin + 10'd1;
+                buf_bin  <= write_bin;
                 square_i <= product_i[30:0];
                 square_q <= product_q[30:0];
-                if (first11) begin
-                    buf_half <= hold_period[0];
-                end
             end
         end
     end
-
-    assign buf_bank = buf_bin[1:0];
-    assign buf_addr = buf_bin[9:2];
 
     // ------------------------------------------------------------------------
     // Edge 13: write progress and block maxima
@@ -211,7 +220,7 @@ module csr_combiner #(
             end
             wr_first <= buf_first;
             wr_done  <= buf_last;
-            if (buf_we) begin
+            if (bin_we) begin
                 wr_bin <= buf_first ? 10'd1 : wr_bin + 10'd1;
             end
             if (buf_first) begin
@@ -238,7 +247,7 @@ module csr_combiner #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 36'd0;
-        end else if (buf_we) begin
+        end else if (bin_we) begin
             running <= update;
         end
     end
@@ -252,7 +261,7 @@ module csr_combiner #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     entry <= 36'd0;
-                end else if (buf_we && (block == j)) begin
+                end else if (bin_we && (block == j)) begin
                     entry <= update;
                 end
             end

@@ -110,7 +110,7 @@ module csr_doppler_reader (
     end
 
     // ------------------------------------------------------------------------
-    // Four-entry buffer, filled two cycles after each grant
+    // Four-entry buffer, filled three cycles after each grant
     // ------------------------------------------------------------------------
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -67,18 +67,30 @@ module csr_extractor #(
     wire [5:0]  limit_new      = {1'b0, wr_len[9:5]} + {5'd0, &wr_len[4:0]};
     wire [7:0]  addr_last      = (len[1:0] == 2'd0) ? len[9:2] - 8'd1 : len[9:2];
     wire [5:0]  block_last     = (len[3:0] == 4'd0) ? len[9:4] - 6'd1 : len[9:4];
+
+    // A pass takes 20 cycles, or up to 22 where its span can cover three
+    // blocks, which needs a last block of 1 to 7 bins. A pass starts only
+    // with 2 bins to spare beyond that.
+    wire        three_blocks   = ~len[3] & (len[2:0] != 3'd0);
+    wire [9:0]  pass_room      = three_blocks ? 10'd24 : 10'd22;
     wire [15:0] snap_next      = ext_snap + 16'd1;
     wire        writer_next    = (wr_period == snap_next);
-    wire [9:0]  path_time      = {path_limit, 4'd0} + {2'd0, path_limit, 2'd0} + {3'd0, path_limit, 1'b0};
+    wire [9:0]  path_time      = {path_limit, 4'd0} + {2'd0, path_limit, 2'd0} + (three_blocks ? {3'd0, path_limit, 1'b0} : 10'd0);
     wire [9:0]  latest_bin     = len - 10'd8 - path_time;
     wire        writer_beyond  = (wr_period != ext_snap) & ~writer_next;
-    wire        latest_start   = (writer_next & (wr_bin >= latest_bin)) | writer_beyond;
-
-    // The Doppler reader is always waited for, the output reader only until
-    // the latest start.
-    wire        go             = loaded & ~running & dop_ok & (rdr_ok | latest_start);
     wire [9:0]  bins_left      = wr_len - wr_bin;
-    wire        time_stop      = writer_beyond | (writer_next & (bins_left < 10'd24));
+    wire        time_short     = writer_next & (bins_left < pass_room);
+    wire        time_stop      = writer_beyond | time_short;
+
+    // The latest start also comes when no pass could start any more, which
+    // only a period shorter than the snapshot's own brings about. Either way
+    // the snapshot record's deadline falls inside period n + 1.
+    wire        latest_start   = (writer_next & (wr_bin >= latest_bin)) | time_stop;
+
+    // The Doppler reader is always waited for. The output reader and the
+    // sending of the previous path list are waited for only until the latest
+    // start, so that a stall that ends late in a period costs no path beat.
+    wire        go             = loaded & ~running & dop_ok & ((rdr_ok & ~path_valid) | latest_start);
 
     assign ext_half    = ext_snap[0];
     assign trk_snap    = ext_snap;
@@ -351,11 +363,11 @@ module csr_extractor #(
     wire [7:0]  sweep_addr   = {sweep_block, sweep_pick[1:0]};
 
     // Span addresses are read last, each only once its response terms are
-    // due. The group read now is subtracted two cycles later, and every group
-    // after it holds at least one span bin, so its last tap is at most
-    // 4 - (groups left - 1), which needs 9 - (groups left) terms.
+    // due. The group read now is subtracted four cycles later, and every
+    // group after it holds at least one span bin, so its last tap is at most
+    // 4 - (groups left - 1), which needs 10 - (groups left) terms.
     wire [3:0]  terms_needed = 4'd9 - {1'b0, span_left};
-    wire        span_ready   = (span_left != 3'd0) & peak_known & ((term_count + 4'd1) >= terms_needed);
+    wire        span_ready   = (span_left != 3'd0) & peak_known & ((term_count + 4'd3) >= terms_needed);
     wire        read_now     = ~write_now & (peak_read | sweep_any | span_ready);
     wire [7:0]  read_addr    = peak_read ? peak_addr : (sweep_any ? sweep_addr : span_addr);
     wire        granted      = read_now & ext_rd_gnt;
@@ -405,6 +417,15 @@ module csr_extractor #(
     // ------------------------------------------------------------------------
     // Read tags
     // ------------------------------------------------------------------------
+    // A granted read passes the SRAM input register and the macro, and its
+    // data are in the banks' first flops with tag1 and in read_data and
+    // peak_value, beside the lanes, with tag2.
+    reg        flight1_valid;
+    reg        flight1_peak;
+    reg [7:0]  flight1_addr;
+    reg        flight2_valid;
+    reg        flight2_peak;
+    reg [7:0]  flight2_addr;
     reg        tag1_valid;
     reg        tag1_peak;
     reg [7:0]  tag1_addr;
@@ -442,6 +463,12 @@ module csr_extractor #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            flight1_valid  <= 1'b0;
+            flight1_peak   <= 1'b0;
+            flight1_addr   <= 8'd0;
+            flight2_valid  <= 1'b0;
+            flight2_peak   <= 1'b0;
+            flight2_addr   <= 8'd0;
             tag1_valid     <= 1'b0;
             tag1_peak      <= 1'b0;
             tag1_addr      <= 8'd0;
@@ -453,12 +480,22 @@ module csr_extractor #(
             tag2_in_span   <= 4'd0;
             tag2_offset    <= 16'd0;
         end else begin
-            tag1_valid <= granted & ~peak_read;
-            tag1_peak  <= granted & peak_read;
-            tag2_valid <= tag1_valid;
-            tag2_peak  <= tag1_peak;
+            flight1_valid <= granted & ~peak_read;
+            flight1_peak  <= granted & peak_read;
+            flight2_valid <= flight1_valid;
+            flight2_peak  <= flight1_peak;
+            tag1_valid    <= flight2_valid;
+            tag1_peak     <= flight2_peak;
+            tag2_valid    <= tag1_valid;
+            tag2_peak     <= tag1_peak;
             if (granted) begin
-                tag1_addr <= read_addr;
+                flight1_addr <= read_addr;
+            end
+            if (flight1_valid) begin
+                flight2_addr <= flight1_addr;
+            end
+            if (flight2_valid) begin
+                tag1_addr <= flight2_addr;
             end
             if (tag1_valid) begin
                 tag2_addr      <= tag1_addr;
@@ -471,29 +508,46 @@ module csr_extractor #(
     end
 
     // ------------------------------------------------------------------------
-    // Peak value and response terms
+    // Read data, peak value and response terms
     // ------------------------------------------------------------------------
+    reg  [127:0] read_data;
     reg  [31:0]  peak_value;
+    reg  signed [9:0] response;
     wire [161:0] terms_i;
     wire [161:0] terms_q;
     reg  [4:0]   value_index;
 
-    // One tap a cycle, the first straight from the read data
-    wire [31:0]        value_now = ext_peak_data;
-    wire [31:0]        value_use = peak_known ? peak_value : value_now;
-    wire               term_run  = (peak_known | tag2_peak) & (term_count < 4'd9);
-    wire [159:0]       responses = {70'd0, cfg_resp};
-    wire signed [9:0]  response  = responses[10*term_count +: 10];
-    wire signed [15:0] use_i     = value_use[31:16];
-    wire signed [15:0] use_q     = value_use[15:0];
-    wire signed [25:0] product_i = use_i * response;
-    wire signed [25:0] product_q = use_q * response;
-    wire signed [25:0] rounded_i = product_i + 26'sd128;
-    wire signed [25:0] rounded_q = product_q + 26'sd128;
+    // Second register of the read data, so that the route from the banks'
+    // first flops ends at a register and not in the multipliers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data  <= 128'd0;
+            peak_value <= 32'd0;
+        end else begin
+            if (tag1_valid) begin
+                read_data <= ext_rd_data;
+            end
+            if (tag1_peak) begin
+                peak_value <= ext_peak_data;
+            end
+        end
+    end
+
+    // One tap a cycle from the registered peak value and the registered
+    // response of the tap
+    wire               term_run   = (peak_known | tag2_peak) & (term_count < 4'd9);
+    wire [159:0]       responses  = {70'd0, cfg_resp};
+    wire [3:0]         term_next  = term_count + 4'd1;
+    wire signed [15:0] use_i      = peak_value[31:16];
+    wire signed [15:0] use_q      = peak_value[15:0];
+    wire signed [25:0] product_i  = use_i * response;
+    wire signed [25:0] product_q  = use_q * response;
+    wire signed [25:0] rounded_i  = product_i + 26'sd128;
+    wire signed [25:0] rounded_q  = product_q + 26'sd128;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            peak_value  <= 32'd0;
+            response    <= 10'd0;
             peak_known  <= 1'b0;
             term_count  <= 4'd0;
             value_index <= 5'd0;
@@ -504,21 +558,22 @@ module csr_extractor #(
             trk_valid <= 1'b0;
 
             if (new_path) begin
+                response    <= cfg_resp[9:0];
                 peak_known  <= 1'b0;
                 term_count  <= 4'd0;
                 value_index <= count[4:0];
             end else begin
                 if (tag2_peak) begin
-                    peak_value <= value_now;
                     peak_known <= 1'b1;
                     if (value_index == 5'd0) begin
                         trk_valid <= 1'b1;
-                        trk_i     <= value_now[31:16];
-                        trk_q     <= value_now[15:0];
+                        trk_i     <= peak_value[31:16];
+                        trk_q     <= peak_value[15:0];
                     end
                 end
                 if (term_run) begin
-                    term_count <= term_count + 4'd1;
+                    term_count <= term_next;
+                    response   <= responses[10*term_next +: 10];
                 end
             end
         end
@@ -544,7 +599,7 @@ module csr_extractor #(
                 .clk          (clk),
                 .rst_n        (rst_n),
                 .data_valid   (tag2_valid),
-                .data         (ext_rd_data[32*b +: 32]),
+                .data         (read_data[32*b +: 32]),
                 .bin_valid    (tag2_bin_valid[b]),
                 .in_span      (tag2_in_span[b]),
                 .offset       (tag2_offset[4*b +: 4]),
@@ -730,7 +785,7 @@ module csr_extractor #(
         .meta_power     (peak_power[15:3]),
         .value_write    (tag2_peak),
         .value_index    (value_index),
-        .value          (value_now),
+        .value          (peak_value),
         .record_start   (pfirst_valid),
         .record_paths   (path_limit),
         .record_count   (paths),

@@ -63,6 +63,7 @@ module csr_front (
     reg         in_mark;
     wire        chip0;
     wire        swap_pending;
+    wire        swap_hold;
     wire [7:0]  cos_value;
     wire [7:0]  sin_value;
 
@@ -89,6 +90,7 @@ module csr_front (
         .sample_mark       (in_mark),
         .cfg_code_len      (cfg_code_len),
         .swap_pending      (swap_pending),
+        .swap_hold         (swap_hold),
         .chip0             (chip0),
         .aligned           (aligned),
         .s2_valid          (s2_valid),
@@ -138,6 +140,7 @@ module csr_front (
         .cfg_code_sel   (cfg_code_sel),
         .chip0          (chip0),
         .aligned        (aligned),
+        .swap_hold      (swap_hold),
         .corr_load      (corr_load),
         .cfg_code_sel_o (cfg_code_sel_o),
         .corr_swap      (corr_swap),

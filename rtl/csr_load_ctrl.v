@@ -8,6 +8,7 @@ module csr_load_ctrl (
     input  wire [3:0] cfg_code_sel,
     input  wire       chip0,
     input  wire       aligned,
+    input  wire       swap_hold,
     output reg        corr_load,
     output reg  [3:0] cfg_code_sel_o,
     output reg        corr_swap,
@@ -31,7 +32,7 @@ module csr_load_ctrl (
     // A request that arrives during a load or before its swap waits, so
     // the shadow weights are never overwritten before they are used.
     assign start     = (queued || cfg_load_req) && !loading && !swap_pending;
-    assign swap_take = swap_pending && (!aligned || chip0);
+    assign swap_take = swap_pending && (!aligned || (chip0 && !swap_hold));
     assign load_busy = loading || queued;
 
     always @(posedge clk or negedge rst_n) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// csr_outstage.v : recorder stream output stage
+// csr_outstage.v : recorder stream output stage and port buffer
 // ============================================================================
 module csr_outstage (
     input  wire        clk,
@@ -27,12 +27,31 @@ module csr_outstage (
     localparam KIND_PATH     = 2'd1;
     localparam KIND_DOPPLER  = 2'd2;
 
-    // A new beat is chosen only when no beat waits at the port
-    wire free = ~rec_valid | rec_ready;
+    // ------------------------------------------------------------------------
+    // Beat choice
+    // ------------------------------------------------------------------------
+    // A beat is chosen whenever the spare entry is empty. That is a register,
+    // so rec_ready reaches only the registers of this stage, which sit at
+    // the recorder pins.
+    reg  [63:0] hold_data;
+    reg         hold_valid;
+    reg  [1:0]  hold_kind;
+    reg         hold_last;
+
+    wire        free        = ~hold_valid;
+    wire        chosen      = free & (snap_valid | path_valid | dop_beat_valid);
+    wire [63:0] chosen_data = snap_valid ? snap_data : (path_valid ? path_data : dop_beat_data);
+    wire [1:0]  chosen_kind = snap_valid ? KIND_SNAPSHOT : (path_valid ? KIND_PATH : KIND_DOPPLER);
+    wire        chosen_last = snap_valid ? snap_last : (path_valid ? path_last : dop_beat_last);
 
     assign snap_take      = free & snap_valid;
     assign path_take      = free & ~snap_valid & path_valid;
     assign dop_beat_ready = free & ~snap_valid & ~path_valid;
+
+    // ------------------------------------------------------------------------
+    // Port registers and spare entry
+    // ------------------------------------------------------------------------
+    wire port_load = ~rec_valid | rec_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -40,21 +59,33 @@ module csr_outstage (
             rec_valid <= 1'b0;
             rec_kind  <= KIND_SNAPSHOT;
             rec_last  <= 1'b0;
-        end else if (free) begin
-            rec_valid <= snap_valid | path_valid | dop_beat_valid;
-            if (snap_valid) begin
-                rec_data <= snap_data;
-                rec_kind <= KIND_SNAPSHOT;
-                rec_last <= snap_last;
-            end else if (path_valid) begin
-                rec_data <= path_data;
-                rec_kind <= KIND_PATH;
-                rec_last <= path_last;
-            end else if (dop_beat_valid) begin
-                rec_data <= dop_beat_data;
-                rec_kind <= KIND_DOPPLER;
-                rec_last <= dop_beat_last;
+        end else if (port_load) begin
+            rec_valid <= hold_valid | chosen;
+            if (hold_valid) begin
+                rec_data <= hold_data;
+                rec_kind <= hold_kind;
+                rec_last <= hold_last;
+            end else if (chosen) begin
+                rec_data <= chosen_data;
+                rec_kind <= chosen_kind;
+                rec_last <= chosen_last;
             end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_data  <= 64'd0;
+            hold_valid <= 1'b0;
+            hold_kind  <= KIND_SNAPSHOT;
+            hold_last  <= 1'b0;
+        end else if (port_load) begin
+            hold_valid <= 1'b0;
+        end else if (chosen) begin
+            hold_valid <= 1'b1;
+            hold_data  <= chosen_data;
+            hold_kind  <= chosen_kind;
+            hold_last  <= chosen_last;
         end
     end
 

@@ -11,6 +11,7 @@ module csr_sequencer (
     input  wire        sample_mark,
     input  wire [9:0]  cfg_code_len,
     input  wire        swap_pending,
+    output wire        swap_hold,
     output wire        chip0,
     output reg         aligned,
     output reg         s2_valid,
@@ -80,7 +81,7 @@ module csr_sequencer (
     assign chip0       = sample_valid && (aligned ? at_zero : sample_mark);
     assign in_period   = aligned || chip0;
     assign sample_chip = aligned ? chip_next : 10'd0;
-    assign sample_len  = chip0 ? len_setting : len;
+    assign sample_len  = (chip0 && next_q == 4'd0) ? len_setting : len;
     assign sample_last = (sample_chip == sample_len - 10'd1);
 
     // Chip counter
@@ -115,7 +116,11 @@ module csr_sequencer (
     // Period state, changed with chip 0
     // ------------------------------------------------------------------------
     assign next_q  = aligned ? period[3:0] + 4'd1 : 4'd0;
-    assign changed = aligned && ((len_setting != len) || swap_pending);
+    assign changed = aligned && swap_pending && !swap_hold;
+
+    // A code swap that falls due while a new code length waits for q = 0
+    // waits with it, so that the code and its length change together.
+    assign swap_hold = aligned && (len_setting != len) && (next_q != 4'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -126,15 +131,18 @@ module csr_sequencer (
         end else if (chip0) begin
             aligned <= 1'b1;
             period  <= aligned ? period + 16'd1 : 16'd0;
-            len     <= len_setting;
             clean   <= aligned;
+            if (next_q == 4'd0) begin
+                len <= len_setting;
+            end
         end else if (!aligned) begin
             len     <= len_setting;
         end
     end
 
-    // A set is valid when its eight snapshots are clean and neither the
-    // code length nor the code changed at periods 1 to 7 of the set.
+    // A set is valid when its eight snapshots are clean and the code did not
+    // change at periods 1 to 7 of the set. The code length changes only at
+    // q = 0.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             set_ok    <= 1'b0;

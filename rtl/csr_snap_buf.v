@@ -83,25 +83,30 @@ module csr_snap_buf (
                                    reader_use[s] ? rd_addr :
                                    dop_use[s]    ? dop_rd_bin[9:2] : ext_addr;
             wire [31:0] din      = writer_use[s] ? buf_data : ext_wr_data[32*s[1:0] +: 32];
+            reg         read_issued;
             reg         was_read;
             reg  [31:0] dout_q;
 
             csr_sram_256x32 u_sram (
-                .clk  (clk),
-                .en   (enable),
-                .we   (write),
-                .addr (address),
-                .din  (din),
-                .dout (bank_dout[32*s +: 32])
+                .clk   (clk),
+                .rst_n (rst_n),
+                .en    (enable),
+                .we    (write),
+                .addr  (address),
+                .din   (din),
+                .dout  (bank_dout[32*s +: 32])
             );
 
-            // Macro output goes straight into this register
+            // Macro output goes straight into this register, two edges
+            // after the request because the wrapper registers its inputs
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    was_read <= 1'b0;
-                    dout_q   <= 32'd0;
+                    read_issued <= 1'b0;
+                    was_read    <= 1'b0;
+                    dout_q      <= 32'd0;
                 end else begin
-                    was_read <= enable & ~write;
+                    read_issued <= enable & ~write;
+                    was_read    <= read_issued;
                     if (was_read) begin
                         dout_q <= bank_dout[32*s +: 32];
                     end
@@ -113,43 +118,59 @@ module csr_snap_buf (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Read tags, data two cycles after the grant
+    // Read tags, data in the first flops three cycles after the grant
     // ------------------------------------------------------------------------
     reg       rd_tag1;
     reg [1:0] rd_tag1_sel;
     reg       rd_tag2;
     reg [1:0] rd_tag2_sel;
+    reg       rd_tag3;
+    reg [1:0] rd_tag3_sel;
     reg       dop_tag1;
     reg [2:0] dop_tag1_sel;
     reg       dop_tag2;
     reg [2:0] dop_tag2_sel;
+    reg       dop_tag3;
+    reg [2:0] dop_tag3_sel;
     reg [7:0] peak_tag1_sel;
     reg [7:0] peak_tag2_sel;
+    reg [7:0] peak_tag3_sel;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_tag1      <= 1'b0;
-            rd_tag1_sel  <= 2'd0;
-            rd_tag2      <= 1'b0;
-            rd_tag2_sel  <= 2'd0;
-            dop_tag1     <= 1'b0;
-            dop_tag1_sel <= 3'd0;
-            dop_tag2     <= 1'b0;
-            dop_tag2_sel <= 3'd0;
+            rd_tag1       <= 1'b0;
+            rd_tag1_sel   <= 2'd0;
+            rd_tag2       <= 1'b0;
+            rd_tag2_sel   <= 2'd0;
+            rd_tag3       <= 1'b0;
+            rd_tag3_sel   <= 2'd0;
+            dop_tag1      <= 1'b0;
+            dop_tag1_sel  <= 3'd0;
+            dop_tag2      <= 1'b0;
+            dop_tag2_sel  <= 3'd0;
+            dop_tag3      <= 1'b0;
+            dop_tag3_sel  <= 3'd0;
             peak_tag1_sel <= 8'd0;
             peak_tag2_sel <= 8'd0;
+            peak_tag3_sel <= 8'd0;
         end else begin
             peak_tag1_sel <= (ext_rd_gnt & ext_peak) ? (8'd1 << {ext_half, ext_peak_bank}) : 8'd0;
             peak_tag2_sel <= peak_tag1_sel;
+            peak_tag3_sel <= peak_tag2_sel;
             rd_tag1  <= rd_gnt;
             rd_tag2  <= rd_tag1;
+            rd_tag3  <= rd_tag2;
             dop_tag1 <= dop_rd_gnt;
             dop_tag2 <= dop_tag1;
+            dop_tag3 <= dop_tag2;
             if (rd_gnt) begin
                 rd_tag1_sel <= {rd_half, rd_pair};
             end
             if (rd_tag1) begin
                 rd_tag2_sel <= rd_tag1_sel;
+            end
+            if (rd_tag2) begin
+                rd_tag3_sel <= rd_tag2_sel;
             end
             if (dop_rd_gnt) begin
                 dop_tag1_sel <= dop_bank;
@@ -157,22 +178,25 @@ module csr_snap_buf (
             if (dop_tag1) begin
                 dop_tag2_sel <= dop_tag1_sel;
             end
+            if (dop_tag2) begin
+                dop_tag3_sel <= dop_tag2_sel;
+            end
         end
     end
 
-    assign rd_dvalid     = rd_tag2;
-    assign rd_data       = {bank_data[64*rd_tag2_sel +: 32], bank_data[64*rd_tag2_sel + 32 +: 32]};
-    assign dop_rd_dvalid = dop_tag2;
-    assign dop_rd_data   = bank_data[32*dop_tag2_sel +: 32];
+    assign rd_dvalid     = rd_tag3;
+    assign rd_data       = {bank_data[64*rd_tag3_sel +: 32], bank_data[64*rd_tag3_sel + 32 +: 32]};
+    assign dop_rd_dvalid = dop_tag3;
+    assign dop_rd_data   = bank_data[32*dop_tag3_sel +: 32];
     assign ext_rd_data   = ext_half ? bank_data[255:128] : bank_data[127:0];
 
-    // The peak word feeds a multiplier in the same cycle, so it is picked by
-    // a registered one-hot select and not by the half and bank multiplexers.
+    // The peak word is picked by a registered one-hot select rather than by
+    // the half and bank multiplexers, to keep its long route short of logic.
     wire [255:0] peak_masked;
 
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_peak
-            assign peak_masked[32*s +: 32] = bank_data[32*s +: 32] & {32{peak_tag2_sel[s]}};
+            assign peak_masked[32*s +: 32] = bank_data[32*s +: 32] & {32{peak_tag3_sel[s]}};
         end
     endgenerate
 

@@ -109,13 +109,16 @@ module csr_snap_reader (
     reg [15:0] out_number;
     reg        deadline_any;
     reg [15:0] deadline_number;
-    reg [1:0]  fifo_count;
+    reg [2:0]  fifo_count;
     reg        tag1_valid;
     reg [1:0]  tag1_kind;
     reg [1:0]  tag1_slot;
     reg        tag2_valid;
     reg [1:0]  tag2_kind;
     reg [1:0]  tag2_slot;
+    reg        tag3_valid;
+    reg [1:0]  tag3_kind;
+    reg [1:0]  tag3_slot;
 
     wire [1:0]  slot        = fetch_number[1:0];
     wire [9:0]  len         = ctx_len[10*slot +: 10];
@@ -127,9 +130,11 @@ module csr_snap_reader (
     wire [9:0]  pair_end    = {fetch_beat, 1'b0} + 10'd2;
     wire        data_ready  = full_beat ? (pair_end <= available) : (available == len);
     wire        need_read   = full_beat | len[0];
-    wire [2:0]  used        = {1'b0, fifo_count} + {2'd0, tag1_valid} + {2'd0, tag2_valid};
+    // A beat holds its place for four cycles, from the SRAM input register
+    // to the queue, so five places keep one beat a cycle.
+    wire [3:0]  used        = {1'b0, fifo_count} + {3'd0, tag1_valid} + {3'd0, tag2_valid} + {3'd0, tag3_valid};
     wire        cut_mode;
-    wire        want        = ready & data_ready & (used < 3'd3) & ~cut_mode;
+    wire        want        = ready & data_ready & (used < 4'd5) & ~cut_mode;
     wire        fetch       = want & (~need_read | rd_gnt);
     wire [1:0]  fetch_kind  = full_beat ? KIND_DATA : (len[0] ? KIND_TAIL : KIND_STATUS);
 
@@ -141,20 +146,24 @@ module csr_snap_reader (
     // ------------------------------------------------------------------------
     // Arriving beat
     // ------------------------------------------------------------------------
-    wire [31:0] arrive_status = {ctx_number[16*tag2_slot +: 16], 1'b0, ctx_mark[tag2_slot],
-                                 ctx_clean[tag2_slot], 9'd0, ctx_q[4*tag2_slot +: 4]};
-    wire        arrive        = tag2_valid & (rd_dvalid | (tag2_kind == KIND_STATUS));
-    wire [63:0] arrive_data   = (tag2_kind == KIND_DATA) ? rd_data :
-                                (tag2_kind == KIND_TAIL) ? {rd_data[63:32], arrive_status} :
+    wire [31:0] arrive_status = {ctx_number[16*tag3_slot +: 16], 1'b0, ctx_mark[tag3_slot],
+                                 ctx_clean[tag3_slot], 9'd0, ctx_q[4*tag3_slot +: 4]};
+    wire        arrive        = tag3_valid & (rd_dvalid | (tag3_kind == KIND_STATUS));
+    wire [63:0] arrive_data   = (tag3_kind == KIND_DATA) ? rd_data :
+                                (tag3_kind == KIND_TAIL) ? {rd_data[63:32], arrive_status} :
                                                            {32'd0, arrive_status};
-    wire        arrive_last   = tag2_kind != KIND_DATA;
+    wire        arrive_last   = tag3_kind != KIND_DATA;
 
     // ------------------------------------------------------------------------
     // Beat queue
     // ------------------------------------------------------------------------
+    // Every beat enters the queue before it is offered, so the read data
+    // cross the die from the banks' first flops into these registers.
     reg [64:0] entry0;
     reg [64:0] entry1;
     reg [64:0] entry2;
+    reg [64:0] entry3;
+    reg [64:0] entry4;
 
     // A record is overdue once extraction has started on its snapshot. It
     // then ends with one status beat, and every queued beat is dropped.
@@ -166,17 +175,14 @@ module csr_snap_reader (
 
     assign cut_mode = out_on & deadline_any & (overdue_by < 16'h8000);
 
-    wire [64:0] head      = cut_mode ? {1'b1, 32'd0, cut_status} :
-                            (fifo_count != 2'd0) ? entry0 : {arrive_last, arrive_data};
-    wire        take_fifo = snap_take & ~cut_mode & (fifo_count != 2'd0);
-    wire        bypass    = snap_take & ~cut_mode & (fifo_count == 2'd0);
-    wire        push      = arrive & ~bypass;
-    wire [1:0]  push_slot = take_fifo ? fifo_count - 2'd1 : fifo_count;
+    wire [64:0] head      = cut_mode ? {1'b1, 32'd0, cut_status} : entry0;
+    wire        take_fifo = snap_take & ~cut_mode;
+    wire [2:0]  push_slot = take_fifo ? fifo_count - 3'd1 : fifo_count;
     wire        finished  = snap_take & head[64];
     wire [15:0] start_by  = ext_snap - out_number;
     wire        cut_start = ext_start & out_on & (start_by < 16'h8000) & ~(finished & (ext_snap == out_number));
 
-    assign snap_valid = cut_mode | (fifo_count != 2'd0) | arrive;
+    assign snap_valid = cut_mode | (fifo_count != 3'd0);
     assign snap_data  = head[63:0];
     assign snap_last  = head[64];
 
@@ -185,24 +191,32 @@ module csr_snap_reader (
             entry0     <= 65'd0;
             entry1     <= 65'd0;
             entry2     <= 65'd0;
-            fifo_count <= 2'd0;
+            entry3     <= 65'd0;
+            entry4     <= 65'd0;
+            fifo_count <= 3'd0;
         end else if (cut_mode) begin
-            fifo_count <= 2'd0;
+            fifo_count <= 3'd0;
         end else begin
             if (take_fifo) begin
                 entry0 <= entry1;
                 entry1 <= entry2;
+                entry2 <= entry3;
+                entry3 <= entry4;
             end
-            if (push) begin
-                if (push_slot == 2'd0) begin
+            if (arrive) begin
+                if (push_slot == 3'd0) begin
                     entry0 <= {arrive_last, arrive_data};
-                end else if (push_slot == 2'd1) begin
+                end else if (push_slot == 3'd1) begin
                     entry1 <= {arrive_last, arrive_data};
-                end else begin
+                end else if (push_slot == 3'd2) begin
                     entry2 <= {arrive_last, arrive_data};
+                end else if (push_slot == 3'd3) begin
+                    entry3 <= {arrive_last, arrive_data};
+                end else begin
+                    entry4 <= {arrive_last, arrive_data};
                 end
             end
-            fifo_count <= fifo_count + {1'b0, push} - {1'b0, take_fifo};
+            fifo_count <= fifo_count + {2'b00, arrive} - {2'b00, take_fifo};
         end
     end
 
@@ -224,6 +238,9 @@ module csr_snap_reader (
             tag2_valid      <= 1'b0;
             tag2_kind       <= KIND_DATA;
             tag2_slot       <= 2'd0;
+            tag3_valid      <= 1'b0;
+            tag3_kind       <= KIND_DATA;
+            tag3_slot       <= 2'd0;
             rdr_done        <= 1'b0;
             rdr_done_snap   <= 16'd0;
             cut_event       <= 1'b0;
@@ -246,6 +263,7 @@ module csr_snap_reader (
 
             tag1_valid <= fetch;
             tag2_valid <= tag1_valid & ~cut_mode;
+            tag3_valid <= tag2_valid & ~cut_mode;
             if (fetch) begin
                 tag1_kind <= fetch_kind;
                 tag1_slot <= slot;
@@ -253,6 +271,10 @@ module csr_snap_reader (
             if (tag1_valid) begin
                 tag2_kind <= tag1_kind;
                 tag2_slot <= tag1_slot;
+            end
+            if (tag2_valid) begin
+                tag3_kind <= tag2_kind;
+                tag3_slot <= tag2_slot;
             end
 
             // an overdue record restarts the fetch side at the next record

@@ -31,7 +31,7 @@ module csr_top (
     // Cycles from the SRAM write of bin 2j + 1 to snapshot beat j on
     // rec_data, with the reader not behind the writer. The testbench takes
     // this value off its port-to-port latency.
-    localparam SNAP_READ_DELAY = 3;
+    localparam SNAP_READ_DELAY = 5;
 
     // ------------------------------------------------------------------------
     // Resets

@@ -80,6 +80,7 @@
       "+case=fullscale +ring_ns=7",
       "+case=lchange +ring_ns=40",
       "+case=wrap +ring_ns=7",
+      "+case=midset +ring_ns=7",
       "+test=stalls +case=workload +ring_ns=7 +seed=3",
       "+test=resets +case=len63 +ring_ns=40 +seed=5"
     ]

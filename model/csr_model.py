@@ -134,15 +134,51 @@ class Settings:
 
 @dataclass
 class PeriodChange:
-    """A setting that is in force from period `period` on.
+    """A setting written while running, by the period in which it falls due.
 
-    code_words are code SRAM words written after the previous load, which
-    the load whose weights start in this period reads.
+    A code_len falls due in the first period after its write has reached
+    the clk side, and a code swap in the first period after its load has
+    ended. settle() gives the periods in which they take effect. code_words
+    are code SRAM words written after the previous load, which the load of
+    this swap reads.
     """
     period: int
     code_len: int = None
     code_sel: int = None
     code_words: dict = None
+
+
+def length_start(period):
+    """First period with q = 0 at or after `period`."""
+    return -(-period // SET_LENGTH) * SET_LENGTH
+
+
+def settle(changes):
+    """Periods from which each change applies, as three dicts by period.
+
+    A code_len takes effect at the first period with q = 0 from the period
+    in which it falls due, and a later write for the same period replaces
+    it. A code swap that falls due while a code_len waits is held with it,
+    so that L and the code change together and the set stays valid.
+    """
+    lengths = {}
+    waits = []
+    for change in sorted((c for c in changes if c.code_len is not None), key=lambda c: c.period):
+        start = length_start(change.period)
+        lengths[start] = change.code_len
+        waits.append((change.period, start))
+
+    codes = {}
+    words = {}
+    for change in (c for c in changes if c.code_sel is not None):
+        period = change.period
+        for due, start in waits:
+            if due <= period < start:
+                period = start
+        codes[period] = change.code_sel
+        if change.code_words:
+            words[period] = change.code_words
+    return lengths, codes, words
 
 
 @dataclass
@@ -314,9 +350,7 @@ class CsrModel:
         total = len(data)
         records = Records()
 
-        length_changes = {c.period: c.code_len for c in changes if c.code_len is not None}
-        code_changes = {c.period: c.code_sel for c in changes if c.code_sel is not None}
-        word_changes = {c.period: c.code_words for c in changes if c.code_words}
+        length_changes, code_changes, word_changes = settle(changes)
 
         delay_i = np.zeros(MAX_BINS + total, dtype=np.int64)
         delay_q = np.zeros(MAX_BINS + total, dtype=np.int64)

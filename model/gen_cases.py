@@ -37,6 +37,10 @@ EVENT_HANDSHAKE_CYCLES = 6
 # A weight load reads every word of the 256-word code SRAM, whatever TAPS is.
 LOAD_CYCLES = 256
 
+# Longest uncontended extraction pass: three blocks when L mod 16 is 1 to 7
+PASS_CYCLES = 20
+PASS_CYCLES_THREE_BLOCKS = 22
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -194,6 +198,47 @@ class Case:
 # Channel
 # --------------------------------------------------------------------------
 
+def change_list(case):
+    """The mid-run write as the model takes it, by the periods it falls due in.
+
+    The new L falls due in the period after the one in which the write
+    lands, and the swap in the first period after the load ends
+    (code_due).
+    """
+    change = case.change
+    if "code_len" not in change:
+        return []
+    return [model.PeriodChange(change["land_period"] + 1, code_len=change["code_len"]),
+            model.PeriodChange(change["code_due"], code_sel=change["code_sel"])]
+
+
+def settle_case(case):
+    """Periods in which the new L and the new code take effect."""
+    if "code_len" in case.change:
+        lengths, codes, _ = model.settle(change_list(case))
+        case.change["length_period"] = min(lengths)
+        case.change["code_period"] = min(codes)
+
+
+def pass_cycles_for(length):
+    return PASS_CYCLES_THREE_BLOCKS if 1 <= length % model.BLOCK <= 7 else PASS_CYCLES
+
+
+def extraction_may_end_early(case):
+    """Snapshot whose path record may be cut at a shorter L, else -1.
+
+    The last snapshot of the old L is extracted in the first period of the
+    new one, which may hold fewer passes than its paths need.
+    """
+    change = case.change
+    if "code_len" not in change or change["length_period"] > case.periods:
+        return -1
+    old = case.length
+    if change["code_len"] >= 10 + model.paths_for(old) * pass_cycles_for(old):
+        return -1
+    return change["length_period"] - 1
+
+
 def period_starts(case):
     starts = [case.prealign]
     for number in range(case.periods):
@@ -208,7 +253,7 @@ def transmitted(case, index, starts):
     """Chip values (+1 or -1) sent at sample times `index`."""
     chips = 1 - 2 * code_for(case.length)
     values = chips[(index - case.prealign) % case.length]
-    if "code_len" in case.change:
+    if "code_len" in case.change and case.change["length_period"] < len(starts):
         switch = starts[case.change["length_period"]]
         second = 1 - 2 * code_for(case.change["code_len"])
         later = index >= switch
@@ -325,6 +370,14 @@ def cases():
                     Path(10, 16.0, 2.0, -300.0)],
              noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0, check="window_end",
              note="shortest code, Doppler window ending at bin L - 1"),
+        # At 200 chips the time that the passes leave sets the Doppler
+        # reader's bound (specification, section 8.2). The window ends at bin
+        # L - 1, so the reader and the passes both run at their limits.
+        Case("len200", seed=1455, length=200, periods=20, prealign=30,
+             paths=[Path(153, 45.0, 0.9), Path(160, 20.0, -1.4, 80.0),
+                    Path(30, 16.0, 2.3, -150.0), Path(90, 12.0, -0.2)],
+             noise=8.0, carrier=-250.0, nco_freq=-250, lead=3, threshold=0, check="window_end",
+             note="200-chip code, Doppler window ending at bin L - 1, reader bound set by the passes"),
         Case(f"len{short_block}", seed=1505, length=short_block, periods=4, prealign=100,
              paths=[Path(short_block - 2, 40.0, -0.9), Path(3, 25.0, 1.4, 50.0),
                     Path(200, 15.0, 0.1), Path(410, 12.0, 2.9)],
@@ -339,34 +392,34 @@ def cases():
              paths=[], noise=0.0, nco_freq=16, threshold=40, fullscale=True, flip=2,
              check="fullscale",
              note="full-scale samples, every partial sum at both extremes, even L"),
-        # Snapshot 3 needs eight passes during period 4, which is only 127
-        # chips long. A 300-cycle stall early in period 4 lets them finish, so
-        # that the record is not cut.
-        Case("lchange", seed=1808, length=255, periods=8, prealign=40,
-             paths=[Path(120, 18.0, 0.2), Path(12, 16.0, 1.5), Path(30, 14.0, -0.8),
+        # The write lands in period 3, and its load ends in period 4. L and
+        # the code wait together for q = 0 of set 1. Snapshot 15 needs eight
+        # passes during period 16, which is only 127 chips long. A 300-cycle
+        # gap early in period 16 lets them finish, so that the record is not
+        # cut.
+        Case("lchange", seed=1808, length=255, periods=20, prealign=40,
+             paths=[Path(120, 21.0, 0.2), Path(12, 16.0, 1.5), Path(30, 14.0, -0.8),
                     Path(45, 12.0, 2.4), Path(70, 10.5, -2.9), Path(150, 9.5, 0.7),
                     Path(180, 9.0, -1.6), Path(225, 8.0, 1.1), Path(127, 6.5, -0.3)],
              noise=6.0, carrier=0.0, threshold=1,
-             change={"code_len": 127, "code_sel": 1, "length_period": 4,
-                     "code_period": 5, "land_period": 3, "land_chip": 60,
-                     "gaps": [(4, 10, 300)]},
+             change={"code_len": 127, "code_sel": 1, "code_due": 5,
+                     "land_period": 3, "land_chip": 60, "gaps": [(16, 10, 300)]},
              check="lchange",
-             note="code length 255 to 127 by a ring write, stale bins at or above L"),
-        # L drops from 255 to 232 at q = 4 of set 1. The set keeps the W of
-        # 64 bins taken at q = 0, although W at 232 would be 58, and the
-        # window of the later snapshots wraps past their own bin 231. The
-        # strongest path stays below the new L.
+             note="code length 255 to 127 by a ring write in set 0, applied with the code at set 1, "
+                  "stale bins at or above L"),
+        # A write of L = 232 lands at q = 3 of set 1. L and the code wait for
+        # q = 0 of set 2, after the end of the run, so set 1 keeps one L and
+        # stays valid.
         Case("wrap", seed=1909, length=255, periods=26, prealign=90,
              paths=[Path(230, 50.0, 0.8), Path(240, 25.0, -1.0, 70.0),
                     Path(250, 18.0, 2.2, -90.0), Path(10, 20.0, -2.5, 30.0),
                     Path(20, 12.0, 0.4)],
              noise=10.0, carrier=150.0, nco_freq=0, track_en=1, loop_shift=0,
              lead=8, threshold=2,
-             change={"code_len": 232, "code_sel": 1, "length_period": 20,
-                     "code_period": 21, "land_period": 19, "land_chip": 60},
+             change={"code_len": 232, "code_sel": 1, "code_due": 21,
+                     "land_period": 19, "land_chip": 60},
              ring_ns=7.0, check="wrap",
-             note="Doppler window wrapping past bin L - 1, code length 255 to 232 "
-                  "within a set"),
+             note="Doppler window wrapping past bin L - 1, code length written within a set"),
         # The first code leaves a path in block 7, at or above the new L of
         # 94 chips, which is stronger than any bin of the new code. L mod 4
         # = 2 gives W = L / 4 rounded down. The new L starts with set 1, so
@@ -376,12 +429,28 @@ def cases():
              paths=[Path(5, 30.0, 0.3), Path(120, 16.0, 1.2, 40.0),
                     Path(40, 14.0, -2.0, -60.0), Path(150, 12.0, 2.6)],
              noise=6.0, carrier=80.0, nco_freq=80, lead=15, threshold=0,
-             change={"code_len": 94, "code_sel": 1, "length_period": 16,
-                     "code_period": 17, "land_period": 15, "land_chip": 60,
-                     "gaps": [(16, 10, 300)]},
+             change={"code_len": 94, "code_sel": 1, "code_due": 17,
+                     "land_period": 15, "land_chip": 60, "gaps": [(16, 10, 300)]},
              late_word=(0, 77), ring_ns=7.0, check="shorten",
              note="code length 255 to 94, stale maxima above L, window wrapping "
                   "below bin 0, code write during a load"),
+        # A write of L = 94 and its code lands at q = 3 of set 1. Both wait
+        # for q = 0 of set 2, so sets 1 and 2 each keep one L and stay valid.
+        # Snapshot 31 of 255 chips is extracted in period 32 of 94 chips,
+        # where its eight passes cannot all start. The window of set 1 wraps
+        # past bin L - 1. The strongest path lies at bin 230, and at bin 42 of
+        # the shorter code.
+        Case("midset", seed=2111, length=255, periods=42, prealign=70,
+             paths=[Path(230, 50.0, 0.8), Path(240, 22.0, -1.0, 70.0),
+                    Path(250, 16.0, 2.2, -90.0), Path(10, 18.0, -2.5, 30.0),
+                    Path(20, 12.0, 0.4), Path(60, 10.0, 1.1), Path(120, 9.0, -0.6),
+                    Path(180, 8.0, 2.9)],
+             noise=10.0, carrier=120.0, nco_freq=0, lead=8, threshold=0,
+             change={"code_len": 94, "code_sel": 1, "code_due": 21,
+                     "land_period": 19, "land_chip": 60},
+             ring_ns=7.0, check="midset",
+             note="code length 255 to 94 written at q = 3, applied with the code at the next q = 0, "
+                  "extraction ending early"),
     ]
 
 
@@ -470,10 +539,13 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
     assert again.doppler == records.doppler
 
     # Doppler banks against a floating-point DFT of the same windows
-    for record in range(len(records.doppler) // max(1, model.window_for(case.length))):
-        first = 16 * (record // model.BANKS)
+    offset = 0
+    record = 0
+    while offset < len(records.doppler):
+        first = model.SET_LENGTH * (record // model.BANKS)
         window = model.window_for(run.snapshots[first].length)
-        beats = records.doppler[record * window:(record + 1) * window]
+        beats = records.doppler[offset:offset + window]
+        offset += window
         bank = (beats[0][1] >> 59) & 7
         start = (beats[0][1] >> 48) & 0x3FF
         assert bank == record % model.BANKS
@@ -486,11 +558,16 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         got = np.array([model.signed(d >> 24, 24) + 1j * model.signed(d, 24) for _, d in beats])
         assert np.abs(got - expected).max() <= 4 + 1e-3 * np.abs(expected).max(), \
             f"{case.name}: Doppler record {record}"
+        record += 1
 
-    # peaks at the channel delays
+    # Peaks at the channel delays. After a change of L the strongest path
+    # is skipped until its delay no longer reaches back to the old code.
     if not case.fullscale:
+        starts = period_starts(case)
+        switch = case.change.get("length_period", len(starts))
+        reach = max(p.delay for p in case.paths if p.start <= case.prealign) + 4
         for snapshot in run.snapshots[1:]:
-            if snapshot.number == case.change.get("length_period"):
+            if switch <= snapshot.number and starts[snapshot.number] - reach < starts[switch]:
                 continue
             power = snapshot.bins_i ** 2 + snapshot.bins_q ** 2
             expected = strongest_delay(case, snapshot.number)
@@ -554,32 +631,39 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
     if case.check == "lchange":
         stale = UnmaskedModel(settings, words).run(data, marks, changes)
         assert stale.path != records.path, "lchange does not reach a stale bin"
-        assert len(run.snapshots[3].paths) == 8
+        change = case.change
+        assert change["land_period"] + 1 < change["code_due"] < change["length_period"] == model.SET_LENGTH
+        assert change["code_period"] == change["length_period"], "the swap is not held with L"
+        assert run.snapshots[model.SET_LENGTH - 1].length == case.length
+        assert run.snapshots[model.SET_LENGTH].length == change["code_len"]
+        assert len(run.snapshots[model.SET_LENGTH - 1].paths) == 8
 
     if case.check == "wrap":
         start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
         assert start + model.window_for(case.length) > case.length
+        set_written_in(case, run, records, valid=True)
 
-        # new L after q = 0 of an accumulating set, with another W
+    if case.check == "midset":
+        start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
+        assert start + model.window_for(case.length) > case.length
+        first = set_written_in(case, run, records, valid=True)
+
+        # the next set has the new L, W and P from its q = 0, and is valid
         change = case.change
         short = change["code_len"]
-        first = change["length_period"] - change["length_period"] % model.SET_LENGTH
-        assert 0 < change["length_period"] - first < change["code_period"] - first < model.BANKS
-        assert run.snapshots[first].length == case.length
-        assert run.snapshots[first + model.BANKS - 1].length == short
-        assert model.window_for(short) != model.window_for(case.length)
+        following = first + model.SET_LENGTH
+        assert change["length_period"] == change["code_period"] == following
+        assert all(s.length == short for s in run.snapshots[following:])
+        assert model.snapshot_beats_for(short) == 48 and model.paths_for(short) == 2
+        window = model.window_for(short)
+        unloads = records.doppler[model.BANKS * model.window_for(case.length) * (following // model.SET_LENGTH):]
+        assert len(unloads) >= window and len(unloads) % window == 0, "no Doppler record of the set with the new L"
+        assert all(beat >> 63 for _, beat in unloads), "the set with the new L is not valid"
 
-        # compared Doppler records of that set, with its start and W
-        window = model.window_for(case.length)
-        assert start < short < start + window
-        offset = sum(model.window_for(run.snapshots[model.SET_LENGTH * (r // model.BANKS)].length)
-                     for r in range(first // model.SET_LENGTH * model.BANKS))
-        mixed = records.doppler[offset:offset + model.BANKS * window]
-        count = len(mixed) // window
-        assert count >= 1 and len(mixed) == count * window, "no Doppler record of the mixed set"
-        assert [last for last, _ in mixed] == ([0] * (window - 1) + [1]) * count
-        assert all((beat >> 48) & 0x3FF == start for _, beat in mixed)
-        assert not any(beat >> 63 for _, beat in mixed), "a set with two L is valid"
+        # The last snapshot of the old L has all its paths in the model, and
+        # the first period of the new L cannot start every pass for it.
+        assert len(run.snapshots[following - 1].paths) == model.paths_for(case.length)
+        assert extraction_may_end_early(case) == following - 1
 
     if case.check == "shorten":
         change = case.change
@@ -610,6 +694,30 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         assert model.CsrModel(settings, words).run(data, marks, kept).snapshot != records.snapshot
 
 
+def set_written_in(case, run, records, valid):
+    """Checks of the set in whose accumulating periods L was written.
+
+    Every snapshot of the set keeps the first L, and its Doppler records
+    are compared with the expected validity. Returns the set's first period.
+    """
+    change = case.change
+    requested = change["land_period"] + 1
+    first = requested - requested % model.SET_LENGTH
+    assert 0 < requested - first < change["code_due"] - first < model.BANKS
+    members = run.snapshots[first:first + model.SET_LENGTH]
+    assert all(s.length == case.length for s in members), "L changed within the set it was written in"
+    assert change["length_period"] == change["code_period"] == first + model.SET_LENGTH
+
+    window = model.window_for(case.length)
+    offset = model.BANKS * window * (first // model.SET_LENGTH)
+    mixed = records.doppler[offset:offset + model.BANKS * window]
+    count = len(mixed) // window
+    assert count >= 1 and len(mixed) == count * window, "no Doppler record of the set"
+    assert [last for last, _ in mixed] == ([0] * (window - 1) + [1]) * count
+    assert all((beat >> 63) == valid for _, beat in mixed), "validity of the set"
+    return first
+
+
 def check_taps():
     """The model must use the TAPS of the RTL build."""
     path = os.path.join(ROOT, "rtl", "csr_params.vh")
@@ -637,18 +745,15 @@ def beat_lines(beats):
 
 
 def build(case, out_dir):
+    settle_case(case)
     rng = np.random.default_rng(case.seed)
     settings = model.Settings(code_len=case.length, code_sel=0, track_en=case.track_en,
                               loop_shift=case.loop_shift, nco_freq=case.nco_freq,
                               lead=case.lead, threshold=case.threshold, resp=RESPONSE)
     codes = {0: code_for(case.length)}
-    changes = []
+    changes = change_list(case)
     if "code_len" in case.change:
         codes[case.change["code_sel"]] = code_for(case.change["code_len"])
-        changes = [model.PeriodChange(case.change["length_period"],
-                                      code_len=case.change["code_len"]),
-                   model.PeriodChange(case.change["code_period"],
-                                      code_sel=case.change["code_sel"])]
     words = code_words(codes)
     late = {}
     if case.late_word is not None:
@@ -704,14 +809,15 @@ def build(case, out_dir):
                                                     change["code_sel"]), SELECT_CTRL)
         events.append(f"{line} {width} {value:x}")
 
-        # landing window of +-30 cycles against the period boundaries
+        # landing window of +-30 cycles, and the end of the load, against
+        # the period boundaries
         earliest = line + flight - 30
         latest = line + flight + 30
-        length_start = int(line_of_sample[starts[change["length_period"]]])
-        code_start = int(line_of_sample[starts[change["code_period"]]])
-        assert land_start < earliest and latest < length_start
-        assert latest + LOAD_CYCLES + 30 < code_start
-        assert earliest + LOAD_CYCLES > length_start
+        due_start = int(line_of_sample[starts[change["land_period"] + 1]])
+        assert land_start < earliest and latest < due_start
+        load_start = int(line_of_sample[starts[change["code_due"] - 1]])
+        swap_start = int(line_of_sample[starts[change["code_due"]]])
+        assert load_start < earliest + LOAD_CYCLES and latest + LOAD_CYCLES + 30 < swap_start
 
     # files
     folder = os.path.join(out_dir, case.name)
@@ -744,6 +850,7 @@ def build(case, out_dir):
         ("dop_beats", len(records.doppler)),
         ("track_en", case.track_en),
         ("events", len(events)),
+        ("ext_cut_snapshot", extraction_may_end_early(case)),
     ]
     if events:
         meta += [("event_ring_ns", int(case.ring_ns)),

@@ -12,12 +12,16 @@ module csr_tb;
     // Snapshot reader delay R (SNAP_READ_DELAY of the top-level RTL), in
     // cycles. While it is -1 the bin latency cannot be given and the
     // workload run fails.
-    localparam int READER_LATENCY = 3;
+    localparam int READER_LATENCY = 5;
+
+    // Bin latency of the specification, the same in every build
+    localparam int BIN_LATENCY = 13;
 
     localparam real RESET_NS        = 200.0;
     localparam int  LOAD_CYCLES     = 256;
     localparam int  LOAD_MARGIN     = 16;
     localparam int  STALL_ALLOWANCE = 150;
+    localparam int  STALL_AT_PATHS  = 80;
     localparam int  SWEEP_LEN       = 64;
 
     localparam int SEL_CTRL   = 0;
@@ -54,6 +58,7 @@ module csr_tb;
 
     localparam int READY_HIGH   = 0;
     localparam int READY_STALLS = 1;
+    localparam int READY_RANDOM = 2;
 
     // ========================================================================
     // Ports and design
@@ -108,6 +113,7 @@ module csr_tb;
     // ========================================================================
 
     string test_name = "compare";
+    string first_reset = "both";
     string case_name = "";
     string case_dir;
     string cases_dir = "tests/cases";
@@ -149,6 +155,7 @@ module csr_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("first_reset=%s", first_reset));
         void'($value$plusargs("cases=%s", cases_dir));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("ring_ns=%f", ring_ns));
@@ -201,6 +208,7 @@ module csr_tb;
     int           event_width [$];
     logic [127:0] event_value [$];
     bit           cut_expected;
+    int           ext_cut_snapshot;
 
     function automatic string kind_name(input int kind);
         case (kind)
@@ -349,6 +357,8 @@ module csr_tb;
             fail($sformatf("the ring writes of %s are timed for ring_clk at %0d ns (+ring_ns)",
                            case_name, meta_value("event_ring_ns")));
 
+        ext_cut_snapshot = meta_value("ext_cut_snapshot");
+
         // snapshot number of every expected snapshot record, and cut flags
         snap_period.delete();
         cut_expected = 1'b0;
@@ -386,12 +396,18 @@ module csr_tb;
     int  whole_after_overload [3];
     int  mismatches [3];
 
+    // state of a path record that an early end of extraction may cut
+    bit  path_cut;
+    bit  path_short;
+    bit  ext_cut_seen;
+
     // observed records, for runs without model data
     int  observed_beats [3];
     int  observed_records [3];
     int  observed_first_length;
     logic [63:0] observed_first_last;
     int  observed_first_cycle;
+    int  observed_first_kind;
 
     // figures
     int  accept_cycles [$];
@@ -419,6 +435,10 @@ module csr_tb;
         observed_first_length = 0;
         observed_first_last = '0;
         observed_first_cycle = -1;
+        observed_first_kind = -1;
+        path_cut = 1'b0;
+        path_short = 1'b0;
+        ext_cut_seen = 1'b0;
         accept_cycles.delete();
         latency_min = 1 << 30;
         latency_max = -(1 << 30);
@@ -489,6 +509,29 @@ module csr_tb;
 
         if (figures && kind == KIND_SNAP)
             note_latency(in_record, first_cycle);
+
+        // The last snapshot of a longer L is extracted in the first period of
+        // a shorter one, where its passes may end early. Its path record then
+        // carries ext_cut on every beat, the model's first entries in order,
+        // and unused entries after them.
+        if (kind == KIND_PATH && record_count[kind] == ext_cut_snapshot && last === beat[64]) begin
+            if (in_record == 0) begin
+                path_cut = data[14];
+                path_short = 1'b0;
+                if (path_cut) begin
+                    ext_cut_seen = 1'b1;
+                    $display("path record %0d has ext_cut: its extraction ended early", record_count[kind]);
+                end
+            end
+            if (path_cut) begin
+                if (!path_short && data === (beat[63:0] | 64'h4000))
+                    beat[63:0] = data;
+                else if (data === ((64'(in_record) << 16) | 64'h4000)) begin
+                    path_short = 1'b1;
+                    beat[63:0] = data;
+                end
+            end
+        end
 
         if (last === beat[64] && data === beat[63:0]) begin
             position[kind]++;
@@ -592,6 +635,7 @@ module csr_tb;
     int  sample_cycle [$];
     int  long_stall_period = -1;
     int  allowance_period = -1;
+    int  path_stall_period = -1;
     int  random_stall_last = -1;
 
     bit  beat_waiting = 1'b0;
@@ -613,9 +657,10 @@ module csr_tb;
         return sample_cycle.size() % meta_value("code_len");
     endfunction
 
-    // rec_ready for the cycle: short random stretches in most periods, the
-    // stall allowance once in the first unloading period, which has the least
-    // room, and two whole periods late in the case
+    // rec_ready for the cycle: short random stretches in most periods, a stall
+    // at the end of extraction in the first unloading period, which has the
+    // least room, a long stall two periods later, and two whole periods late
+    // in the case
     function automatic logic stall_ready();
         int period;
         int chip;
@@ -642,7 +687,13 @@ module csr_tb;
             $display("stall of %0d cycles from cycle %0d, period %0d", STALL_ALLOWANCE, cycle, period);
             return 1'b0;
         end
-        if ((period < allowance_period - 1 || period > allowance_period + 1) && period < long_stall_period
+        if (period == path_stall_period && chip == 7 * meta_value("code_len") / 8 && random_stall_last != period) begin
+            random_stall_last = period;
+            stall_left = STALL_AT_PATHS - 1;
+            $display("stall of %0d cycles from cycle %0d, period %0d", STALL_AT_PATHS, cycle, period);
+            return 1'b0;
+        end
+        if ((period < path_stall_period - 1 || period > allowance_period + 1) && period < long_stall_period
                 && $urandom_range(0, 99) == 0) begin
             stall_left = $urandom_range(0, 7);
             return 1'b0;
@@ -683,9 +734,14 @@ module csr_tb;
         // recorder
         if (ready_mode == READY_STALLS)
             ready = stall_ready();
+        else if (ready_mode == READY_RANDOM)
+            ready = 1'($urandom_range(0, 1));
         else
             ready = !ready_hold;
         rec_ready = ready;
+
+        if (check_mode == CHECK_OBSERVE && valid === 1'b1 && observed_first_kind < 0)
+            observed_first_kind = int'(kind);
 
         if (valid === 1'b1 && ready && rst_n) begin
             accept_cycles.push_back(cycle);
@@ -985,7 +1041,7 @@ module csr_tb;
         expect_bit(status, ST_RING_RST_SEEN, 1'b0, label);
         if (position[KIND_SNAP] > 0)
             expect_bit(status, ST_MARK_ERR, expected[KIND_SNAP][position[KIND_SNAP] - 1][14], label);
-        expect_bit(status, ST_CUT, cut_expected || overload, label);
+        expect_bit(status, ST_CUT, cut_expected || overload || ext_cut_seen, label);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1034,8 +1090,9 @@ module csr_tb;
                 fail("reader latency is not set, so bin_latency_cycles cannot be given");
             else begin
                 $display("FIGURE bin_latency_cycles %0d", latency_max - READER_LATENCY);
-                if (latency_max - READER_LATENCY != 13)
-                    fail($sformatf("bin latency is %0d cycles, 13 expected", latency_max - READER_LATENCY));
+                if (latency_max - READER_LATENCY != BIN_LATENCY)
+                    fail($sformatf("bin latency is %0d cycles, %0d expected", latency_max - READER_LATENCY,
+                                   BIN_LATENCY));
             end
         end
 
@@ -1070,7 +1127,8 @@ module csr_tb;
 
         if (meta_value("periods") < 19)
             fail("the stall run needs a case of at least 19 periods");
-        allowance_period = 8;
+        path_stall_period = 8;
+        allowance_period = 10;
         long_stall_period = 15;
         configure("after configuration");
         reset_checker(CHECK_COMPARE);
@@ -1095,14 +1153,51 @@ module csr_tb;
     // Resets
     // ------------------------------------------------------------------------
 
-    // Ring reset alone in mid-traffic, at its minimum length. Shifts and an
-    // update are offered while it is low, and a write starts in the first
-    // ring_clk cycle after it.
-    task automatic ring_reset_in_traffic();
+    // Shifts offered from the instant that ring_rst_n rises, so that the
+    // first ring_clk edge after it meets a shift whatever its phase. The first
+    // shift is taken at the third edge. Two 1s go ahead of the CTRL rewrite at
+    // the first two edges, and the first of them would reach ring_out at the
+    // last edge if taken. The update then selects STATUS, which is read.
+    task automatic first_shift_probe(input string label, input logic clk_rst_seen);
         logic [127:0] seen;
         logic [127:0] probe;
         logic [63:0]  status;
-        realtime      fall;
+
+        probe = (reselect(SEL_STATUS) << 2) | 128'd3;
+        seen = '0;
+        seen[0] = ring_out;
+        ring_shift = 1'b1;
+        ring_in = probe[0];
+        @(posedge ring_clk);
+        for (int i = 1; i < 70; i++) begin
+            @(negedge ring_clk);
+            seen[i] = ring_out;
+            ring_in = probe[i];
+        end
+        @(negedge ring_clk);
+        ring_shift = 1'b0;
+        ring_in = 1'b0;
+        if (seen[68:0] != '0)
+            fail($sformatf("%s: ring held %h, a shift during ring_rst_n was taken", label, seen[68:0]));
+        if (seen[69] !== 1'b0)
+            fail($sformatf("%s: shift at the second ring_clk edge was taken", label));
+
+        ring_pulse_update();
+        ring_note_write(68, probe >> 2);
+        repeat (ring_wait) @(negedge ring_clk);
+        ring_write(68, 128'(SEL_CTRL) << 64, seen);
+        status = seen[63:0];
+        print_status(label, status);
+        expect_bit(status, ST_RING_RST_SEEN, 1'b1, label);
+        expect_bit(status, ST_CLK_RST_SEEN, clk_rst_seen, label);
+        expect_bit(status, ST_UPDATE_LOST, 1'b0, label);
+        expect_bit(status, ST_ALIGNED, 1'b1, label);
+    endtask
+
+    // Ring reset alone in mid-traffic, at its minimum length. Shifts and an
+    // update are offered while it is low, and shifts go on from its release.
+    task automatic ring_reset_in_traffic();
+        realtime fall;
 
         @(posedge ring_clk);
         #(ring_ns / 4.0);
@@ -1114,44 +1209,70 @@ module csr_tb;
         ring_update = 1'b1;
         @(negedge ring_clk);
         ring_update = 1'b0;
-        #(fall + RESET_NS - ring_ns / 2.0 - $realtime);
-        ring_shift = 1'b0;
-        ring_in = 1'b0;
         #(fall + RESET_NS - $realtime);
         ring_rst_n = 1'b1;
         ring_forget();
+        first_shift_probe("after ring_rst_n", 1'b0);
+    endtask
 
-        // The first shift after the release is taken at the third ring_clk
-        // edge. Two 1s go ahead of the CTRL rewrite at the first two edges, and
-        // the first of them would reach ring_out at the last edge if taken.
-        probe = (reselect(SEL_STATUS) << 2) | 128'd3;
-        ring_shift_in(70, probe, seen);
-        if (seen[68:0] != '0)
-            fail($sformatf("ring held %h after reset: a shift during ring_rst_n was taken", seen[68:0]));
-        if (seen[69] !== 1'b0)
-            fail("shift at the second ring_clk edge after ring_rst_n was taken");
-        ring_pulse_update();
-        ring_note_write(68, probe >> 2);
-        repeat (ring_wait) @(negedge ring_clk);
-        ring_write(68, 128'(SEL_CTRL) << 64, seen);
-        status = seen[63:0];
-        print_status("after ring_rst_n", status);
-        expect_bit(status, ST_RING_RST_SEEN, 1'b1, "after ring_rst_n");
-        expect_bit(status, ST_CLK_RST_SEEN, 1'b0, "after ring_rst_n");
-        expect_bit(status, ST_UPDATE_LOST, 1'b0, "after ring_rst_n");
-        expect_bit(status, ST_ALIGNED, 1'b1, "after ring_rst_n");
+    // Samples from the first clk cycle after rst_n rises, which must be a
+    // quarter period after an edge. A marked sample goes in at the second
+    // edge and must be ignored, then a code of reset_len chips with a mark
+    // every period starts at the third. rec_ready is random meanwhile.
+    task automatic start_sample_probe();
+        stim_mode = STIM_IDLE;
+        synth_len = reset_len;
+        synth_lead = 2;
+        synth_early = 1'b1;
+        synth_index = 0;
+        aligned = 1'b0;
+        sample_cycle.delete();
+        reset_checker(CHECK_OBSERVE);
+        ready_mode = READY_RANDOM;
+        stim_mode = STIM_SYNTH;
+    endtask
+
+    // A mark taken at the second edge would put a mark error into snapshot
+    // 0 or move period 0 by one chip. The first beat offered must be the
+    // first beat of snapshot 0.
+    task automatic check_sample_probe(input string label);
+        int first_end;
+
+        wait (synth_index >= 2 * reset_len + 200);
+        stim_mode = STIM_IDLE;
+        synth_lead = 0;
+        synth_early = 1'b0;
+        ready_mode = READY_HIGH;
+        first_end = observed_first_cycle - synth_start_cycle;
+        if (observed_first_kind != KIND_SNAP)
+            fail($sformatf("%s: the first beat offered is of kind %0d, not a snapshot beat",
+                           label, observed_first_kind));
+        if (observed_records[KIND_SNAP] == 0)
+            fail($sformatf("%s: no snapshot record", label));
+        else begin
+            if (observed_first_length != reset_len / 2 + 1)
+                fail($sformatf("%s: first snapshot has %0d beats, %0d for the reset code length",
+                               label, observed_first_length, reset_len / 2 + 1));
+            if (observed_first_last[31:16] !== 16'd0)
+                fail($sformatf("%s: first snapshot is number %0d", label, observed_first_last[31:16]));
+            if (observed_first_last[14] !== 1'b0)
+                fail($sformatf("%s: snapshot 0 has mark_err, the sample at the second clk edge was taken", label));
+            if (observed_first_last[13] !== 1'b0)
+                fail($sformatf("%s: snapshot 0 is marked clean", label));
+            if (first_end >= reset_len + 200)
+                fail($sformatf("%s: snapshot 0 ends %0d cycles after the sample at the third clk edge, which was not taken",
+                               label, first_end));
+            $display("%s: snapshot 0 ends %0d cycles after its first sample", label, first_end);
+        end
+        reset_checker(CHECK_OFF);
     endtask
 
     // rst_n alone in mid-traffic, with an update offered once the ring side
-    // must have seen the reset. rst_n rises a quarter period after an edge of
-    // clk, so the first sample is taken at the third edge after it. A sample
-    // with a mark goes one edge earlier, and a mark that it took would put a
-    // mark error into snapshot 0 or move period 0 by one chip.
+    // must have seen the reset, then the sample probe.
     task automatic clk_reset_in_traffic();
         logic [127:0] seen;
         logic [127:0] write;
         logic [63:0]  status;
-        int           first_end;
 
         write = {60'd0, 4'(SEL_CTRL), CTRL_RESET_HIGH, 10'(SWEEP_LEN)};
         ring_shift_in(68, write, seen);
@@ -1165,14 +1286,7 @@ module csr_tb;
                 #(clk_ns / 4.0);
                 stim_mode = STIM_IDLE;
                 rst_n = 1'b1;
-                synth_len = reset_len;
-                synth_lead = 2;
-                synth_early = 1'b1;
-                synth_index = 0;
-                aligned = 1'b0;
-                sample_cycle.delete();
-                reset_checker(CHECK_OBSERVE);
-                stim_mode = STIM_SYNTH;
+                start_sample_probe();
             end
             begin
                 repeat (3) @(posedge ring_clk);
@@ -1187,30 +1301,28 @@ module csr_tb;
         expect_bit(status, ST_CLK_RST_SEEN, 1'b1, "after rst_n");
         expect_bit(status, ST_RING_RST_SEEN, 1'b0, "after rst_n");
         expect_bit(status, ST_UPDATE_LOST, 1'b1, "after rst_n");
+        check_sample_probe("after rst_n");
+    endtask
 
-        wait (synth_index >= 2 * reset_len + 200);
+    // Both resets together at their minimum length, released a quarter clk
+    // period after a clk edge, then the shift and sample probes side by side.
+    task automatic both_resets_first_access();
+        @(posedge clk);
+        #(clk_ns / 4.0);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        settings_reset();
+        repeat (int'($ceil(RESET_NS / clk_ns))) @(posedge clk);
+        #(clk_ns / 4.0);
         stim_mode = STIM_IDLE;
-        synth_lead = 0;
-        synth_early = 1'b0;
-        first_end = observed_first_cycle - synth_start_cycle;
-        if (observed_records[KIND_SNAP] == 0)
-            fail("no snapshot record after rst_n");
-        else begin
-            if (observed_first_length != reset_len / 2 + 1)
-                fail($sformatf("first snapshot after rst_n has %0d beats, %0d for the reset code length",
-                               observed_first_length, reset_len / 2 + 1));
-            if (observed_first_last[31:16] !== 16'd0)
-                fail($sformatf("first snapshot after rst_n is number %0d", observed_first_last[31:16]));
-            if (observed_first_last[14] !== 1'b0)
-                fail("snapshot 0 after rst_n has mark_err: the sample at the second clk edge was taken");
-            if (observed_first_last[13] !== 1'b0)
-                fail("snapshot 0 after rst_n is marked clean");
-            if (first_end >= reset_len + 200)
-                fail($sformatf("snapshot 0 ends %0d cycles after the sample at the third clk edge: that sample was not taken",
-                               first_end));
-            $display("snapshot 0 after rst_n ends %0d cycles after its first sample", first_end);
-        end
-        reset_checker(CHECK_OFF);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        ring_forget();
+        start_sample_probe();
+        fork
+            first_shift_probe("first accesses after both resets", 1'b1);
+            check_sample_probe("first accesses after both resets");
+        join
     endtask
 
     // An update at the second or the third ring_clk edge after ring_rst_n
@@ -1352,6 +1464,54 @@ module csr_tb;
         reset_checker(CHECK_OFF);
     endtask
 
+    // rst_n at one clk cycle of a STATUS capture, held low until the word has
+    // been shifted out. The word must be the status captured before the reset,
+    // with aligned set, or 0 if the capture was dropped. A capture made while
+    // rst_n is low would load the reset status.
+    int capture_taken;
+    int capture_dropped;
+
+    task automatic capture_point(input int offset);
+        logic [127:0] seen;
+        logic [63:0]  word;
+
+        reset_both(RESET_NS);
+        synth_len = reset_len;
+        synth_lead = 0;
+        synth_index = 0;
+        aligned = 1'b0;
+        sample_cycle.delete();
+        stim_mode = STIM_SYNTH;
+        ring_shift_in(68, reselect(SEL_STATUS), seen);
+        ring_update = 1'b1;
+        fork
+            begin
+                @(negedge ring_clk);
+                ring_update = 1'b0;
+            end
+            begin
+                @(posedge ring_clk);
+                @(posedge clk);
+                repeat (offset) @(posedge clk);
+                #(clk_ns / 4.0);
+                rst_n = 1'b0;
+            end
+        join
+        repeat (6) @(negedge ring_clk);
+        ring_shift_in(64, '0, seen);
+        word = seen[63:0];
+        rst_n = 1'b1;
+        stim_mode = STIM_IDLE;
+        settings_reset();
+        if (word == '0)
+            capture_dropped++;
+        else if (word[ST_ALIGNED] === 1'b1)
+            capture_taken++;
+        else
+            fail($sformatf("rst_n %0d cycles into a STATUS capture: word %h is neither the captured status nor 0",
+                           offset, word));
+    endtask
+
     task automatic run_resets();
         logic [63:0] status;
         int          ring_points;
@@ -1397,6 +1557,20 @@ module csr_tb;
         clk_first_update(2);
         clk_first_update(3);
 
+        // both resets together with the first accesses after them
+        both_resets_first_access();
+
+        // rst_n in each clk cycle of a STATUS capture
+        capture_taken = 0;
+        capture_dropped = 0;
+        clk_points = int'(7.0 * ring_ns / clk_ns) + 2;
+        for (int offset = 0; offset < clk_points; offset++)
+            capture_point(offset);
+        $display("rst_n in %0d cycles of a STATUS capture: %0d taken, %0d dropped",
+                 clk_points, capture_taken, capture_dropped);
+        if (capture_taken == 0 || capture_dropped == 0)
+            fail("the capture sweep did not reach both outcomes");
+
         // both resets at minimum length, then the case again from the start
         reset_both(RESET_NS);
         read_status(status);
@@ -1428,8 +1602,9 @@ module csr_tb;
         sweep_total = 80 * ((80 + ring_wait + 12) * ring_ns + (2 * SWEEP_LEN + 140) * clk_ns + 3 * RESET_NS);
         case (test_name)
             "resets": total = 2 * ring_total + 3 * stim_total + sweep_total
-                              + (2 * reset_len + 300) * clk_ns + 8 * (70 + ring_wait) * ring_ns
-                              + 2 * (5 * (70 + ring_wait) * ring_ns + (2 * SWEEP_LEN + 140) * clk_ns + 2 * RESET_NS);
+                              + 2 * (2 * reset_len + 300) * clk_ns + 8 * (70 + ring_wait) * ring_ns
+                              + 2 * (5 * (70 + ring_wait) * ring_ns + (2 * SWEEP_LEN + 140) * clk_ns + 2 * RESET_NS)
+                              + (7.0 * ring_ns / clk_ns + 2) * (150 * ring_ns + 8 * clk_ns + 2 * RESET_NS);
             default:  total = ring_total + stim_total;
         endcase
         return 1.5 * total / 1000.0 + 20.0;
@@ -1458,13 +1633,31 @@ module csr_tb;
             // Both resets fall together after three clk edges and stay low for
             // the minimum length. A reset that is low from time 0 has no falling
             // edge, so a register on a gated clock that does not run would keep
-            // its start value in simulation.
+            // its start value in simulation. With first_reset=ring, ring_rst_n
+            // acts alone first and rst_n alone after it, each at the minimum
+            // length. The other order is not a start-up sequence, because a
+            // ring side that leaves no reset may hand the clk side a transfer
+            // of its start state.
             clk_cycles(3);
-            rst_n = 1'b0;
-            ring_rst_n = 1'b0;
-            #(RESET_NS);
-            rst_n = 1'b1;
-            ring_rst_n = 1'b1;
+            case (first_reset)
+                "both": begin
+                    rst_n = 1'b0;
+                    ring_rst_n = 1'b0;
+                    #(RESET_NS);
+                    rst_n = 1'b1;
+                    ring_rst_n = 1'b1;
+                end
+                "ring": begin
+                    ring_rst_n = 1'b0;
+                    #(RESET_NS);
+                    ring_rst_n = 1'b1;
+                    repeat (8) @(negedge ring_clk);
+                    rst_n = 1'b0;
+                    #(RESET_NS);
+                    rst_n = 1'b1;
+                end
+                default: fail($sformatf("unknown first_reset %s", first_reset));
+            endcase
             checks_on = 1'b1;
             repeat (8) @(negedge ring_clk);
             clk_cycles(8);

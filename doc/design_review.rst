@@ -41,7 +41,9 @@ control logic. Where no test covers a case, the table says so.
    4   a 223-cycle stall during a late Doppler pass loses  medium    fixed latest start of the extractor, late      stalls run on the workload: random stalls,
        3 paths, and a long stall leaves a backlog of                 snapshot records cut with a status beat, and   150 cycles in the first unloading period
        overwritten records                                           the stall allowance derived (84 cycles at L =  and two whole periods, with paths, cut
-                                                                     671)                                           flags and record ends checked
+                                                                     671)                                           flags and record ends checked. The
+                                                                                                                    stall starts at one point of the period,
+                                                                                                                    and the 84-cycle bound is not swept
    5   staggered Doppler windows: a path that appears at   medium    all banks sum the same 8 snapshots, then bank  workload run at 671 chips, every Doppler
        snapshot 8 is seen by bank 7 seven times and by               k is unloaded in the k-th of the next 8        record against the model, with a path that
        bank 0 never                                                  periods                                        starts in period 19, mid-set
@@ -54,20 +56,23 @@ control logic. Where no test covers a case, the table says so.
    8   ``ring_rst_n`` falls while a code write is in the   high      reset clears only the request and acknowledge  resets run: each reset at 200 ns, alone and
        ``clk`` synchronizer and a cleared word is                    flops, never held data. Sticky reset-seen      together, and in each cycle of a CTRL
        written, and a 4-cycle ``rst_n`` is missed by the             bits, updates refused while ``clk`` is in      transfer. The RTL runs start from reset
-       ring side                                                     reset, 200 ns minimum length                   only. The gate-level runs of sign-off start
-                                                                                                                    from random states too, and fail from the
-                                                                                                                    all-ones start (open)
+       ring side                                                     reset, 200 ns minimum length                   only. The gate-level runs of sign-off
+                                                                                                                    repeat it from three random starts and
+                                                                                                                    from all ones, on the synthesized and
+                                                                                                                    final netlists, and pass (run 08)
    9   after ``rst_n`` the first unloads send SRAM words   medium    a valid bit per set, set only after 8 clean    resets run: ``rst_n`` in mid-traffic, then
        that were never written                                       snapshots, and invalid unloads tagged          both resets, with the first set's Doppler
                                                                                                                     records not valid
    10  paths at bins 100 and 110 share block 6, and a      medium    the maxima are rebuilt from all values read,   twopaths run, with paths at bins 100 and
        rebuild from the nine written bins drops bin 110              with the written values in place               110
    11  256x48 ``A_DIN`` hold of 1.02 to 1.09 ns at slow    medium    ``A_BM`` tied high, a delay cell at each       hold at both corners in sign-off, met at
-       is not met by the early SRAM clock, and closing it            driven address and data pin (864 cells,        both levels. The hold-area and
-       by skew would pass the 0.8 ns limit                           14,100 um2) counted in the hold-buffer area,   clock-arrival scripts have no passing run
-                                                                     registers' spread within 0.3 ns                on the routed top, where run 06 gives a
-                                                                                                                    register spread of 0.659 ns and SRAM leads
-                                                                                                                    from 0.161 ns
+       is not met by the early SRAM clock, and closing it            driven address and data pin (864 cells,        both levels (run 08). The project's
+       by skew would pass the 0.8 ns limit                           14,100 um2) counted in the hold-buffer area,   clock-arrival check fails on the routed
+                                                                     registers' spread within 0.3 ns                top, with a register spread of 0.531 ns
+                                                                                                                    and SRAM leads from -0.030 to 0.431 ns,
+                                                                                                                    and the hold-area check fails for the top
+                                                                                                                    alone at 3.49%, 1.52% of the whole design
+                                                                                                                    (run 08, open)
    12  256 taps of -128 against weight -1 sum to +32,768   medium    the derotator clamps to plus or minus 127      fullscale run
        and overflow the 16-bit partial sum
    13  without a full-adder cell a partition may reach     medium    ``TAPS`` = 168 after the first synthesis gave  run 01, and the workload run at the longest
@@ -106,9 +111,9 @@ build's ``TAPS`` = 168, where the longest code is 671 chips.
        1,023 cycles are not sustained
    15  bin 671 is never written at L = 671, and bins 650   medium    maxima are rebuilt over bins below L only,     lchange run from 255 to 127 chips and
        to 655 keep old data after L falls from 671 to                and the maxima of blocks wholly above L stay   shorten run from 255 to 94, with the longer
-       650. A rebuild that includes them reports a path              0 (sections 3.5 and 3.6)                       code's bins left above L. The SRAMs are not
-       at a delay that does not exist                                                                               filled at random, since the RTL cannot
-                                                                                                                    start from a random state in the bench
+       650. A rebuild that includes them reports a path              0 (sections 3.5 and 3.6)                       code's bins left above L. The gate-level
+       at a delay that does not exist                                                                               runs of sign-off repeat both with the
+                                                                                                                    SRAMs filled at random, and pass (run 08)
    16  the first pass ends later when the recorder         medium    the new NCO frequency applies at chip 0 of     stalls run: the workload, with the tracking
        stalls. Applied on arrival, the new frequency                 period n + 2 whatever cycle the pass ended in  loop on, against the model under random
        derotates a different number of samples, so the               (section 3.7)                                  stalls. The gaps and wrap runs also run the
@@ -129,9 +134,9 @@ build's ``TAPS`` = 168, where the longest code is 671 chips.
 ========================
 
 The layout of the top level and RTL freeze changed the floorplan, the clock
-tree and the reset release. Each change was reviewed as the plan was, and
-the specification carries its fix. Row 23 is a failing case that is
-still open.
+tree, the reset release and the size. Each change is listed with the
+failing case that called for it, and the specification carries its fix.
+Row 23 is still open.
 
 .. table:: Changes after the plan
 
@@ -144,15 +149,15 @@ still open.
        only vertical layer over the SRAMs, and 1,442 nets            (sections 12.3 and 12.4)
        cross the row within its width, most of them near
        the centre
-   20  the root buffer under the clock pin cannot be       medium    the root buffer stands at the foot of the      runs 03 and 06, with a tap spread of 9 ps
-       placed, because the north margin has no rows or               trunk in channel A at (2,950, 582) um, and     on the extracted wires. The sign-off clocks
-       supply strap over the partition band                          the clock port's own net forms the trunk. The  check passes at the top, and the
-                                                                     trunk lies before the splits and adds nothing  clock-arrival script measures the spread
+   20  the root buffer under the clock pin cannot be       medium    the root buffer stands at the foot of the      runs 03 and 06, and the project's
+       placed, because the north margin has no rows or               trunk in channel A at (2,950, 582) um, and     clock-arrival check on the final layout,
+       supply strap over the partition band                          the clock port's own net forms the trunk. The  with a tap spread of 20 ps. The sign-off
+                                                                     trunk lies before the splits and adds nothing  clocks check passes at the top (run 08)
                                                                      to the tap spread (section 13.1)
    21  one synchronizer flop drives the reset of 12,600    high      the ``clk`` reset is released through a third  resets run, with the first sample taken at
-       flops across the die, and its net cannot reach                stage of twelve equal-depth copies, one for    the third edge. The sign-off recovery check
-       them within one period                                        each unit, one ``clk`` cycle later and within  at the top misses by 0.017 ns at one copy's
-                                                                     the 200 ns minimum. The stages after the       endpoint and is open
+       flops across the die, and its net cannot reach                stage of twelve equal-depth copies, one for    the third edge, and the sign-off recovery
+       them within one period                                        each unit, one ``clk`` cycle later and within  check at the top, +0.410 ns (run 08, after
+                                                                     the 200 ns minimum. The stages after the       -0.017 ns in run 06)
                                                                      first are kit scan flops with the reset on
                                                                      their set, so scan still bypasses them and
                                                                      clock gates form behind them (section 15.1)
@@ -163,11 +168,12 @@ still open.
                                                                      (section 12.4)
    23  setup at the top misses by 1.242 ns at sign-off,    high      none yet. The worst paths reach across the     the sign-off slack check at the top, which
        442 of 22,616 endpoints (1.746 ns and 604 in run              die within one cycle: the extractor's span     fails and is listed among the open items
-       06). The paths run from the extractor's span                  registers and maximum tree to the banks'
+       06). The paths run from the extractor's span                  registers and maximum tree to the banks'       (run 08)
        registers and maximum tree to the snapshot                    address and enable pins, and the banks' read
-       SRAMs' address and enable pins, and from the                  registers into the terms. A register stage
-       banks' read registers into the extractor's terms              on them, or holding the combiner and the
-                                                                     tree at the centre, is the likely fix
+       SRAMs' address and enable pins, and from the                  registers into the terms. Register stages at
+       banks' read registers into the extractor's terms              the snapshot SRAMs' inputs and on the term
+                                                                     paths are planned, and their plan is
+                                                                     reviewed in section 4
    24  abutted SRAMs break the Metal1 and NWell spacing    high      neighbouring SRAMs of a row stand 4.8 um       the sign-off DRC check, with no marker on
        rules (M1.b, NW.b1) along every shared edge:                  apart (section 12.4)                           the routed top (run 08)
        1,218 and 24 markers in the top's first sign-off
@@ -176,4 +182,79 @@ still open.
        without the extracted wires, so the route stage               procedure that aims timing at sign-off, and    (-2.021 ns against -1.242 ns)
        read +0.518 ns where sign-off read -1.746 ns, and             the routed stages time their own extraction
        repair stopped on paths that sign-off failed                  (run 08)
+   26  L falls from 255 to 232 within a Doppler set, and   medium    W and w0 are taken once a set, at q = 0, from  wrap run, with L moved from 255 to 232 at
+       the RTL sized the window of each snapshot from its            that period's L, and each snapshot's window    q = 4 of its second Doppler set, every
+       own L, so that the set's records differed from the            bin i is (w0 + i) mod its own L (sections      Doppler record against the model
+       model from Doppler bin 19 on                                  3.11 and 16)
+   27  the top synthesizes to 49,022 cells against its     medium    none in the design. The plan's size is         the sign-off size check at both levels
+       estimate of 30,000, and the whole design to                   corrected from the synthesized counts, and     (run 08), and the cell tables of section
+       152,134 against 134,000. The extractor alone has              the top is far below the cell count that       12.1, which ``scripts/unit_cells.py``
+       25,587                                                        sign-off takes in one level, so ``TAPS``       writes from the netlists
+                                                                     stays at 168 (section 12.1)
    ==  ==================================================  ========  =============================================  ===========================================
+
+4 Review of the pipeline change
+===============================
+
+The register stages planned for row 23 change the top's pipeline: every
+snapshot SRAM input gets its own register, and the extraction pass grows to
+20 cycles for two blocks and 22 for three. The plan of that change was
+reviewed in the same way as the first plan. Its budgets were recomputed,
+and the stall cases were run in a small cycle model that follows the plan's
+own rules. The findings are listed below. Each fix and covering test stays
+pending until the change lands.
+
+.. table:: Findings of the pipeline review
+
+   ==  ==================================================  ========  =============================================  ===========================================
+   #   Failing case                                        Severity  Fix or reason for none                         Covered by
+   ==  ==================================================  ========  =============================================  ===========================================
+   28  L = 671, window ending at bin 670: the 20-cycle     high      pending. Proposed: derive the allowance from   pending. Proposed: a stall run with the
+       passes on snapshot q = 7 end at cycle 589 of                  the path-list deadline as well, about 46       stall at the end of extraction in period
+       period q = 8. An 80-cycle stall from 588, within              cycles at 671 and 36 at 511 less R + 1, or     q = 8
+       the stated allowance, lets 4 of 21 path beats out             hold the extractor of q = 8 until the path
+       before the extractor of q = 8 starts, and the path            list of q = 7 is sent, or give the path list
+       list is cut. The largest stall that cuts nothing              a second buffer
+       is 46 cycles (18 with the Doppler reader at its
+       bound), 36 at L = 511, against 88 in the current
+       design
+   29  the port holds Doppler beat D1 with ``rec_ready``   medium    pending. Proposed: either state in section     pending
+       low and no snapshot beat is ready, so the skid                3.10 and the interface specification that
+       entry takes D2. Snapshot beat j is ready a cycle              the order across kinds is free while a beat
+       later, and the port sends D1, D2, j where section             waits, and change the model, or let the skid
+       3.10 gives D1, j, D2                                          entry take only the kind that the priority
+                                                                     would still pick
+   30  a CTRL write with ``code_len`` = 94 and a load      medium    pending. Proposed: defer a swap that comes     pending
+       arrives at q = 3. The weights swap at q = 4 or 5              with a ``code_len`` change to the same
+       and L stays 255 until the next q = 0, so periods              q = 0, or apply both in the next period and
+       q = 5 to 15 correlate the new code over the old               mark the set not valid (interface
+       length and are marked clean                                   specification, section 7.4)
+   31  L falls from 671 to 63 at q = 0. The latest start   medium    pending. Proposed: limit the latest start to   pending
+       of snapshot q = 15 is bin 243, beyond the 63 bins             the period in which extraction runs, and end
+       of the next period, so a stall of about 120                   the extraction of snapshot n at the end of
+       cycles leaves the extractor to start on the half              period n + 1 in every case
+       that is being written again
+   32  the new bench case at L = 94 gives 47 snapshot      low       pending. Proposed: S = floor(L / 2) + 1,       pending
+       beats. The rule of section 1 gives 48, the last               48 beats
+       one {32'h0, status}
+   33  the stated reasons for the pass rule and the early  low       pending. Proposed: correct the reasons,        pending
+       end at a decrease do not match the pass schedule.             keep T + 2 as a margin, and use 10 + P x T
+       The last write-back reaches the macro at edge 15
+       (17 for three blocks), and at 255 to 180 all 8
+       passes fit, against the stated 10 + (P + 1) x T
+   34  the third term of the Doppler reader's bound also   low       pending. Proposed: list these lengths in       pending
+       binds at L = 128, 159, 160, 191, 192, 200, 223 and            section 8.2 and run one of them in the bench
+       224, not only at three-block lengths and 127
+   ==  ==================================================  ========  =============================================  ===========================================
+
+The review found these sound: the 13-cycle bin latency, passes of 20 and 22
+cycles (21 at L = 657) within the 29-cycle limit, read after write between
+passes, the latest start and the extraction table at every L from 63 to
+671, the Doppler reader's bound and the unload of bank 0, the output beat
+budget with the skid buffer, the Doppler stall table, the port protocol of
+the skid buffer, the arbitration of the halves, and the rule for an L
+change within a set. It left open whether the Doppler reader's look-ahead
+counts the new tag stage, what starts the unload of bank 0 when the last
+accumulation write is at address 0, and whether the path from the span
+registers to the SRAM enable meets timing with the new register, for which
+the plan gives no figure.

@@ -95,8 +95,9 @@ proc expect_side {pattern side} {
         incr count
         if {[pin_side $name] ne $side} { lappend wrong "$name:[pin_side $name]" }
     }
-    result [expr {$count > 0 && ![llength $wrong]}] "pins $pattern" \
-        "$count on the $side edge expected[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 4]" : ""}]"
+    set detail "$count on the $side edge expected"
+    if {[llength $wrong]} { append detail ", wrong: [lrange $wrong 0 4]" }
+    result [expr {$count > 0 && ![llength $wrong]}] "pins $pattern" $detail
 }
 
 if {$level eq "corr"} {
@@ -104,9 +105,12 @@ if {$level eq "corr"} {
     expect_side {dl_out*} east
     foreach pattern {clk rst_n dl_en psum_* cfg_* scan_*} { expect_side $pattern south }
 
+    # Each delay-line bit enters and leaves at the same height
     set offset 0.0
     for {set bit 0} {$bit < 16} {incr bit} {
-        set offset [expr {max($offset, abs([lindex [pin_centre "dl_in\[$bit\]"] 1] - [lindex [pin_centre "dl_out\[$bit\]"] 1]))}]
+        set in_y  [lindex [pin_centre "dl_in\[$bit\]"] 1]
+        set out_y [lindex [pin_centre "dl_out\[$bit\]"] 1]
+        set offset [expr {max($offset, abs($in_y - $out_y))}]
     }
     result [expr {$offset < 0.01}] "delay-line pin heights" [format "largest offset %.3f um" $offset]
 
@@ -183,8 +187,9 @@ foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_dfrbpq?_} $name]} { lappend plain [$inst getName] }
     if {[string match sg13g2_sdfrbp* $name]} { incr scan_flops }
 }
-result [expr {![llength $plain] && $scan_flops > 0}] "every flop a scan flop" \
-    "$scan_flops scan flops, [llength $plain] plain[expr {[llength $plain] ? ": [lrange $plain 0 2]" : ""}]"
+set detail "$scan_flops scan flops, [llength $plain] plain"
+if {[llength $plain]} { append detail ": [lrange $plain 0 2]" }
+result [expr {![llength $plain] && $scan_flops > 0}] "every flop a scan flop" $detail
 
 # Loads of a net through buffers and inverter pairs: scan data pins and
 # scan outputs
@@ -238,7 +243,10 @@ foreach chain $expected {
         incr length
         set net [[$inst findITerm Q] getNet]
     }
-    set ok [expr {$end eq "scan_out\[$chain\]" && $length > 0 && ![regexp {(^|[./])meta([$\[]|$)} $last]}]
+    # A synchronizer's first stage (meta) must feed its second stage alone,
+    # so a chain may not end on it.
+    set ends_on_meta [regexp {(^|[./])meta([$\[]|$)} $last]
+    set ok [expr {$end eq "scan_out\[$chain\]" && $length > 0 && !$ends_on_meta}]
     if {$ok} { incr chain_count }
     result $ok "scan chain $chain" "$length flops, ends at $end"
 }
@@ -274,8 +282,9 @@ foreach inst [$block getInsts] {
     incr gates
     if {[port_behind [[$inst findITerm SCE] getNet]] ne "scan_mode"} { lappend loose [$inst getName] }
 }
-result [expr {$gates > 0 && ![llength $loose]}] "clock gate test pins" \
-    "$gates gates, [llength $loose] not on scan_mode[expr {[llength $loose] ? ": [lrange $loose 0 2]" : ""}]"
+set detail "$gates gates, [llength $loose] not on scan_mode"
+if {[llength $loose]} { append detail ": [lrange $loose 0 2]" }
+result [expr {$gates > 0 && ![llength $loose]}] "clock gate test pins" $detail
 
 # ----------------------------------------------------------------------------
 # Routing layers

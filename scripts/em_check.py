@@ -10,6 +10,8 @@ import re
 import sys
 from collections import defaultdict
 
+# Grid of the wire index, and the distance within which a via is taken as
+# the one that a current segment crosses
 BUCKET_UM = 50.0
 VIA_REACH_UM = 3.0
 
@@ -160,8 +162,10 @@ def main():
         in_pins = defaultdict(int)
         unread = 0
         for row in rows[1:]:
+            # Each row: lower layer, x, y, upper layer, x, y, current in A
             try:
-                lower, x0, y0, upper, x1, y1, amperes = row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]), float(row[6])
+                lower, upper = row[0], row[3]
+                x0, y0, x1, y1, amperes = (float(row[index]) for index in (1, 2, 4, 5, 6))
             except (IndexError, ValueError):
                 unread += 1
                 continue
@@ -176,12 +180,12 @@ def main():
                 # that no such shape holds lie in the pins of cells and
                 # macros, whose metal is the library's, and are counted apart.
                 start, end = (x0, y0), (x1, y1)
-                across = 3 if y0 == y1 else 2
+                horizontal = y0 == y1
                 width = 0.0
                 bucket = (int(x0 // BUCKET_UM), int(y0 // BUCKET_UM))
                 for box in index.get(lower, {}).get(bucket, []):
                     if inside(start, box) and inside(end, box):
-                        size = box[3] - box[1] if across == 3 else box[2] - box[0]
+                        size = box[3] - box[1] if horizontal else box[2] - box[0]
                         width = max(width, size)
                 if width == 0.0:
                     in_pins[lower] += 1

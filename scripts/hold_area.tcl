@@ -6,7 +6,7 @@ set level       $::env(CHECK_LEVEL)
 set database    $::env(CHECK_DEF)
 set hold_list   $::env(CHECK_HOLD_LIST)
 set result_file $::env(CHECK_RESULT)
-set limit_pct   2.0
+set limit_percent   2.0
 source flow/${level}_config.tcl
 
 set failures 0
@@ -99,9 +99,9 @@ if {$cells == 0} {
     exit 1
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-result [expr {$share < $limit_pct}] "hold area $level" \
+result [expr {$share < $limit_percent}] "hold area $level" \
     [format "%.0f um2 in %d cells of %.0f um2, %.2f%% (limit %.1f%%), %d SRAM delay cells off the list, %s" \
-        $hold_area [dict size $hold] $cell_area $share $limit_pct $sram_delay $list_note]
+        $hold_area [dict size $hold] $cell_area $share $limit_percent $sram_delay $list_note]
 
 set channel [open $result_file w]
 puts $channel [list $level $hold_area $cell_area [dict size $hold]]
@@ -127,9 +127,9 @@ if {$level eq "top"} {
         set total_hold [expr {$hold_area + $instances * $partition_hold}]
         set total_area [expr {$cell_area + $instances * $partition_area}]
         set share [expr {100.0 * $total_hold / $total_area}]
-        result [expr {$partition_level eq "corr" && $instances == 4 && $share < $limit_pct}] "hold area design" \
+        result [expr {$partition_level eq "corr" && $instances == 4 && $share < $limit_percent}] "hold area design" \
             [format "%.0f um2 of %.0f um2, %.2f%% (limit %.1f%%), %d partitions counted" \
-                $total_hold $total_area $share $limit_pct $instances]
+                $total_hold $total_area $share $limit_percent $instances]
     }
 }
 

@@ -1,0 +1,78 @@
+# ============================================================================
+# bench.mk : testbench runs from random start states
+# ============================================================================
+
+.PHONY: ci-bench bench-random test-bench-random
+
+BENCH_OUT     := $(BUILD)/bench
+BENCH_THREADS ?= 1
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# Every flop and SRAM word of csr_top starts from a random value, drawn from
+# the number that ends the run's name. The Doppler order checker is bound
+# into the RTL in each run.
+BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17
+
+bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
+bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
+bench_args_resets_ring_13 := +test=resets +case=len63 +ring_ns=40 +seed=13 +first_reset=ring
+bench_args_workload_14    := +case=workload +figures +ring_ns=40
+bench_args_wrap_16        := +case=wrap +ring_ns=7
+bench_args_len200_17      := +case=len200 +ring_ns=7
+bench_args_order_bad_15   := +case=len63 +ring_ns=7
+
+bench_seed = $(lastword $(subst _, ,$(1)))
+
+# File list with the sed expression $(1) applied to the RTL names
+define bench_files
+{ echo +incdir+rtl; echo $(CELL_MODELS)/sg13g2_udp.v; echo $(CELL_MODELS)/sg13g2_stdcell.v; \
+  echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+  for kind in 256x16 256x32 256x48; do echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${kind}_c2_bm_bist.v; done; \
+  for file in $(call design_files,csr_top); do echo $$file; done | sed $(1); \
+  echo tb/csr_tb.sv; echo tb/csr_dop_order.sv; } > $(2)
+endef
+
+# Run $(1) on file list $(2) into log $(3). It passes when the simulator
+# exits 0, the bench ends with BENCH PASS and the order checker saw at
+# least one bank 0 unload and no violation.
+define bench_run
+[ -n "$(bench_args_$(1))" ] || { echo "FAIL  bench $(1): no such run"; exit 1; }; \
+$(SIM_RUN) -nospecify --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --top csr_tb -f $(2) \
+    --seed $(call bench_seed,$(1)) --two-state=random:$(call bench_seed,$(1)) --two-state-module csr_top \
+    $(bench_args_$(1)) > $(3) 2>&1; code=$$?; \
+verdict=pass; \
+[ $$code -eq 0 ] || verdict="exit $$code"; \
+grep -q '^BENCH FAIL' $(3) && verdict="BENCH FAIL"; \
+grep -q '^BENCH PASS$$' $(3) || [ "$$verdict" != pass ] || verdict="no BENCH PASS"; \
+grep -Eq '^DOPPLER ORDER [1-9][0-9]* bank 0 unloads checked, 0 violations$$' $(3) \
+    || [ "$$verdict" != pass ] || verdict="order checker: $$(grep '^DOPPLER ORDER' $(3) || echo no result)"
+endef
+
+$(BENCH_OUT)/files.f: FORCE
+	@mkdir -p $(BENCH_OUT)
+	@$(call bench_files,'',$@)
+
+bench-random: $(addprefix bench-random-,$(BENCH_RANDOM))
+
+bench-random-%: $(BENCH_OUT)/files.f
+	@$(call bench_run,$*,$<,$(BENCH_OUT)/$*.log); \
+	if [ "$$verdict" = pass ]; then echo "PASS  bench $*"; \
+	else echo "FAIL  bench $*: $$verdict ($(BENCH_OUT)/$*.log)"; grep -m 5 '^ERROR' $(BENCH_OUT)/$*.log; exit 1; fi
+
+# The bad input starts the unload of bank 0 without waiting for the last
+# accumulation write, in a copy of the Doppler control.
+test-bench-random:
+	@mkdir -p $(BENCH_OUT)/bad
+	sed "s/(unload_bank != 3'd0 || accum_idle)/1'b1/" rtl/csr_doppler_ctrl.v > $(BENCH_OUT)/bad/csr_doppler_ctrl.v
+	! cmp -s rtl/csr_doppler_ctrl.v $(BENCH_OUT)/bad/csr_doppler_ctrl.v
+	@$(call bench_files,'s#^rtl/csr_doppler_ctrl.v$$#$(BENCH_OUT)/bad/csr_doppler_ctrl.v#',$(BENCH_OUT)/bad/files.f)
+	grep -q '^$(BENCH_OUT)/bad/csr_doppler_ctrl.v$$' $(BENCH_OUT)/bad/files.f
+	@$(call bench_run,order_bad_15,$(BENCH_OUT)/bad/files.f,$(BENCH_OUT)/bad/order_bad_15.log); \
+	if [ "$$verdict" = pass ]; then echo "test-bench-random: the runs passed an early unload of bank 0"; exit 1; fi; \
+	echo "bad input failed as it must: $$verdict"; \
+	grep -m 1 'Doppler bank 0 unload starts' $(BENCH_OUT)/bad/order_bad_15.log
+
+ci-bench:
+	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random

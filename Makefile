@@ -140,6 +140,7 @@ include scripts/handoff.mk
 CORR_LAST := $(CORR)/6_final.v
 TOP_LAST  := $(TOP)/6_final.v
 include tools/equiv.mk
+include tools/bench.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan checks
@@ -177,11 +178,11 @@ CI_FUNCTION_JOBS := 6
 
 .PHONY: ci ci-cases ci-function ci-flow ci-early ci-checks ci-gate test-ci-gate
 
-# The function checks need no layout, so they run beside the flow, each on
-# its own share of the cores.
+# The function checks and the runs from random start states need no layout,
+# so they run beside the flow, each on its own share of the cores.
 ci:
 	$(MAKE) ci-cases
-	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-function ci-bench ci-flow
 	$(MAKE) ci-gate ci-early ci-checks ci-equiv
 
 # The committed cases must be what the model writes today. The grid of the

@@ -64,7 +64,7 @@ $(CORR)/1_synth.sha: FORCE
 $(CORR)/1_synth.v: $(CORR)/1_synth.sha
 	@mkdir -p $(CORR)/logs
 	$(CORR_SYNTH) $(SYNTH_RUN) > $(CORR)/logs/1_synth.log 2>&1 || { tail -20 $(CORR)/logs/1_synth.log; exit 1; }
-	@grep -E "FLOW-040|cells" $(CORR)/logs/1_synth.log | tail -3
+	@grep -E "cells" $(CORR)/logs/1_synth.log | tail -3
 
 $(CORR)/2_floorplan.sha: $(CORR)/1_synth.v FORCE
 	$(call stamp,$< flow/setup.tcl flow/corr_config.tcl flow/corr_floorplan.tcl $(CORR_SDC),$(CORR_FLOW))

@@ -11,7 +11,7 @@ Cause
 
 The route stage of run 06 reported +0.518 ns of setup slack, and sign-off
 found -1.746 ns on the same layout. The layout tool's extraction hands its
-result to the timer only when asked to (``-for_timing``), so the routed
+result to the timer only when asked to (tools/README.rst), so the routed
 stage reports had been timed without the extracted wires. The estimates of
 the earlier stages left out sign-off's coupling and its derates as well.
 Repair therefore stopped on paths that sign-off then failed. One example is
@@ -61,10 +61,9 @@ The current RTL went through the committed flow. Its global route read
 only vertical layer over the SRAM rows. The final stage's four rounds of
 routed repair cleared them, the last round was undone for a new violation,
 and two nets were left over the antenna ratio. Sign-off failed them, so
-the final stage now puts diodes on such nets and routes them in place::
-
-   [INFO RCX-0912] Round 5 undone: it brought violations, or lost a check that was met
-   [INFO ANT-9402] 5 diodes wait for detailed_route to join them.
+the final stage now puts diodes on such nets and routes them in place. Its
+log then reported the fifth repair round undone and five diodes waiting for
+the router to join them.
 
 .. table:: Routed top, stage reports (slow corner, timed as sign-off reads it)
 

@@ -125,9 +125,9 @@ build's ``TAPS`` = 168, where the longest code is 671 chips.
        whenever L mod 16 is 1 to 7
    18  with the window ending at bin 670, the eighth       medium    bank 0 is unloaded only after the eighth       workload and len63 runs, with the window
        snapshot is still being added to bank 0 for up to             snapshot's last accumulation write (section    ending at bin L - 1 and every Doppler
-       202 cycles of the first unloading period. An                  3.8)                                           record against the model. No bench
-       unload that overtakes it sends and clears the                                                                assertion checks the order itself
-       upper bins early and leaves late sums in the bank
+       202 cycles of the first unloading period. An                  3.8)                                           record against the model; the order
+       unload that overtakes it sends and clears the                                                                checker of the random-start runs
+       upper bins early and leaves late sums in the bank                                                            (``make ci-bench``)
    ==  ==================================================  ========  =============================================  ===========================================
 
 3 Changes after the plan

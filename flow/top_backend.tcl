@@ -18,15 +18,26 @@ set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size      8
 set cts_cluster_diameter  60.0
 
-# Gated branches moved when this far from their quarter, in ns, to a net
-# within this reach, in um
-set gate_move_least       0.10
-set gate_move_reach       150.0
+# The placement estimate reads the top's subtrees about 0.2 ns faster than
+# the routed and extracted wires of the same layout, while the partition's
+# insertion comes from its routed views. The quarters aim that much below
+# the partition's insertion, so that both sets of registers meet.
+set subtree_shortfall     0.20
 
-# SRAM clock lead over the registers' mean, in ns
+# Gated branches moved when this far from their quarter, in ns, to one of
+# the nearest nets within this reach, in um
+set gate_move_least       0.06
+set gate_move_reach       150.0
+set gate_move_tries       60
+
+# SRAM clock lead over the registers' mean, in ns, on a chain of its own
+# in each quarter. The lead aims below the middle of the window of 0.3 to
+# 0.5 ns, because the routed wires add about 0.05 ns more to the registers'
+# subtrees than to the SRAM branches.
 set sram_clock_cell       sg13g2_buf_4
-set sram_clock_lead       0.40
-set sram_clock_tries      60
+set sram_clock_lead       0.35
+set sram_lead_tolerance   0.04
+set sram_chain_stages     14
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -136,9 +147,14 @@ proc pin_latency {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
-# Internal clock insertion of the partition from its timing view, at the
-# sharpest input slew of its table
-proc partition_insertion {liberty} {
+# Slowest slew at a pin over the corners
+proc pin_slew {pin} {
+    get_property [get_pins $pin] slew_max
+}
+
+# Internal clock insertion of the partition from its timing view, at a
+# slew at its clk pin, by linear interpolation in the table
+proc partition_insertion {liberty {slew 0.0}} {
     set channel [open $liberty]
     set text [read $channel]
     close $channel
@@ -146,10 +162,22 @@ proc partition_insertion {liberty} {
     if {$at < 0} { error "no clk pin in $liberty" }
     set at [string first max_clock_tree_path $text $at]
     if {$at < 0} { return 0.0 }
-    if {![regexp -start $at {values\("([-0-9.eE]+)[,"]} $text -> value]} {
-        error "no max_clock_tree_path value in $liberty"
+    if {![regexp -start $at {cell_rise\((\w+)\)[^v]*values\("([^"]+)"} $text -> template values]} {
+        error "no max_clock_tree_path values in $liberty"
     }
-    return $value
+    set values [split $values ,]
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template]
+    if {![regexp $pattern $text -> index]} { error "no template $template in $liberty" }
+    set index [split $index ,]
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last} {incr i} {
+        if {$slew <= [lindex $index [expr {$i + 1}]]} break
+    }
+    set i [expr {min($i, $last - 1)}]
+    lassign [lrange $index $i [expr {$i + 1}]] low high
+    lassign [lrange $values $i [expr {$i + 1}]] low_value high_value
+    set share [expr {max(0.0, min(1.0, ($slew - $low) / double($high - $low)))}]
+    expr {$low_value + $share * ($high_value - $low_value)}
 }
 
 proc instance_names {} {
@@ -299,8 +327,9 @@ proc stage_report {stage {extra {}}} {
 # Clock figures
 # ----------------------------------------------------------------------------
 # Arrivals at the partitions' clock pins (the taps' spread), the top's own
-# registers, the SRAM clock pins, and the partitions' registers as pin
-# arrival plus the insertion that their timing view states.
+# flops, the SRAM clock pins, and the partitions' registers as pin arrival
+# plus the insertion that their timing view states at the pin's slew. Clock
+# gates are stages of the tree, not registers, and are left out.
 proc report_clock_figures {file views} {
     set partition_pins [lmap inst [partitions] { format %s/clk [$inst getName] }]
     set sram_pins      [lmap inst [srams] { format %s/A_CLK [$inst getName] }]
@@ -308,10 +337,14 @@ proc report_clock_figures {file views} {
 
     set channel [open $file w]
     foreach corner {slow fast} {
-        set insertion [partition_insertion [dict get $views $corner]]
+        set slew [tcl::mathfunc::max {*}[lmap pin $partition_pins { pin_slew $pin }]]
+        set insertion [partition_insertion [dict get $views $corner] $slew]
         puts $channel [format "%-6s partition_insertion_ns %.3f" $corner $insertion]
         set taps [lmap pin $partition_pins { pin_latency $pin $corner }]
-        set registers [dict values [dict get $sinks $corner]]
+        set registers {}
+        dict for {pin latency} [dict get $sinks $corner] {
+            if {[string match sg13g2_sdf* [get_property [$pin instance] ref_name]]} { lappend registers $latency }
+        }
         set memories  [lmap pin $sram_pins { pin_latency $pin $corner }]
         set inner     [lmap value $taps { expr {$value + $insertion} }]
         set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]

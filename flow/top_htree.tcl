@@ -193,15 +193,14 @@ foreach pair $partition_clock_pins {
 }
 
 set ::clock_tree_built 1
-set insertion [partition_insertion [dict get $block_views slow]]
+estimate_parasitics -placement
+set partition_slew [tcl::mathfunc::max {*}[lmap inst $corr { pin_slew [$inst getName]/clk }]]
+set insertion [partition_insertion [dict get $block_views slow] $partition_slew]
+set target [expr {$insertion - $subtree_shortfall}]
 
 # ----------------------------------------------------------------------------
-# Gated branches
+# Arrivals below the taps
 # ----------------------------------------------------------------------------
-# Where a gated branch still arrives apart from the rest of its quarter,
-# the gate's clock pin moves to a nearby net of its subtree that makes up
-# the difference. Small differences are left, since every move lengthens a
-# clock net.
 proc register_latencies {} {
     set found [dict create]
     dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
@@ -253,12 +252,12 @@ proc net_latency {net} {
     dict get $latency_of $name
 }
 
-# The net below a tap whose arrival plus an offset comes nearest a target,
-# among those near a point with room for one more load
-proc nearest_arrival {tap_net x y target offset tries {reach 1e12}} {
+# The net below a tap whose arrival comes nearest a target, among those
+# near a point with room for one more load and not yet taken
+proc nearest_arrival {tap_net x y target tries reach taken} {
     set candidates {}
     foreach net [clock_nets_below $tap_net] {
-        if {[llength [$net getITerms]] - 1 >= 8} continue
+        if {[llength [$net getITerms]] - 1 >= 8 || [$net getName] in $taken} continue
         set box [[[net_driver $net] getInst] getBBox]
         set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
         if {$distance > $reach} continue
@@ -267,7 +266,7 @@ proc nearest_arrival {tap_net x y target offset tries {reach 1e12}} {
     set best {}
     foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tries - 1}]] {
         set net [lindex $candidate 1]
-        set error [expr {abs([net_latency $net] + $offset - $target)}]
+        set error [expr {abs([net_latency $net] - $target)}]
         if {$best eq {} || $error < [lindex $best 0]} { set best [list $error $net] }
     }
     return [lindex $best 1]
@@ -287,35 +286,6 @@ proc remove_unloaded {net} {
     }
 }
 
-estimate_parasitics -placement
-set latencies [register_latencies]
-foreach tap_net $tap_nets {
-    set quarter [tree_registers $tap_net]
-    foreach gate [instances_of sg13g2_slgcp_1] {
-        set clock_pin [$gate findITerm CLK]
-        if {[lsearch -exact [clock_nets_below $tap_net] [$clock_pin getNet]] < 0} continue
-        set gated [tree_registers [[$gate findITerm GCLK] getNet]]
-        set others [lmap pin $quarter { if {$pin in $gated} continue; set pin }]
-        set late [expr {[mean_of $latencies $gated] - [mean_of $latencies $others]}]
-        if {abs($late) < $gate_move_least} continue
-        set old_net [$clock_pin getNet]
-        set box [$gate getBBox]
-        set net [nearest_arrival $tap_net [$box xCenter] [$box yCenter] [expr {[net_latency $old_net] - $late}] 0.0 \
-                     $sram_clock_tries [dbu $gate_move_reach]]
-        if {$net eq "" || $net eq $old_net} continue
-        $clock_pin disconnect
-        $clock_pin connect $net
-        remove_unloaded $old_net
-        puts [format "gate %s moves %.3f ns up to %s" [$gate getName] $late [$net getName]]
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Quarters against the partitions
-# ----------------------------------------------------------------------------
-# Every quarter's registers are brought to the same delay after their tap,
-# at least the partition's insertion, by a chain of buffers between the tap
-# and the root of its subtree.
 proc quarter_delays {} {
     global taps tap_nets
     estimate_parasitics -placement
@@ -325,20 +295,89 @@ proc quarter_delays {} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# Where a gated branch still arrives apart from the rest of its quarter,
+# the gate's clock pin moves to a nearby net of its subtree that makes up
+# the difference. A net takes at most one moved gate, and a move that does
+# not bring its branch nearer is undone, because the new wire can make the
+# branch later still.
+proc gate_offsets {latencies} {
+    global tap_nets
+    set found {}
+    foreach tap_net $tap_nets {
+        set nets [clock_nets_below $tap_net]
+        set quarter_mean [mean_of $latencies [tree_registers $tap_net]]
+        foreach gate [instances_of sg13g2_slgcp_1] {
+            set clock_net [[$gate findITerm CLK] getNet]
+            if {$clock_net eq "NULL" || [lsearch -exact $nets $clock_net] < 0} continue
+            set gated [tree_registers [[$gate findITerm GCLK] getNet]]
+            if {![llength $gated]} continue
+            lappend found [list $gate $tap_net [expr {[mean_of $latencies $gated] - $quarter_mean}]]
+        }
+    }
+    return $found
+}
+
+set moves {}
+set taken {}
+foreach entry [gate_offsets [register_latencies]] {
+    lassign $entry gate tap_net late
+    if {abs($late) < $gate_move_least} continue
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set box [$gate getBBox]
+    set net [nearest_arrival $tap_net [$box xCenter] [$box yCenter] [expr {[net_latency $old_net] - $late}] \
+                 $gate_move_tries [dbu $gate_move_reach] $taken]
+    if {$net eq "" || $net eq $old_net} continue
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lappend taken [$net getName]
+    lappend moves [list $gate $old_net $late]
+}
+
+estimate_parasitics -placement
+set offsets [dict create]
+foreach entry [gate_offsets [register_latencies]] {
+    dict set offsets [[lindex $entry 0] getName] [lindex $entry 2]
+}
+foreach move $moves {
+    lassign $move gate old_net late
+    set now [dict get $offsets [$gate getName]]
+    if {abs($now) < abs($late) - 0.02} {
+        puts [format "gate %s moved, %+.3f ns from its quarter, now %+.3f" [$gate getName] $late $now]
+        remove_unloaded $old_net
+        continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $old_net
+    puts [format "gate %s left, %+.3f ns from its quarter, %+.3f moved" [$gate getName] $late $now]
+}
+
+# ----------------------------------------------------------------------------
+# Quarters against the partitions
+# ----------------------------------------------------------------------------
+# Every quarter's registers are brought to the same delay after their tap by
+# a chain of buffers between the tap and the root of its subtree. The delay
+# is the partition's insertion at the slew of its clk pin, less what the
+# estimate leaves out of the top's subtrees.
 set latency_of [dict create]
 set quarter_delay [quarter_delays]
 set unpadded $quarter_delay
-set target [tcl::mathfunc::max $insertion {*}$quarter_delay]
-puts [format "quarters %s ns after their taps, target %.3f ns" [join [lmap value $quarter_delay { format %.3f $value }] " "] $target]
+puts [format "quarters %s ns after their taps, partition insertion %.3f ns at %.3f ns slew, target %.3f ns" \
+          [join [lmap value $quarter_delay { format %.3f $value }] " "] $insertion $partition_slew $target]
 
 # The chain grows in rounds, each measured, since a stage's delay depends
 # on the load that it ends up driving.
 set chain_step 0.10
 set stages {0 0 0 0}
+set chains {{} {} {} {}}
 for {set round 0} {$round < 3} {incr round} {
     set grown 0
     foreach tap $taps tap_net $tap_nets delay $quarter_delay index {0 1 2 3} {
-        set more [expr {int(floor(($target - $delay) / $chain_step + 0.3))}]
+        set more [expr {int(floor(($target - $delay) / $chain_step + 0.2))}]
         if {$more <= 0} continue
         set loads {}
         foreach iterm [$tap_net getITerms] {
@@ -349,31 +388,77 @@ for {set round 0} {$round < 3} {incr round} {
         set box [$tap getBBox]
         for {set stage 0} {$stage < $more} {incr stage} {
             set number [lindex $stages $index]
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
+            set stage_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
                 -location [list [um [$box xCenter]] [expr {[um [$box yMin]] - 4.0 * ($number + 1)}]] \
-                -buffer_name clk_delay${index}_$number -net_name clk_delay${index}_${number}_net
+                -buffer_name clk_delay${index}_$number -net_name clk_delay${index}_${number}_net]
+            lset chains $index [concat [lindex $chains $index] [list [get_full_name $stage_inst]]]
             lset stages $index [expr {$number + 1}]
         }
         incr grown
     }
     if {!$grown} break
+    detailed_placement
     set quarter_delay [quarter_delays]
     puts [format "round %d: quarters %s ns after their taps, stages %s" $round \
               [join [lmap value $quarter_delay { format %.3f $value }] " "] $stages]
 }
 
+# What is left of a step is taken up by a weaker cell in the first stage of
+# each chain, which drives only the next stage.
+set trim_delays [dict create sg13g2_buf_8 $quarter_delay]
+foreach master {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+    foreach chain $chains {
+        if {[llength $chain]} { replace_cell [lindex $chain 0] $master }
+    }
+    detailed_placement
+    dict set trim_delays $master [quarter_delays]
+}
+set trim_masters {}
+foreach chain $chains index {0 1 2 3} {
+    set best sg13g2_buf_8
+    dict for {master delays} $trim_delays {
+        set error [expr {abs([lindex $delays $index] - $target)}]
+        if {$error < abs([lindex [dict get $trim_delays $best] $index] - $target)} { set best $master }
+    }
+    lappend trim_masters $best
+    if {[llength $chain]} { replace_cell [lindex $chain 0] $best }
+}
+detailed_placement
+set quarter_delay [quarter_delays]
+puts [format "trimmed: quarters %s ns after their taps, first stages %s" \
+          [join [lmap value $quarter_delay { format %.3f $value }] " "] $trim_masters]
+
 # ----------------------------------------------------------------------------
 # SRAM clock branches
 # ----------------------------------------------------------------------------
-# Each SRAM takes a buffer beside its clock pin, driven from a net of the
-# subtree of the tap nearest in x. The net is chosen so that the pin arrives
-# the planned lead ahead of the registers' mean.
+# Each quarter's SRAMs take their clock from a chain of their own on the tap
+# net, so that no long branch loads the registers' subtree. Each SRAM has a
+# driver beside the chain, tapped at the stage that brings its clock pin the
+# planned lead ahead of the registers' mean, and a buffer beside its pin.
+# The stage is corrected in rounds from the measured arrival, and the
+# driver's size takes up what is left of a stage.
 estimate_parasitics -placement
-set latency_of [dict create]
-set register_mean [mean_clock_arrival clk slow]
-puts [format "registers' mean %.3f ns, partition insertion %.3f ns" $register_mean $insertion]
+set register_mean [mean_of [register_latencies] [concat {*}[lmap net $tap_nets { tree_registers $net }]]]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
+puts [format "registers' mean %.3f ns, SRAM clock target %.3f ns" $register_mean $sram_target]
 
-set branch_delay 0.15
+set sram_chains {}
+foreach tap $taps tap_net $tap_nets index {0 1 2 3} {
+    set box [$tap getBBox]
+    set input $tap_net
+    set chain {}
+    for {set stage 0} {$stage < $sram_chain_stages} {incr stage} {
+        set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_sram${index}_$stage]
+        $inst setLocation [expr {[$box xCenter] + [dbu 12.0]}] [expr {[$box yMin] - [dbu [expr {4.0 * ($stage + 1)}]]}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $input
+        set input [clock_net clk_sram${index}_${stage}_net]
+        [$inst findITerm X] connect $input
+        lappend chain $input
+    }
+    lappend sram_chains $chain
+}
+
 set branches {}
 foreach iterm $sram_clock_pins {
     set sram [$iterm getInst]
@@ -384,8 +469,6 @@ foreach iterm $sram_clock_pins {
     foreach candidate $tap_x index {0 1 2 3} {
         if {abs($candidate - $pin_x) < abs([lindex $tap_x $nearest] - $pin_x)} { set nearest $index }
     }
-    set net [nearest_arrival [lindex $tap_nets $nearest] $pin_x $pin_y \
-                 [expr {$register_mean - $sram_clock_lead}] $branch_delay $sram_clock_tries]
 
     set name [regsub -all {[^A-Za-z0-9]+} "[$sram getName]_clk" _]
     set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_cell] ${name}_buf]
@@ -394,14 +477,117 @@ foreach iterm $sram_clock_pins {
     set branch [clock_net $name]
     [$buffer findITerm X] connect $branch
     $iterm connect $branch
-    [$buffer findITerm A] connect $net
-    lappend branches $buffer
+
+    set tap_box [[lindex $taps $nearest] getBBox]
+    set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${name}_drive]
+    $driver setLocation [expr {[$tap_box xCenter] + [dbu 24.0]}] [expr {[$tap_box yMin] - [dbu 8.0]}]
+    $driver setPlacementStatus PLACED
+    set feed [clock_net ${name}_feed]
+    [$driver findITerm X] connect $feed
+    [$buffer findITerm A] connect $feed
+    set stage [expr {$sram_chain_stages / 2}]
+    [$driver findITerm A] connect [lindex $sram_chains $nearest $stage]
+    lappend branches [list $iterm $buffer $driver $nearest $stage]
 }
+global_connect
+
+# A branch more than a little over half a stage off moves by one stage.
+# A smaller miss changes the buffer at the pin by one size, and once that
+# has no size left, the driver, whose sizes lie about a stage apart. The
+# changes of one branch shift the others a little, so each branch ends in
+# the state that measured best.
+proc sram_leads {} {
+    global branches sram_target sram_clock_lead
+    detailed_placement
+    estimate_parasitics -placement
+    lmap entry $branches {
+        set iterm [lindex $entry 0]
+        expr {$sram_clock_lead + $sram_target - [pin_latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow]}
+    }
+}
+
+proc set_branch {buffer driver quarter stage buffer_master driver_master} {
+    global sram_chains
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [lindex $sram_chains $quarter $stage]
+    if {[[$buffer getMaster] getName] ne $buffer_master} { replace_cell [$buffer getName] $buffer_master }
+    if {[[$driver getMaster] getName] ne $driver_master} { replace_cell [$driver getName] $driver_master }
+}
+
+# One size faster (a negative direction) or slower, or empty at the end
+proc next_size {sizes master direction} {
+    set at [expr {[lsearch -exact $sizes $master] + $direction}]
+    if {$at < 0 || $at >= [llength $sizes]} { return "" }
+    lindex $sizes $at
+}
+
+set driver_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set buffer_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set steps [lmap index {0 1 2 3} {
+    expr {([pin_latency clk_sram${index}_[expr {$sram_chain_stages - 1}]/X slow] -
+           [pin_latency clk_sram${index}_0/X slow]) / ($sram_chain_stages - 1)}
+}]
+set best [dict create]
+for {set round 0} {$round < 8} {incr round} {
+    set leads [sram_leads]
+    set misses 0
+    set updated {}
+    foreach entry $branches lead $leads {
+        lassign $entry iterm buffer driver quarter stage
+        set late [expr {$sram_clock_lead - $lead}]
+        set buffer_master [[$buffer getMaster] getName]
+        set driver_master [[$driver getMaster] getName]
+        set name [$driver getName]
+        if {![dict exists $best $name] || abs($late) < [lindex [dict get $best $name] 0]} {
+            dict set best $name [list [expr {abs($late)}] $stage $buffer_master $driver_master]
+        }
+        if {abs($late) > $sram_lead_tolerance} {
+            incr misses
+            set direction [expr {$late > 0 ? -1 : 1}]
+            if {abs($late) >= 0.6 * [lindex $steps $quarter]} {
+                set stage [expr {max(0, min($sram_chain_stages - 1, $stage + $direction))}]
+            } elseif {[next_size $buffer_masters $buffer_master $direction] ne ""} {
+                set buffer_master [next_size $buffer_masters $buffer_master $direction]
+            } elseif {[next_size $driver_masters $driver_master $direction] ne ""} {
+                set buffer_master $sram_clock_cell
+                set driver_master [next_size $driver_masters $driver_master $direction]
+            }
+            set_branch $buffer $driver $quarter $stage $buffer_master $driver_master
+        }
+        lappend updated [list $iterm $buffer $driver $quarter $stage]
+    }
+    set branches $updated
+    puts [format "round %d: SRAM leads %.3f to %.3f ns, %d off by more than %.3f ns" $round \
+              [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $misses $sram_lead_tolerance]
+    if {!$misses} break
+}
+if {$misses} {
+    set updated {}
+    foreach entry $branches {
+        lassign $entry iterm buffer driver quarter
+        lassign [dict get $best [$driver getName]] error stage buffer_master driver_master
+        set_branch $buffer $driver $quarter $stage $buffer_master $driver_master
+        lappend updated [list $iterm $buffer $driver $quarter $stage]
+    }
+    set branches $updated
+    set leads [sram_leads]
+    puts [format "best states: SRAM leads %.3f to %.3f ns" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
+# Stages past the last one in use go.
+foreach chain $sram_chains {
+    foreach net [lreverse $chain] {
+        if {[llength [$net getITerms]] > 1} break
+        odb::dbInst_destroy [[net_driver $net] getInst]
+        odb::dbNet_destroy $net
+    }
+}
+
 global_connect
 detailed_placement
 check_placement
-foreach buffer $branches {
-    $buffer setDoNotTouch 1
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_sram[0-9]+_[0-9]+$|_clk_(buf|drive)$} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
 # ----------------------------------------------------------------------------

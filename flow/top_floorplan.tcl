@@ -83,22 +83,17 @@ foreach inst [instances_of csr_corr] {
 # ----------------------------------------------------------------------------
 # West column
 # ----------------------------------------------------------------------------
-# The input stage, the configuration ring and the reset synchronizers are
-# kept west of u_corr0, beside their pins. The column reaches the channel in
-# front of u_corr0, so it takes any width that the strip has to spare.
+# The input stage, the NCO, the tracking loop, the configuration ring and
+# the reset synchronizers are kept west of u_corr0, beside their pins. The
+# column reaches the channel in front of u_corr0, so it takes any width that
+# the strip has to spare. The copies of the clk reset stay free, so that
+# each lands among the unit that it releases.
 set first_x  [lindex [[lindex [instances_of csr_corr] 0] getLocation] 0]
 set column   [odb::dbRegion_create $block west_column]
 $column setRegionType INCLUSIVE
 odb::dbBox_create $column [expr {round($core_margin_x * $dbu)}] [expr {round($band_bottom * $dbu)}] \
     [expr {$first_x - round($partition_channel * $dbu)}] [expr {round(($band_bottom + $corr_height) * $dbu)}]
-set column_group [odb::dbGroup_create $column west_column]
-# The copies of the clk reset stay free, so that each lands among the unit
-# that it releases.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^u_rst_[a-z_]+\.g_copy} $name]} { continue }
-    if {[regexp {^(u_front|u_config|u_rst_[a-z_]+)\.} $name]} { $column_group addInst $inst }
-}
+odb::dbGroup_create $column west_column
 
 # ----------------------------------------------------------------------------
 # SRAM rows
@@ -150,31 +145,61 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # take the macro's output with little time to spare. Left free, the placer
 # drew some of them a few millimetres away, towards their readers, so each
 # set is held in a strip along its own macro's pin edge.
-proc bank_region {name sram prefix} {
+proc bank_region {name sram} {
     global block dbu sram_halo bank_strip
     set box    [$sram getBBox]
     set bottom [expr {[$box yMax] + round($sram_halo * $dbu)}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [$box xMin] $bottom [$box xMax] [expr {$bottom + round($bank_strip * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst [$block getInsts] {
-        set plain [string map {"\\" ""} [$inst getName]]
-        if {[string first $prefix $plain] == 0 && ![[$inst getMaster] isBlock]} {
-            $group addInst $inst
-        }
-    }
-    return [llength [$group getInsts]]
+    odb::dbGroup_create $region $name
 }
 
 foreach inst $snapshot {
     regexp {g_bank\\?\[(\d+)} [$inst getName] -> index
-    puts "snapshot bank $index: [bank_region snapshot_bank_$index $inst "u_snap_buf.g_bank\[$index\]."] cells held"
+    bank_region snapshot_bank_$index $inst
 }
 foreach inst $doppler {
     regexp {g_lane\\?\[(\d+)} [$inst getName] -> index
-    puts "Doppler lane $index: [bank_region doppler_lane_$index $inst "u_doppler.g_lane\[$index\]."] cells held"
+    bank_region doppler_lane_$index $inst
 }
+
+# ----------------------------------------------------------------------------
+# Units beside the banks
+# ----------------------------------------------------------------------------
+# The placer keeps other cells out of every region, so a unit's region
+# holds its logic as well as its registers, and the channels are left open
+# between the regions.
+proc unit_region {name boxes} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
+    odb::dbGroup_create $region $name
+}
+
+proc um_box {inst} {
+    global dbu
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }
+}
+
+# The output stage takes the gap of the Doppler row, where the recorder
+# pins are. The snapshot and Doppler readers and the path list stay free.
+# Their logic shares gates with the extractor's and the Doppler units', and
+# held in the middle of channel B, that shared logic was kept out of the
+# region and their own paths ran 3 to 4 mm. The path list has 544 nets to
+# the extractor and 67 to the output stage.
+lassign [um_box [lindex $doppler 0]] - doppler_bottom - doppler_top
+lassign [um_box [lindex $doppler 3]] - - gap_west
+lassign [um_box [lindex $doppler 4]] gap_east
+unit_region recorder [list [list [expr {$gap_west + $sram_halo}] $core_margin_y \
+                                 [expr {$gap_east - $sram_halo}] [expr {$doppler_top + $sram_halo + $bank_strip}]]]
+
+hold_units
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -45,10 +45,8 @@ $(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.sha
 
 # Detailed routing starts only from a nearly clean global route. The
 # overflow counts against the capacity left after the layer adjustments,
-# which the detailed router may still use. Under sign-off's coupling the
-# repairs leave a few hundred edges of channel A short by a track or two, so
-# the limit takes those and the router's marker count decides.
-TOP_OVERFLOW_LIMIT := 400
+# which the detailed router may still use.
+TOP_OVERFLOW_LIMIT := 50
 
 $(TOP)/5_route.sha: $(TOP)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_BACKEND) flow/top_route.tcl,$(TOP_FLOW))

@@ -32,4 +32,8 @@ on the commit named in its record.
    08   csr_top routed, flow's own report   2373508       -2.021    -1,053.7  +0.081     --        0      1,531,511
    08   csr_top routed, sign-off            2373508       -1.242    -144.7    +0.052     --        0      1,531,511
    08   both levels, project checks         2373508       -1.242    -146.442  +0.052     --        --     3,618,180
+   09   csr_top run 08 layout, new timing   3018f2a       -1.255    -139.7    +0.058     --        --     1,531,511
+   10   csr_top global route                ed1241c       +0.096    0         +0.101     34        --     1,416,090
+   10   csr_top routed, flow's own report   ed1241c       -0.217    -5.612    +0.062     --        0      1,419,062
+   10   csr_top routed, sign-off slack      ed1241c       -0.307    -15.66    +0.056     --        --     1,419,062
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

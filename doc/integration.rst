@@ -348,7 +348,7 @@ it took 1.7 and 3.1 minutes in two runs with two threads, and wrote
    ===============================  =============================================================
 
 The committed constraints find the reference register of each port delay
-with a helper of the sign-off installation (section 4.1). The resolved
+with a procedure of the sign-off installation (section 4.1). The resolved
 files name that register and stand without it. They were resolved with the
 slow and fast corners loaded.
 

@@ -5,6 +5,7 @@
 
 import argparse
 import functools
+import math
 import os
 import shutil
 import sys
@@ -33,6 +34,7 @@ SETTLE_CYCLES = 320
 CLK_NS = 6.45
 EVENT_RING_NS = 40.0
 EVENT_HANDSHAKE_CYCLES = 6
+EVENT_SPACING = 20
 
 # A weight load reads every word of the 256-word code SRAM, whatever TAPS is.
 LOAD_CYCLES = 256
@@ -116,6 +118,25 @@ def ring_op(bits, data, next_select):
     return bits + SELECT_BITS, data | (next_select << bits)
 
 
+def code_op(part, address, word, next_select):
+    return ring_op(CODE_BITS, word | (address << 16) | (part << 24), next_select)
+
+
+def write_flight(width, ring_ns):
+    """Cycles from the first shift of a ring write to its arrival on clk.
+
+    About one ring clock per shifted bit, plus the update strobe and the
+    two-flop request.
+    """
+    return round((width + 1) * ring_ns / CLK_NS) + EVENT_HANDSHAKE_CYCLES
+
+
+def write_cycles(width, ring_ns):
+    """Cycles that the bench spends on one ring write, its wait included."""
+    wait = math.ceil((10 * CLK_NS + 10 * ring_ns) / ring_ns)
+    return math.ceil((width + 3 + wait) * ring_ns / CLK_NS)
+
+
 def ctrl_word(settings, load, code_len=None, code_sel=None):
     code_len = settings.code_len if code_len is None else code_len
     code_sel = settings.code_sel if code_sel is None else code_sel
@@ -141,9 +162,8 @@ def configuration(settings, words, late_words=None):
     ops = [ring_op(CTRL_BITS, ctrl_word(settings, 0), SELECT_CODE)]
     keys = sorted(words)
     for index, (part, address) in enumerate(keys):
-        data = words[(part, address)] | (address << 16) | (part << 24)
         following = SELECT_CODE if index < len(keys) - 1 else SELECT_RESP
-        ops.append(ring_op(CODE_BITS, data, following))
+        ops.append(code_op(part, address, words[(part, address)], following))
     ops.append(ring_op(RESP_BITS, resp_word(settings.resp), SELECT_CTRL))
     ops.append(ring_op(CTRL_BITS, ctrl_word(settings, 1), SELECT_CODE if late_words else SELECT_CTRL))
 
@@ -151,7 +171,7 @@ def configuration(settings, words, late_words=None):
     late = sorted((late_words or {}).items())
     for index, ((part, address), word) in enumerate(late):
         following = SELECT_CODE if index < len(late) - 1 else SELECT_CTRL
-        ops.append(ring_op(CODE_BITS, word | (address << 16) | (part << 24), following))
+        ops.append(code_op(part, address, word, following))
     return ops
 
 
@@ -210,6 +230,15 @@ def change_list(case):
         return []
     return [model.PeriodChange(change["land_period"] + 1, code_len=change["code_len"]),
             model.PeriodChange(change["code_due"], code_sel=change["code_sel"])]
+
+
+def after_load_write(case, words):
+    """Word written after the load, with the bit of the new code inverted."""
+    key = case.change.get("after_load")
+    if key is None:
+        return None
+    assert key not in case.change.get("rewrites", [])
+    return key, words[key] ^ (1 << case.change["code_sel"])
 
 
 def settle_case(case):
@@ -392,21 +421,26 @@ def cases():
              paths=[], noise=0.0, nco_freq=16, threshold=40, fullscale=True, flip=2,
              check="fullscale",
              note="full-scale samples, every partial sum at both extremes, even L"),
-        # The write lands in period 3, and its load ends in period 4. L and
-        # the code wait together for q = 0 of set 1. Snapshot 15 needs eight
-        # passes during period 16, which is only 127 chips long. A 300-cycle
-        # gap early in period 16 lets them finish, so that the record is not
-        # cut.
+        # Words 40 and 90 of code 1 are written wrong at configuration and
+        # right in periods 2 to 4. The load of code 1 then starts in period
+        # 6 and ends in period 7, and L and the code wait together for q = 0
+        # of set 1. Word 100 is written with the bit of code 1 inverted in
+        # period 8, after the load, so the swap must bring in the word as the
+        # load read it.
+        # Snapshot 15 needs eight passes during period 16, which is only 127
+        # chips long. A 300-cycle gap early in period 16 lets them finish,
+        # so that the record is not cut.
         Case("lchange", seed=1808, length=255, periods=20, prealign=40,
              paths=[Path(120, 21.0, 0.2), Path(12, 16.0, 1.5), Path(30, 14.0, -0.8),
                     Path(45, 12.0, 2.4), Path(70, 10.5, -2.9), Path(150, 9.5, 0.7),
                     Path(180, 9.0, -1.6), Path(225, 8.0, 1.1), Path(127, 6.5, -0.3)],
              noise=6.0, carrier=0.0, threshold=1,
-             change={"code_len": 127, "code_sel": 1, "code_due": 5,
-                     "land_period": 3, "land_chip": 60, "gaps": [(16, 10, 300)]},
+             change={"code_len": 127, "code_sel": 1, "code_due": 8,
+                     "land_period": 6, "land_chip": 60, "gaps": [(16, 10, 300)],
+                     "rewrites": [(0, 40), (0, 90)], "after_load": (0, 100)},
              check="lchange",
-             note="code length 255 to 127 by a ring write in set 0, applied with the code at set 1, "
-                  "stale bins at or above L"),
+             note="code length 255 to 127 written in set 0 and applied with the code at set 1, "
+                  "code words written before and after the load, stale bins at or above L"),
         # A write of L = 232 lands at q = 3 of set 1. L and the code wait for
         # q = 0 of set 2, after the end of the run, so set 1 keeps one L and
         # stays valid.
@@ -638,6 +672,23 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         assert run.snapshots[model.SET_LENGTH].length == change["code_len"]
         assert len(run.snapshots[model.SET_LENGTH - 1].paths) == 8
 
+        # The load reads the words rewritten ahead of it, and the swap
+        # leaves out the word written after it.
+        kept = [model.PeriodChange(c.period, c.code_len, c.code_sel) for c in changes]
+        assert model.CsrModel(settings, words).run(data, marks, kept).snapshot != records.snapshot, \
+            "the records do not need the rewritten words"
+        key, word = after_load_write(case, words)
+        taken = [model.PeriodChange(c.period, c.code_len, c.code_sel, dict(c.code_words or {}))
+                 for c in changes]
+        taken[1].code_words[key] = word
+        assert model.CsrModel(settings, words).run(data, marks, taken).snapshot != records.snapshot, \
+            "the word written after the load would change nothing"
+
+        # A write that ran on past its word would reach words of code 1
+        # above the last rewrite, which the load reads.
+        last = max(change["rewrites"])
+        assert last[0] == 0 and last[1] + 1 < change["code_len"], "no word of code 1 above the last rewrite"
+
     if case.check == "wrap":
         start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
         assert start + model.window_for(case.length) > case.length
@@ -763,6 +814,15 @@ def build(case, out_dir):
         late[key] = words[key]
         words[key] ^= (1 << settings.code_sel) | (1 << case.change["code_sel"])
         changes[1].code_words = dict(late)
+
+    # The configuration writes the rewritten words with the bit of the new
+    # code inverted, and the run writes them right before the load.
+    rewrites = {}
+    for key in case.change.get("rewrites", []):
+        rewrites[key] = words[key]
+        words[key] ^= 1 << case.change["code_sel"]
+    if rewrites:
+        changes[1].code_words = dict(rewrites)
     ops = configuration(settings, words, late)
 
     # samples
@@ -794,20 +854,45 @@ def build(case, out_dir):
     tail = 2 * longest + 1000
     lines += ["0 0 0000"] * tail
 
-    # mid-run ring write
+    # mid-run ring writes
     events = []
     if "code_len" in case.change:
         change = case.change
-
-        # The update reaches clk about one ring clock per shifted bit, plus
-        # the update strobe and the two-flop request, after its first shift.
-        flight = round((CTRL_BITS + SELECT_BITS + 1) * case.ring_ns / CLK_NS) \
-            + EVENT_HANDSHAKE_CYCLES
+        ring_ns = case.ring_ns
+        after = after_load_write(case, words)
+        width, value = ring_op(CTRL_BITS, ctrl_word(settings, 1, change["code_len"], change["code_sel"]),
+                               SELECT_CODE if after else SELECT_CTRL)
+        flight = write_flight(width, ring_ns)
         land_start = int(line_of_sample[starts[change["land_period"]]])
         line = land_start + change["land_chip"] - flight
-        width, value = ring_op(CTRL_BITS, ctrl_word(settings, 1, change["code_len"],
-                                                    change["code_sel"]), SELECT_CTRL)
-        events.append(f"{line} {width} {value:x}")
+        timed = []
+
+        # rewrites back to back ahead of the load
+        if rewrites:
+            keys = sorted(rewrites)
+            ahead = [ring_op(CTRL_BITS, ctrl_word(settings, 0), SELECT_CODE)]
+            for index, (part, address) in enumerate(keys):
+                following = SELECT_CODE if index < len(keys) - 1 else SELECT_CTRL
+                ahead.append(code_op(part, address, rewrites[(part, address)], following))
+            start = line
+            for op_width, op_value in reversed(ahead):
+                start -= write_cycles(op_width, ring_ns) + EVENT_SPACING
+                timed.insert(0, (start, op_width, op_value))
+            assert timed[0][0] >= 0, "the rewrites do not fit ahead of the load"
+        rewrite_ops = list(timed)
+        timed.append((line, width, value))
+
+        # The word after the load lands half way through the kept words of
+        # the third pass of a load that does not stop at word 255, so that
+        # such a load is still reading them when the write ends it.
+        if after:
+            (part, address), word = after
+            after_width, after_value = code_op(part, address, word, SELECT_CTRL)
+            after_flight = write_flight(after_width, ring_ns)
+            after_line = line + flight + 2 * LOAD_CYCLES + model.TAPS // 2 - after_flight
+            assert after_line >= line + write_cycles(width, ring_ns) + EVENT_SPACING
+            timed.append((after_line, after_width, after_value))
+        events = [f"{at} {op_width} {op_value:x}" for at, op_width, op_value in timed]
 
         # landing window of +-30 cycles, and the end of the load, against
         # the period boundaries
@@ -818,6 +903,14 @@ def build(case, out_dir):
         load_start = int(line_of_sample[starts[change["code_due"] - 1]])
         swap_start = int(line_of_sample[starts[change["code_due"]]])
         assert load_start < earliest + LOAD_CYCLES and latest + LOAD_CYCLES + 30 < swap_start
+        for at, op_width, _ in rewrite_ops:
+            assert at + write_flight(op_width, ring_ns) + 30 < earliest, "a rewrite lands late"
+        if after:
+            after_land = after_line + after_flight
+            assert latest + LOAD_CYCLES + 30 < after_land - 30, "the word after the load meets the load"
+            assert after_land + 30 < int(line_of_sample[starts[change["code_period"]]])
+            assert 30 <= (after_land - line - flight) % LOAD_CYCLES <= model.TAPS - 30, \
+                "the word after the load lands outside the kept words of a pass"
 
     # files
     folder = os.path.join(out_dir, case.name)

@@ -201,50 +201,70 @@ snapshot SRAM input gets its own register, and the extraction pass grows to
 20 cycles for two blocks and 22 for three. The plan of that change was
 reviewed in the same way as the first plan. Its budgets were recomputed,
 and the stall cases were run in a small cycle model that follows the plan's
-own rules. The findings are listed below. Each fix and covering test stays
-pending until the change lands.
+own rules. The change has since been made (specification, section 16).
+The findings are listed below with the fix as built and the run that
+covers it, and a row says so where no run does.
 
 .. table:: Findings of the pipeline review
 
    ==  ==================================================  ========  =============================================  ===========================================
    #   Failing case                                        Severity  Fix or reason for none                         Covered by
    ==  ==================================================  ========  =============================================  ===========================================
-   28  L = 671, window ending at bin 670: the 20-cycle     high      pending. Proposed: derive the allowance from   pending. Proposed: a stall run with the
-       passes on snapshot q = 7 end at cycle 589 of                  the path-list deadline as well, about 46       stall at the end of extraction in period
-       period q = 8. An 80-cycle stall from 588, within              cycles at 671 and 36 at 511 less R + 1, or     q = 8
-       the stated allowance, lets 4 of 21 path beats out             hold the extractor of q = 8 until the path
-       before the extractor of q = 8 starts, and the path            list of q = 7 is sent, or give the path list
-       list is cut. The largest stall that cuts nothing              a second buffer
-       is 46 cycles (18 with the Doppler reader at its
-       bound), 36 at L = 511, against 88 in the current
-       design
-   29  the port holds Doppler beat D1 with ``rec_ready``   medium    pending. Proposed: either state in section     pending
-       low and no snapshot beat is ready, so the skid                3.10 and the interface specification that
-       entry takes D2. Snapshot beat j is ready a cycle              the order across kinds is free while a beat
-       later, and the port sends D1, D2, j where section             waits, and change the model, or let the skid
-       3.10 gives D1, j, D2                                          entry take only the kind that the priority
-                                                                     would still pick
-   30  a CTRL write with ``code_len`` = 94 and a load      medium    pending. Proposed: defer a swap that comes     pending
-       arrives at q = 3. The weights swap at q = 4 or 5              with a ``code_len`` change to the same
-       and L stays 255 until the next q = 0, so periods              q = 0, or apply both in the next period and
-       q = 5 to 15 correlate the new code over the old               mark the set not valid (interface
-       length and are marked clean                                   specification, section 7.4)
-   31  L falls from 671 to 63 at q = 0. The latest start   medium    pending. Proposed: limit the latest start to   pending
-       of snapshot q = 15 is bin 243, beyond the 63 bins             the period in which extraction runs, and end
-       of the next period, so a stall of about 120                   the extraction of snapshot n at the end of
-       cycles leaves the extractor to start on the half              period n + 1 in every case
-       that is being written again
-   32  the new bench case at L = 94 gives 47 snapshot      low       pending. Proposed: S = floor(L / 2) + 1,       pending
-       beats. The rule of section 1 gives 48, the last               48 beats
-       one {32'h0, status}
-   33  the stated reasons for the pass rule and the early  low       pending. Proposed: correct the reasons,        pending
-       end at a decrease do not match the pass schedule.             keep T + 2 as a margin, and use 10 + P x T
-       The last write-back reaches the macro at edge 15
-       (17 for three blocks), and at 255 to 180 all 8
-       passes fit, against the stated 10 + (P + 1) x T
-   34  the third term of the Doppler reader's bound also   low       pending. Proposed: list these lengths in       pending
-       binds at L = 128, 159, 160, 191, 192, 200, 223 and            section 8.2 and run one of them in the bench
-       224, not only at three-block lengths and 127
+   28  L = 671, window ending at bin 670: the 20-cycle     high      the extractor waits, besides the output        no bench case. The stalls run holds
+       passes on snapshot q = 7 end at cycle 589 of                  reader, until the path list of the snapshot    ``rec_ready`` low for 80 cycles from chip
+       period q = 8. An 80-cycle stall from 588, within              before has been sent, still only up to its     7L / 8 of period 8, but the first set's
+       the stated allowance, lets 4 of 21 path beats out             latest start. The path list of q = 7 can then  window starts at bin 0 (section 3.8), so
+       before the extractor of q = 8 starts, and the path            finish in period q = 9, the Doppler record     the Doppler reader has finished snapshot 7
+       list is cut. The largest stall that cuts nothing              sets the allowance again, and 80 cycles at     in period 7 and its path list has been sent
+       is 46 cycles (18 with the Doppler reader at its               671 and 50 at 511 stand (sections 7.1, 8.3     before the stall. No run stalls at the end
+       bound), 36 at L = 511, against 88 in the current              and 9.1)                                       of extraction with the window ending at
+       design                                                                                                       bin 670
+   29  the port holds Doppler beat D1 with ``rec_ready``   medium    the specification was changed to state the     stalls run: the beats of each kind against
+       low and no snapshot beat is ready, so the skid                behaviour. A beat is chosen whenever the       the model in order, under random and long
+       entry takes D2. Snapshot beat j is ready a cycle              spare entry is empty, so during a stall a      stalls, and the port assertions of every
+       later, and the port sends D1, D2, j where section             beat may go ahead of one of higher priority    run, passed (run 10). No run checks the
+       3.10 gives D1, j, D2                                          that becomes ready later, and only beats of    order across kinds, which the rule leaves
+                                                                     one kind keep their order (section 3.10,       free
+                                                                     interface specification, section 6.2). The
+                                                                     model needs no change, because the testbench
+                                                                     compares the records kind by kind
+   30  a CTRL write with ``code_len`` = 94 and a load      medium    a code swap that falls due while a written     midset run: a CTRL write of 94 chips with a
+       arrives at q = 3. The weights swap at q = 4 or 5              ``code_len`` waits for q = 0 is held with it   load lands at q = 3 of a 255-chip set, the
+       and L stays 255 until the next q = 0, so periods              (``swap_hold``), and a held swap does not      code and L change together at the next
+       q = 5 to 15 correlate the new code over the old               count as a change of the set, so the code and  q = 0, and every record matches the model,
+       length and are marked clean                                   L change together at q = 0 and the set stays   with the Doppler records of both sets
+                                                                     valid (section 3.11, interface specification,  valid. The lchange run does the same from
+                                                                     sections 7.4 and 10)                           255 to 127 chips. Both passed (run 10).
+                                                                                                                    Since the cases' swaps now wait, seven
+                                                                                                                    control mutants of the partition's code
+                                                                                                                    load survive (run 10, open)
+   31  L falls from 671 to 63 at q = 0. The latest start   medium    the latest start is also reached once no pass  no bench case. No run stalls the stream
+       of snapshot q = 15 is bin 243, beyond the 63 bins             can start any more, with fewer than T + 2      across a decrease of L. The midset run
+       of the next period, so a stall of about 120                   bins of the running period left or the writer  reaches only the early end of extraction at
+       cycles leaves the extractor to start on the half              beyond period n + 1. The snapshot record's     255 to 94, with ``rec_ready`` high
+       that is being written again                                   deadline therefore falls inside period n + 1,
+                                                                     and the extraction of snapshot n ends with
+                                                                     period n + 1 (sections 3.6, 3.11 and 7.1)
+   32  the new bench case at L = 94 gives 47 snapshot      low       none in the design. S = floor(L / 2) + 1       midset run: the snapshot records at L = 94,
+       beats. The rule of section 1 gives 48, the last               gives 48 at L = 94 (section 1), as the model   from period 32 on, have 48 beats each and
+       one {32'h0, status}                                           does, and the case generator asserts 48 for    match the model, passed (run 10). The
+                                                                     the new case                                   shorten run sends 48-beat records at the
+                                                                                                                    same L
+   33  the stated reasons for the pass rule and the early  low       the specification was corrected. Section 7.1   text only, and no run near the bound. The
+       end at a decrease do not match the pass schedule.             gives T + 2 as the longest pass with 2 cycles  case generator uses 10 + P x T to name the
+       The last write-back reaches the macro at edge 15              to spare, and section 3.11 gives the early     path record that may end early, and the
+       (17 for three blocks), and at 255 to 180 all 8                end at a decrease for a new L shorter than     midset run accepts that record whole or cut
+       passes fit, against the stated 10 + (P + 1) x T               about 10 + P x T of the old T and P. The pass  (at 255 to 94 it comes cut). No case lies
+                                                                     rule itself is unchanged                       between the two bounds, as 255 to 180 would
+   34  the third term of the Doppler reader's bound also   low       section 9.1 now gives d as the least of its    the random-start run ``len200_17``
+       binds at L = 128, 159, 160, 191, 192, 200, 223 and            three terms, with no claim about where the     (``make ci-bench``) at L = 200, where the
+       224, not only at three-block lengths and 127                  third one binds                                third term gives d = 34, with the window
+                                                                                                                    ending at bin 199 in periods 16 to 19 and
+                                                                                                                    every record against the model, passed
+                                                                                                                    (run 10). The reader runs at its own pace
+                                                                                                                    there, so the bound itself is not reached.
+                                                                                                                    The run is not among the twelve of
+                                                                                                                    sign-off's bench
    ==  ==================================================  ========  =============================================  ===========================================
 
 The review found these sound: the 13-cycle bin latency, passes of 20 and 22
@@ -253,8 +273,16 @@ passes, the latest start and the extraction table at every L from 63 to
 671, the Doppler reader's bound and the unload of bank 0, the output beat
 budget with the skid buffer, the Doppler stall table, the port protocol of
 the skid buffer, the arbitration of the halves, and the rule for an L
-change within a set. It left open whether the Doppler reader's look-ahead
-counts the new tag stage, what starts the unload of bank 0 when the last
-accumulation write is at address 0, and whether the path from the span
-registers to the SRAM enable meets timing with the new register, for which
-the plan gives no figure.
+change within a set.
+
+The review left three questions open. The Doppler reader holds a credit
+from each grant until the accumulator takes the word from its buffer, so a
+read in the new tag stage counts against the four-entry look-ahead. The
+unload of bank 0 starts only when the accumulator is idle, with no job
+running or waiting, so it follows the last accumulation write at any
+address (section 3.8). The order checker of the random-start runs checks
+that order, but no case has a window that starts at bin L - 1. The span
+registers now drive the SRAM input registers in the bank strips. In run 10,
+sign-off's slack check of the top reads -0.307 ns, its worst path is on the
+code write bus, and the paths of run 08 into the SRAM pins no longer lead.
+The slack of the span path itself is not recorded.

@@ -207,7 +207,7 @@ STATUS is set as well.
    ================  =====================================  ==============================================
    snapshot n        start of extraction of snapshot n      bin 2j in [63:32], status word with ``cut``
                                                             = 1 in [31:0]
-   path list of n    start of extraction of snapshot n + 2  the next entry, with ``cut`` = 1
+   path list of n    start of extraction of snapshot n + 1  the next entry, with ``cut`` = 1
    Doppler           end of its unloading period            the next window bin, with ``cut`` = 1
    ================  =====================================  ==============================================
 

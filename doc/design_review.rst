@@ -210,15 +210,22 @@ covers it, and a row says so where no run does.
    ==  ==================================================  ========  =============================================  ===========================================
    #   Failing case                                        Severity  Fix or reason for none                         Covered by
    ==  ==================================================  ========  =============================================  ===========================================
-   28  L = 671, window ending at bin 670: the 20-cycle     high      the extractor waits, besides the output        no bench case. The stalls run holds
-       passes on snapshot q = 7 end at cycle 589 of                  reader, until the path list of the snapshot    ``rec_ready`` low for 80 cycles from chip
-       period q = 8. An 80-cycle stall from 588, within              before has been sent, still only up to its     7L / 8 of period 8, but the first set's
-       the stated allowance, lets 4 of 21 path beats out             latest start. The path list of q = 7 can then  window starts at bin 0 (section 3.8), so
-       before the extractor of q = 8 starts, and the path            finish in period q = 9, the Doppler record     the Doppler reader has finished snapshot 7
-       list is cut. The largest stall that cuts nothing              sets the allowance again, and 80 cycles at     in period 7 and its path list has been sent
-       is 46 cycles (18 with the Doppler reader at its               671 and 50 at 511 stand (sections 7.1, 8.3     before the stall. No run stalls at the end
-       bound), 36 at L = 511, against 88 in the current              and 9.1)                                       of extraction with the window ending at
-       design                                                                                                       bin 670
+   28  L = 671, window ending at bin 670: the 20-cycle     high      the extractor waits, besides the output        random-start run ``pathstall_18``
+       passes on snapshot q = 7 end at cycle 589 of                  reader, until the path list of the snapshot    (``make ci-bench``): L = 671 with the
+       period q = 8. An 80-cycle stall from 588, within              before has been sent, still only up to its     window of set 1 ending at bin 670, and
+       the stated allowance, lets 4 of 21 path beats out             latest start. The path list of q = 7 can then  ``rec_ready`` low for 80 cycles from
+       before the extractor of q = 8 starts, and the path            finish in period q = 9, the Doppler record     bin 591 of period 24, where the passes on
+       list is cut. The largest stall that cuts nothing              sets the allowance again, and 80 cycles at     snapshot 23 end. The path list of
+       is 46 cycles (18 with the Doppler reader at its               671 and 50 at 511 stand (sections 7.1, 8.3     snapshot 23 ends whole at bin 82 of
+       bound), 36 at L = 511, against 88 in the current              and 9.1)                                       period 25 and every record matches the
+       design                                                                                                       model, passed. On a copy of
+                                                                                                                    ``csr_extractor.v`` without the path-list
+                                                                                                                    wait the run fails, with that path list cut
+                                                                                                                    after 2 beats and 43 path beats mismatched.
+                                                                                                                    The stalls run stalls in the first set,
+                                                                                                                    after the path list of snapshot 7 has been
+                                                                                                                    sent, and passes on that copy too. The run
+                                                                                                                    is not among the twelve of sign-off's bench
    29  the port holds Doppler beat D1 with ``rec_ready``   medium    the specification was changed to state the     stalls run: the beats of each kind against
        low and no snapshot beat is ready, so the skid                behaviour. A beat is chosen whenever the       the model in order, under random and long
        entry takes D2. Snapshot beat j is ready a cycle              spare entry is empty, so during a stall a      stalls, and the port assertions of every

@@ -43,6 +43,13 @@ LOAD_CYCLES = 256
 PASS_CYCLES = 20
 PASS_CYCLES_THREE_BLOCKS = 22
 
+# Recorder stall of the pathstall case, as the allowance at L = 671. The
+# Doppler reader ends snapshot 23 about W cycles into period 24, so its 21
+# passes end near bin 591, and chip 603 reaches the writer then, after the
+# bin latency. The chip counts the valid samples of the period.
+STALL_CYCLES = 80
+STALL_CHIP = 603
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -209,6 +216,7 @@ class Case:
     flip: int = None
     change: dict = field(default_factory=dict)
     late_word: tuple = None
+    stall: tuple = None
     ring_ns: float = EVENT_RING_NS
     check: str = ""
     note: str = ""
@@ -485,6 +493,19 @@ def cases():
              ring_ns=7.0, check="midset",
              note="code length 255 to 94 written at q = 3, applied with the code at the next q = 0, "
                   "extraction ending early"),
+        # The window of set 1 ends at bin L - 1, so the Doppler reader ends
+        # late and the 21 passes on snapshot 23 run to the end of period 24.
+        # rec_ready is then low for the 80 cycles of the stall allowance, from
+        # the chip at which those passes end, so that the path list of
+        # snapshot 23 is pushed into period 25 (specification, section 9.1).
+        Case("pathstall", seed=2212, length=longest, periods=26, prealign=120,
+             paths=[Path(direct, 40.0, -0.7), Path(direct + 22, 18.0, 1.6, 50.0),
+                    Path(direct + 61, 12.0, -2.4, -80.0), Path(140, 12.0, 0.5, 110.0),
+                    Path(longest - 5, 10.0, 2.9, -30.0)],
+             noise=12.0, carrier=-45.0, nco_freq=-45, lead=8, threshold=0,
+             stall=(model.SET_LENGTH + model.BANKS, STALL_CHIP, STALL_CYCLES),
+             ring_ns=7.0, check="pathstall",
+             note="80-cycle recorder stall as the passes on snapshot 23 end, window ending at bin L - 1"),
     ]
 
 
@@ -620,6 +641,14 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         late = [p.delay for p in case.paths if p.start > case.prealign]
         found = {p[0] for s in run.snapshots[20:] for p in s.paths}
         assert set(late) <= found, "path that starts in the second set is not found"
+
+    if case.check == "pathstall":
+        assert case.length == model.MAX_LENGTH == 671 and case.stall[2] == STALL_CYCLES
+        start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
+        assert start + model.window_for(case.length) == case.length
+        period = case.stall[0]
+        assert period % model.SET_LENGTH == model.BANKS and period + 2 == case.periods
+        assert len(run.snapshots[period - 1].paths) == model.paths_for(case.length)
 
     if case.check == "gaps":
         assert any(s.adj for s in run.snapshots), "tracking loop never moved"
@@ -945,6 +974,10 @@ def build(case, out_dir):
         ("events", len(events)),
         ("ext_cut_snapshot", extraction_may_end_early(case)),
     ]
+    if case.stall:
+        meta += [("stall_period", case.stall[0]),
+                 ("stall_chip", case.stall[1]),
+                 ("stall_cycles", case.stall[2])]
     if events:
         meta += [("event_ring_ns", int(case.ring_ns)),
                  ("event_land_period", case.change["land_period"]),

@@ -536,6 +536,8 @@ module csr_tb;
         if (last === beat[64] && data === beat[63:0]) begin
             position[kind]++;
             if (last) begin
+                if (kind == KIND_PATH && record_count[kind] == path_stall_period - 1)
+                    path_list_period = current_period();
                 record_count[kind]++;
                 record_start[kind] = position[kind];
                 if (overload)
@@ -636,6 +638,9 @@ module csr_tb;
     int  long_stall_period = -1;
     int  allowance_period = -1;
     int  path_stall_period = -1;
+    int  path_stall_chip = 0;
+    int  path_stall_cycles = 0;
+    int  path_list_period = -1;
     int  random_stall_last = -1;
 
     bit  beat_waiting = 1'b0;
@@ -687,10 +692,10 @@ module csr_tb;
             $display("stall of %0d cycles from cycle %0d, period %0d", STALL_ALLOWANCE, cycle, period);
             return 1'b0;
         end
-        if (period == path_stall_period && chip == 7 * meta_value("code_len") / 8 && random_stall_last != period) begin
+        if (period == path_stall_period && chip == path_stall_chip && random_stall_last != period) begin
             random_stall_last = period;
-            stall_left = STALL_AT_PATHS - 1;
-            $display("stall of %0d cycles from cycle %0d, period %0d", STALL_AT_PATHS, cycle, period);
+            stall_left = path_stall_cycles - 1;
+            $display("stall of %0d cycles from cycle %0d, period %0d", path_stall_cycles, cycle, period);
             return 1'b0;
         end
         if ((period < path_stall_period - 1 || period > allowance_period + 1) && period < long_stall_period
@@ -1107,11 +1112,34 @@ module csr_tb;
 
     task automatic run_compare();
         logic [63:0] status;
+        bit          stalled;
 
+        // a case may give one stall, and then every record must still come whole
+        stalled = meta.exists("stall_period");
+        if (stalled) begin
+            path_stall_period = meta_value("stall_period");
+            path_stall_chip = meta_value("stall_chip");
+            path_stall_cycles = meta_value("stall_cycles");
+        end
         configure("after configuration");
         reset_checker(CHECK_COMPARE);
+        if (stalled)
+            ready_mode = READY_STALLS;
         start_case_stim(0, stim.size());
         wait_stim();
+        ready_mode = READY_HIGH;
+
+        // The stall must push the path list of the snapshot before into the next period.
+        if (stalled) begin
+            if (random_stall_last != path_stall_period)
+                fail($sformatf("the stall of period %0d never started", path_stall_period));
+            if (path_list_period != path_stall_period + 1)
+                fail($sformatf("the path list of snapshot %0d did not end whole in period %0d",
+                               path_stall_period - 1, path_stall_period + 1));
+            else
+                $display("path list of snapshot %0d ends whole in period %0d", path_stall_period - 1,
+                         path_list_period);
+        end
         check_counts();
         closing_status("at the end", status);
         if (figures)
@@ -1128,6 +1156,8 @@ module csr_tb;
         if (meta_value("periods") < 19)
             fail("the stall run needs a case of at least 19 periods");
         path_stall_period = 8;
+        path_stall_chip = 7 * meta_value("code_len") / 8;
+        path_stall_cycles = STALL_AT_PATHS;
         allowance_period = 10;
         long_stall_period = 15;
         configure("after configuration");

@@ -2,7 +2,7 @@
 # bench.mk : testbench runs from random start states
 # ============================================================================
 
-.PHONY: ci-bench bench-random test-bench-random
+.PHONY: ci-bench bench-random test-bench-random test-bench-pathstall
 
 BENCH_OUT     := $(BUILD)/bench
 BENCH_THREADS ?= 1
@@ -13,7 +13,7 @@ BENCH_THREADS ?= 1
 # Every flop and SRAM word of csr_top starts from a random value, drawn from
 # the number that ends the run's name. The Doppler order checker is bound
 # into the RTL in each run.
-BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17
+BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -21,6 +21,7 @@ bench_args_resets_ring_13 := +test=resets +case=len63 +ring_ns=40 +seed=13 +firs
 bench_args_workload_14    := +case=workload +figures +ring_ns=40
 bench_args_wrap_16        := +case=wrap +ring_ns=7
 bench_args_len200_17      := +case=len200 +ring_ns=7
+bench_args_pathstall_18   := +case=pathstall +ring_ns=7
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 
 bench_seed = $(lastword $(subst _, ,$(1)))
@@ -74,5 +75,17 @@ test-bench-random:
 	echo "bad input failed as it must: $$verdict"; \
 	grep -m 1 'Doppler bank 0 unload starts' $(BENCH_OUT)/bad/order_bad_15.log
 
+# The second bad input lets the extractor start without waiting for the
+# path list of the snapshot before, in a copy of the extractor.
+test-bench-pathstall:
+	@mkdir -p $(BENCH_OUT)/bad_path
+	sed "s/((rdr_ok \& ~path_valid) | latest_start)/(rdr_ok | latest_start)/" rtl/csr_extractor.v > $(BENCH_OUT)/bad_path/csr_extractor.v
+	! cmp -s rtl/csr_extractor.v $(BENCH_OUT)/bad_path/csr_extractor.v
+	@$(call bench_files,'s#^rtl/csr_extractor.v$$#$(BENCH_OUT)/bad_path/csr_extractor.v#',$(BENCH_OUT)/bad_path/files.f)
+	grep -q '^$(BENCH_OUT)/bad_path/csr_extractor.v$$' $(BENCH_OUT)/bad_path/files.f
+	@$(call bench_run,pathstall_18,$(BENCH_OUT)/bad_path/files.f,$(BENCH_OUT)/bad_path/pathstall_18.log); \
+	if [ "$$verdict" = pass ]; then echo "test-bench-pathstall: the run passed an extractor that cuts the path list"; exit 1; fi; \
+	echo "bad input failed as it must: $$verdict"
+
 ci-bench:
-	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random
+	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall

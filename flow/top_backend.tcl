@@ -30,6 +30,11 @@ set gate_move_least       0.06
 set gate_move_reach       150.0
 set gate_move_tries       60
 
+# Leaf buffers of a subtree moved when their registers arrive this far from
+# their quarter's mean, in ns, to a net within this reach, in um
+set leaf_move_least       0.08
+set leaf_move_reach       250.0
+
 # SRAM clock lead over the registers' mean, in ns, on a chain of its own
 # in each quarter. The lead aims below the middle of the window of 0.3 to
 # 0.5 ns, because the routed wires add about 0.05 ns more to the registers'
@@ -46,6 +51,11 @@ set sram_delay_cell       sg13g2_dlygate4sd3_1
 set setup_margin          0.10
 set hold_margin           0.10
 set limit_margin          20
+
+# Setup slack fell by 0.45 ns from the repaired global routes to the
+# extracted wires in run 10, so repair on the global routes aims that much
+# above zero, less what the routed rounds recover.
+set groute_setup_margin   0.30
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -193,6 +203,12 @@ proc new_buffers {before} {
         if {[is_buffer $inst]} { lappend found [$inst getName] }
     }
     return $found
+}
+
+# Hold repair names its buffers hold<n>. Setup and limit repair in the same
+# call add buffers too, which are no hold cells.
+proc new_hold_buffers {before} {
+    lsearch -all -inline -glob [new_buffers $before] hold*
 }
 
 # ----------------------------------------------------------------------------

@@ -9,12 +9,22 @@ source flow/top_backend.tcl
 read_db $build_dir/5_route.odb
 read_top_constraints 1
 
+# Sign-off's extraction reads about 12% more capacitance at slow than the
+# repair's own, so the routed repair holds slews that much below the
+# library's 2.507 ns.
+set_max_transition 2.2 [current_design]
+
+# Scan shift gives the down-converter and recorder inputs a hold bound of
+# 0 ns where the functional mode gives 0.1 ns, and the flow times the
+# functional mode alone, so the routed repair takes the lower bound.
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {smp_data[*] smp_valid smp_mark rec_ready}]
+
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 set before_hold [instance_names]
 repair_extracted_wires $rcx_rules
-note_hold_cells $build_dir/reports/hold_cells.txt [new_buffers $before_hold]
+note_hold_cells $build_dir/reports/hold_cells.txt [new_hold_buffers $before_hold]
 
 # ----------------------------------------------------------------------------
 # Antennas left by the repair

@@ -88,9 +88,9 @@ set_dont_use $diode_cell
 # Timing repair on the global routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-set before_hold [instance_names]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $groute_setup_margin
+set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete $congestion_file

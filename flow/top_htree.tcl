@@ -357,6 +357,81 @@ foreach move $moves {
 }
 
 # ----------------------------------------------------------------------------
+# Late leaf branches
+# ----------------------------------------------------------------------------
+# The widest quarter reaches the far corner of the west column through more
+# levels of its subtree than the rest, and registers there arrived up to
+# 0.36 ns after the quarter's mean. A leaf buffer whose registers arrive
+# far from the mean takes its input from a nearby net of the same subtree
+# that makes up the difference. A move that does not help is undone, and a
+# move that overshoots is corrected in the next of three rounds.
+proc leaf_offsets {latencies} {
+    global tap_nets
+    set found {}
+    foreach tap_net $tap_nets {
+        set quarter_mean [mean_of $latencies [tree_registers $tap_net]]
+        foreach net [clock_nets_below $tap_net] {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [[$driver getInst] isDoNotTouch]} continue
+            set registers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend registers [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+            if {![llength $registers]} continue
+            lappend found [list [$driver getInst] $tap_net [expr {[mean_of $latencies $registers] - $quarter_mean}]]
+        }
+    }
+    return $found
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set latency_of [dict create]
+    set leaf_moves {}
+    foreach entry [lsort -real -decreasing -index 2 [leaf_offsets [register_latencies]]] {
+        lassign $entry leaf tap_net late
+        if {abs($late) < $leaf_move_least} continue
+        set input [$leaf findITerm A]
+        set old_net [$input getNet]
+        set own [[$leaf findITerm X] getNet]
+        set box [$leaf getBBox]
+        set net [nearest_arrival $tap_net [$box xCenter] [$box yCenter] [expr {[net_latency $old_net] - $late}] \
+                     $gate_move_tries [dbu $leaf_move_reach] [concat $taken [list [$own getName]]]]
+        if {$net eq "" || $net eq $old_net} continue
+        $input disconnect
+        $input connect $net
+        lappend taken [$net getName]
+        lappend leaf_moves [list $leaf $old_net $late]
+    }
+
+    estimate_parasitics -placement
+    set offsets [dict create]
+    foreach entry [leaf_offsets [register_latencies]] {
+        dict set offsets [[lindex $entry 0] getName] [lindex $entry 2]
+    }
+    set kept 0
+    set emptied {}
+    foreach move $leaf_moves {
+        lassign $move leaf old_net late
+        set now [expr {[dict exists $offsets [$leaf getName]] ? [dict get $offsets [$leaf getName]] : $late}]
+        if {abs($now) < abs($late) - 0.02} {
+            incr kept
+            lappend emptied [$old_net getName]
+            continue
+        }
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $old_net
+    }
+    foreach name $emptied {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} { remove_unloaded $net }
+    }
+    puts "round $round: leaf branches moved, $kept of [llength $leaf_moves] kept"
+}
+
+# ----------------------------------------------------------------------------
 # Quarters against the partitions
 # ----------------------------------------------------------------------------
 # Every quarter's registers are brought to the same delay after their tap by

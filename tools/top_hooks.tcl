@@ -95,13 +95,12 @@ proc hold_routing_layers {layers nets} {
 
 # Hold at the fast corner moves by some tens of ps from the global routes to
 # the extracted wires, so the routed design gets its own rounds of repair.
-# Its extraction is nominal at every corner. On the layout of run 08 that
-# read the 100 worst setup ends 0.16 ns better than sign-off (median) and
-# fast hold within 23 ps. A 0.15 ns setup margin there left 45 router
-# markers after its rounds, so setup is repaired to zero margin.
+# Its extraction is nominal at every corner, which sign-off scales by 1.12
+# at slow. On the layout of run 11 the repair read 0.28 ns more setup slack
+# than sign-off, so it aims 0.35 ns above zero.
 proc repair_extracted_wires {rules} {
     restore_via_resistance
-    repair_routed_timing -rounds 4 -setup_margin 0.0 -hold_margin 0.03 \
+    repair_routed_timing -rounds 4 -setup_margin 0.35 -hold_margin 0.03 \
         -extract_args [list -ext_model_file $rules]
 }
 

@@ -81,7 +81,8 @@ check-clock-arrivals: check-netlists
 	exit $$status
 
 # The bad input delays one tap by a delay cell ahead of u_corr0's clk pin and
-# limits the clock-path slew far below any buffer's.
+# limits the clock-path slew far below any buffer's. The delay cell's output
+# net is in no SPEF, so the parasitics check must fail on it too.
 test-clock-arrivals: check-netlists
 	@mkdir -p $(CHECK_TESTS)/clock_arrivals/constraints
 	net=$$(awk '/ csr_corr u_corr0 /{ inside = 1 } inside && match($$0, /\.clk\([^)]*\)/) \
@@ -100,7 +101,8 @@ test-clock-arrivals: check-netlists
 	code=$$?; grep -E '^(PASS|FAIL|NOTE)  ' $(CHECK_TESTS)/clock_arrivals/check.log; \
 	[ $$code -ne 0 ] && grep -q '^FAIL  tap spread top' $(CHECK_TESTS)/clock_arrivals/check.log \
 	    && grep -q '^FAIL  clock slew top' $(CHECK_TESTS)/clock_arrivals/check.log \
-	    || { echo "test-clock-arrivals: the check passed a delayed tap or an over-slewed clock"; exit 1; }
+	    && grep -q '^FAIL  parasitics top .*first tap_delay/X' $(CHECK_TESTS)/clock_arrivals/check.log \
+	    || { echo "test-clock-arrivals: the check passed a delayed tap, an over-slewed clock or a net without parasitics"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hold-buffer area

@@ -107,14 +107,42 @@ proc load_design {scope corners} {
     }
 }
 
-# Every driver must have parasitics, or its net is timed as a bare pin.
+# Every driver with a load must have parasitics, or its net is timed as a
+# bare pin. An output that drives nothing has no wire, so no extraction
+# lists it, and it is only counted here.
 proc check_annotation {scope} {
-    with_output_to_variable text { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> missing partial]} {
         result 0 "parasitics $scope" "no annotation report"
         return
     }
-    result [expr {$missing == 0}] "parasitics $scope" "$missing drivers without parasitics"
+    set drivers {}
+    set listing 0
+    foreach line [split $text \n] {
+        if {[string match "Found * partially *" $line]} { set listing 0 }
+        if {$listing && [string trim $line] ne ""} { lappend drivers [string map {\\ {}} [string trim $line]] }
+        if {[regexp {^Found \d+ unannotated drivers} $line]} { set listing 1 }
+    }
+    if {[llength $drivers] != $missing} {
+        result 0 "parasitics $scope" "read [llength $drivers] of $missing unannotated drivers"
+        return
+    }
+    set loaded {}
+    foreach name $drivers {
+        set pin [get_pins -quiet $name]
+        set loads 0
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                incr loads [llength [get_ports -quiet -of_objects $net]]
+            }
+        }
+        if {$pin eq "" || $loads > 0} { lappend loaded $name }
+    }
+    set detail "[llength $loaded] loaded drivers and $partial partly without parasitics, [expr {$missing - [llength $loaded]}] unloaded outputs"
+    if {[llength $loaded]} { append detail ", first [lindex $loaded 0]" }
+    result [expr {[llength $loaded] == 0 && $partial == 0}] "parasitics $scope" $detail
 }
 
 # ----------------------------------------------------------------------------

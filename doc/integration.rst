@@ -18,10 +18,12 @@ pair and 21 scan chains. What is seen at the ports and the registers is
 specified in the interface specification. These notes cover what the chip
 needs to place, connect, time and test the block.
 
-The block is not signed off. The partition passes sign-off, and the top
-level misses setup at the slow corner and some electrical checks (section
-11). The views are written from the best routed layout, and the figures in
-these notes come from the runs named beside them.
+The block is not signed off. The partition passes sign-off. The top level
+passes sign-off's timing, electrical, IR-drop, DRC and LVS checks on the
+layout of run 11, but its run read a failed record of the partition, and
+its clock tree misses two of its planned figures (section 11). The views are
+written from the best routed layout, and the figures in these notes come
+from the runs named beside them.
 
 2 Outline
 =========
@@ -119,9 +121,9 @@ a minimum of 0, against a 40 ns period. The resets are bounded to 6.0 ns
 from the pin to their synchronizers, and their release is timed inside the
 block.
 
-The reference edge lies 2.537 ns after the edge at the ``clk`` pin at the
-slow corner and 1.080 ns after it at the fast corner (final stage report of
-the layout of run 08). The chip must therefore clock the down-converter's
+The reference edge lies 2.490 ns after the edge at the ``clk`` pin at the
+slow corner and 1.026 ns after it at the fast corner (final stage report of
+the layout of run 11). The chip must therefore clock the down-converter's
 output register and the recorder's input register about that much after
 the edge at the ``clk`` pin, or carry the difference in its own budget. The
 timing views (section 9) hold the same requirements as setup and hold
@@ -156,12 +158,12 @@ arrivals are these.
    ================================  ==================  ==================  ==================================
    Figure                            Slow                Fast                Source
    ================================  ==================  ==================  ==================================
-   clk pin to the four taps          0.779 to 0.799 ns   0.334 to 0.339 ns   project check (slow) and final
-                                                                             stage report (fast), run 08
-   clk pin of a partition to its     1.668 ns            0.720 ns            final stage report, run 08
+   clk pin to the four taps          0.782 to 0.832 ns   0.331 to 0.347 ns   project check, flat (slow), and
+                                                                             final stage report (fast), run 11
+   clk pin of a partition to its     1.708 ns            0.747 ns            final stage report, run 11
    registers
-   mean arrival at the registers     2.537 ns            1.080 ns            final stage report, run 08
-   latest arrival at a flop or SRAM  2.981 ns            --                  project check, flat, run 08
+   mean arrival at the registers     2.490 ns            1.026 ns            final stage report, run 11
+   latest arrival at a flop or SRAM  2.733 ns            --                  project check, flat, run 11
    ================================  ==================  ==================  ==================================
 
 The block expects a clock at its pin with these properties. It uses the
@@ -175,9 +177,9 @@ their enables while the clock is low.
    ============================  ======================================================
    period                        6.45 ns in ``func`` (155 MHz), 40 ns in ``shift``
    waveform                      50% duty cycle
-   drive                         at least that of an ``sg13g2_buf_4``, into 143 fF at
+   drive                         at least that of an ``sg13g2_buf_4``, into 130 fF at
                                  the pin (slow view), transition at most 2.5 ns
-   pulse width                   at least 0.81 ns high and 0.71 ns low (slow view)
+   pulse width                   at least 0.65 ns high and 0.52 ns low (slow view)
    jitter and outside skew       within the 0.2 ns setup and 0.05 ns hold
                                  uncertainty of the constraints
    ============================  ======================================================
@@ -215,25 +217,30 @@ and the drop of the chip's own grid up to the straps is not included.
 
 .. table:: Power and static IR drop at the workload
 
-   =========================  =================  ========================================
-   Figure                     Value              Source
-   =========================  =================  ========================================
-   IR drop, ``csr_top``       0.154% (1.85 mV),  sign-off, run 08
-                              share 2%
-   IR drop, ``csr_corr``      0.060% (0.72 mV),  sign-off of the partition's current GDS
-                              share 1%
-   power, ``csr_top``         101.1 mW           sign-off, run 08, typical corner, the
-                                                 partitions not counted
-   power, one ``csr_corr``    18.1 mW            sign-off of the partition's current GDS,
-                                                 typical corner
-   power, whole block         about 174 mW       sum of the two rows above (estimate)
-   =========================  =================  ========================================
+   ==========================  =================  ========================================
+   Figure                      Value              Source
+   ==========================  =================  ========================================
+   IR drop, ``csr_top``        0.315% (3.78 mV),  sign-off, run 11, ``VDD`` (``VSS``
+                               share 2%           0.225%, 2.70 mV)
+   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off of the partition's current GDS
+                               share 1%
+   power, whole block          104.3 mW           sign-off, run 11, typical corner
+   power, top level's own      31.8 mW            sum of the instance report of the same
+   cells and SRAMs                                sign-off run
+   power, one ``csr_corr``     18.1 mW            sign-off of the partition's current GDS,
+                                                  typical corner
+   ==========================  =================  ========================================
 
-The top's run counts the partitions at no power, because their timing views
-carry none, so the whole block's figure is a sum and an estimate. The
-workload is the testbench's sustained run at the longest code, with
-``ring_clk`` at 40 ns, and its activity leaves out glitches. Electromigration
-is met on every layer of both levels at the same currents (run 08).
+The top's power check simulates the partitions as RTL and counts each of
+them at the 18.13 mW of the partition's own run, so the block's figure
+holds the four partitions. The top level's own figure is that total less
+the four partitions. The workload is the testbench's sustained run at the
+longest code, with ``ring_clk`` at 40 ns, and its activity leaves out
+glitches. The partition meets the electromigration limits on every layer
+at the currents of its own sign-off run (project check, run 11). The top's
+check ran out of its 15 minutes on run 11, so electromigration at the top
+was not checked on this layout. On the layout of run 08 it was met on every
+layer of both levels.
 
 7 Scan
 ======
@@ -245,7 +252,7 @@ the west edge, and no chain mixes clocks or edges. For a scan test,
 with ``clk`` and ``ring_clk`` at 25 MHz. In ``scan_mode`` the reset
 synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly,
 and every clock gate is open. The chains are these, with their lengths
-from the placement report of the layout.
+from the placement reports of the layouts of run 11.
 
 .. table:: Scan chains
 
@@ -255,14 +262,15 @@ from the placement report of the layout.
    4p + c       chain c of partition p (p and c     clk       1,089 for c = 0
                 from 0 to 3)                                  to 2, 1,088 for
                                                               c = 3
-   16 to 19     the top's ``clk`` flops             clk       2,507, 2,507,
-                                                              2,507, 2,505
+   16 to 19     the top's ``clk`` flops             clk       2,684, 2,684,
+                                                              2,684, 2,681
    20           the top's ``ring_clk`` flops        ring_clk  197
    ===========  ==================================  ========  =================
 
-The longest chain takes 2,507 shift cycles, about 100 us at 25 MHz. The
-project's scan check shifted every bit of all 21 chains through on the
-routed netlists (run 08).
+The longest chain takes 2,684 shift cycles, about 107 us at 25 MHz. The
+project's scan check shifted 64 bits through each of the 21 chains on the
+routed netlists of run 11, and each chain returned them after as many
+shifts as it has flops.
 
 8 Resets
 ========
@@ -305,9 +313,12 @@ SPEF files of a level carry the same wires. Sign-off times slow with
 maximum and fast with minimum RC, which these files do not reproduce.
 
 The top's timing views time the partitions by their own timing views, so
-their figures are estimates. The slow view of ``csr_top`` gives a minimum
-period of 8.45 ns for ``clk``, because setup at the slow corner is open
-(section 11). Its typical and fast views give 6.21 and 4.70 ns. The views
+their figures are estimates. The views of ``csr_top`` written from the
+layout of run 11 give a minimum period for ``clk`` of 6.05 ns at the slow
+corner, 3.86 ns at the typical and 2.64 ns at the fast corner. Sign-off,
+which times the slow corner with 12% more wire capacitance, has only
++0.052 ns of setup slack at 6.45 ns, so the slow view's figure is
+optimistic. The views
 leave out the top's path exceptions that name an end point, which are the
 bounds between ``clk`` and ``ring_clk``, so the crossings may read tighter
 in the views than in the block.
@@ -318,9 +329,9 @@ in the views than in the block.
 ``make handoff`` writes the hand-off from the final layouts of both levels
 and the partition's views into one folder (``build/handoff``, or
 ``HANDOFF_OUT``). It depends on the final files by path only, so it never
-rebuilds a stage, and it stops on a missing input. On the layout of run 08
-it took 1.7 and 3.1 minutes in two runs with two threads, and wrote
-830 MB. The folder holds these files.
+rebuilds a stage, and it stops on a missing input. On the layouts of run 11
+it took 2.0 minutes with two threads and wrote 695 MB. The folder holds
+these files.
 
 .. table:: Hand-off folder
 
@@ -367,12 +378,25 @@ run read the same layout and the same partition views.
 11 Not checked
 ==============
 
-The following was not run or does not hold for the hand-off of run 08.
+The following was not run or does not hold for the hand-off of run 11.
 
-* The top is not signed off. Setup misses by 1.242 ns at the slow corner
-  (442 endpoints), 17 clock gates' test pins and one SRAM enable pin are
-  over their slew limit, and three inputs meet logic without a buffer. Flat
-  register skew is 0.837 ns against 0.8 ns.
+* The top is not signed off. Its full sign-off run on the layout of run 11
+  ended with SIGNOFF FAIL. It passed 29 checks, slack, electrical, IR drop,
+  DRC and LVS among them, with a worst setup slack of +0.052 ns (``func``,
+  slow corner) and a worst hold slack of +0.028 ns (``shift``, fast
+  corner). The one failed check is ``levels``, because the partition's
+  sign-off record in place at the time gave FAIL. The partition's sign-off
+  was then run again on the same GDS and DEF and gave SIGNOFF PASS, and the
+  top has not been run again against that record.
+* The clock tree misses two planned figures of the specification, section
+  13.2 (project check, run 11). The registers' spread is 0.384 ns, at the
+  top level and flat, against 0.3 ns. The SRAM clock pins arrive 0.338 to
+  0.507 ns ahead of the registers at the top level and 0.309 to 0.518 ns
+  flat, against 0.3 to 0.5 ns. The skew between any two sinks is within its
+  limit, at 0.741 ns at the top level and 0.742 ns flat against 0.8 ns.
+* Electromigration at the top level was not checked on the layout of run
+  11, because the project's check was stopped by its 15-minute time-out.
+  The partition's check passed.
 * The timing views of ``csr_top`` were not compared with flat timing or
   with sign-off.
 * The abstract of ``csr_top`` was not read back into a test design or
@@ -390,21 +414,23 @@ The following was not run or does not hold for the hand-off of run 08.
 
 The requirements ask for a note of the measured tap-to-tap spread and the
 hold-buffer area with the hand-off. The figures below are those of the
-layout named in the table. **A later run replaces this table, and only
-this table.**
+layouts named in the table, and the partition's layout is the one of run 08.
+**A later run replaces this table, and only this table.**
 
 .. table:: Hand-off figures (replace with each new run)
 
    =================================  ============  ====================================  ========  ============
    Figure                             Limit         Measured                              Run       Layout of
    =================================  ============  ====================================  ========  ============
-   tap-to-tap spread, slow corner     100 ps        20 ps (taps 0.798, 0.799, 0.779 and   08        2373508
-                                                    0.782 ns, flat)
-   hold-buffer area, whole design     2% of cell    1.52% (54,975 of 3,618,180 um2, each  08        2373508
+   tap-to-tap spread, slow corner     100 ps        55 ps at the top level (taps 0.841,   11        252da70
+                                                    0.822, 0.786 and 0.787 ns), 50 ps
+                                                    flat (0.832, 0.817, 0.782 and
+                                                    0.782 ns)
+   hold-buffer area, whole design     2% of cell    0.64% (22,450 of 3,484,503 um2, each  11        252da70
                                       area          partition counted four times)
-   hold-buffer area, csr_top alone    2%            3.49% (53,378 of 1,531,511 um2),      08        2373508
-                                                    over the target
-   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            08        2373508
+   hold-buffer area, csr_top alone    2%            1.49% (20,853 um2 in 1,487 cells of   11        252da70
+                                                    1,397,834 um2)
+   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            11        2373508
    =================================  ============  ====================================  ========  ============
 
 Both figures come from the project's own checks (``make checks``) on the

@@ -19,10 +19,11 @@ for any ``TAPS``. The build uses ``TAPS`` = 168 (finding 13), so the
 covering runs use codes of up to 671 chips.
 
 The named runs are the runs of the top-level testbench (csr_top testbench,
-section 3). All twelve pass on the RTL in the sign-off bench check, with
-16 of 16 items, and they cover 99.1% of the RTL's lines and 98.4% of its
-branches. At the top level they catch 28 of 30 mutants, and 16 of 20 in
-control logic. Where no test covers a case, the table says so.
+section 3). All twelve pass on the present RTL in the sign-off bench
+check, with 16 of 16 items, and they cover 99.27% of the RTL's lines and
+98.61% of its branches. At the top level they catch 30 of 30 mutants, and
+16 of 20 in control logic (run 11). Where no test covers a case, the table
+says so.
 
 .. table:: Findings of the review
 
@@ -39,7 +40,7 @@ control logic. Where no test covers a case, the table says so.
        cycles into the next period and 8 paths are lost              ``rec_kind`` on every beat and ``rec_last``    snapshot, ``beats_per_1023_cycles``
        every period                                                  per record
    4   a 223-cycle stall during a late Doppler pass loses  medium    fixed latest start of the extractor, late      stalls run on the workload: random stalls,
-       3 paths, and a long stall leaves a backlog of                 snapshot records cut with a status beat, and   150 cycles in the first unloading period
+       3 paths, and a long stall leaves a backlog of                 snapshot records cut with a status beat, and   80 cycles in period 8, 150 in period 10
        overwritten records                                           the stall allowance derived (84 cycles at L =  and two whole periods, with paths, cut
                                                                      671)                                           flags and record ends checked. The
                                                                                                                     stall starts at one point of the period,
@@ -136,7 +137,8 @@ build's ``TAPS`` = 168, where the longest code is 671 chips.
 The layout of the top level and RTL freeze changed the floorplan, the clock
 tree, the reset release and the size. Each change is listed with the
 failing case that called for it, and the specification carries its fix.
-Row 23 is still open.
+Row 23 was closed by the pipeline change of section 4 and the repair
+margins of run 11.
 
 .. table:: Changes after the plan
 
@@ -166,14 +168,13 @@ Row 23 is still open.
        SRAM, which fill a 1,400 by 860 um outline to                 The width that the narrower partitions leave   06)
        about 43% against the specified 62%                           goes to the west column and an east margin
                                                                      (section 12.4)
-   23  setup at the top misses by 1.242 ns at sign-off,    high      none yet. The worst paths reach across the     the sign-off slack check at the top, which
-       442 of 22,616 endpoints (1.746 ns and 604 in run              die within one cycle: the extractor's span     fails and is listed among the open items
-       06). The paths run from the extractor's span                  registers and maximum tree to the banks'       (run 08)
-       registers and maximum tree to the snapshot                    address and enable pins, and the banks' read
-       SRAMs' address and enable pins, and from the                  registers into the terms. Register stages at
-       banks' read registers into the extractor's terms              the snapshot SRAMs' inputs and on the term
-                                                                     paths are planned, and their plan is
-                                                                     reviewed in section 4
+   23  setup at the top misses by 1.242 ns at sign-off,    high      a register at every snapshot SRAM input, a     the sign-off slack check at the top: -0.307
+       442 of 22,616 endpoints (1.746 ns and 604 in run              second read register at the extractor and the  ns after the register stages (run 10),
+       06). The paths run from the extractor's span                  output reader, and the record port behind a    +0.052 ns after the repair margins, with
+       registers and maximum tree to the snapshot                    two-entry buffer (section 16, reviewed in      no failing endpoint (run 11)
+       SRAMs' address and enable pins, and from the                  section 4). The flow then repairs the global
+       banks' read registers into the extractor's terms              routes and the routed layout with margins
+                                                                     for the gap to sign-off's extraction (run 11)
    24  abutted SRAMs break the Metal1 and NWell spacing    high      neighbouring SRAMs of a row stand 4.8 um       the sign-off DRC check, with no marker on
        rules (M1.b, NW.b1) along every shared edge:                  apart (section 12.4)                           the routed top (run 08)
        1,218 and 24 markers in the top's first sign-off

@@ -18,12 +18,11 @@ pair and 21 scan chains. What is seen at the ports and the registers is
 specified in the interface specification. These notes cover what the chip
 needs to place, connect, time and test the block.
 
-The block is not signed off. The partition passes sign-off. The top level
-passes sign-off's timing, electrical, IR-drop, DRC and LVS checks on the
-layout of run 11, but its run read a failed record of the partition, and
-its clock tree misses two of its planned figures (section 11). The views are
-written from the best routed layout, and the figures in these notes come
-from the runs named beside them.
+Both levels give SIGNOFF PASS on the layouts of run 11: the partition on
+its layout of run 05, and the top on the layout of commit 252da70. The
+top's clock tree misses two of its planned figures, though its skew meets
+the requirement (section 11). Release 1.0 has not been made. The figures in
+these notes come from the runs named beside them.
 
 2 Outline
 =========
@@ -236,11 +235,9 @@ them at the 18.13 mW of the partition's own run, so the block's figure
 holds the four partitions. The top level's own figure is that total less
 the four partitions. The workload is the testbench's sustained run at the
 longest code, with ``ring_clk`` at 40 ns, and its activity leaves out
-glitches. The partition meets the electromigration limits on every layer
-at the currents of its own sign-off run (project check, run 11). The top's
-check ran out of its 15 minutes on run 11, so electromigration at the top
-was not checked on this layout. On the layout of run 08 it was met on every
-layer of both levels.
+glitches. Both levels meet the electromigration limits on every layer at
+the currents of their own sign-off runs, the worst at 0.374 of 1.0 mA/um on
+the top's Metal1 (project check, run 11).
 
 7 Scan
 ======
@@ -380,23 +377,18 @@ run read the same layout and the same partition views.
 
 The following was not run or does not hold for the hand-off of run 11.
 
-* The top is not signed off. Its full sign-off run on the layout of run 11
-  ended with SIGNOFF FAIL. It passed 29 checks, slack, electrical, IR drop,
-  DRC and LVS among them, with a worst setup slack of +0.052 ns (``func``,
-  slow corner) and a worst hold slack of +0.028 ns (``shift``, fast
-  corner). The one failed check is ``levels``, because the partition's
-  sign-off record in place at the time gave FAIL. The partition's sign-off
-  was then run again on the same GDS and DEF and gave SIGNOFF PASS, and the
-  top has not been run again against that record.
+* The top's first full sign-off run on the layout of run 11 failed only
+  its level check, which read a partition report of an earlier run. The
+  run was made again after the partition's SIGNOFF PASS and gave SIGNOFF
+  PASS, with a worst setup slack of +0.052 ns (``func``, slow corner) and
+  a worst hold slack of +0.028 ns (``shift``, fast corner). The hand-off
+  manifest was written after the second run and reads its PASS.
 * The clock tree misses two planned figures of the specification, section
   13.2 (project check, run 11). The registers' spread is 0.384 ns, at the
   top level and flat, against 0.3 ns. The SRAM clock pins arrive 0.338 to
   0.507 ns ahead of the registers at the top level and 0.309 to 0.518 ns
   flat, against 0.3 to 0.5 ns. The skew between any two sinks is within its
   limit, at 0.741 ns at the top level and 0.742 ns flat against 0.8 ns.
-* Electromigration at the top level was not checked on the layout of run
-  11, because the project's check was stopped by its 15-minute time-out.
-  The partition's check passed.
 * The timing views of ``csr_top`` were not compared with flat timing or
   with sign-off.
 * The abstract of ``csr_top`` was not read back into a test design or

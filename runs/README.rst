@@ -36,4 +36,9 @@ on the commit named in its record.
    10   csr_top global route                ed1241c       +0.096    0         +0.101     34        --     1,416,090
    10   csr_top routed, flow's own report   ed1241c       -0.217    -5.612    +0.062     --        0      1,419,062
    10   csr_top routed, sign-off slack      ed1241c       -0.307    -15.66    +0.056     --        --     1,419,062
+   11   csr_top global route                252da70       +0.368    0         +0.100     29        --     1,396,170
+   11   csr_top routed, flow's own report   252da70       +0.181    0         +0.038     --        0      1,397,834
+   11   csr_top routed, sign-off            252da70       +0.052    0         +0.028     --        0      1,397,834
+   11   csr_corr routed, sign-off pass      252da70       +0.349    0         +0.057     0         0      549,794
+   11   both levels, project checks         252da70       +0.052    0         +0.053     --        --     3,484,503
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

@@ -158,6 +158,6 @@ The register spread and the SRAM clock lead window miss the
 specification's own figures, and stay open after this third attempt. The
 electromigration check passed on every layer of both levels, worst 0.374
 of 1.0 mA/um on the top's Metal1. ``make ci`` ran from a
-clean clone of commit 3313a1f and passed in 21 minutes. The leaf moves
+clean clone of commit 87f599b and passed in 22 minutes. The leaf moves
 were judged at the H-tree stage only against the same stage without them,
 with no second draw.

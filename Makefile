@@ -224,12 +224,23 @@ test-ci-gate:
 # Every level from its sources to GDS, the partition's sign-off before the
 # top's (the top's levels check reads it), then the project's own checks on
 # the final layouts. Run from a clean checkout.
-.PHONY: signoff signoff-corr signoff-top
+.PHONY: signoff signoff-corr signoff-top release
+
+SIGNOFF_ARGS ?=
 
 signoff: signoff-corr signoff-top checks test-checks
 
 signoff-corr: gds-corr views-corr
-	signoff run signoff/csr_corr.toml -j $(THREADS)
+	signoff run signoff/csr_corr.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-corr gds-top
-	signoff run signoff/csr_top.toml -j $(THREADS)
+	signoff run signoff/csr_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# A release is the same run under sign-off's release bars, at which an open
+# item fails, with the figures of both levels recorded in runs/signoff.csv.
+# The hand-off views follow a passing sign-off of both levels, and every one
+# of the project's checks runs after them, whatever the others give.
+release:
+	$(MAKE) signoff-top SIGNOFF_ARGS="--release --record"
+	$(MAKE) handoff HANDOFF_RUN="release from commit $$(git rev-parse --short HEAD)"
+	$(MAKE) -k checks test-checks

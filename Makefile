@@ -237,10 +237,11 @@ signoff-top: signoff-corr gds-top
 	signoff run signoff/csr_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # A release is the same run under sign-off's release bars, at which an open
-# item fails, with the figures of both levels recorded in runs/signoff.csv.
-# The hand-off views follow a passing sign-off of both levels, and every one
-# of the project's checks runs after them, whatever the others give.
+# item fails and the figures are compared with runs/signoff.csv, which a run
+# of its own must have written. The hand-off views follow a passing sign-off
+# of both levels, and every one of the project's checks runs after them,
+# whatever the others give.
 release:
-	$(MAKE) signoff-top SIGNOFF_ARGS="--release --record"
+	$(MAKE) signoff-top SIGNOFF_ARGS=--release
 	$(MAKE) handoff HANDOFF_RUN="release from commit $$(git rev-parse --short HEAD)"
 	$(MAKE) -k checks test-checks

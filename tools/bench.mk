@@ -2,7 +2,7 @@
 # bench.mk : testbench runs from random start states
 # ============================================================================
 
-.PHONY: ci-bench bench-random test-bench-random test-bench-pathstall
+.PHONY: ci-bench bench-random bench-pending test-bench-random test-bench-pathstall test-bench-pending
 
 BENCH_OUT     := $(BUILD)/bench
 BENCH_THREADS ?= 1
@@ -13,7 +13,8 @@ BENCH_THREADS ?= 1
 # Every flop and SRAM word of csr_top starts from a random value, drawn from
 # the number that ends the run's name. The Doppler order checker is bound
 # into the RTL in each run.
-BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18
+BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
+                dropstall_19 drop63_20
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -22,6 +23,8 @@ bench_args_workload_14    := +case=workload +figures +ring_ns=40
 bench_args_wrap_16        := +case=wrap +ring_ns=7
 bench_args_len200_17      := +case=len200 +ring_ns=7
 bench_args_pathstall_18   := +case=pathstall +ring_ns=7
+bench_args_dropstall_19   := +case=dropstall +ring_ns=7
+bench_args_drop63_20      := +case=drop63 +ring_ns=7
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 
 bench_seed = $(lastword $(subst _, ,$(1)))
@@ -55,11 +58,32 @@ $(BENCH_OUT)/files.f: FORCE
 	@mkdir -p $(BENCH_OUT)
 	@$(call bench_files,'',$@)
 
-bench-random: $(addprefix bench-random-,$(BENCH_RANDOM))
+# ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+# A run that the pending list names as bench_random:RUN is still run. Its
+# failure is printed as a miss and passes the step, and its pass fails the
+# step, so that the row is removed as soon as the design meets the case.
+BENCH_PENDING ?= signoff/pending
+BENCH_LISTED   = $(shell awk '$$1 ~ /^bench_random:/ { sub(/^bench_random:/, "", $$1); print $$1 }' $(BENCH_PENDING))
+
+bench-random: bench-pending $(addprefix bench-random-,$(BENCH_RANDOM))
+
+bench-pending:
+	@for run in $(BENCH_LISTED); do \
+	    case " $(BENCH_RANDOM) " in *" $$run "*) ;; \
+	    *) echo "FAIL  bench $$run: listed in $(BENCH_PENDING) but not a run"; exit 1;; esac; \
+	done
 
 bench-random-%: $(BENCH_OUT)/files.f
 	@$(call bench_run,$*,$<,$(BENCH_OUT)/$*.log); \
-	if [ "$$verdict" = pass ]; then echo "PASS  bench $*"; \
+	listed="$(filter $*,$(BENCH_LISTED))"; \
+	if [ "$$verdict" = pass ] && [ -n "$$listed" ]; then \
+	    echo "FAIL  bench $*: listed miss passed: remove its row from $(BENCH_PENDING)"; exit 1; \
+	elif [ "$$verdict" = pass ]; then echo "PASS  bench $*"; \
+	elif [ -n "$$listed" ]; then \
+	    echo "MISS  bench $*: $$verdict ($(BENCH_OUT)/$*.log) (listed in $(BENCH_PENDING))"; \
+	    grep -m 5 '^ERROR' $(BENCH_OUT)/$*.log; \
 	else echo "FAIL  bench $*: $$verdict ($(BENCH_OUT)/$*.log)"; grep -m 5 '^ERROR' $(BENCH_OUT)/$*.log; exit 1; fi
 
 # The bad input starts the unload of bank 0 without waiting for the last
@@ -87,5 +111,27 @@ test-bench-pathstall:
 	if [ "$$verdict" = pass ]; then echo "test-bench-pathstall: the run passed an extractor that cuts the path list"; exit 1; fi; \
 	echo "bad input failed as it must: $$verdict"
 
+# The pending list must not pass a run that passes, nor name one that does
+# not exist. Both bad inputs are scratch lists, and the passing run is the
+# shortest one.
+BENCH_BAD_PENDING := $(BENCH_OUT)/bad_pending
+
+test-bench-pending:
+	@mkdir -p $(BENCH_BAD_PENDING)
+	printf 'bench_random:len200_17  passes on the RTL\n' > $(BENCH_BAD_PENDING)/passing
+	printf 'bench_random:len200_99  no such run\n' > $(BENCH_BAD_PENDING)/unknown
+	@if $(MAKE) --no-print-directory bench-random-len200_17 BENCH_OUT=$(BENCH_BAD_PENDING) \
+	        BENCH_PENDING=$(BENCH_BAD_PENDING)/passing > $(BENCH_BAD_PENDING)/passing.log 2>&1; then \
+	    echo "test-bench-pending: a listed run that passes was accepted"; exit 1; fi; \
+	grep -q '^FAIL  bench len200_17: listed miss passed' $(BENCH_BAD_PENDING)/passing.log \
+	    || { echo "test-bench-pending: no listed-miss verdict ($(BENCH_BAD_PENDING)/passing.log)"; exit 1; }; \
+	echo "bad input failed as it must: $$(grep -m 1 '^FAIL' $(BENCH_BAD_PENDING)/passing.log)"
+	@if $(MAKE) --no-print-directory bench-pending BENCH_PENDING=$(BENCH_BAD_PENDING)/unknown \
+	        > $(BENCH_BAD_PENDING)/unknown.log 2>&1; then \
+	    echo "test-bench-pending: a listed name that is not a run was accepted"; exit 1; fi; \
+	grep -q '^FAIL  bench len200_99: listed' $(BENCH_BAD_PENDING)/unknown.log \
+	    || { echo "test-bench-pending: no verdict on the unknown name ($(BENCH_BAD_PENDING)/unknown.log)"; exit 1; }; \
+	echo "bad input failed as it must: $$(grep -m 1 '^FAIL' $(BENCH_BAD_PENDING)/unknown.log)"
+
 ci-bench:
-	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall
+	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-pending

@@ -25,6 +25,12 @@ check, with 16 of 16 items, and they cover 99.27% of the RTL's lines and
 16 of 20 in control logic (run 11). Where no test covers a case, the table
 says so.
 
+Rows 18, 28, 31 and 34 also name runs from a random start state, which
+``make ci-bench`` runs outside sign-off (csr_top testbench, section 7).
+Those runs pass, except ``dropstall_19`` and ``drop63_20`` of row 31. These
+two fail on the released RTL, which is not changed for them, and stand in
+the pending list as listed misses.
+
 .. table:: Findings of the review
 
    ==  ==================================================  ========  =============================================  ===========================================
@@ -246,13 +252,24 @@ covers it, and a row says so where no run does.
                                                                                                                     Since the cases' swaps now wait, seven
                                                                                                                     control mutants of the partition's code
                                                                                                                     load survive (run 10, open)
-   31  L falls from 671 to 63 at q = 0. The latest start   medium    the latest start is also reached once no pass  no bench case. No run stalls the stream
-       of snapshot q = 15 is bin 243, beyond the 63 bins             can start any more, with fewer than T + 2      across a decrease of L. The midset run
-       of the next period, so a stall of about 120                   bins of the running period left or the writer  reaches only the early end of extraction at
-       cycles leaves the extractor to start on the half              beyond period n + 1. The snapshot record's     255 to 94, with ``rec_ready`` high
-       that is being written again                                   deadline therefore falls inside period n + 1,
-                                                                     and the extraction of snapshot n ends with
-                                                                     period n + 1 (sections 3.6, 3.11 and 7.1)
+   31  L falls from 671 to 63 at q = 0. The latest start   medium    the latest start is also reached once no pass  random-start runs ``dropstall_19`` and
+       of snapshot q = 15 is bin 243, beyond the 63 bins             can start any more, with fewer than T + 2      ``drop63_20`` (``make ci-bench``): L from
+       of the next period, so a stall of about 120                   bins of the running period left or the writer  671 to 63 at q = 0, the first with
+       cycles leaves the extractor to start on the half              beyond period n + 1. The snapshot record's     ``rec_ready`` low for 80 cycles from chip
+       that is being written again                                   deadline therefore falls inside period n + 1,  620 of period 15, the second with it high.
+                                                                     and the extraction of snapshot n ends with     Both fail on the released RTL and stand as
+                                                                     period n + 1 (sections 3.6, 3.11 and 7.1)      listed misses (open). With the stall, the
+                                                                                                                    extraction of snapshot 15 starts at bin 43
+                                                                                                                    of period 16, its latest start, with no
+                                                                                                                    pass, and cuts the snapshot record of 15
+                                                                                                                    after 329 of 336 beats. The start of
+                                                                                                                    snapshot 16 at bin 16 of period 17 cuts the
+                                                                                                                    path record of 15, 21 beats, after 12.
+                                                                                                                    Without the stall that path record is ready
+                                                                                                                    at bin 47 of period 16 and is cut after 15
+                                                                                                                    beats. Scratch copies without the stall
+                                                                                                                    fail at a new L of 95 and pass at 79 and
+                                                                                                                    127 (csr_top testbench, section 7)
    32  the new bench case at L = 94 gives 47 snapshot      low       none in the design. S = floor(L / 2) + 1       midset run: the snapshot records at L = 94,
        beats. The rule of section 1 gives 48, the last               gives 48 at L = 94 (section 1), as the model   from period 32 on, have 48 beats each and
        one {32'h0, status}                                           does, and the case generator asserts 48 for    match the model, passed (run 10). The

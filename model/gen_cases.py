@@ -50,6 +50,13 @@ PASS_CYCLES_THREE_BLOCKS = 22
 STALL_CYCLES = 80
 STALL_CHIP = 603
 
+# Recorder stall of the dropstall case, as long as the pathstall one, in the
+# last 671-chip period before L falls to 63. From chip 605 on, the RTL is
+# still sending the snapshot record when the writer reaches bin 42 of the
+# 63-chip period, where fewer than T + 2 bins are left. Chip 620 keeps a
+# margin of about 7 bins on that.
+DROP_STALL_CHIP = 620
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -217,6 +224,7 @@ class Case:
     change: dict = field(default_factory=dict)
     late_word: tuple = None
     stall: tuple = None
+    stall_pushes_path_list: bool = False
     ring_ns: float = EVENT_RING_NS
     check: str = ""
     note: str = ""
@@ -504,8 +512,32 @@ def cases():
                     Path(longest - 5, 10.0, 2.9, -30.0)],
              noise=12.0, carrier=-45.0, nco_freq=-45, lead=8, threshold=0,
              stall=(model.SET_LENGTH + model.BANKS, STALL_CHIP, STALL_CYCLES),
-             ring_ns=7.0, check="pathstall",
+             stall_pushes_path_list=True, ring_ns=7.0, check="pathstall",
              note="80-cycle recorder stall as the passes on snapshot 23 end, window ending at bin L - 1"),
+        # L falls from 671 to 63 at q = 0 of set 1, and the stall holds the
+        # snapshot record of 15 until no pass on it can start in period 16.
+        # The extractor's latest start then comes from the short period, not
+        # from bin L - 8 - T x P of the old L (specification, section 7.1).
+        Case("dropstall", seed=2313, length=longest, periods=32, prealign=60,
+             paths=[Path(30, 40.0, 0.6), Path(41, 18.0, -1.3, 60.0),
+                    Path(12, 14.0, 2.2, -90.0), Path(52, 10.0, -0.4)],
+             noise=10.0, carrier=70.0, nco_freq=70, lead=4, threshold=0,
+             change={"code_len": 63, "code_sel": 1, "code_due": 6,
+                     "land_period": 5, "land_chip": 60},
+             stall=(model.SET_LENGTH - 1, DROP_STALL_CHIP, STALL_CYCLES),
+             ring_ns=7.0, check="drop",
+             note="code length 671 to 63 at set 1, 80-cycle recorder stall from chip 620 of period 15"),
+        # The same drop with rec_ready high throughout. Snapshot 15 is then
+        # extracted early in period 16, and its path record of 21 beats has
+        # only until the latest start of snapshot 16 at L = 63.
+        Case("drop63", seed=2313, length=longest, periods=32, prealign=60,
+             paths=[Path(30, 40.0, 0.6), Path(41, 18.0, -1.3, 60.0),
+                    Path(12, 14.0, 2.2, -90.0), Path(52, 10.0, -0.4)],
+             noise=10.0, carrier=70.0, nco_freq=70, lead=4, threshold=0,
+             change={"code_len": 63, "code_sel": 1, "code_due": 6,
+                     "land_period": 5, "land_chip": 60},
+             ring_ns=7.0, check="drop",
+             note="code length 671 to 63 at set 1, rec_ready high"),
     ]
 
 
@@ -649,6 +681,32 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         period = case.stall[0]
         assert period % model.SET_LENGTH == model.BANKS and period + 2 == case.periods
         assert len(run.snapshots[period - 1].paths) == model.paths_for(case.length)
+
+    if case.check == "drop":
+        change = case.change
+        old = case.length
+        short = change["code_len"]
+        assert old == model.MAX_LENGTH == 671 and short == model.MIN_LENGTH
+        assert change["length_period"] == change["code_period"] == model.SET_LENGTH
+        assert run.snapshots[model.SET_LENGTH - 1].length == old
+        assert all(s.length == short for s in run.snapshots[model.SET_LENGTH:])
+
+        # the old latest start lies beyond the short period
+        latest = old - 8 - pass_cycles_for(old) * model.paths_for(old)
+        assert latest >= short and extraction_may_end_early(case) == model.SET_LENGTH - 1
+        assert len(run.snapshots[model.SET_LENGTH - 1].paths) == model.paths_for(old)
+
+        # a stall starts in the last period of the old L and ends in the next
+        if case.stall:
+            period, chip, cycles = case.stall
+            assert period == model.SET_LENGTH - 1 and cycles == STALL_CYCLES
+            assert chip < old < chip + cycles
+
+        # set 1 has the short W and stays valid
+        window = model.window_for(short)
+        unloads = records.doppler[model.BANKS * model.window_for(old):]
+        assert len(unloads) == model.BANKS * window, "no Doppler record of set 1"
+        assert all(beat >> 63 for _, beat in unloads), "set 1 is not valid"
 
     if case.check == "gaps":
         assert any(s.adj for s in run.snapshots), "tracking loop never moved"
@@ -978,6 +1036,8 @@ def build(case, out_dir):
         meta += [("stall_period", case.stall[0]),
                  ("stall_chip", case.stall[1]),
                  ("stall_cycles", case.stall[2])]
+    if case.stall_pushes_path_list:
+        meta.append(("stall_pushes_path_list", 1))
     if events:
         meta += [("event_ring_ns", int(case.ring_ns)),
                  ("event_land_period", case.change["land_period"]),

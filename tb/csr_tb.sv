@@ -1129,10 +1129,12 @@ module csr_tb;
         wait_stim();
         ready_mode = READY_HIGH;
 
-        // The stall must push the path list of the snapshot before into the next period.
-        if (stalled) begin
-            if (random_stall_last != path_stall_period)
-                fail($sformatf("the stall of period %0d never started", path_stall_period));
+        if (stalled && random_stall_last != path_stall_period)
+            fail($sformatf("the stall of period %0d never started", path_stall_period));
+
+        // Where the case asks for it, the stall must push the path list of the
+        // snapshot before into the next period.
+        if (stalled && meta.exists("stall_pushes_path_list")) begin
             if (path_list_period != path_stall_period + 1)
                 fail($sformatf("the path list of snapshot %0d did not end whole in period %0d",
                                path_stall_period - 1, path_stall_period + 1));

@@ -52,6 +52,7 @@ CHECK_LEVELS = CHECK_CORR_NETLIST=$(CHECKS)/csr_corr/csr_corr.v CHECK_TOP_NETLIS
 
 check-netlists:
 	@rm -rf $(CHECKS)/csr_corr $(CHECKS)/csr_top
+	@mkdir -p $(CHECKS)
 	@status=0; \
 	$(call session,CHECK_LEVEL=corr CHECK_DEF=$(CORR_DB) CHECK_OUT=$(CHECKS)/csr_corr CHECK_PARASITICS=$(PARASITICS) \
 	    CHECK_SIGNOFF_PARASITICS=$(CORR_SIGNOFF)/parasitics $(PNR_RUN) scripts/level_netlist.tcl,$(CHECKS)/netlist_corr.log); \

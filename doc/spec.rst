@@ -342,6 +342,18 @@ reference model follows them.
   extraction would find, and the other entries are unused. At 255 to 94
   chips, for example, at most four of the eight paths are found. No other
   record is affected.
+
+  The released RTL does not meet the last sentence at the largest
+  decreases. From 671 to 63 chips, the path record of snapshot q = 15
+  (21 beats) becomes ready late in the first short period, and the
+  extraction of the next snapshot reaches its latest start before the
+  record is out, so the record is cut after 15 of its 21 beats. With a
+  recorder stall of 80 cycles at the end of the last long period, the
+  snapshot records of q = 15 and of the next snapshot are cut as well.
+  The testbench runs ``drop63`` and ``dropstall`` show this and are listed
+  as open misses. Runs with a new length of 95 chips failed in the same
+  way, and runs with 79 and 127 chips passed. Other pairs of lengths were
+  not run.
 * For a Doppler set, w0 and W are fixed at q = 0 from that period's L.
 * A set is valid when all eight snapshots are clean and share one code.
   Every code swap counts as a change, even to the same code. A change that

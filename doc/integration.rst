@@ -18,11 +18,13 @@ pair and 21 scan chains. What is seen at the ports and the registers is
 specified in the interface specification. These notes cover what the chip
 needs to place, connect, time and test the block.
 
-Both levels give SIGNOFF PASS on the layouts of run 11: the partition on
-its layout of run 05, and the top on the layout of commit 252da70. The
-top's clock tree misses two of its planned figures, though its skew meets
-the requirement (section 11). Release 1.0 has not been made. The figures in
-these notes come from the runs named beside them.
+This is release 1.0, built from a clean checkout of commit 8eaa112 (run
+12). Both levels give SIGNOFF PASS under sign-off's release bars, on
+layouts that equal those of run 11 byte for byte. The top's clock tree
+misses two of its planned figures, though its skew meets the requirement,
+and the block cuts a path record at the largest decrease of the code length
+(section 11). The figures in these notes come from the runs named beside
+them.
 
 2 Outline
 =========
@@ -375,20 +377,24 @@ run read the same layout and the same partition views.
 11 Not checked
 ==============
 
-The following was not run or does not hold for the hand-off of run 11.
+The following was not run or does not hold for the hand-off of release
+1.0 (run 12).
 
-* The top's first full sign-off run on the layout of run 11 failed only
-  its level check, which read a partition report of an earlier run. The
-  run was made again after the partition's SIGNOFF PASS and gave SIGNOFF
-  PASS, with a worst setup slack of +0.052 ns (``func``, slow corner) and
-  a worst hold slack of +0.028 ns (``shift``, fast corner). The hand-off
-  manifest was written after the second run and reads its PASS.
+* A decrease of the code length from 671 to 63 chips cuts the path record
+  of snapshot q = 15 after 15 of its 21 beats, and with a recorder stall
+  of 80 cycles at the end of the last long period the snapshot records of
+  q = 15 and q = 16 are cut as well (specification, section 3.11). A new
+  length of 95 chips failed in the same way, and 79 and 127 chips passed.
+  Other pairs of lengths were not run. Until this is corrected, a host
+  that must keep every record whole should not decrease L from the longest
+  code to 95 chips or fewer in one write.
 * The clock tree misses two planned figures of the specification, section
-  13.2 (project check, run 11). The registers' spread is 0.384 ns, at the
+  13.2 (project check, run 12). The registers' spread is 0.384 ns, at the
   top level and flat, against 0.3 ns. The SRAM clock pins arrive 0.338 to
-  0.507 ns ahead of the registers at the top level and 0.309 to 0.518 ns
+  0.507 ns ahead of the registers at the top level and 0.302 to 0.529 ns
   flat, against 0.3 to 0.5 ns. The skew between any two sinks is within its
-  limit, at 0.741 ns at the top level and 0.742 ns flat against 0.8 ns.
+  limit, at 0.741 ns at the top level and flat against 0.8 ns.
+* The kit's extra rule decks were not run at the top level.
 * The timing views of ``csr_top`` were not compared with flat timing or
   with sign-off.
 * The abstract of ``csr_top`` was not read back into a test design or
@@ -405,24 +411,23 @@ The following was not run or does not hold for the hand-off of run 11.
 ================
 
 The requirements ask for a note of the measured tap-to-tap spread and the
-hold-buffer area with the hand-off. The figures below are those of the
-layouts named in the table, and the partition's layout is the one of run 08.
-**A later run replaces this table, and only this table.**
+hold-buffer area with the hand-off. The figures below were measured on
+the release build of run 12, whose layouts are those of commit 8eaa112.
 
-.. table:: Hand-off figures (replace with each new run)
+.. table:: Hand-off figures
 
    =================================  ============  ====================================  ========  ============
    Figure                             Limit         Measured                              Run       Layout of
    =================================  ============  ====================================  ========  ============
-   tap-to-tap spread, slow corner     100 ps        55 ps at the top level (taps 0.841,   11        252da70
-                                                    0.822, 0.786 and 0.787 ns), 50 ps
-                                                    flat (0.832, 0.817, 0.782 and
-                                                    0.782 ns)
-   hold-buffer area, whole design     2% of cell    0.64% (22,450 of 3,484,503 um2, each  11        252da70
+   tap-to-tap spread, slow corner     100 ps        55 ps at the top level (taps 0.841,   12        8eaa112
+                                                    0.822, 0.786 and 0.787 ns), 51 ps
+                                                    flat (0.833, 0.818, 0.782 and
+                                                    0.783 ns)
+   hold-buffer area, whole design     2% of cell    0.64% (22,450 of 3,484,503 um2, each  12        8eaa112
                                       area          partition counted four times)
-   hold-buffer area, csr_top alone    2%            1.49% (20,853 um2 in 1,487 cells of   11        252da70
+   hold-buffer area, csr_top alone    2%            1.49% (20,853 um2 in 1,487 cells of   12        8eaa112
                                                     1,397,834 um2)
-   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            11        2373508
+   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            12        8eaa112
    =================================  ============  ====================================  ========  ============
 
 Both figures come from the project's own checks (``make checks``) on the

@@ -41,4 +41,7 @@ on the commit named in its record.
    11   csr_top routed, sign-off            252da70       +0.052    0         +0.028     --        0      1,397,834
    11   csr_corr routed, sign-off pass      252da70       +0.349    0         +0.057     0         0      549,794
    11   both levels, project checks         252da70       +0.052    0         +0.053     --        --     3,484,503
+   12   csr_corr release sign-off           8eaa112       +0.349    0         +0.057     0         0      549,794
+   12   csr_top release sign-off            8eaa112       +0.052    0         +0.028     --        0      1,397,834
+   12   both levels, project checks         2817adc       +0.052    0         +0.046     --        --     3,484,503
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

@@ -141,6 +141,7 @@ CORR_LAST := $(CORR)/6_final.v
 TOP_LAST  := $(TOP)/6_final.v
 include tools/equiv.mk
 include tools/bench.mk
+include tools/mutants.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan checks
@@ -183,7 +184,7 @@ CI_FUNCTION_JOBS := 6
 ci:
 	$(MAKE) ci-cases
 	$(MAKE) -j 3 --output-sync=target ci-function ci-bench ci-flow
-	$(MAKE) ci-gate ci-early ci-checks ci-equiv
+	$(MAKE) ci-gate ci-early ci-checks ci-equiv ci-mutants
 
 # The committed cases must be what the model writes today. The grid of the
 # electromigration check is hand-written and has no generator.

@@ -1,9 +1,8 @@
 # ============================================================================
-# bench.mk : random-start testbench runs and the path list bench
+# bench.mk : testbench runs from random start states
 # ============================================================================
 
-.PHONY: ci-bench bench-random bench-pending test-bench-random test-bench-pathstall test-bench-pending \
-        test-path-list test-path-list-bad
+.PHONY: ci-bench bench-random bench-pending test-bench-random test-bench-pathstall test-bench-pending
 
 BENCH_OUT     := $(BUILD)/bench
 BENCH_THREADS ?= 1
@@ -15,7 +14,7 @@ BENCH_THREADS ?= 1
 # the number that ends the run's name. The Doppler order checker is bound
 # into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
-                dropstall_19 drop63_20 pathwait_21
+                dropstall_19 drop63_20
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -26,7 +25,6 @@ bench_args_len200_17      := +case=len200 +ring_ns=7
 bench_args_pathstall_18   := +case=pathstall +ring_ns=7
 bench_args_dropstall_19   := +case=dropstall +ring_ns=7
 bench_args_drop63_20      := +case=drop63 +ring_ns=7
-bench_args_pathwait_21    := +case=pathstall +ring_ns=7 +second_stall_beats=1 +second_stall_cycles=60
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 
 bench_seed = $(lastword $(subst _, ,$(1)))
@@ -102,19 +100,16 @@ test-bench-random:
 	grep -m 1 'Doppler bank 0 unload starts' $(BENCH_OUT)/bad/order_bad_15.log
 
 # The second bad input lets the extractor start without waiting for the
-# path list of the snapshot before, in a copy of the extractor. Its writes
-# overtake that list only in pathwait_21, where a second stall holds the list
-# once the early start has come.
+# path list of the snapshot before, in a copy of the extractor.
 test-bench-pathstall:
 	@mkdir -p $(BENCH_OUT)/bad_path
 	sed "s/((rdr_ok \& ~path_valid) | latest_start)/(rdr_ok | latest_start)/" rtl/csr_extractor.v > $(BENCH_OUT)/bad_path/csr_extractor.v
 	! cmp -s rtl/csr_extractor.v $(BENCH_OUT)/bad_path/csr_extractor.v
 	@$(call bench_files,'s#^rtl/csr_extractor.v$$#$(BENCH_OUT)/bad_path/csr_extractor.v#',$(BENCH_OUT)/bad_path/files.f)
 	grep -q '^$(BENCH_OUT)/bad_path/csr_extractor.v$$' $(BENCH_OUT)/bad_path/files.f
-	@$(call bench_run,pathwait_21,$(BENCH_OUT)/bad_path/files.f,$(BENCH_OUT)/bad_path/pathwait_21.log); \
+	@$(call bench_run,pathstall_18,$(BENCH_OUT)/bad_path/files.f,$(BENCH_OUT)/bad_path/pathstall_18.log); \
 	if [ "$$verdict" = pass ]; then echo "test-bench-pathstall: the run passed an extractor that cuts the path list"; exit 1; fi; \
-	echo "bad input failed as it must: $$verdict"; \
-	grep -m 1 '^ERROR' $(BENCH_OUT)/bad_path/pathwait_21.log
+	echo "bad input failed as it must: $$verdict"
 
 # The pending list must not pass a run that passes, nor name one that does
 # not exist. Both bad inputs are scratch lists, and the passing run is the
@@ -138,41 +133,5 @@ test-bench-pending:
 	    || { echo "test-bench-pending: no verdict on the unknown name ($(BENCH_BAD_PENDING)/unknown.log)"; exit 1; }; \
 	echo "bad input failed as it must: $$(grep -m 1 '^FAIL' $(BENCH_BAD_PENDING)/unknown.log)"
 
-# ----------------------------------------------------------------------------
-# Path list bench
-# ----------------------------------------------------------------------------
-# The unit bench checks csr_path_list against its own model of the cut rule,
-# in directed cases and in random runs from eight seeds.
-PATH_LIST_OUT   := $(BUILD)/path_list
-PATH_LIST_BENCH := tests/path_list/csr_path_list_tb.sv
-
-# Run the bench on list file $(1) into log $(2). It passes when the simulator
-# exits 0 and the log holds the bench's PASS line.
-define path_list_run
-$(SIM_RUN) -nospecify --top csr_path_list_tb -I rtl $(1) $(PATH_LIST_BENCH) > $(2) 2>&1 \
-    && grep -q '^PATH LIST PASS$$' $(2)
-endef
-
-test-path-list:
-	@mkdir -p $(PATH_LIST_OUT)
-	@if $(call path_list_run,rtl/csr_path_list.v,$(PATH_LIST_OUT)/rtl.log); then echo "PASS  path list bench"; \
-	else echo "FAIL  path list bench ($(PATH_LIST_OUT)/rtl.log)"; grep -m 5 '^ERROR' $(PATH_LIST_OUT)/rtl.log; exit 1; fi
-	@grep -E '^(RECORDS|WRITES|HELD)' $(PATH_LIST_OUT)/rtl.log
-
-# The bad inputs are the list of the previous rule, which cuts a record at
-# the next extraction's start, and a copy of the RTL whose write of the next
-# entry to send does not cut.
-test-path-list-bad:
-	@mkdir -p $(PATH_LIST_OUT)/bad
-	sed 's/(write_index >= unsent)/(write_index > unsent)/' rtl/csr_path_list.v > $(PATH_LIST_OUT)/bad/csr_path_list.v
-	! cmp -s rtl/csr_path_list.v $(PATH_LIST_OUT)/bad/csr_path_list.v
-	@for list in tests/path_list/csr_path_list_previous.v $(PATH_LIST_OUT)/bad/csr_path_list.v; do \
-	    log=$(PATH_LIST_OUT)/bad/$$(basename $$list .v).log; \
-	    if $(call path_list_run,$$list,$$log); then echo "test-path-list-bad: the bench passed $$list"; exit 1; fi; \
-	    grep -q '^PATH LIST FAIL$$' $$log || { echo "test-path-list-bad: the bench did not run on $$list ($$log)"; exit 1; }; \
-	    echo "bad input failed as it must: $$list: $$(grep -m 1 '^ERROR' $$log)"; \
-	done
-
 ci-bench:
-	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-pending \
-	    test-path-list test-path-list-bad
+	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-pending

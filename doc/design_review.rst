@@ -27,9 +27,9 @@ says so.
 
 Rows 18, 28, 31 and 34 also name runs from a random start state, which
 ``make ci-bench`` runs outside sign-off (csr_top testbench, section 7).
-Those runs pass, except ``dropstall_19`` of row 31, which fails on the
-present RTL and stands in the pending list as a listed miss. ``drop63_20`` of the same row passes since the
-path list follows the cut rule of the specification, section 3.10.
+Those runs pass, except ``dropstall_19`` and ``drop63_20`` of row 31. These
+two fail on the released RTL, which is not changed for them, and stand in
+the pending list as listed misses.
 
 .. table:: Findings of the review
 
@@ -217,30 +217,22 @@ covers it, and a row says so where no run does.
    ==  ==================================================  ========  =============================================  ===========================================
    #   Failing case                                        Severity  Fix or reason for none                         Covered by
    ==  ==================================================  ========  =============================================  ===========================================
-   28  L = 671, window ending at bin 670: the 20-cycle     high      the extractor waits, besides the output        random-start runs ``pathstall_18`` and
-       passes on snapshot q = 7 end at cycle 589 of                  reader, until the path list of the snapshot    ``pathwait_21`` (``make ci-bench``): L =
-       period q = 8. An 80-cycle stall from 588, within              before has been sent, still only up to its     671 with the window of set 1 ending at bin
-       the stated allowance, lets 4 of 21 path beats out             latest start. The path list of q = 7 can then  670, and ``rec_ready`` low for 80 cycles
-       before the extractor of q = 8 starts, and the path            finish in period q = 9, the Doppler record     from bin 591 of period 24, where the passes
-       list is cut. The largest stall that cuts nothing              sets the allowance again, and 80 cycles at     on snapshot 23 end. In ``pathstall_18`` the
-       is 46 cycles (18 with the Doppler reader at its               671 and 50 at 511 stand (sections 7.1, 8.3     path list of snapshot 23 ends whole at bin
-       bound), 36 at L = 511, against 88 in the current              and 9.1)                                       82 of period 25 and every record matches
-       design                                                                                                       the model, passed. ``pathwait_21`` adds a
-                                                                                                                    stall of 60 cycles once that list has sent
-                                                                                                                    its first beat in period 25, and passes
-                                                                                                                    with the list whole at bin 146. On a copy
-                                                                                                                    of ``csr_extractor.v`` without the
-                                                                                                                    path-list wait, ``pathstall_18`` passes as
-                                                                                                                    well, because the list stays ahead of the
-                                                                                                                    early extraction's writes, and
-                                                                                                                    ``pathwait_21`` fails, with that path list
-                                                                                                                    cut after 2 beats and 43 path beats
-                                                                                                                    mismatched (csr_top testbench, section 5).
+   28  L = 671, window ending at bin 670: the 20-cycle     high      the extractor waits, besides the output        random-start run ``pathstall_18``
+       passes on snapshot q = 7 end at cycle 589 of                  reader, until the path list of the snapshot    (``make ci-bench``): L = 671 with the
+       period q = 8. An 80-cycle stall from 588, within              before has been sent, still only up to its     window of set 1 ending at bin 670, and
+       the stated allowance, lets 4 of 21 path beats out             latest start. The path list of q = 7 can then  ``rec_ready`` low for 80 cycles from
+       before the extractor of q = 8 starts, and the path            finish in period q = 9, the Doppler record     bin 591 of period 24, where the passes on
+       list is cut. The largest stall that cuts nothing              sets the allowance again, and 80 cycles at     snapshot 23 end. The path list of
+       is 46 cycles (18 with the Doppler reader at its               671 and 50 at 511 stand (sections 7.1, 8.3     snapshot 23 ends whole at bin 82 of
+       bound), 36 at L = 511, against 88 in the current              and 9.1)                                       period 25 and every record matches the
+       design                                                                                                       model, passed. On a copy of
+                                                                                                                    ``csr_extractor.v`` without the path-list
+                                                                                                                    wait the run fails, with that path list cut
+                                                                                                                    after 2 beats and 43 path beats mismatched.
                                                                                                                     The stalls run stalls in the first set,
                                                                                                                     after the path list of snapshot 7 has been
-                                                                                                                    sent, and passes on that copy too. The runs
-                                                                                                                    are not among the twelve of sign-off's
-                                                                                                                    bench
+                                                                                                                    sent, and passes on that copy too. The run
+                                                                                                                    is not among the twelve of sign-off's bench
    29  the port holds Doppler beat D1 with ``rec_ready``   medium    the specification was changed to state the     stalls run: the beats of each kind against
        low and no snapshot beat is ready, so the skid                behaviour. A beat is chosen whenever the       the model in order, under random and long
        entry takes D2. Snapshot beat j is ready a cycle              spare entry is empty, so during a stall a      stalls, and the port assertions of every
@@ -265,21 +257,19 @@ covers it, and a row says so where no run does.
        of the next period, so a stall of about 120                   bins of the running period left or the writer  671 to 63 at q = 0, the first with
        cycles leaves the extractor to start on the half              beyond period n + 1. The snapshot record's     ``rec_ready`` low for 80 cycles from chip
        that is being written again                                   deadline therefore falls inside period n + 1,  620 of period 15, the second with it high.
-                                                                     and the extraction of snapshot n ends with     ``drop63_20`` passes on the present RTL.
-                                                                     period n + 1 (sections 3.6, 3.11 and 7.1)      ``dropstall_19`` fails and stands as a
-                                                                                                                    listed miss (open). With the stall, the
+                                                                     and the extraction of snapshot n ends with     Both fail on the released RTL and stand as
+                                                                     period n + 1 (sections 3.6, 3.11 and 7.1)      listed misses (open). With the stall, the
                                                                                                                     extraction of snapshot 15 starts at bin 43
                                                                                                                     of period 16, its latest start, with no
                                                                                                                     pass, and cuts the snapshot record of 15
                                                                                                                     after 329 of 336 beats. The start of
-                                                                                                                    snapshot 16 at bin 16 of period 17 cuts
-                                                                                                                    snapshot record 16 after 23 of 32 beats.
-                                                                                                                    The path record of 15, 21 beats, ends whole
-                                                                                                                    in both runs, at bin 27 (``drop63_20``) and
-                                                                                                                    32 (``dropstall_19``) of period 17, since
-                                                                                                                    no later extraction overwrites a path of it
-                                                                                                                    that is still to be sent (csr_top
-                                                                                                                    testbench, section 7)
+                                                                                                                    snapshot 16 at bin 16 of period 17 cuts the
+                                                                                                                    path record of 15, 21 beats, after 12.
+                                                                                                                    Without the stall that path record is ready
+                                                                                                                    at bin 47 of period 16 and is cut after 15
+                                                                                                                    beats. Scratch copies without the stall
+                                                                                                                    fail at a new L of 95 and pass at 79 and
+                                                                                                                    127 (csr_top testbench, section 7)
    32  the new bench case at L = 94 gives 47 snapshot      low       none in the design. S = floor(L / 2) + 1       midset run: the snapshot records at L = 94,
        beats. The rule of section 1 gives 48, the last               gives 48 at L = 94 (section 1), as the model   from period 32 on, have 48 beats each and
        one {32'h0, status}                                           does, and the case generator asserts 48 for    match the model, passed (run 10). The

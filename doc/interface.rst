@@ -198,7 +198,10 @@ A record that is not fully sent by its deadline is cut. The beat that would
 have come next is sent as the last beat, with ``rec_last`` = 1 and ``cut`` =
 1, and the rest of the record is dropped. A record none of whose beats was
 sent by its deadline is therefore sent as one beat. The ``cut`` bit of
-STATUS is set as well.
+STATUS is set as well. One case breaks this rule in the released RTL: a
+path list that waits behind another one is dropped without a beat when the
+next list becomes ready in the cycle in which the sender goes idle
+(specification, section 3.11). It needs a recorder stall of about a period.
 
 .. table:: Deadlines and cut beats
 

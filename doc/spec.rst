@@ -354,6 +354,12 @@ reference model follows them.
   as open misses. Runs with a new length of 95 chips failed in the same
   way, and runs with 79 and 127 chips passed. Other pairs of lengths were
   not run.
+
+  The released path list can also lose a whole path record. When a record
+  becomes ready in the cycle in which the sender has gone idle while
+  another record waits, the new record starts and the waiting one is
+  dropped without a beat. This needs three records in flight, which takes
+  a recorder stall of about a period, beyond the allowance of section 8.2.
 * For a Doppler set, w0 and W are fixed at q = 0 from that period's L.
 * A set is valid when all eight snapshots are clean and share one code.
   Every code swap counts as a change, even to the same code. A change that

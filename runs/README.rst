@@ -44,4 +44,8 @@ on the commit named in its record.
    12   csr_corr release sign-off           8eaa112       +0.349    0         +0.057     0         0      549,794
    12   csr_top release sign-off            8eaa112       +0.052    0         +0.028     --        0      1,397,834
    12   both levels, project checks         2817adc       +0.052    0         +0.046     --        --     3,484,503
+   13   csr_top global route, regions off   working tree  +0.433    0         +0.103     13        --     1,394,762
+   13   csr_top clock ECO, flow's report    working tree  -0.111    -0.998    +0.048     --        0      1,397,219
+   13   csr_top clock ECO, sign-off slack   working tree  -0.177    -0.958    +0.059     --        --     1,397,219
+   14   csr_top global route, path rule     1fa61a2       -1.676    --        --         214       --     --
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

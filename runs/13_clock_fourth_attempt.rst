@@ -40,7 +40,7 @@ edge. The same held for the bank strips.
 * The buffers of the clock tree are no longer taken out of the west
   column's group with the repair buffers before the timing repair.
 * The quarters aim 0.15 ns below the partition's insertion (0.20 before),
-  because the top's registers arrived 0.045 ns before the partitions' in
+  because the top's registers arrived about 0.04 ns before the partitions' in
   run 12, and the SRAM lead aims at 0.31 ns (0.35 before).
 * A new stage after detailed routing measures the arrivals on the
   extracted wires and corrects them, in up to three rounds of a measuring

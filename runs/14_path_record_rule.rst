@@ -2,9 +2,9 @@
 .. 14_path_record_rule.rst: path record cut rule, RTL passed, layout failed
 .. ==========================================================================
 
-==================================================================
+===================================================================
 Run 14: a path record cut only by overwriting, and the top's layout
-==================================================================
+===================================================================
 
 The testbench runs ``drop63`` and ``dropstall`` fail on the released RTL
 (specification, section 3.11). Commit 1fa61a2 changed the path list so that

@@ -56,7 +56,10 @@ register spread of 0.242 ns, but the timing repair of the final stage then
 rerouted nets whose router patches the extraction had dropped, and the
 spread returned to 0.401 ns. A form that moved every branch over 0.14 ns,
 however many there were, and by the whole difference, overloaded the nets
-that it moved them to, and the spread grew in each round to 1.527 ns.
+that it moved them to, and the spread grew in each round to 1.527 ns. A
+form without the quarter correction that moved up to 40 branches by half
+the difference left quarter 0 late by 0.077 ns, with 52 branches off, and
+a spread of 0.493 ns, so the quarter is the part to correct.
 
 3 Results
 =========

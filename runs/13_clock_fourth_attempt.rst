@@ -59,7 +59,11 @@ however many there were, and by the whole difference, overloaded the nets
 that it moved them to, and the spread grew in each round to 1.527 ns. A
 form without the quarter correction that moved up to 40 branches by half
 the difference left quarter 0 late by 0.077 ns, with 52 branches off, and
-a spread of 0.493 ns, so the quarter is the part to correct.
+a spread of 0.493 ns, so the quarter is the part to correct. A form with
+the quarter and SRAM corrections alone reached 0.300 ns after its rounds,
+and the final stage's repair then moved one branch 0.07 ns later (0.365 ns,
+flow's final WNS +0.162 ns), so a correction must also follow the last
+repair.
 
 3 Results
 =========
@@ -121,7 +125,8 @@ clocks.
 ======
 
 The clock plan figures stay in ``signoff/pending``. A fifth attempt would
-keep the H-tree stage's change and the correction after routing, and give
-the paths that the corrected clocks shorten a repair of their own before
-sign-off. The project's checks were not run on this layout, and no other
-sign-off check was run on it.
+keep the H-tree stage's change and the quarter and SRAM corrections, run
+them again after the final repair, and give the paths that the corrected
+clocks shorten a repair of their own before sign-off. The project's checks
+were not run on these layouts, and no sign-off check other than the slack
+check above was run on them.

@@ -1421,6 +1421,31 @@ the registers, which gives the read path its margin (section 10.1). The
 registers' own spread must then stay within 0.3 ns, so that the skew between
 any two sinks stays within 0.5 + 0.3 = 0.8 ns.
 
+The tree builder keeps its buffers out of every placement region, and
+legalization keeps out any cell that is not in the region's group. The
+regions are therefore lifted while the subtrees are built, and each new
+buffer whose loads all lie in one group joins it, so that the leaf buffers
+of registers held in the west column and the bank strips stay beside them.
+A clock gate that ends up more than 60 um from the root of its gated tree
+moves beside it.
+
+Routing adds delay unevenly, so a clock ECO stage on the routed layout
+measures the arrivals on the extracted wires and corrects them in up to
+three rounds. A quarter whose registers arrive more than 0.06 ns after the
+registers' mean as a whole loses the delay-chain stage next to its tap. A
+gate or leaf buffer whose registers arrive more than 0.14 ns after the mean
+has the nets below it that span more than 300 um routed again on TopMetal1
+and TopMetal2, in the first round. A branch still that far off, or as far
+early, takes its clock from another net of its subtree within 300 um, but
+only while no more than 20 branches are off. An SRAM whose lead falls
+outside 0.32 to 0.48 ns moves one stage along its quarter's chain.
+
+The routed timing repair reroutes clock nets as well, so the same
+correction runs again after it. The paths that the second correction
+shortens then get a data path ECO of their own. It times the slow corner
+at sign-off's extraction scale, repairs setup and hold without touching
+the clock tree and routes only the nets of the changed cells.
+
 13.2 Targets
 ------------
 

@@ -2,7 +2,7 @@
 # top_backend.mk : top-level clock tree, routing, GDS and picture
 # ============================================================================
 
-.PHONY: htree-top cts-top groute-top route-top final-top gds-top image-top
+.PHONY: htree-top cts-top groute-top route-top clock-top repair-top eco-top final-top gds-top image-top
 
 TOP_BACKEND := flow/setup.tcl flow/top_config.tcl flow/top_backend.tcl tools/top_hooks.tcl $(TOP_SDC)
 
@@ -10,6 +10,9 @@ htree-top:  $(TOP)/4_1_htree.odb
 cts-top:    $(TOP)/4_cts.odb
 groute-top: $(TOP)/5_1_groute.odb
 route-top:  $(TOP)/5_route.odb
+clock-top:  $(TOP)/5_2_clock.odb
+repair-top: $(TOP)/5_3_repair.odb
+eco-top:    $(TOP)/5_5_eco.odb
 final-top:  $(TOP)/6_final.def
 gds-top:    $(TOP)/6_final.gds
 image-top:  doc/img/csr_top.png
@@ -59,9 +62,66 @@ $(TOP)/5_route.odb: $(TOP)/5_route.sha
 	@grep -E "^(wns|tns|hold_wns_fast|router_drc)" $(TOP)/reports/5_route.rpt
 
 # ----------------------------------------------------------------------------
+# Clock corrections, routed repair and data path ECO
+# ----------------------------------------------------------------------------
+# The arrivals are corrected once on the routed wires and again after the
+# routed repair, which reroutes clock nets too. The paths that the second
+# correction shortens get a repair of their own, which leaves the clock nets
+# as they are.
+#
+# Clock corrections: up to three rounds, each a measuring session and an
+# applying session, and a last measurement. A round that finds nothing to
+# change ends the stage.
+CLOCK_ECO_ROUNDS := 0 1 2
+
+$(TOP)/5_2_clock.sha: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_clock_eco.tcl,$(TOP_FLOW))
+
+$(TOP)/5_4_clock.sha: $(TOP)/5_3_repair.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_clock_eco.tcl,$(TOP_FLOW))
+
+$(TOP)/5_2_clock.odb: CLOCK_ECO_INPUT = $(TOP)/5_route.odb
+$(TOP)/5_4_clock.odb: CLOCK_ECO_INPUT = $(TOP)/5_3_repair.odb
+
+$(TOP)/5_2_clock.odb $(TOP)/5_4_clock.odb: $(TOP)/%.odb: $(TOP)/%.sha
+	@rm -f $(TOP)/$*_round*.tcl $(TOP)/$*.odb
+	@database=$(CLOCK_ECO_INPUT); \
+	for round in $(CLOCK_ECO_ROUNDS); do \
+	    $(TOP_FLOW) CLOCK_ECO_STAGE=$* CLOCK_ECO_STEP=measure CLOCK_ECO_ROUND=$$round CLOCK_ECO_DB=$$database \
+	        $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/$*_measure$$round.log flow/top_clock_eco.tcl > /dev/null || exit 1; \
+	    grep -E "^round" $(TOP)/logs/$*_measure$$round.log | grep -v " from the mean$$" | head -40; \
+	    [ -s $(TOP)/$*_round$$round.tcl ] || break; \
+	    $(TOP_FLOW) CLOCK_ECO_STAGE=$* CLOCK_ECO_STEP=apply CLOCK_ECO_ROUND=$$round CLOCK_ECO_DB=$$database \
+	        $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/$*_apply$$round.log flow/top_clock_eco.tcl > /dev/null || exit 1; \
+	    database=$(TOP)/$*.odb; \
+	done; \
+	[ -f $(TOP)/$*.odb ] || cp $(CLOCK_ECO_INPUT) $(TOP)/$*.odb; \
+	$(TOP_FLOW) CLOCK_ECO_STAGE=$* CLOCK_ECO_STEP=measure CLOCK_ECO_ROUND=last CLOCK_ECO_DB=$(TOP)/$*.odb \
+	    $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/$*_measure_last.log flow/top_clock_eco.tcl > /dev/null || exit 1
+	@grep -E "register_spread|sram_lead" $(TOP)/reports/$*_roundlast.rpt
+
+$(TOP)/5_3_repair.sha: $(TOP)/5_2_clock.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_repair.tcl,$(TOP_FLOW))
+
+$(TOP)/5_3_repair.odb: $(TOP)/5_3_repair.sha
+	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/5_3_repair.log flow/top_repair.tcl > /dev/null
+	@grep -E "^(wns|tns|hold_wns_fast)" $(TOP)/reports/5_3_repair.rpt
+
+$(TOP)/5_5_eco.sha: $(TOP)/5_4_clock.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_timing_eco.tcl,$(TOP_FLOW))
+
+$(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.sha
+	@rm -f $(TOP)/5_5_eco_changes.tcl $(TOP)/5_5_eco.odb
+	$(TOP_FLOW) TIMING_ECO_STEP=repair $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/5_5_eco_repair.log flow/top_timing_eco.tcl > /dev/null
+	@grep -E "^(before repair|after repair|changes|[0-9]+ clock pins)" $(TOP)/logs/5_5_eco_repair.log
+	$(TOP_FLOW) TIMING_ECO_STEP=apply $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/5_5_eco_apply.log flow/top_timing_eco.tcl > /dev/null
+	@grep -E "^(wns|tns|hold_wns_fast|router_drc)" $(TOP)/reports/5_5_eco.rpt
+	@grep -E "register_spread|sram_lead" $(TOP)/reports/5_5_eco_clock.rpt
+
+# ----------------------------------------------------------------------------
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
-$(TOP)/6_final.sha: $(TOP)/5_route.odb FORCE
+$(TOP)/6_final.sha: $(TOP)/5_5_eco.odb FORCE
 	$(call stamp,$< $(TOP_BACKEND) flow/top_final.tcl,$(TOP_FLOW))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sha

@@ -18,11 +18,16 @@ set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size      8
 set cts_cluster_diameter  60.0
 
-# The placement estimate reads the top's subtrees about 0.2 ns faster than
+# The placement estimate reads the top's subtrees about 0.17 ns faster than
 # the routed and extracted wires of the same layout, while the partition's
 # insertion comes from its routed views. The quarters aim that much below
-# the partition's insertion, so that both sets of registers meet.
-set subtree_shortfall     0.20
+# the partition's insertion, so that both sets of registers meet. At 0.20
+# the top's registers arrived 0.045 ns before the partitions' (run 12).
+set subtree_shortfall     0.15
+
+# A clock gate farther than this from the root of its gated tree, in um,
+# moves beside it
+set gate_root_reach       60.0
 
 # Gated branches moved when this far from their quarter, in ns, to one of
 # the nearest nets within this reach, in um
@@ -36,13 +41,34 @@ set leaf_move_least       0.08
 set leaf_move_reach       250.0
 
 # SRAM clock lead over the registers' mean, in ns, on a chain of its own
-# in each quarter. The lead aims below the middle of the window of 0.3 to
-# 0.5 ns, because the routed wires add about 0.05 ns more to the registers'
-# subtrees than to the SRAM branches.
+# in each quarter. The lead aims below the window of 0.3 to 0.5 ns, because
+# the routed wires add 0.01 to 0.10 ns more to the registers' subtrees than
+# to the SRAM branches (0.36 to 0.50 ns routed for 0.35 aimed, run 12).
 set sram_clock_cell       sg13g2_buf_4
-set sram_clock_lead       0.35
+set sram_clock_lead       0.31
 set sram_lead_tolerance   0.04
 set sram_chain_stages     14
+
+# Routed branches whose registers arrive this far from the registers' mean,
+# in ns, move to a net within this reach, in um. SRAM branches move along
+# their chain where the lead falls outside this aim, in ns.
+# A late branch first takes the thick metals on the nets below it that
+# span more than this length, in um. A moved branch takes a net with fewer
+# loads than this.
+set eco_rounds            3
+set eco_branch_least      0.14
+set eco_branch_reach      300.0
+set eco_sram_lead_low     0.32
+set eco_sram_lead_high    0.48
+set eco_long_span         300.0
+set eco_long_layers       TopMetal1-TopMetal2
+set eco_max_loads         6
+
+# A quarter whose registers arrive this late on average, in ns, loses a
+# stage of its delay chain. Branches are moved only while no more than this
+# many are off, since more point to a quarter that is off as a whole.
+set eco_quarter_least     0.06
+set eco_branch_most       20
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -337,6 +363,98 @@ proc stage_report {stage {extra {}}} {
 
     report_checks -corner slow -path_delay max -group_path_count 5 > $build_dir/reports/${stage}_setup.rpt
     report_checks -corner fast -path_delay min -group_path_count 5 > $build_dir/reports/${stage}_hold.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree queries
+# ----------------------------------------------------------------------------
+proc register_latencies {} {
+    set found [dict create]
+    dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+        dict set found [string map {\\ {}} [get_full_name $pin]] $latency
+    }
+    return $found
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc tree_registers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_buffer $inst] || $master eq "sg13g2_slgcp_1"} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } elseif {[string match sg13g2_sdf* $master]} {
+                lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_of {latencies pins} {
+    set values {}
+    foreach pin $pins {
+        if {[dict exists $latencies $pin]} { lappend values [dict get $latencies $pin] }
+    }
+    if {![llength $values]} { return 0.0 }
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set latency_of [dict create]
+proc net_latency {net} {
+    global latency_of
+    set name [$net getName]
+    if {![dict exists $latency_of $name]} {
+        set driver [net_driver $net]
+        dict set latency_of $name [pin_latency "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
+    }
+    dict get $latency_of $name
+}
+
+# The net below a tap whose arrival comes nearest a target, among those
+# near a point with room for one more load and not yet taken. The delay
+# chains and the SRAM branches are not candidates.
+proc nearest_arrival {tap_net x y target tries reach taken {max_loads 8}} {
+    set candidates {}
+    foreach net [clock_nets_below $tap_net] {
+        if {[llength [$net getITerms]] - 1 >= $max_loads || [$net getName] in $taken} continue
+        if {[regexp {^clk_(sram|delay|tap)|_clk(_feed)?$} [$net getName]]} continue
+        set box [[[net_driver $net] getInst] getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$distance > $reach} continue
+        lappend candidates [list $distance $net]
+    }
+    set best {}
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tries - 1}]] {
+        set net [lindex $candidate 1]
+        set error [expr {abs([net_latency $net] - $target)}]
+        if {$best eq {} || $error < [lindex $best 0]} { set best [list $error $net] }
+    }
+    return [lindex $best 1]
+}
+
+# A buffer left driving nothing goes, and so on up the tree. The net that
+# is left is returned.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![is_buffer $inst] || [$inst isDoNotTouch]} break
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    return $net
 }
 
 # ----------------------------------------------------------------------------

@@ -22,12 +22,13 @@ estimate_parasitics -placement
 # Placement repair puts the buffers of a net driven from the west column
 # into that column's group, even where every load lies across the die, and
 # they stay at the column's edge. Each is taken out of the group and moved
-# to the middle of the pins that it joins, for legalization to settle.
+# to the middle of the pins that it joins, for legalization to settle. The
+# clock tree's buffers stay in the groups of their registers.
 set block [ord::get_db_block]
 set freed 0
 foreach group [$block getGroups] {
     foreach inst [$group getInsts] {
-        if {![is_buffer $inst]} continue
+        if {![is_buffer $inst] || [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} continue
         $group removeInst $inst
         set x 0.0
         set y 0.0

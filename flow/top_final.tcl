@@ -1,37 +1,24 @@
 # ============================================================================
-# top_final.tcl : top-level routed repair, fill and final views
+# top_final.tcl : top-level antennas, fill and final views
 # ============================================================================
 
 source flow/top_config.tcl
 source flow/setup.tcl
 source flow/top_backend.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_5_eco.odb
 read_top_constraints 1
 
-# Sign-off's extraction reads about 12% more capacitance at slow than the
-# repair's own, so the routed repair holds slews that much below the
-# library's 2.507 ns.
-set_max_transition 2.2 [current_design]
-
-# Scan shift gives the down-converter and recorder inputs a hold bound of
-# 0 ns where the functional mode gives 0.1 ns, and the flow times the
-# functional mode alone, so the routed repair takes the lower bound.
+# The stage report takes the hold bound of scan shift at the down-converter
+# and recorder inputs, as the repairs before it do.
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {smp_data[*] smp_valid smp_mark rec_ready}]
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
+# Antennas left by the repairs
 # ----------------------------------------------------------------------------
-set before_hold [instance_names]
-repair_extracted_wires $rcx_rules
-note_hold_cells $build_dir/reports/hold_cells.txt [new_hold_buffers $before_hold]
-
-# ----------------------------------------------------------------------------
-# Antennas left by the repair
-# ----------------------------------------------------------------------------
-# The repair's last round can be undone after its antenna pass, which
-# leaves a few nets over the ratio. Diodes on those nets are routed in
-# place.
+# The routed repair's last round can be undone after its antenna pass, and
+# the data path ECO routes its nets without one, which can leave a few nets
+# over the ratio. Diodes on those nets are routed in place.
 if {[check_antennas] > 0} {
     unset_dont_use $diode_cell
     repair_antennas $diode_cell -ratio_margin $antenna_margin

@@ -183,8 +183,98 @@ set cts_options [list \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     {*}$cts_tool_options]
+
+# The tree builder and legalization keep every cell outside a group out of
+# its region. The leaf buffers of registers held in the west column stood
+# at the column's edge, up to 400 um from their registers, which then
+# arrived up to 0.27 ns after the rest of the design. The regions are
+# therefore taken off while the trees are built and put back after, and the
+# new buffers join the groups of their loads.
+set regions {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set members [lmap inst [$group getInsts] { $inst getName }]
+    lappend regions [list [$group getName] [$region getName] [$region getRegionType] $boxes $members]
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 clock_tree_synthesis -clk_nets $gated_nets {*}$cts_options
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] ring_clk] {*}$cts_options
+
+foreach entry $regions {
+    lassign $entry group_name region_name type boxes members
+    set region [odb::dbRegion_create $block $region_name]
+    $region setRegionType $type
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $group_name]
+    foreach name $members {
+        $group addInst [$block findInst $name]
+    }
+}
+
+# A buffer whose loads all lie in one group joins it, from the leaves
+# upwards.
+set subtree_nets {}
+foreach name [concat $gated_nets [lmap net $tap_nets { $net getName }] ring_clk] {
+    lappend subtree_nets {*}[clock_nets_below [$block findNet $name]]
+}
+set grouped {}
+for {set level 0} {$level < 16} {incr level} {
+    set joined {}
+    foreach net $subtree_nets {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![is_buffer $buffer] || [$buffer isDoNotTouch] || [$buffer getGroup] ne "NULL"} continue
+        set groups {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set group [[$iterm getInst] getGroup]
+            lappend groups [expr {$group eq "NULL" ? "NULL" : [$group getName]}]
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] != 1 || $groups eq "NULL"} continue
+        lappend joined [list $buffer $net $groups]
+    }
+    if {![llength $joined]} break
+    foreach entry $joined {
+        lassign $entry buffer net group
+        [$block findGroup $group] addInst $buffer
+    }
+    lappend grouped {*}$joined
+}
+puts "[llength $grouped] subtree buffers joined their loads' groups"
+
+# The root of a gated tree that joined a group is legalized into its
+# region, which can lie far from the gate. Such a gate moves beside its
+# root, into the same group, so that its weak output drives a short wire.
+detailed_placement
+set gates_moved 0
+foreach gate [instances_of sg13g2_slgcp_1] {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [$gate getGroup] ne "NULL"} continue
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} continue
+    set root [lindex $loads 0]
+    if {![is_buffer $root] || [$root getGroup] eq "NULL"} continue
+    set from [$gate getBBox]
+    set to   [$root getBBox]
+    if {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter]) < [dbu $gate_root_reach]} continue
+    $gate setLocation [$to xMax] [$to yMin]
+    [$root getGroup] addInst $gate
+    incr gates_moved
+}
+detailed_placement
+puts "$gates_moved clock gates moved beside the roots of their gated trees"
 
 # Each partition's clk pin hangs on its tap directly.
 foreach pair $partition_clock_pins {
@@ -201,91 +291,6 @@ set target [expr {$insertion - $subtree_shortfall}]
 # ----------------------------------------------------------------------------
 # Arrivals below the taps
 # ----------------------------------------------------------------------------
-proc register_latencies {} {
-    set found [dict create]
-    dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
-        dict set found [string map {\\ {}} [get_full_name $pin]] $latency
-    }
-    return $found
-}
-
-# Register clock pins below a net, through buffers and clock gates
-proc tree_registers {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[is_buffer $inst] || $master eq "sg13g2_slgcp_1"} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-                }
-            } elseif {[string match sg13g2_sdf* $master]} {
-                lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-    }
-    return $found
-}
-
-proc mean_of {latencies pins} {
-    set values {}
-    foreach pin $pins {
-        if {[dict exists $latencies $pin]} { lappend values [dict get $latencies $pin] }
-    }
-    if {![llength $values]} { return 0.0 }
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-set latency_of [dict create]
-proc net_latency {net} {
-    global latency_of
-    set name [$net getName]
-    if {![dict exists $latency_of $name]} {
-        set driver [net_driver $net]
-        dict set latency_of $name [pin_latency "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
-    }
-    dict get $latency_of $name
-}
-
-# The net below a tap whose arrival comes nearest a target, among those
-# near a point with room for one more load and not yet taken
-proc nearest_arrival {tap_net x y target tries reach taken} {
-    set candidates {}
-    foreach net [clock_nets_below $tap_net] {
-        if {[llength [$net getITerms]] - 1 >= 8 || [$net getName] in $taken} continue
-        set box [[[net_driver $net] getInst] getBBox]
-        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-        if {$distance > $reach} continue
-        lappend candidates [list $distance $net]
-    }
-    set best {}
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tries - 1}]] {
-        set net [lindex $candidate 1]
-        set error [expr {abs([net_latency $net] - $target)}]
-        if {$best eq {} || $error < [lindex $best 0]} { set best [list $error $net] }
-    }
-    return [lindex $best 1]
-}
-
-# A buffer left driving nothing goes, and so on up the tree.
-proc remove_unloaded {net} {
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {![is_buffer $inst] || [$inst isDoNotTouch]} break
-        set input [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $input
-    }
-}
-
 proc quarter_delays {} {
     global taps tap_nets
     estimate_parasitics -placement
@@ -342,12 +347,15 @@ set offsets [dict create]
 foreach entry [gate_offsets [register_latencies]] {
     dict set offsets [[lindex $entry 0] getName] [lindex $entry 2]
 }
+# A net left without loads goes only once every move is settled, because
+# two gates can leave one net and only one of them stay moved.
+set emptied {}
 foreach move $moves {
     lassign $move gate old_net late
     set now [dict get $offsets [$gate getName]]
     if {abs($now) < abs($late) - 0.02} {
         puts [format "gate %s moved, %+.3f ns from its quarter, now %+.3f" [$gate getName] $late $now]
-        remove_unloaded $old_net
+        lappend emptied [$old_net getName]
         continue
     }
     set clock_pin [$gate findITerm CLK]
@@ -355,16 +363,19 @@ foreach move $moves {
     $clock_pin connect $old_net
     puts [format "gate %s left, %+.3f ns from its quarter, %+.3f moved" [$gate getName] $late $now]
 }
+foreach name $emptied {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { remove_unloaded $net }
+}
 
 # ----------------------------------------------------------------------------
 # Late leaf branches
 # ----------------------------------------------------------------------------
-# The widest quarter reaches the far corner of the west column through more
-# levels of its subtree than the rest, and registers there arrived up to
-# 0.36 ns after the quarter's mean. A leaf buffer whose registers arrive
-# far from the mean takes its input from a nearby net of the same subtree
-# that makes up the difference. A move that does not help is undone, and a
-# move that overshoots is corrected in the next of three rounds.
+# A leaf buffer whose registers arrive far from their quarter's mean takes
+# its input from a nearby net of the same subtree that makes up the
+# difference. Most such branches were those held at the west column's edge.
+# A move that does not help is undone, and a move that overshoots is
+# corrected in the next of three rounds.
 proc leaf_offsets {latencies} {
     global tap_nets
     set found {}

@@ -17,7 +17,7 @@ CORR_VIEW_FILES := $(CORR)/views/csr_corr.lef $(CORR)/views/csr_corr.views.sdc \
 HANDOFF_INPUTS  := $(CORR)/6_final.odb $(CORR)/6_final.def $(CORR)/6_final.gds $(CORR)/views.sha $(CORR_VIEW_FILES) \
                    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds
 CORR_STAMPS     := 1_synth.sha 2_floorplan.sha 3_place.sha 4_cts.sha 5_route.sha 6_final.sha views.sha
-TOP_STAMPS      := 1_synth.sha 2_floorplan.sha 3_place.sha 4_1_htree.sha 4_cts.sha 5_1_groute.sha 5_route.sha 6_final.sha
+TOP_STAMPS      := 1_synth.sha 2_floorplan.sha 3_place.sha 4_1_htree.sha 4_cts.sha 5_1_groute.sha 5_route.sha 5_2_clock.sha 5_3_repair.sha 5_4_clock.sha 5_5_eco.sha 6_final.sha
 HTREE_SCRIPTS   := flow/top_htree.tcl flow/top_config.tcl flow/setup.tcl flow/top_backend.tcl tools/top_hooks.tcl
 
 # One session of the layout tool: $(call handoff_session,ENVIRONMENT,SCRIPT,LOG)

@@ -48,4 +48,10 @@ on the commit named in its record.
    13   csr_top clock ECO, flow's report    working tree  -0.111    -0.998    +0.048     --        0      1,397,219
    13   csr_top clock ECO, sign-off slack   working tree  -0.177    -0.958    +0.059     --        --     1,397,219
    14   csr_top global route, path rule     1fa61a2       -1.676    --        --         214       --     --
+   15   csr_top clock ECO, flow's report    d73637c       +0.068    0         +0.099     13        0      1,397,885
+   15   csr_top sign-off                    d73637c       +0.042    0         +0.094     --        0      1,397,885
+   15   both levels, project checks         d73637c       +0.043    0         +0.094     --        --     3,484,553
+   16   csr_top global route, density 0.55  working tree  +0.318    0         +0.100     36        --     --
+   16   csr_top routed, sign-off slack      working tree  +0.076    0         +0.044     --        --     --
+   16   csr_top with run 15's clock         working tree  -1.103    -97.837   +0.069     39        0      --
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

@@ -2,7 +2,8 @@
 # bench.mk : testbench runs from random start states
 # ============================================================================
 
-.PHONY: ci-bench bench-random bench-pending test-bench-random test-bench-pathstall test-bench-pending
+.PHONY: ci-bench bench-random bench-pending test-bench-random test-bench-pathstall test-bench-pending \
+        test-bench-bank-read
 
 BENCH_OUT     := $(BUILD)/bench
 BENCH_THREADS ?= 1
@@ -11,8 +12,8 @@ BENCH_THREADS ?= 1
 # Runs
 # ----------------------------------------------------------------------------
 # Every flop and SRAM word of csr_top starts from a random value, drawn from
-# the number that ends the run's name. The Doppler order checker is bound
-# into the RTL in each run.
+# the number that ends the run's name. The Doppler order checker and the
+# snapshot bank read checker are bound into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
                 dropstall_19 drop63_20
 
@@ -26,6 +27,7 @@ bench_args_pathstall_18   := +case=pathstall +ring_ns=7
 bench_args_dropstall_19   := +case=dropstall +ring_ns=7
 bench_args_drop63_20      := +case=drop63 +ring_ns=7
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
+bench_args_bank_bad_21    := +case=len63 +ring_ns=7
 
 bench_seed = $(lastword $(subst _, ,$(1)))
 
@@ -35,12 +37,13 @@ define bench_files
   echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
   for kind in 256x16 256x32 256x48; do echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${kind}_c2_bm_bist.v; done; \
   for file in $(call design_files,csr_top); do echo $$file; done | sed $(1); \
-  echo tb/csr_tb.sv; echo tb/csr_dop_order.sv; } > $(2)
+  echo tb/csr_tb.sv; echo tb/csr_dop_order.sv; echo tb/csr_bank_read.sv; } > $(2)
 endef
 
 # Run $(1) on file list $(2) into log $(3). It passes when the simulator
-# exits 0, the bench ends with BENCH PASS and the order checker saw at
-# least one bank 0 unload and no violation.
+# exits 0, the bench ends with BENCH PASS, the order checker saw at least
+# one bank 0 unload and no violation, and the bank read checker saw at
+# least one read and no violation.
 define bench_run
 [ -n "$(bench_args_$(1))" ] || { echo "FAIL  bench $(1): no such run"; exit 1; }; \
 $(SIM_RUN) -nospecify --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --top csr_tb -f $(2) \
@@ -51,7 +54,9 @@ verdict=pass; \
 grep -q '^BENCH FAIL' $(3) && verdict="BENCH FAIL"; \
 grep -q '^BENCH PASS$$' $(3) || [ "$$verdict" != pass ] || verdict="no BENCH PASS"; \
 grep -Eq '^DOPPLER ORDER [1-9][0-9]* bank 0 unloads checked, 0 violations$$' $(3) \
-    || [ "$$verdict" != pass ] || verdict="order checker: $$(grep '^DOPPLER ORDER' $(3) || echo no result)"
+    || [ "$$verdict" != pass ] || verdict="order checker: $$(grep '^DOPPLER ORDER' $(3) || echo no result)"; \
+grep -Eq '^BANK READS [1-9][0-9]* reads checked, 0 violations$$' $(3) \
+    || [ "$$verdict" != pass ] || verdict="bank read checker: $$(grep '^BANK READS' $(3) || echo no result)"
 endef
 
 $(BENCH_OUT)/files.f: FORCE
@@ -111,6 +116,20 @@ test-bench-pathstall:
 	if [ "$$verdict" = pass ]; then echo "test-bench-pathstall: the run passed an extractor that cuts the path list"; exit 1; fi; \
 	echo "bad input failed as it must: $$verdict"
 
+# The third bad input is mutant 103 of the top's draw, whose bank 3 of
+# half 0 also reads on every extractor read of half 1. Only the bank read
+# checker can see it.
+test-bench-bank-read:
+	@mkdir -p $(BENCH_OUT)/bad_bank
+	@$(call bench_files,'s#^rtl/csr_snap_buf.v$$#tests/mutants/top_103_csr_snap_buf.v#',$(BENCH_OUT)/bad_bank/files.f)
+	grep -q '^tests/mutants/top_103_csr_snap_buf.v$$' $(BENCH_OUT)/bad_bank/files.f
+	@$(call bench_run,bank_bad_21,$(BENCH_OUT)/bad_bank/files.f,$(BENCH_OUT)/bad_bank/bank_bad_21.log); \
+	if [ "$$verdict" = pass ]; then echo "test-bench-bank-read: the runs passed a bank read with no grant"; exit 1; fi; \
+	grep -Eq '^BANK READS [0-9]+ reads checked, [1-9][0-9]* violations$$' $(BENCH_OUT)/bad_bank/bank_bad_21.log \
+	    || { echo "test-bench-bank-read: failed, but not on the bank read checker ($$verdict)"; exit 1; }; \
+	echo "bad input failed as it must: $$verdict"; \
+	grep '^BANK READS' $(BENCH_OUT)/bad_bank/bank_bad_21.log
+
 # The pending list must not pass a run that passes, nor name one that does
 # not exist. Both bad inputs are scratch lists, and the passing run is the
 # shortest one.
@@ -134,4 +153,5 @@ test-bench-pending:
 	echo "bad input failed as it must: $$(grep -m 1 '^FAIL' $(BENCH_BAD_PENDING)/unknown.log)"
 
 ci-bench:
-	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-pending
+	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-bank-read \
+	    test-bench-pending

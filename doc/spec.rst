@@ -140,13 +140,13 @@ Snapshot n is written into half n mod 2 of the snapshot buffer. Bin b lies
 in bank b mod 4 at address b div 4, as the word {bI[15:0], bQ[15:0]}. Bins
 at or above L are never written and keep older contents.
 
-A bank is read only for a unit that takes the word. A read granted to the
-output reader reads the two banks of its bin pair, one granted to the
-Doppler reader reads the bank of its bin in the half that it names, and one
-granted to the extractor reads the four banks of its own half. A bank is
-read in exactly the cycles in which one of these grants covers it, and in
-no other. Because every bank registers its inputs beside the macro, the
-read enable of the macro (``A_REN``) follows the grant by one cycle.
+Banks are read only on a grant. A read granted to the output reader reads
+the two banks of its bin pair, one granted to the Doppler reader reads the
+bank of its bin in the half that it names, and one granted to the extractor
+reads the four banks of its own half. A bank is read in exactly the cycles
+in which one of these grants covers it, and in no other. Because every
+bank registers its inputs beside the macro, the read enable of the macro
+(``A_REN``) follows the grant by one cycle.
 
 The combiner keeps, for each block j (bins 16j to 16j + 15, j = 0 to 41),
 the largest power of a bin written in this snapshot and its position (0 to

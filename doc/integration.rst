@@ -18,13 +18,14 @@ pair and 21 scan chains. What is seen at the ports and the registers is
 specified in the interface specification. These notes cover what the chip
 needs to place, connect, time and test the block.
 
-This is release 1.0, built from a clean checkout of commit 8eaa112 (run
-12). Both levels give SIGNOFF PASS under sign-off's release bars, on
-layouts that equal those of run 11 byte for byte. The top's clock tree
-misses two of its planned figures, though its skew meets the requirement,
-and the block cuts a path record at the largest decrease of the code length
-(section 11). The figures in these notes come from the runs named beside
-them.
+This is release 1.1, built from a clean checkout of commit 11a068c (run
+17). Both levels give SIGNOFF PASS under sign-off's release bars. The
+layouts equal those of run 15 (commit d73637c) byte for byte. The partition
+is the one of release 1.0, and the top level has a new clock tree, corrected
+after routing, and a data path ECO. The clock tree now meets every target
+of its plan (section 5). The block still cuts a path record at the largest
+decrease of the code length (section 11). The figures in these notes come from the runs
+named beside them.
 
 2 Outline
 =========
@@ -122,9 +123,9 @@ a minimum of 0, against a 40 ns period. The resets are bounded to 6.0 ns
 from the pin to their synchronizers, and their release is timed inside the
 block.
 
-The reference edge lies 2.490 ns after the edge at the ``clk`` pin at the
-slow corner and 1.026 ns after it at the fast corner (final stage report of
-the layout of run 11). The chip must therefore clock the down-converter's
+The reference edge lies 2.488 ns after the edge at the ``clk`` pin at the
+slow corner and 1.043 ns after it at the fast corner (final stage report of
+the layout of run 17). The chip must therefore clock the down-converter's
 output register and the recorder's input register about that much after
 the edge at the ``clk`` pin, or carry the difference in its own budget. The
 timing views (section 9) hold the same requirements as setup and hold
@@ -150,8 +151,11 @@ pin's own net runs south, down the channel between ``u_corr1`` and
 ``u_corr2``, to the root buffer of an H-tree in the
 top row of channel A. From the root, equal arms reach four tap buffers, one
 under each partition, and each tap drives its partition's ``clk`` pin, the
-top's own subtree in its quarter and the SRAM branches. The specification,
-section 13, gives the tree, and the hand-off carries its script. The
+top's own subtree in its quarter and the SRAM branches. After routing, and
+again after the routed repair, a clock ECO measures the arrivals on the
+extracted wires and corrects each quarter, branch and SRAM lead. The
+specification, section 13, gives the tree and the corrections. The hand-off
+carries the H-tree script but not the scripts of the corrections. The
 arrivals are these.
 
 .. table:: Clock arrivals from the clk pin, func mode
@@ -159,13 +163,29 @@ arrivals are these.
    ================================  ==================  ==================  ==================================
    Figure                            Slow                Fast                Source
    ================================  ==================  ==================  ==================================
-   clk pin to the four taps          0.782 to 0.832 ns   0.331 to 0.347 ns   project check, flat (slow), and
-                                                                             final stage report (fast), run 11
-   clk pin of a partition to its     1.708 ns            0.747 ns            final stage report, run 11
+   clk pin to the four taps          0.752 to 0.758 ns   0.322 to 0.327 ns   project check, flat (slow), and
+                                                                             final stage report (fast), run 17
+   clk pin of a partition to its     1.695 ns            0.738 ns            final stage report, run 17
    registers
-   mean arrival at the registers     2.490 ns            1.026 ns            final stage report, run 11
-   latest arrival at a flop or SRAM  2.733 ns            --                  project check, flat, run 11
+   mean arrival at the registers     2.488 ns            1.043 ns            final stage report, run 17
+   latest arrival at a flop or SRAM  2.611 ns            --                  project check, flat, run 17
    ================================  ==================  ==================  ==================================
+
+The tree meets the targets of the specification, section 13.2. The project's
+clock check of run 17 reads these figures at the slow corner, with the
+parasitics of the release sign-off of each level.
+
+.. table:: Clock targets, run 17
+
+   ================================  ==================  ==================  ==================
+   Figure                            Top level           Flat                Limit
+   ================================  ==================  ==================  ==================
+   tap-to-tap spread                 6 ps                6 ps                100 ps
+   skew between any two sinks        0.559 ns            0.559 ns            0.8 ns
+   registers' spread                 0.266 ns            0.266 ns            0.3 ns
+   SRAM clock pin ahead of the       0.334 to 0.430 ns   0.333 to 0.429 ns   0.3 to 0.5 ns
+   registers
+   ================================  ==================  ==================  ==================
 
 The block expects a clock at its pin with these properties. It uses the
 rising edge only, at every register, SRAM and port. The clock gates latch
@@ -178,9 +198,9 @@ their enables while the clock is low.
    ============================  ======================================================
    period                        6.45 ns in ``func`` (155 MHz), 40 ns in ``shift``
    waveform                      50% duty cycle
-   drive                         at least that of an ``sg13g2_buf_4``, into 130 fF at
+   drive                         at least that of an ``sg13g2_buf_4``, into 126 fF at
                                  the pin (slow view), transition at most 2.5 ns
-   pulse width                   at least 0.65 ns high and 0.52 ns low (slow view)
+   pulse width                   at least 0.62 ns high and 0.52 ns low (slow view)
    jitter and outside skew       within the 0.2 ns setup and 0.05 ns hold
                                  uncertainty of the constraints
    ============================  ======================================================
@@ -211,7 +231,7 @@ each ``VDD`` strap. Their centres are these.
 
 The top's straps join the partitions' TopMetal1 supply pins, and Metal5
 grids join the SRAMs' Metal4 supply pins. The static IR-drop limit of 3% per
-rail is shared as 1% in a partition and 2% at the top, because the drops of
+rail is split as 1% in a partition and 2% at the top, because the drops of
 the two levels add. Both figures below assume an ideal supply on every
 TopMetal2 strap over its whole length, so the chip must feed every strap,
 and the drop of the chip's own grid up to the straps is not included.
@@ -221,16 +241,18 @@ and the drop of the chip's own grid up to the straps is not included.
    ==========================  =================  ========================================
    Figure                      Value              Source
    ==========================  =================  ========================================
-   IR drop, ``csr_top``        0.315% (3.78 mV),  sign-off, run 11, ``VDD`` (``VSS``
-                               share 2%           0.225%, 2.70 mV)
-   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off of the partition's current GDS
+   IR drop, ``csr_top``        0.099% (1.19 mV),  sign-off, run 17, ``VDD`` (``VSS``
+                               share 2%           0.091%, 1.09 mV)
+   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off, run 17
                                share 1%
-   power, whole block          104.3 mW           sign-off, run 11, typical corner
-   power, top level's own      31.8 mW            sum of the instance report of the same
+   power, whole block          102.9 mW           sign-off, run 17, typical corner
+   power, top level's own      30.4 mW            sum of the instance report of the same
    cells and SRAMs                                sign-off run
-   power, one ``csr_corr``     18.1 mW            sign-off of the partition's current GDS,
-                                                  typical corner
+   power, one ``csr_corr``     18.1 mW            sign-off, run 17, typical corner
    ==========================  =================  ========================================
+
+The top's drop was 0.315% in release 1.0 (run 12) and changed with the clock
+tree, as the record of run 17 describes.
 
 The top's power check simulates the partitions as RTL and counts each of
 them at the 18.13 mW of the partition's own run, so the block's figure
@@ -238,8 +260,8 @@ holds the four partitions. The top level's own figure is that total less
 the four partitions. The workload is the testbench's sustained run at the
 longest code, with ``ring_clk`` at 40 ns, and its activity leaves out
 glitches. Both levels meet the electromigration limits on every layer at
-the currents of their own sign-off runs, the worst at 0.374 of 1.0 mA/um on
-the top's Metal1 (project check, run 11).
+the currents of their own sign-off runs, the worst at 0.178 of 1.0 mA/um on
+the top's Metal1 (project check, run 17).
 
 7 Scan
 ======
@@ -251,7 +273,7 @@ the west edge, and no chain mixes clocks or edges. For a scan test,
 with ``clk`` and ``ring_clk`` at 25 MHz. In ``scan_mode`` the reset
 synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly,
 and every clock gate is open. The chains are these, with their lengths
-from the placement reports of the layouts of run 11.
+from the placement reports of run 17.
 
 .. table:: Scan chains
 
@@ -268,7 +290,7 @@ from the placement reports of the layouts of run 11.
 
 The longest chain takes 2,684 shift cycles, about 107 us at 25 MHz. The
 project's scan check shifted 64 bits through each of the 21 chains on the
-routed netlists of run 11, and each chain returned them after as many
+routed netlists of run 17, and each chain returned them after as many
 shifts as it has flops.
 
 8 Resets
@@ -312,13 +334,12 @@ SPEF files of a level carry the same wires. Sign-off times slow with
 maximum and fast with minimum RC, which these files do not reproduce.
 
 The top's timing views time the partitions by their own timing views, so
-their figures are estimates. The views of ``csr_top`` written from the
-layout of run 11 give a minimum period for ``clk`` of 6.05 ns at the slow
-corner, 3.86 ns at the typical and 2.64 ns at the fast corner. Sign-off,
-which times the slow corner with 12% more wire capacitance, has only
-+0.052 ns of setup slack at 6.45 ns, so the slow view's figure is
-optimistic. The views
-leave out the top's path exceptions that name an end point, which are the
+their figures are estimates. The views of ``csr_top`` written in run 17
+give a minimum period for ``clk`` of 6.13 ns at the slow corner, 3.90 ns at
+the typical and 2.71 ns at the fast corner. Sign-off, which times the slow
+corner with 12% more wire capacitance, has only +0.042 ns of setup slack at
+6.45 ns (run 17), so the slow view's figure is optimistic. The views leave
+out the top's path exceptions that name an end point, which are the
 bounds between ``clk`` and ``ring_clk``, so the crossings may read tighter
 in the views than in the block.
 
@@ -328,9 +349,9 @@ in the views than in the block.
 ``make handoff`` writes the hand-off from the final layouts of both levels
 and the partition's views into one folder (``build/handoff``, or
 ``HANDOFF_OUT``). It depends on the final files by path only, so it never
-rebuilds a stage, and it stops on a missing input. On the layouts of run 11
-it took 2.0 minutes with two threads and wrote 695 MB. The folder holds
-these files.
+rebuilds a stage, and it stops on a missing input. In run 17 it took about
+1.6 minutes with eight threads and wrote 710 MB. The folder holds these
+files.
 
 .. table:: Hand-off folder
 
@@ -378,23 +399,25 @@ run read the same layout and the same partition views.
 ==============
 
 The following was not run or does not hold for the hand-off of release
-1.0 (run 12).
+1.1 (run 17).
 
 * A decrease of the code length from 671 to 63 chips cuts the path record
   of snapshot q = 15 after 15 of its 21 beats, and with a recorder stall
   of 80 cycles at the end of the last long period the snapshot records of
-  q = 15 and q = 16 are cut as well (specification, section 3.11). A new
-  length of 95 chips failed in the same way, and 79 and 127 chips passed.
-  Other pairs of lengths were not run. Until this is corrected, a host
-  that must keep every record whole should not decrease L from the longest
-  code to 95 chips or fewer in one write.
-* The clock tree misses two planned figures of the specification, section
-  13.2 (project check, run 12). The registers' spread is 0.384 ns, at the
-  top level and flat, against 0.3 ns. The SRAM clock pins arrive 0.338 to
-  0.507 ns ahead of the registers at the top level and 0.302 to 0.529 ns
-  flat, against 0.3 to 0.5 ns. The skew between any two sinks is within its
-  limit, at 0.741 ns at the top level and flat against 0.8 ns.
-* The kit's extra rule decks were not run at the top level.
+  q = 15 and q = 16 are cut as well (specification, section 3.11). The
+  testbench runs ``drop63_20`` and ``dropstall_19`` show this and stand as
+  listed misses. A new length of 95 chips failed in the same way, and 79
+  and 127 chips passed. Other pairs of lengths were not run. Until this is
+  corrected, a host that must keep every record whole should not decrease L
+  from the longest code to 95 chips or fewer in one write.
+* The path list can also drop a whole path record, without a beat, when a
+  record becomes ready in the cycle in which the sender goes idle while
+  another one waits (specification, section 3.11). This needs a recorder
+  stall of about a period, and no testbench run covers it.
+* The kit's extra rule decks and the density rule were not run at either
+  level.
+* Sign-off's lock check found no locked copy of the limit files beside the
+  release checkout and compared nothing at either level.
 * The timing views of ``csr_top`` were not compared with flat timing or
   with sign-off.
 * The abstract of ``csr_top`` was not read back into a test design or
@@ -412,24 +435,26 @@ The following was not run or does not hold for the hand-off of release
 
 The requirements ask for a note of the measured tap-to-tap spread and the
 hold-buffer area with the hand-off. The figures below were measured on
-the release build of run 12, whose layouts are those of commit 8eaa112.
+the release build of run 17 (commit 11a068c), whose layouts equal those of
+commit d73637c (run 15) byte for byte.
 
 .. table:: Hand-off figures
 
    =================================  ============  ====================================  ========  ============
    Figure                             Limit         Measured                              Run       Layout of
    =================================  ============  ====================================  ========  ============
-   tap-to-tap spread, slow corner     100 ps        55 ps at the top level (taps 0.841,   12        8eaa112
-                                                    0.822, 0.786 and 0.787 ns), 51 ps
-                                                    flat (0.833, 0.818, 0.782 and
-                                                    0.783 ns)
-   hold-buffer area, whole design     2% of cell    0.64% (22,450 of 3,484,503 um2, each  12        8eaa112
+   tap-to-tap spread, slow corner     100 ps        6 ps at the top level (taps 0.759,    17        d73637c
+                                                    0.756, 0.761 and 0.762 ns), 6 ps
+                                                    flat (0.755, 0.752, 0.757 and
+                                                    0.758 ns)
+   hold-buffer area, whole design     2% of cell    0.67% (23,395 of 3,484,553 um2, each  17        d73637c
                                       area          partition counted four times)
-   hold-buffer area, csr_top alone    2%            1.49% (20,853 um2 in 1,487 cells of   12        8eaa112
-                                                    1,397,834 um2)
-   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            12        8eaa112
+   hold-buffer area, csr_top alone    2%            1.56% (21,798 um2 in 1,602 cells of   17        d73637c
+                                                    1,397,885 um2)
+   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            17        d73637c
    =================================  ============  ====================================  ========  ============
 
 Both figures come from the project's own checks (``make checks``) on the
-final layouts, with the parasitics of the top's sign-off run. The hold-buffer
-area counts the SRAM delay cells and every cell that hold repair added.
+final layouts, with the parasitics of each level's release sign-off run. The
+hold-buffer area counts the SRAM delay cells and every cell that hold repair
+added.

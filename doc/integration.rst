@@ -417,7 +417,9 @@ The following was not run or does not hold for the hand-off of release
 * The kit's extra rule decks and the density rule were not run at either
   level.
 * Sign-off's lock check found no locked copy of the limit files beside the
-  release checkout and compared nothing at either level.
+  release checkout and compared nothing at either level. A run of that
+  check alone on the same commit, in a checkout beside the locked files,
+  passed at both levels.
 * The timing views of ``csr_top`` were not compared with flat timing or
   with sign-off.
 * The abstract of ``csr_top`` was not read back into a test design or

@@ -54,4 +54,7 @@ on the commit named in its record.
    16   csr_top global route, density 0.55  working tree  +0.318    0         +0.100     36        --     --
    16   csr_top routed, sign-off slack      working tree  +0.076    0         +0.044     --        --     --
    16   csr_top with run 15's clock         working tree  -1.103    -97.837   +0.069     39        0      --
+   17   csr_corr release sign-off           11a068c       +0.349    0         +0.057     0         0      549,794
+   17   csr_top release sign-off            11a068c       +0.042    0         +0.094     --        0      1,397,885
+   17   both levels, project checks         11a068c       +0.043    0         +0.094     --        --     3,484,553
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

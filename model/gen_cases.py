@@ -57,6 +57,17 @@ STALL_CHIP = 603
 # margin of about 7 bins on that.
 DROP_STALL_CHIP = 620
 
+# Recorder stall of the pathdrop case, at L = 63 from chip 50 of period 5.
+# The path lists of snapshots 4 and 5 are then held, and the path list of
+# snapshot 6 becomes ready in the cycle in which the cut beat of snapshot 4
+# leaves the path list, with that of snapshot 5 waiting. A stall one cycle
+# shorter lets that beat leave a cycle earlier, and one cycle longer makes
+# the list of snapshot 6 ready while the beat still waits. Both figures
+# follow from the RTL's timing and not from the model.
+WAIT_STALL_PERIOD = 5
+WAIT_STALL_CHIP = 50
+WAIT_STALL_CYCLES = 141
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -225,6 +236,8 @@ class Case:
     late_word: tuple = None
     stall: tuple = None
     stall_pushes_path_list: bool = False
+    stall_cuts: bool = False
+    waiting_path_list: int = -1
     ring_ns: float = EVENT_RING_NS
     check: str = ""
     note: str = ""
@@ -538,6 +551,20 @@ def cases():
                      "land_period": 5, "land_chip": 60},
              ring_ns=7.0, check="drop",
              note="code length 671 to 63 at set 1, rec_ready high"),
+        # The stimulus of len63 with a stall of more than two periods, which
+        # cuts records at their deadlines. The path list of snapshot 5 waits
+        # behind the cut one of snapshot 4 and passes its own deadline, and
+        # that of snapshot 6 becomes ready as the cut beat of 4 leaves, so
+        # the list of 5 must still come as one cut beat (specification,
+        # section 3.10).
+        Case("pathdrop", seed=1404, length=63, periods=25, prealign=20,
+             paths=[Path(50, 50.0, 0.6), Path(55, 22.0, -1.1, 100.0),
+                    Path(10, 16.0, 2.0, -300.0)],
+             noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0,
+             stall=(WAIT_STALL_PERIOD, WAIT_STALL_CHIP, WAIT_STALL_CYCLES), stall_cuts=True,
+             waiting_path_list=WAIT_STALL_PERIOD, ring_ns=7.0, check="pathdrop",
+             note="141-cycle recorder stall at L = 63, a path list waiting behind a cut one as the next "
+                  "becomes ready"),
     ]
 
 
@@ -707,6 +734,12 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         unloads = records.doppler[model.BANKS * model.window_for(old):]
         assert len(unloads) == model.BANKS * window, "no Doppler record of set 1"
         assert all(beat >> 63 for _, beat in unloads), "set 1 is not valid"
+
+    if case.check == "pathdrop":
+        period, _, cycles = case.stall
+        length = case.length
+        assert case.stall_cuts and case.waiting_path_list == period
+        assert length == model.MIN_LENGTH and cycles > 2 * length, "the stall does not hold three path lists"
 
     if case.check == "gaps":
         assert any(s.adj for s in run.snapshots), "tracking loop never moved"
@@ -1038,6 +1071,10 @@ def build(case, out_dir):
                  ("stall_cycles", case.stall[2])]
     if case.stall_pushes_path_list:
         meta.append(("stall_pushes_path_list", 1))
+    if case.stall_cuts:
+        meta.append(("stall_cuts", 1))
+    if case.waiting_path_list >= 0:
+        meta.append(("waiting_path_list", case.waiting_path_list))
     if events:
         meta += [("event_ring_ns", int(case.ring_ns)),
                  ("event_land_period", case.change["land_period"]),

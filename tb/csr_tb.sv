@@ -401,6 +401,10 @@ module csr_tb;
     bit  path_short;
     bit  ext_cut_seen;
 
+    // path record that a stall beyond the allowance leaves waiting
+    int  waiting_path = -1;
+    bit  waiting_path_cut;
+
     // observed records, for runs without model data
     int  observed_beats [3];
     int  observed_records [3];
@@ -439,6 +443,7 @@ module csr_tb;
         path_cut = 1'b0;
         path_short = 1'b0;
         ext_cut_seen = 1'b0;
+        waiting_path_cut = 1'b0;
         accept_cycles.delete();
         latency_min = 1 << 30;
         latency_max = -(1 << 30);
@@ -555,10 +560,13 @@ module csr_tb;
                     if (data[31:0] !== (closing[31:0] | 32'h8000))
                         fail($sformatf("cut snapshot record %0d: status %h, expected %h with cut",
                                        record_count[kind], data[31:0], closing[31:0]));
-                KIND_PATH:
+                KIND_PATH: begin
                     if (data[21:16] !== in_record[5:0])
                         fail($sformatf("cut path record %0d: path number %0d at beat %0d",
                                        record_count[kind], data[21:16], in_record));
+                    if (record_count[kind] == waiting_path && in_record == 0)
+                        waiting_path_cut = 1'b1;
+                end
                 default:
                     if (data[63] !== closing[63] || data[61:48] !== closing[61:48])
                         fail($sformatf("cut Doppler record %0d: tag %h, expected %h",
@@ -641,6 +649,7 @@ module csr_tb;
     int  path_stall_chip = 0;
     int  path_stall_cycles = 0;
     int  path_list_period = -1;
+    bit  path_stall_cuts = 1'b0;
     int  random_stall_last = -1;
 
     bit  beat_waiting = 1'b0;
@@ -695,6 +704,8 @@ module csr_tb;
         if (period == path_stall_period && chip == path_stall_chip && random_stall_last != period) begin
             random_stall_last = period;
             stall_left = path_stall_cycles - 1;
+            if (path_stall_cuts)
+                overload = 1'b1;
             $display("stall of %0d cycles from cycle %0d, period %0d", path_stall_cycles, cycle, period);
             return 1'b0;
         end
@@ -1114,12 +1125,17 @@ module csr_tb;
         logic [63:0] status;
         bit          stalled;
 
-        // a case may give one stall, and then every record must still come whole
+        // A case may give one stall, and then every record must still come
+        // whole. A stall beyond the allowance lets records cut at their
+        // deadlines from its start on, as in the stall run.
         stalled = meta.exists("stall_period");
         if (stalled) begin
             path_stall_period = meta_value("stall_period");
             path_stall_chip = meta_value("stall_chip");
             path_stall_cycles = meta_value("stall_cycles");
+            path_stall_cuts = meta.exists("stall_cuts");
+            if (meta.exists("waiting_path_list"))
+                waiting_path = meta_value("waiting_path_list");
         end
         configure("after configuration");
         reset_checker(CHECK_COMPARE);
@@ -1143,6 +1159,24 @@ module csr_tb;
                          path_list_period);
         end
         check_counts();
+
+        // cuts of a stall beyond the allowance
+        if (path_stall_cuts) begin
+            $display("cut records: snapshot %0d, path %0d, Doppler %0d; whole records after the stall: %0d/%0d/%0d",
+                     cuts[KIND_SNAP], cuts[KIND_PATH], cuts[KIND_DOP], whole_after_overload[KIND_SNAP],
+                     whole_after_overload[KIND_PATH], whole_after_overload[KIND_DOP]);
+            if (whole_after_overload[KIND_SNAP] == 0 || whole_after_overload[KIND_PATH] == 0)
+                fail("no whole snapshot and path record after the stall");
+        end
+
+        // The path list that waits behind a cut one passes its deadline
+        // before its first beat, so it must come as one cut beat.
+        if (waiting_path >= 0) begin
+            if (!waiting_path_cut)
+                fail($sformatf("the path list of snapshot %0d did not come as one cut beat", waiting_path));
+            else
+                $display("path list of snapshot %0d comes as one cut beat", waiting_path);
+        end
         closing_status("at the end", status);
         if (figures)
             report_figures(status);

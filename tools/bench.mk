@@ -8,6 +8,10 @@
 BENCH_OUT     := $(BUILD)/bench
 BENCH_THREADS ?= 1
 
+# RTL folder of the runs. Its files take the names that designs/csr_top.json
+# gives under rtl/, so that a patched copy of the RTL can be run as it is.
+BENCH_RTL     ?= rtl
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -15,7 +19,7 @@ BENCH_THREADS ?= 1
 # the number that ends the run's name. The Doppler order checker and the
 # snapshot bank read checker are bound into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
-                dropstall_19 drop63_20
+                dropstall_19 drop63_20 pathdrop_22
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -26,18 +30,22 @@ bench_args_len200_17      := +case=len200 +ring_ns=7
 bench_args_pathstall_18   := +case=pathstall +ring_ns=7
 bench_args_dropstall_19   := +case=dropstall +ring_ns=7
 bench_args_drop63_20      := +case=drop63 +ring_ns=7
+bench_args_pathdrop_22    := +case=pathdrop +ring_ns=7
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 bench_args_bank_bad_21    := +case=len63 +ring_ns=7
 
 bench_seed = $(lastword $(subst _, ,$(1)))
 
-# File list with the sed expression $(1) applied to the RTL names
+# File list with the RTL names moved to BENCH_RTL and the sed expression
+# $(1) applied to them. A file of the list that does not exist fails.
 define bench_files
-{ echo +incdir+rtl; echo $(CELL_MODELS)/sg13g2_udp.v; echo $(CELL_MODELS)/sg13g2_stdcell.v; \
+{ echo +incdir+$(BENCH_RTL); echo $(CELL_MODELS)/sg13g2_udp.v; echo $(CELL_MODELS)/sg13g2_stdcell.v; \
   echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
   for kind in 256x16 256x32 256x48; do echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${kind}_c2_bm_bist.v; done; \
-  for file in $(call design_files,csr_top); do echo $$file; done | sed $(1); \
-  echo tb/csr_tb.sv; echo tb/csr_dop_order.sv; echo tb/csr_bank_read.sv; } > $(2)
+  for file in $(call design_files,csr_top); do echo $$file; done | sed 's#^rtl/#$(BENCH_RTL)/#' | sed $(1); \
+  echo tb/csr_tb.sv; echo tb/csr_dop_order.sv; echo tb/csr_bank_read.sv; } > $(2); \
+[ -f $(BENCH_RTL)/csr_params.vh ] || { echo "FAIL  bench: no $(BENCH_RTL)/csr_params.vh"; exit 1; }; \
+for file in $$(grep -v '^+' $(2)); do [ -f $$file ] || { echo "FAIL  bench: no $$file in $(2)"; exit 1; }; done
 endef
 
 # Run $(1) on file list $(2) into log $(3). It passes when the simulator
@@ -75,6 +83,7 @@ BENCH_LISTED   = $(shell awk '$$1 ~ /^bench_random:/ { sub(/^bench_random:/, "",
 bench-random: bench-pending $(addprefix bench-random-,$(BENCH_RANDOM))
 
 bench-pending:
+	@[ -f $(BENCH_PENDING) ] || { echo "FAIL  bench: no pending list $(BENCH_PENDING)"; exit 1; }
 	@for run in $(BENCH_LISTED); do \
 	    case " $(BENCH_RANDOM) " in *" $$run "*) ;; \
 	    *) echo "FAIL  bench $$run: listed in $(BENCH_PENDING) but not a run"; exit 1;; esac; \
@@ -95,9 +104,9 @@ bench-random-%: $(BENCH_OUT)/files.f
 # accumulation write, in a copy of the Doppler control.
 test-bench-random:
 	@mkdir -p $(BENCH_OUT)/bad
-	sed "s/(unload_bank != 3'd0 || accum_idle)/1'b1/" rtl/csr_doppler_ctrl.v > $(BENCH_OUT)/bad/csr_doppler_ctrl.v
-	! cmp -s rtl/csr_doppler_ctrl.v $(BENCH_OUT)/bad/csr_doppler_ctrl.v
-	@$(call bench_files,'s#^rtl/csr_doppler_ctrl.v$$#$(BENCH_OUT)/bad/csr_doppler_ctrl.v#',$(BENCH_OUT)/bad/files.f)
+	sed "s/(unload_bank != 3'd0 || accum_idle)/1'b1/" $(BENCH_RTL)/csr_doppler_ctrl.v > $(BENCH_OUT)/bad/csr_doppler_ctrl.v
+	! cmp -s $(BENCH_RTL)/csr_doppler_ctrl.v $(BENCH_OUT)/bad/csr_doppler_ctrl.v
+	@$(call bench_files,'s#^$(BENCH_RTL)/csr_doppler_ctrl.v$$#$(BENCH_OUT)/bad/csr_doppler_ctrl.v#',$(BENCH_OUT)/bad/files.f)
 	grep -q '^$(BENCH_OUT)/bad/csr_doppler_ctrl.v$$' $(BENCH_OUT)/bad/files.f
 	@$(call bench_run,order_bad_15,$(BENCH_OUT)/bad/files.f,$(BENCH_OUT)/bad/order_bad_15.log); \
 	if [ "$$verdict" = pass ]; then echo "test-bench-random: the runs passed an early unload of bank 0"; exit 1; fi; \
@@ -108,9 +117,9 @@ test-bench-random:
 # path list of the snapshot before, in a copy of the extractor.
 test-bench-pathstall:
 	@mkdir -p $(BENCH_OUT)/bad_path
-	sed "s/((rdr_ok \& ~path_valid) | latest_start)/(rdr_ok | latest_start)/" rtl/csr_extractor.v > $(BENCH_OUT)/bad_path/csr_extractor.v
-	! cmp -s rtl/csr_extractor.v $(BENCH_OUT)/bad_path/csr_extractor.v
-	@$(call bench_files,'s#^rtl/csr_extractor.v$$#$(BENCH_OUT)/bad_path/csr_extractor.v#',$(BENCH_OUT)/bad_path/files.f)
+	sed "s/((rdr_ok \& ~path_valid) | latest_start)/(rdr_ok | latest_start)/" $(BENCH_RTL)/csr_extractor.v > $(BENCH_OUT)/bad_path/csr_extractor.v
+	! cmp -s $(BENCH_RTL)/csr_extractor.v $(BENCH_OUT)/bad_path/csr_extractor.v
+	@$(call bench_files,'s#^$(BENCH_RTL)/csr_extractor.v$$#$(BENCH_OUT)/bad_path/csr_extractor.v#',$(BENCH_OUT)/bad_path/files.f)
 	grep -q '^$(BENCH_OUT)/bad_path/csr_extractor.v$$' $(BENCH_OUT)/bad_path/files.f
 	@$(call bench_run,pathstall_18,$(BENCH_OUT)/bad_path/files.f,$(BENCH_OUT)/bad_path/pathstall_18.log); \
 	if [ "$$verdict" = pass ]; then echo "test-bench-pathstall: the run passed an extractor that cuts the path list"; exit 1; fi; \

@@ -162,6 +162,8 @@ module csr_tb;
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         void'($value$plusargs("report_limit=%d", report_limit));
         void'($value$plusargs("period_ns=%f", clk_ns));
+        void'($value$plusargs("second_stall_beats=%d", second_stall_beats));
+        void'($value$plusargs("second_stall_cycles=%d", second_stall_cycles));
         figures = $test$plusargs("figures");
         started = 1'b1;
     end
@@ -539,6 +541,8 @@ module csr_tb;
         end
 
         if (last === beat[64] && data === beat[63:0]) begin
+            if (kind == KIND_PATH && record_count[kind] == path_stall_period - 1)
+                second_stall(current_period());
             position[kind]++;
             if (last) begin
                 if (kind == KIND_PATH && record_count[kind] == path_stall_period - 1)
@@ -651,6 +655,10 @@ module csr_tb;
     int  path_list_period = -1;
     bit  path_stall_cuts = 1'b0;
     int  random_stall_last = -1;
+    int  second_stall_beats = -1;
+    int  second_stall_cycles = 0;
+    int  second_stall_taken = 0;
+    int  second_stall_last = -1;
 
     bit  beat_waiting = 1'b0;
     int  beat_first_cycle = 0;
@@ -715,6 +723,22 @@ module csr_tb;
             return 1'b0;
         end
         return 1'b1;
+    endfunction
+
+    // Second stall, once the path list that the case's stall pushed into the
+    // next period has sent the given number of beats there. An extractor that
+    // does not wait for that list starts as its first beats go out, and its
+    // writes then reach entries that the stalled list has not sent.
+    function automatic void second_stall(input int period);
+        if (second_stall_beats < 0 || period != path_stall_period + 1 || second_stall_last == period)
+            return;
+        second_stall_taken++;
+        if (second_stall_taken < second_stall_beats)
+            return;
+        second_stall_last = period;
+        stall_left = second_stall_cycles;
+        $display("stall of %0d cycles from cycle %0d, period %0d, after %0d beats of path list %0d",
+                 second_stall_cycles, cycle + 1, period, second_stall_beats, path_stall_period - 1);
     endfunction
 
     task automatic drive_sample(input logic valid, input logic mark, input logic [15:0] data);
@@ -1147,6 +1171,8 @@ module csr_tb;
 
         if (stalled && random_stall_last != path_stall_period)
             fail($sformatf("the stall of period %0d never started", path_stall_period));
+        if (second_stall_beats >= 0 && (!stalled || second_stall_last != path_stall_period + 1))
+            fail("the second stall (+second_stall_beats) never started");
 
         // Where the case asks for it, the stall must push the path list of the
         // snapshot before into the next period.

@@ -19,7 +19,7 @@ BENCH_RTL     ?= rtl
 # the number that ends the run's name. The Doppler order checker and the
 # snapshot bank read checker are bound into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
-                dropstall_19 drop63_20 pathdrop_22
+                dropstall_19 drop63_20 pathwait_21 pathdrop_22
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -30,6 +30,7 @@ bench_args_len200_17      := +case=len200 +ring_ns=7
 bench_args_pathstall_18   := +case=pathstall +ring_ns=7
 bench_args_dropstall_19   := +case=dropstall +ring_ns=7
 bench_args_drop63_20      := +case=drop63 +ring_ns=7
+bench_args_pathwait_21    := +case=pathstall +ring_ns=7 +second_stall_beats=1 +second_stall_cycles=60
 bench_args_pathdrop_22    := +case=pathdrop +ring_ns=7
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 bench_args_bank_bad_21    := +case=len63 +ring_ns=7
@@ -114,16 +115,22 @@ test-bench-random:
 	grep -m 1 'Doppler bank 0 unload starts' $(BENCH_OUT)/bad/order_bad_15.log
 
 # The second bad input lets the extractor start without waiting for the
-# path list of the snapshot before, in a copy of the extractor.
+# path list of the snapshot before, in a copy of the extractor. Each run of
+# BENCH_WAIT_RUNS must fail on it. A path list that cuts only by overwriting
+# passes pathstall_18 with it, because the list stays ahead of the early
+# extraction's writes, and only the second stall of pathwait_21 catches it.
+BENCH_WAIT_RUNS ?= pathstall_18 pathwait_21
+
 test-bench-pathstall:
 	@mkdir -p $(BENCH_OUT)/bad_path
 	sed "s/((rdr_ok \& ~path_valid) | latest_start)/(rdr_ok | latest_start)/" $(BENCH_RTL)/csr_extractor.v > $(BENCH_OUT)/bad_path/csr_extractor.v
 	! cmp -s $(BENCH_RTL)/csr_extractor.v $(BENCH_OUT)/bad_path/csr_extractor.v
 	@$(call bench_files,'s#^$(BENCH_RTL)/csr_extractor.v$$#$(BENCH_OUT)/bad_path/csr_extractor.v#',$(BENCH_OUT)/bad_path/files.f)
 	grep -q '^$(BENCH_OUT)/bad_path/csr_extractor.v$$' $(BENCH_OUT)/bad_path/files.f
-	@$(call bench_run,pathstall_18,$(BENCH_OUT)/bad_path/files.f,$(BENCH_OUT)/bad_path/pathstall_18.log); \
-	if [ "$$verdict" = pass ]; then echo "test-bench-pathstall: the run passed an extractor that cuts the path list"; exit 1; fi; \
-	echo "bad input failed as it must: $$verdict"
+	@[ -n "$(strip $(BENCH_WAIT_RUNS))" ] || { echo "test-bench-pathstall: no run in BENCH_WAIT_RUNS"; exit 1; }
+	@$(foreach run,$(BENCH_WAIT_RUNS),$(call bench_run,$(run),$(BENCH_OUT)/bad_path/files.f,$(BENCH_OUT)/bad_path/$(run).log); \
+	if [ "$$verdict" = pass ]; then echo "test-bench-pathstall: $(run) passed an extractor that cuts the path list"; exit 1; fi; \
+	echo "bad input failed $(run) as it must: $$verdict"; grep -m 1 '^ERROR' $(BENCH_OUT)/bad_path/$(run).log;)
 
 # The third bad input is mutant 103 of the top's draw, whose bank 3 of
 # half 0 also reads on every extractor read of half 1. Only the bank read

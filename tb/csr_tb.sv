@@ -462,6 +462,22 @@ module csr_tb;
         endcase
     endfunction
 
+    // The cut beat of a path record keeps the record's ext_cut. That of the
+    // ext_cut snapshot follows the record's own first beat, and may carry
+    // either value when it is that first beat.
+    function automatic bit path_cut_ext_ok(input int record, input int in_record, input logic got,
+                                           input logic model_ext_cut);
+        if (record == ext_cut_snapshot)
+            return in_record == 0 || got === path_cut;
+        return got === model_ext_cut;
+    endfunction
+
+    function automatic string path_cut_ext_name(input int record, input int in_record, input logic model_ext_cut);
+        if (record == ext_cut_snapshot)
+            return in_record == 0 ? "0 or 1" : $sformatf("%0d", path_cut);
+        return $sformatf("%0d", model_ext_cut);
+    endfunction
+
     function automatic int next_record(input int kind, input int from);
         int index = from;
         while (index < expected[kind].size() && !expected[kind][index][64])
@@ -568,6 +584,11 @@ module csr_tb;
                     if (data[21:16] !== in_record[5:0])
                         fail($sformatf("cut path record %0d: path number %0d at beat %0d",
                                        record_count[kind], data[21:16], in_record));
+                    if (data[63:22] !== '0 || data[15] !== 1'b0 || data[12:0] !== '0
+                            || !path_cut_ext_ok(record_count[kind], in_record, data[14], closing[14]))
+                        fail($sformatf("cut path record %0d: beat %h, expected only the path number, cut and ext_cut %s",
+                                       record_count[kind], data, path_cut_ext_name(record_count[kind], in_record,
+                                                                                   closing[14])));
                     if (record_count[kind] == waiting_path && in_record == 0)
                         waiting_path_cut = 1'b1;
                 end

@@ -68,6 +68,13 @@ WAIT_STALL_PERIOD = 5
 WAIT_STALL_CHIP = 50
 WAIT_STALL_CYCLES = 141
 
+# Recorder stall of the pathreplace case, on the stimulus of pathdrop. The
+# path list of snapshot 6 then becomes ready while the cut beat of snapshot 4
+# still waits, and takes the place of the waiting list of snapshot 5. Stalls
+# of 142 to 175 cycles do so, and 150 lies well inside that range. The range
+# follows from the RTL's timing and not from the model.
+REPLACE_STALL_CYCLES = 150
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -565,6 +572,15 @@ def cases():
              waiting_path_list=WAIT_STALL_PERIOD, ring_ns=7.0, check="pathdrop",
              note="141-cycle recorder stall at L = 63, a path list waiting behind a cut one as the next "
                   "becomes ready"),
+        # The same with a longer stall. The waiting list of snapshot 5 is
+        # replaced by that of 6, and must come as one cut beat before it.
+        Case("pathreplace", seed=1404, length=63, periods=25, prealign=20,
+             paths=[Path(50, 50.0, 0.6), Path(55, 22.0, -1.1, 100.0),
+                    Path(10, 16.0, 2.0, -300.0)],
+             noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0,
+             stall=(WAIT_STALL_PERIOD, WAIT_STALL_CHIP, REPLACE_STALL_CYCLES), stall_cuts=True,
+             waiting_path_list=WAIT_STALL_PERIOD, ring_ns=7.0, check="pathdrop",
+             note="150-cycle recorder stall at L = 63, a waiting path list replaced by the next"),
     ]
 
 

@@ -1,9 +1,9 @@
 # ============================================================================
-# bench.mk : testbench runs from random start states
+# bench.mk : random-start testbench runs and the path list bench
 # ============================================================================
 
 .PHONY: ci-bench bench-random bench-pending test-bench-random test-bench-pathstall test-bench-pending \
-        test-bench-bank-read
+        test-bench-bank-read path-list-files test-path-list test-path-list-bad
 
 BENCH_OUT     := $(BUILD)/bench
 BENCH_THREADS ?= 1
@@ -19,7 +19,7 @@ BENCH_RTL     ?= rtl
 # the number that ends the run's name. The Doppler order checker and the
 # snapshot bank read checker are bound into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
-                dropstall_19 drop63_20 pathwait_21 pathdrop_22
+                dropstall_19 drop63_20 pathwait_21 pathdrop_22 pathreplace_23
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -32,6 +32,7 @@ bench_args_dropstall_19   := +case=dropstall +ring_ns=7
 bench_args_drop63_20      := +case=drop63 +ring_ns=7
 bench_args_pathwait_21    := +case=pathstall +ring_ns=7 +second_stall_beats=1 +second_stall_cycles=60
 bench_args_pathdrop_22    := +case=pathdrop +ring_ns=7
+bench_args_pathreplace_23 := +case=pathreplace +ring_ns=7
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 bench_args_bank_bad_21    := +case=len63 +ring_ns=7
 
@@ -167,6 +168,55 @@ test-bench-pending:
 	grep -q '^FAIL  bench len200_99: listed' $(BENCH_BAD_PENDING)/unknown.log \
 	    || { echo "test-bench-pending: no verdict on the unknown name ($(BENCH_BAD_PENDING)/unknown.log)"; exit 1; }; \
 	echo "bad input failed as it must: $$(grep -m 1 '^FAIL' $(BENCH_BAD_PENDING)/unknown.log)"
+
+# ----------------------------------------------------------------------------
+# Path list bench
+# ----------------------------------------------------------------------------
+# The unit bench checks csr_path_list against its own model of the path
+# record rule of release 1.2. Its files come with the ECO's patch, so both
+# targets run on a patched copy and are not part of ci-bench. On the
+# released list the bench fails.
+PATH_LIST_OUT ?= $(BUILD)/path_list
+PATH_LIST_RTL ?= $(BENCH_RTL)
+PATH_LIST_DIR ?= tests/path_list
+
+# Run the bench on the list file $(1) into log $(2). It passes when the
+# simulator exits 0 and the log holds the bench's PASS line.
+define path_list_run
+$(SIM_RUN) -nospecify --threads 1 --build-threads 1 --top csr_path_list_tb -I $(PATH_LIST_RTL) $(1) \
+    $(PATH_LIST_DIR)/csr_path_list_tb.sv > $(2) 2>&1 && grep -q '^PATH LIST PASS$$' $(2)
+endef
+
+path-list-files:
+	@for file in $(PATH_LIST_RTL)/csr_path_list.v $(PATH_LIST_RTL)/csr_params.vh $(PATH_LIST_DIR)/csr_path_list_tb.sv; do \
+	    [ -f $$file ] || { echo "FAIL  path list bench: no $$file"; exit 1; }; done
+
+test-path-list: path-list-files
+	@mkdir -p $(PATH_LIST_OUT)
+	@if $(call path_list_run,$(PATH_LIST_RTL)/csr_path_list.v,$(PATH_LIST_OUT)/rtl.log); then echo "PASS  path list bench"; \
+	else echo "FAIL  path list bench ($(PATH_LIST_OUT)/rtl.log)"; grep -m 5 '^ERROR' $(PATH_LIST_OUT)/rtl.log; exit 1; fi
+	@grep -E '^(RECORDS|WRITES|REPLACED)' $(PATH_LIST_OUT)/rtl.log
+
+# Bad inputs: the released list, the list of run 16, which replaces a
+# waiting record without a beat, and copies of the RTL whose write of the
+# next entry to send does not cut and whose count of replaced records wraps
+# after three.
+PATH_LIST_BAD := $(PATH_LIST_DIR)/csr_path_list_previous.v $(PATH_LIST_DIR)/csr_path_list_run16.v \
+                 $(PATH_LIST_OUT)/bad/next_entry.v $(PATH_LIST_OUT)/bad/count_wraps.v
+
+test-path-list-bad: path-list-files
+	@mkdir -p $(PATH_LIST_OUT)/bad
+	sed 's/(write_index >= unsent)/(write_index > unsent)/' $(PATH_LIST_RTL)/csr_path_list.v > $(PATH_LIST_OUT)/bad/next_entry.v
+	! cmp -s $(PATH_LIST_RTL)/csr_path_list.v $(PATH_LIST_OUT)/bad/next_entry.v
+	sed 's/ && replaced != 2.d3)/)/' $(PATH_LIST_RTL)/csr_path_list.v > $(PATH_LIST_OUT)/bad/count_wraps.v
+	! cmp -s $(PATH_LIST_RTL)/csr_path_list.v $(PATH_LIST_OUT)/bad/count_wraps.v
+	@for list in $(PATH_LIST_BAD); do \
+	    [ -f $$list ] || { echo "test-path-list-bad: no $$list"; exit 1; }; \
+	    log=$(PATH_LIST_OUT)/bad/$$(basename $$list .v).log; \
+	    if $(call path_list_run,$$list,$$log); then echo "test-path-list-bad: the bench passed $$list"; exit 1; fi; \
+	    grep -q '^PATH LIST FAIL$$' $$log || { echo "test-path-list-bad: the bench did not run on $$list ($$log)"; exit 1; }; \
+	    echo "bad input failed as it must: $$list: $$(grep -E '^[0-9]+ errors$$' $$log), $$(grep -m 1 '^ERROR' $$log)"; \
+	done
 
 ci-bench:
 	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-bank-read \

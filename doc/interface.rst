@@ -198,21 +198,34 @@ A record that is not fully sent by its deadline is cut. The beat that would
 have come next is sent as the last beat, with ``rec_last`` = 1 and ``cut`` =
 1, and the rest of the record is dropped. A record none of whose beats was
 sent by its deadline is therefore sent as one beat. The ``cut`` bit of
-STATUS is set as well. One case breaks this rule in the released RTL: a
-path list that waits behind another one is dropped without a beat when the
-next list becomes ready in the cycle in which the sender goes idle
-(specification, section 3.11). It needs a recorder stall of about a period.
+STATUS is set as well.
+
+The deadlines are listed below. A path list has no fixed deadline, because
+the block keeps only one list. It is cut when a later extraction overwrites
+one of its paths before that path has been sent.
 
 .. table:: Deadlines and cut beats
 
-   ================  =====================================  ==============================================
-   Record            Deadline                               Cut beat
-   ================  =====================================  ==============================================
-   snapshot n        start of extraction of snapshot n      bin 2j in [63:32], status word with ``cut``
-                                                            = 1 in [31:0]
-   path list of n    start of extraction of snapshot n + 1  the next entry, with ``cut`` = 1
-   Doppler           end of its unloading period            the next window bin, with ``cut`` = 1
-   ================  =====================================  ==============================================
+   ================  ==============================================  ==============================================
+   Record            Deadline                                        Cut beat
+   ================  ==============================================  ==============================================
+   snapshot n        start of extraction of snapshot n               bin 2j in [63:32], status word with ``cut``
+                                                                     = 1 in [31:0]
+   path list of n    the first write, by the extraction of           the next path number, with ``valid`` = 0,
+                     snapshot n + 1 or a later one, of an entry      ``cut`` = 1 and the other fields of the
+                     that holds a path of n not yet sent             entry 0
+   Doppler           end of its unloading period                     the next window bin, with ``cut`` = 1
+   ================  ==============================================  ==============================================
+
+Path k of a list is overwritten when a later extraction finds its own path
+k. Entries that have already passed to the output stage, and unused entries
+(``valid`` = 0), may be overwritten without effect, so the start of
+extraction of snapshot n + 1 alone cuts nothing. A path list that has not
+yet started, because the list before it is still being sent, is cut before
+its first entry once any of its paths is overwritten. It still goes out
+before any list that becomes ready after it. Only one list can wait, so a
+list that becomes ready while another still waits, which takes a recorder
+stall of more than a period, replaces it, and the waiting list is not sent.
 
 At L = 671, the longest code of the build, the recorder may hold
 ``rec_ready`` low for up to 80 cycles in any period without a cut, and at
@@ -452,6 +465,10 @@ follows.
    recorder stall                                        up to 80 cycles a period at L = 671 costs nothing.
                                                          Longer stalls cut records at their deadlines
                                                          (section 6.3).
+   path list still being sent while the next             the list is cut at its next entry once the extraction
+   extraction runs                                       overwrites one of its paths that has not yet passed to
+                                                         the output stage (section 6.3). Paths already passed
+                                                         and unused entries are overwritten without effect.
    window start and a moving direct path                 w0 is fixed for a set at its period with q = 0, so the
                                                          window does not follow the path within a set.
    time mark early, late or missing                      ``mark_err`` is set, and the periods stay where they

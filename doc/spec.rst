@@ -318,10 +318,24 @@ one kind always keep their order. Once ``rec_valid`` is high the beat and its
 kind stay until ``rec_ready`` takes it.
 
 A record that is not fully sent by its deadline is cut short: its next beat
-is its last, with ``cut`` = 1, and the rest is dropped. The deadlines are
-the extractor's start for snapshot n (snapshot record), the start of
-extraction of snapshot n + 1 (path record of n, which has a single buffer),
-and the end of the unloading period (Doppler record).
+is its last, with ``cut`` = 1, and the rest is dropped. The deadline of the
+snapshot record of n is the extractor's start for snapshot n, and that of a
+Doppler record is the end of its unloading period.
+
+The path list has a single buffer of P entries. The path record of n is
+therefore cut in the same way when the extraction of snapshot n + 1, or of
+a later snapshot, writes an entry that holds one of the record's paths and
+has not yet been sent. The start of that extraction does not cut the
+record, and writes before it never do. Entries that the record has sent, or
+sends as unused, may be written freely. An entry is first written with the
+bin and power of its path, and this write decides, so a beat taken in the
+same cycle still carries the old entry. A path record that waits behind
+another one is cut before its first beat by such a write to any of its
+paths. A waiting record goes out before any record that becomes ready after
+it. Only one record can wait, so a record that becomes ready while another
+still waits, which takes a recorder stall of more than a period, takes its
+place, and the waiting record is not sent. This holds also in the cycle in
+which the last beat of the record being sent is taken.
 
 3.11 Further rules
 ------------------
@@ -351,23 +365,22 @@ reference model follows them.
   chips, for example, at most four of the eight paths are found. No other
   record is affected.
 
-  The released RTL does not meet the last sentence at the largest
-  decreases. From 671 to 63 chips, the path record of snapshot q = 15
-  (21 beats) becomes ready late in the first short period, and the
-  extraction of the next snapshot reaches its latest start before the
-  record is out, so the record is cut after 15 of its 21 beats. With a
-  recorder stall of 80 cycles at the end of the last long period, the
-  snapshot records of q = 15 and of the next snapshot are cut as well.
-  The testbench runs ``drop63`` and ``dropstall`` show this and are listed
-  as open misses. Runs with a new length of 95 chips failed in the same
-  way, and runs with 79 and 127 chips passed. Other pairs of lengths were
-  not run.
-
-  The released path list can also lose a whole path record. When a record
-  becomes ready in the cycle in which the sender has gone idle while
-  another record waits, the new record starts and the waiting one is
-  dropped without a beat. This needs three records in flight, which takes
-  a recorder stall of about a period, beyond the allowance of section 8.2.
+  A path record of q = 15 that ends early holds its paths in its first
+  entries, which go out first. It is cut only if the extraction of the next
+  snapshot writes one of them before it has been sent (section 3.10). In
+  the testbench run ``drop63``, where L falls from 671 to 63 chips with
+  ``rec_ready`` high, that record (21 beats, two paths) is still being
+  sent when the next extraction starts, ends whole, and the run passes.
+  The run ``dropstall`` adds a recorder stall of 80 cycles from chip 620
+  of the last long period, which ends 29 cycles into the first 63-chip
+  period. Every path record ends whole there too. The extraction of
+  q = 15, however, must start at bin 43 of that period, where fewer than
+  T + 2 bins are left, while its snapshot record is still behind. The
+  snapshot records of q = 15 and of the next snapshot are therefore cut at
+  their deadlines, after 329 of 336 and 23 of 32 beats, and the RTL does
+  not meet the last sentence in that run, which stays a listed miss.
+  Copies of both runs with new lengths of 79, 95 and 127 chips and the
+  same stimulus otherwise passed. Other pairs of lengths were not run.
 * For a Doppler set, w0 and W are fixed at q = 0 from that period's L.
 * A set is valid when all eight snapshots are clean and share one code.
   Every code swap counts as a change, even to the same code. A change that
@@ -737,7 +750,9 @@ counted in bins.
 Besides the output reader, the extractor waits until the path record of the
 snapshot before has been sent, again only up to the latest start. A stall
 that ends late in a period then delays extraction rather than cutting that
-path record, whose deadline is the extractor's start.
+path record. An extraction that starts at its latest start while the record
+is still being sent cuts it only when it writes an entry that the record
+has not yet sent (section 3.10).
 
 8 Snapshot-period timeline
 ==========================
@@ -829,9 +844,9 @@ snapshot before it, and in an unloading set one Doppler bank.
    =========  ==========  ==========  ===========  =========  =======
 
 The path list of snapshot n - 1 is ready when its extraction ends in period
-n. Its deadline is the start of extraction of snapshot n, which waits for it
-up to the latest start, so it can finish early in period n + 1 after a
-stall.
+n. It must go out before the extraction of snapshot n overwrites its
+entries (section 3.10). That extraction waits for it up to the latest
+start, so it can finish early in period n + 1 after a stall.
 
 9 Output beat budget
 ====================
@@ -890,8 +905,8 @@ cycles in any period without losing a path or any other beat. The figure is
 rounded down from 86 by R + 1 = 6 cycles. At L = 511 the allowance is 50
 cycles on the same terms. A longer stall first cuts the Doppler record of
 bank 0 at the end of the period. The path list is never the first record
-cut, because its deadline lies at least the latest start into the next
-period.
+cut, because the extraction that overwrites it waits for it up to the
+latest start of the next period.
 
 With a reader finish of W + d cycles after the period end, the spare cycles
 in that period are floor((L - W - d - 3) / 2) - P - W, which stays at or

@@ -171,8 +171,11 @@ A beat moves at a rising edge of ``clk`` at which ``rec_valid`` and
 
 Every beat carries its record kind in ``rec_kind``, and ``rec_last`` is 1 on
 the last beat of each record. Records of different kinds are interleaved
-beat by beat. Records of one kind are sent whole, in order, one after the
-other. The record formats are those of the specification, section 3.9.
+beat by beat. Records of one kind are sent in order, one after the other,
+and whole unless they are cut (section 6.3). The stream carries one path
+list for every snapshot, unless more than three lists are replaced during
+one recorder stall (section 6.3). The record formats are those of the
+specification, section 3.9.
 
 .. table:: Record kinds
 
@@ -212,8 +215,9 @@ one of its paths before that path has been sent.
    snapshot n        start of extraction of snapshot n               bin 2j in [63:32], status word with ``cut``
                                                                      = 1 in [31:0]
    path list of n    the first write, by the extraction of           the next path number, with ``valid`` = 0,
-                     snapshot n + 1 or a later one, of an entry      ``cut`` = 1 and the other fields of the
-                     that holds a path of n not yet sent             entry 0
+                     snapshot n + 1 or a later one, of an entry      ``cut`` = 1, ``ext_cut`` as on the list's
+                     that holds a path of n not yet sent             other beats, and bits [63:22] and [12:0]
+                                                                     at 0
    Doppler           end of its unloading period                     the next window bin, with ``cut`` = 1
    ================  ==============================================  ==============================================
 
@@ -223,9 +227,40 @@ k. Entries that have already passed to the output stage, and unused entries
 extraction of snapshot n + 1 alone cuts nothing. A path list that has not
 yet started, because the list before it is still being sent, is cut before
 its first entry once any of its paths is overwritten. It still goes out
-before any list that becomes ready after it. Only one list can wait, so a
-list that becomes ready while another still waits, which takes a recorder
-stall of more than a period, replaces it, and the waiting list is not sent.
+before any list that becomes ready after it.
+
+Only one list can wait. A list that becomes ready while another waits
+replaces it, also in the cycle in which the last beat of the list being
+sent is taken. This takes a recorder stall of more than a period. The
+replaced list is still sent, as one cut beat that holds none of its
+entries, so that the recorder can count the lists against the snapshots.
+Up to three replaced lists are kept as a count. Their beats go out, oldest
+first, as soon as no list is being sent, ahead of the waiting list and of
+any later one, and each sets the ``cut`` bit of STATUS. A fourth list
+replaced while three beats are still owed is lost without a beat, and
+nothing at the port shows which list is missing. The beat of a replaced list is given below.
+
+.. table:: Beat of a replaced path list
+
+   ============  ====================================
+   Field         Value
+   ============  ====================================
+   ``rec_kind``  1
+   ``rec_last``  1
+   [63:22]       0
+   [21:16]       path number 0
+   [15]          ``valid`` = 0
+   [14]          ``ext_cut`` = 0
+   [13]          ``cut`` = 1
+   [12:0]        0
+   ============  ====================================
+
+These rules of the path list are those of release 1.2, an ECO on the
+routed top of release 1.1. The layout of release 1.1 cuts the path list of
+n at the start of extraction of snapshot n + 1, and it drops a waiting list
+without a beat and without setting ``cut`` when another list replaces it.
+It does not meet this section, and the testbench runs ``drop63_20``,
+``dropstall_19`` and ``pathdrop_22`` stand as listed misses on it.
 
 At L = 671, the longest code of the build, the recorder may hold
 ``rec_ready`` low for up to 80 cycles in any period without a cut, and at
@@ -469,6 +504,10 @@ follows.
    extraction runs                                       overwrites one of its paths that has not yet passed to
                                                          the output stage (section 6.3). Paths already passed
                                                          and unused entries are overwritten without effect.
+   path list ready while another list waits              the waiting list is replaced and later sent as one cut
+                                                         beat, ahead of the new list (section 6.3). Up to three
+                                                         replaced lists are counted, and a fourth is lost
+                                                         without a beat.
    window start and a moving direct path                 w0 is fixed for a set at its period with q = 0, so the
                                                          window does not follow the path within a set.
    time mark early, late or missing                      ``mark_err`` is set, and the periods stay where they

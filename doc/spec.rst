@@ -332,10 +332,50 @@ bin and power of its path, and this write decides, so a beat taken in the
 same cycle still carries the old entry. A path record that waits behind
 another one is cut before its first beat by such a write to any of its
 paths. A waiting record goes out before any record that becomes ready after
-it. Only one record can wait, so a record that becomes ready while another
-still waits, which takes a recorder stall of more than a period, takes its
-place, and the waiting record is not sent. This holds also in the cycle in
-which the last beat of the record being sent is taken.
+it.
+
+Only one record can wait. A record that becomes ready while another waits
+replaces it, which takes a recorder stall of more than a period. This holds
+also in the cycle in which the last beat of the record being sent is taken.
+The waiting record starts in the cycle after that beat, unless replaced
+records are still owed their beats, and a record that becomes ready in that
+cycle waits behind it. The replaced record is still sent, as one cut beat,
+so that the stream carries one path record for every snapshot. The path list
+counts replaced records up to three. Whenever the count is above zero and no
+record is being sent, it sends the beat of the oldest replaced record, sets
+``cut`` in STATUS and decrements the count. These beats go before the
+waiting record, which is newer than they are, and no record starts while the
+count is above zero. A fourth record that is replaced before the sender is
+free is lost without a beat, and the recorder can then no longer tell which
+snapshot a later path record belongs to.
+
+The beat of a replaced record carries no entry, because the entries of that
+record are no longer held. Its fields are listed below.
+
+.. table:: Beat of a replaced path record
+
+   ========  ===================================================
+   Bits      Value
+   ========  ===================================================
+   [63:22]   0
+   [21:16]   path number 0
+   [15]      ``valid`` = 0
+   [14]      ``ext_cut`` = 0
+   [13]      ``cut`` = 1
+   [12:0]    0
+   ========  ===================================================
+
+It is the only beat of its record, so ``rec_last`` is 1.
+
+The rules of the path record in this section are those of release 1.2,
+which brings them into the routed top of release 1.1 by an ECO. The path
+list of release 1.1 cuts the path record of n at the start of extraction of
+snapshot n + 1, and it drops a waiting record without a beat and without
+setting ``cut`` when another record replaces it. The layout of release 1.1
+therefore does not meet this section. The testbench runs ``drop63_20``,
+``dropstall_19`` and ``pathdrop_22`` fail on it and stand as listed misses.
+``dropstall_19`` fails on release 1.2 as well, because of its snapshot
+records (section 3.11).
 
 3.11 Further rules
 ------------------
@@ -365,8 +405,8 @@ reference model follows them.
   chips, for example, at most four of the eight paths are found. No other
   record is affected.
 
-  A path record of q = 15 that ends early holds its paths in its first
-  entries, which go out first. It is cut only if the extraction of the next
+  In release 1.2, a path record of q = 15 that ends early holds its paths
+  in its first entries, which go out first. It is cut only if the extraction of the next
   snapshot writes one of them before it has been sent (section 3.10). In
   the testbench run ``drop63``, where L falls from 671 to 63 chips with
   ``rec_ready`` high, that record (21 beats, two paths) is still being
@@ -380,13 +420,17 @@ reference model follows them.
   their deadlines, after 329 of 336 and 23 of 32 beats, and the RTL does
   not meet the last sentence in that run, which stays a listed miss.
   Copies of both runs with new lengths of 79, 95 and 127 chips and the
-  same stimulus otherwise passed. Other pairs of lengths were not run.
+  same stimulus otherwise passed with the path list of run 16, which
+  differs from that of release 1.2 only in replaced records. Other pairs of
+  lengths were not run.
 * For a Doppler set, w0 and W are fixed at q = 0 from that period's L.
 * A set is valid when all eight snapshots are clean and share one code.
   Every code swap counts as a change, even to the same code. A change that
   takes effect at q = 0 keeps the set valid.
-* Unused path entries have bits [15:0] at 0. ``ext_cut`` is set on every
-  beat of a path record whose extraction was cut.
+* Unused path entries have bits [15] and [13:0] at 0. ``ext_cut`` is set on every
+  beat of a path record whose extraction was cut, its cut beat included.
+  Only the beat of a replaced record (section 3.10) has ``ext_cut`` = 0
+  whatever its extraction did.
 * ``mark_err`` in the status of snapshot n counts errors in samples up to
   the end of period n. A missing mark at chip 0 of period n + 1 counts in
   period n + 1.

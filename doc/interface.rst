@@ -260,7 +260,8 @@ routed top of release 1.1. The layout of release 1.1 cuts the path list of
 n at the start of extraction of snapshot n + 1, and it drops a waiting list
 without a beat and without setting ``cut`` when another list replaces it.
 It does not meet this section, and the testbench runs ``drop63_20``,
-``dropstall_19`` and ``pathdrop_22`` stand as listed misses on it.
+``dropstall_19``, ``pathdrop_22`` and ``pathreplace_23`` stand as listed
+misses on it.
 
 At L = 671, the longest code of the build, the recorder may hold
 ``rec_ready`` low for up to 80 cycles in any period without a cut, and at

@@ -373,7 +373,8 @@ list of release 1.1 cuts the path record of n at the start of extraction of
 snapshot n + 1, and it drops a waiting record without a beat and without
 setting ``cut`` when another record replaces it. The layout of release 1.1
 therefore does not meet this section. The testbench runs ``drop63_20``,
-``dropstall_19`` and ``pathdrop_22`` fail on it and stand as listed misses.
+``dropstall_19``, ``pathdrop_22`` and ``pathreplace_23`` fail on it and
+stand as listed misses.
 ``dropstall_19`` fails on release 1.2 as well, because of its snapshot
 records (section 3.11).
 

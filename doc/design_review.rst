@@ -311,3 +311,81 @@ registers now drive the SRAM input registers in the bank strips. In run 10,
 sign-off's slack check of the top reads -0.307 ns, its worst path is on the
 code write bus, and the paths of run 08 into the SRAM pins no longer lead.
 The slack of the span path itself is not recorded.
+
+5 Review of the path record rule
+================================
+
+The path record rule of release 1.2 (specification, section 3.10) changes
+how the path list cuts, orders and replaces its records, and goes into the
+routed top of release 1.1 by an ECO. Its RTL and documents were reviewed in
+the same way as the plan, before the ECO. The cases were worked cycle by
+cycle through the changed path list: L falling from 671 to 63 and to 95
+chips, with and without a recorder stall, a record that becomes ready in
+the cycle in which the sender goes idle while another one waits,
+back-to-back extractions that write unsent entries, and a reset of either
+domain in mid-record. They were simulated in the top-level testbench with
+the changed path list (80 runs, including stall sweeps of 40 to 130 cycles
+at L = 63 and 95) and in a bench of the path list alone, and each trace was
+judged against the rule's text. The findings are listed below with the fix
+and the run that covers it. "ECO RTL" is the path list that make builds
+from the ECO's patch, and "released RTL" the path list of release 1.1.
+
+.. table:: Findings of the path record review
+
+   ==  ==================================================  ========  =============================================  ===========================================
+   #   Failing case                                        Severity  Fix or reason for none                         Covered by
+   ==  ==================================================  ========  =============================================  ===========================================
+   35  L = 63, recorder stall of 141 cycles from chip 50   high      a waiting record goes out before any record    random-start run ``pathdrop_22``: fails on
+       of period 5. The path record of snapshot 5 waits              that becomes ready after it, as one cut beat   the released RTL with 38 path beats
+       behind the cut beat of snapshot 4. That beat                  if its deadline has passed (section 3.10)      mismatched (listed miss) and passes on the
+       leaves as the record of snapshot 6 becomes ready,                                                            ECO RTL
+       and the released path list starts snapshot 6 and
+       loses snapshot 5 without a beat
+   36  a third record becomes ready while one is being     high      a two-bit count of replaced records. Each      random-start run ``pathreplace_23`` (the
+       sent and one waits. The waiting record is                     replaced record is sent as one cut beat (path  case of row 35 with a 150-cycle stall):
+       replaced and lost without a beat and without                  0, ``valid`` 0, ``ext_cut`` 0, ``cut`` 1)      fails on the released RTL, 41 errors
+       ``cut_event``, so the recorder gives every later              ahead of the waiting record, with              (listed miss), and passes on the ECO RTL.
+       path list to the wrong snapshot. The released                 ``cut_event``. A fourth replacement before     The path list bench (``make
+       RTL and the first form of the rule do the same                the sender is free is lost, as section 3.10    test-path-list``) passes on the ECO RTL
+                                                                     states (interface specification, sections      with 290 replaced and 92 lost records over
+                                                                     6.2 and 6.3)                                   8 seeds, and fails on the released list,
+                                                                                                                    the first form of the rule and a copy whose
+                                                                                                                    count wraps
+   37  the path list bench held back the take in the       low       none in the design. The bench now judges a     directed cases of the path list bench with
+       cycle in which a third record becomes ready at                replacement on the sender's state before that  the third record 0, 1 and 2 cycles after
+       the last beat of the record being sent, a cycle               cycle's take, as section 3.10 decides          the last beat. A copy of the list that does
+       that section 3.10 decides                                                                                    not replace in that cycle passes every
+                                                                                                                    seed and fails the directed cases with 20
+                                                                                                                    errors
+   38  the cut beat of a cut path record keeps its         low       the interface specification, section 6.3, now  every run of the top-level testbench checks
+       ``ext_cut`` (bit 14) in the RTL and in section                gives ``ext_cut`` on the cut beat              every bit of a cut path beat. Two copies of
+       3.11, but the interface specification gave its                                                              the released list, one that clears
+       other fields as 0                                                                                            ``ext_cut`` there and one that keeps the
+                                                                                                                    power, fail on this check alone
+   39  L falls from 671 to 63 with an 80-cycle recorder    medium    none in release 1.2. Section 9.1 allows 80     random-start run ``dropstall_19``: fails
+       stall from chip 620 of period 15. With the ECO                cycles at L = 671, and no section derives the  on both RTLs (listed miss). On the ECO
+       RTL every path record ends whole, but the                     allowance of the first period after a          RTL, copies with stalls of 40 to 59 cycles
+       extraction of snapshot 15 must start at bin 43 of             decrease. Section 3.11 states the outcome      pass, 60 to 72 cycles cut the snapshot
+       the first 63-chip period, and the snapshot                                                                   record of 16, and 76 and 80 cycles cut
+       records of 15 and 16 are cut at their deadlines                                                              that of 15 as well
+   ==  ==================================================  ========  =============================================  ===========================================
+
+The review found the rest sound. With ``rec_ready`` high, L falling to 63
+and to 95 chips leaves every record whole on the ECO RTL (``drop63_20``
+passes, and a scratch copy at 95 chips did too), though at 63 chips the
+next extraction finds no path, so nothing is written while the record of
+q = 15 is out. Writes of entries that a record has already sent do not cut
+it, and back-to-back extractions cut only the records whose unsent entries
+they write (the stalls run cuts the records of snapshots 14 and 15 at beat
+0). A reset of ``rst_n`` in mid-record abandons the record as the interface
+specification, section 9, states. A reset of ``ring_rst_n`` in mid-record
+was worked by reading only, since none of the bench's ring resets fell
+while a path record was being sent.
+
+Two questions were left open. The path list's ``path_valid`` is low for one
+cycle when a waiting or replaced record is promoted, and the extractor
+reads that as "the record has been sent", so it could start a pass early
+against section 8.3. No run reached this in 13 targeted attempts, and the
+RTL is not changed for it. The ``pathdrop`` stimulus with a 240-cycle stall
+fails on both RTLs on a snapshot record's status, and its cause was not
+looked into.

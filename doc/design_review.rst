@@ -362,12 +362,13 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        3.11, but the interface specification gave its                                                              the released list, one that clears
        other fields as 0                                                                                            ``ext_cut`` there and one that keeps the
                                                                                                                     power, fail on this check alone
-   39  L falls from 671 to 63 with an 80-cycle recorder    medium    none in release 1.2. Section 9.1 allows 80     random-start run ``dropstall_19``: fails
-       stall from chip 620 of period 15. With the ECO                cycles at L = 671, and no section derives the  on both RTLs (listed miss). On the ECO
-       RTL every path record ends whole, but the                     allowance of the first period after a          RTL, copies with stalls of 40 to 59 cycles
-       extraction of snapshot 15 must start at bin 43 of             decrease. Section 3.11 states the outcome      pass, 60 to 72 cycles cut the snapshot
-       the first 63-chip period, and the snapshot                                                                   record of 16, and 76 and 80 cycles cut
-       records of 15 and 16 are cut at their deadlines                                                              that of 15 as well
+   39  L falls from 671 to 63 with an 80-cycle recorder    medium    none in release 1.2. Section 9.1 allows 80     random-start run ``dropstall_19``: fails on
+       stall from chip 620 of period 15. With the ECO RTL            cycles at L = 671, and no section derives the  both RTLs (listed miss). On the run-16 form
+       every path record ends whole, but the extraction              allowance of the first period after a          of the rule, which differs from the ECO RTL
+       of snapshot 15 must start at bin 43 of the first              decrease. Section 3.11 states the outcome      only in replaced records, copies with
+       63-chip period, and the snapshot records of 15 and                                                           stalls of 40 to 59 cycles pass, 60 to 72
+       16 are cut at their deadlines                                                                                cycles cut the snapshot record of 16, and
+                                                                                                                    76 and 80 cycles cut that of 15 as well
    ==  ==================================================  ========  =============================================  ===========================================
 
 The review found the rest sound. With ``rec_ready`` high, L falling to 63

@@ -25,11 +25,13 @@ check, with 16 of 16 items, and they cover 99.27% of the RTL's lines and
 16 of 20 in control logic (run 11). Where no test covers a case, the table
 says so.
 
-Rows 18, 28, 31 and 34 also name runs from a random start state, which
-``make ci-bench`` runs outside sign-off (csr_top testbench, section 7).
-Those runs pass, except ``dropstall_19`` and ``drop63_20`` of row 31. These
-two fail on the released RTL, which is not changed for them, and stand in
-the pending list as listed misses.
+Rows 18, 28, 31, 34, 35, 36 and 39 also name runs from a random start
+state, which ``make ci-bench`` runs outside sign-off (csr_top testbench,
+section 7). Those runs pass, except ``dropstall_19`` and ``drop63_20`` of
+row 31, ``pathdrop_22`` of row 35 and ``pathreplace_23`` of row 36. These
+four fail on the RTL of release 1.1, which is not changed for them, and
+stand in the pending list as listed misses. The ECO of release 1.2 passes
+all but ``dropstall_19`` (section 5).
 
 .. table:: Findings of the review
 

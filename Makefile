@@ -134,6 +134,7 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sha
 # ----------------------------------------------------------------------------
 include flow/corr_backend.mk
 include flow/top_backend.mk
+include scripts/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 # Equivalence takes the last netlist that the flow of each level writes.

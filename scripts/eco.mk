@@ -1,0 +1,155 @@
+# ============================================================================
+# eco.mk : functional ECO of the routed top level
+# ============================================================================
+
+.PHONY: eco-rtl eco-synth eco-top eco-route eco-final eco-gds
+
+ECO         := $(BUILD)/csr_top_eco
+ECO_PATCH   := eco/path_record_rule.patch
+ECO_SRC     := $(ECO)/src
+ECO_FILES    = $(addprefix $(ECO_SRC)/,$(call design_files,csr_top))
+# The stage has its own thread count, which its stamps leave out, so that a
+# run with fewer threads reuses the base layout built with the default.
+ECO_THREADS ?= $(THREADS)
+
+eco-rtl:   $(ECO)/src.sha
+eco-synth: $(ECO)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------------
+# A copy of rtl/ with the patch applied. The base RTL is never patched, so
+# the released layout still builds from it.
+$(ECO)/src.sha: FORCE
+	$(call stamp,$(TOP_RTL) $(ECO_PATCH),eco source)
+
+$(ECO)/src/rtl/csr_params.vh: $(ECO)/src.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+# As for the top, with the partition as a black box
+ECO_SYNTH = SYNTH_TOP=csr_top SYNTH_FILES="$(ECO_FILES)" SYNTH_INCLUDE=$(ECO_SRC)/rtl \
+            SYNTH_SDC=$(TOP_SDC) SYNTH_LEFS="$(TOP_LEFS)" SYNTH_LIBS="$(TOP_LIBS)" \
+            SYNTH_RESETS="rst_n ring_rst_n" SYNTH_BLACKBOXES=csr_corr SYNTH_THREADS=$(ECO_THREADS) \
+            SYNTH_NETLIST=$(ECO)/1_synth.v SYNTH_REPORTS=$(ECO)/reports
+
+$(ECO)/1_synth.sha: $(ECO)/src/rtl/csr_params.vh $(CORR)/views/csr_corr.lef FORCE
+	$(call stamp,$(ECO_FILES) $(ECO_SRC)/rtl/csr_params.vh $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_LIBS) $(TOP_LEFS),$(subst SYNTH_THREADS=$(ECO_THREADS),,$(ECO_SYNTH)))
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.sha
+	@mkdir -p $(ECO)/logs
+	$(ECO_SYNTH) $(SYNTH_RUN) > $(ECO)/logs/1_synth.log 2>&1 || { tail -20 $(ECO)/logs/1_synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Patch of the routed netlist
+# ----------------------------------------------------------------------------
+# The registers whose next state changes are found by simulating both
+# netlists. Their cones, down to nets that the layout already has, form a
+# patch module, which is synthesized again against the arrival and required
+# times of the released layout, since the copied gates were shaped for
+# another placement. Registers outside the changed modules keep their
+# logic, whatever synthesis made of it this time.
+ECO_SCOPE   := u_extractor.u_list
+ECO_LIBS     = $(sort $(TOP_LIBS) $(CORR)/views/csr_corr_slow.lib)
+ECO_CONES    = python3 scripts/eco_cones.py
+
+$(ECO)/patch.v $(ECO)/patch_ports.tcl &: $(ECO)/1_synth.v $(TOP)/6_final.v scripts/eco_cones.py
+	@mkdir -p $(ECO)/reports
+	$(ECO_CONES) cones --layout $(TOP)/6_final.v --synth $(ECO)/1_synth.v \
+	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach scope,$(ECO_SCOPE),--scope $(scope)) \
+	    --patch $(ECO)/patch.v --out $(ECO)/patch_ports.tcl --summary $(ECO)/reports/eco_cones.rpt
+	@grep -E "^(registers|data|gates|cells|patch)_" $(ECO)/reports/eco_cones.rpt
+
+# ----------------------------------------------------------------------------
+# Sign-off's parasitics of the released layout
+# ----------------------------------------------------------------------------
+# A whole sign-off run of the released top leaves them in its folder, and its
+# report names the DEF that it read. Without such a run, as in CI, sign-off
+# extracts them alone (--only parasitics, about three minutes).
+ECO_SPEF := $(ECO)/base_parasitics
+ECO_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+$(ECO_SPEF).sha: $(TOP)/6_final.def FORCE
+	$(call stamp,$(TOP)/6_final.def,eco parasitics)
+
+$(ECO_SPEF)/slow_1p08V_125C.spef: $(ECO_SPEF).sha
+	@rm -rf $(ECO_SPEF) && mkdir -p $(ECO_SPEF) $(ECO)/logs
+	@if python3 scripts/eco_signoff_input.py $(TOP_SIGNOFF)/report.json $(TOP)/6_final.def; then \
+	    echo "parasitics from the sign-off run in $(TOP_SIGNOFF)"; source=$(TOP_SIGNOFF)/parasitics; \
+	else \
+	    signoff run signoff/csr_top.toml --only parasitics -j $(ECO_THREADS) --out $(ECO)/base_signoff \
+	        > $(ECO)/logs/base_parasitics.log 2>&1 || { tail -5 $(ECO)/logs/base_parasitics.log; exit 1; }; \
+	    source=$(ECO)/base_signoff/parasitics; \
+	fi; \
+	for corner in $(ECO_SPEF_CORNERS); do cp $$source/$$corner.spef $(ECO_SPEF)/ || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Patch timing, synthesis and change script
+# ----------------------------------------------------------------------------
+ECO_FLOW    = BUILD_DIR=$(ECO) FLOW_SDC=$(TOP_SDC) CORR_VIEWS=$(CORR)/views THREADS=$(ECO_THREADS) \
+              ECO_BASE_DB=$(TOP)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF)
+ECO_PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(ECO_THREADS)
+ECO_BACKEND := $(TOP_BACKEND) flow/top_path_eco.tcl
+
+$(ECO)/patch.sdc $(ECO)/patch_nets.txt &: $(ECO)/patch_ports.tcl $(TOP)/6_final.odb $(ECO_SPEF)/slow_1p08V_125C.spef \
+                                          $(ECO_BACKEND)
+	@mkdir -p $(ECO)/logs
+	$(ECO_FLOW) ECO_STEP=constrain ECO_PORTS=$(ECO)/patch_ports.tcl ECO_RESOLVED=$(ECO)/patch_nets.txt \
+	    ECO_PATCH_SDC=$(ECO)/patch.sdc $(ECO_PNR_RUN) $(PNR_LOG) $(ECO)/logs/eco_constrain.log flow/top_path_eco.tcl > /dev/null
+	@grep -E "^(before eco|eco ports)" $(ECO)/logs/eco_constrain.log
+
+ECO_PATCH_SYNTH = SYNTH_TOP=eco_patch SYNTH_FILES=$(ECO)/patch.v SYNTH_INCLUDE=$(ECO) \
+                  SYNTH_SDC=$(ECO)/patch.sdc SYNTH_LEFS="$(TOP_LEFS)" SYNTH_LIBS="$(CELL_SLOW)" \
+                  SYNTH_RESETS= SYNTH_BLACKBOXES= SYNTH_THREADS=$(ECO_THREADS) \
+                  SYNTH_NETLIST=$(ECO)/patch_synth.v SYNTH_REPORTS=$(ECO)/reports/patch
+
+$(ECO)/patch_synth.v: $(ECO)/patch.v $(ECO)/patch.sdc $(SYNTH_SCRIPT)
+	$(ECO_PATCH_SYNTH) $(SYNTH_RUN) > $(ECO)/logs/patch_synth.log 2>&1 || { tail -20 $(ECO)/logs/patch_synth.log; exit 1; }
+	@grep -E "^wns|^tns" $(ECO)/reports/patch/synth_timing.rpt
+
+$(ECO)/eco_changes.tcl: $(ECO)/patch_synth.v $(ECO)/patch_nets.txt scripts/eco_cones.py
+	$(ECO_CONES) changes --patch-netlist $(ECO)/patch_synth.v --resolved $(ECO)/patch_nets.txt \
+	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $@ --summary $(ECO)/reports/eco_cones.rpt
+	@grep -E "^patch_cells" $(ECO)/reports/eco_cones.rpt
+
+# ----------------------------------------------------------------------------
+# Placement and routing of the changes
+# ----------------------------------------------------------------------------
+$(ECO)/5_route.sha: $(TOP)/6_final.odb $(ECO)/eco_changes.tcl $(ECO_SPEF)/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(TOP)/6_final.odb $(TOP)/reports/5_1_groute_congestion.rpt $(ECO)/eco_changes.tcl $(ECO_SPEF)/*.spef $(ECO_BACKEND),BUILD_DIR=$(ECO) FLOW_SDC=$(TOP_SDC))
+
+$(ECO)/5_route.odb: $(ECO)/5_route.sha
+	@mkdir -p $(ECO)/reports $(ECO)/logs
+	cp $(TOP)/reports/hold_cells.txt $(ECO)/reports/hold_cells.txt
+	$(ECO_FLOW) ECO_STEP=apply ECO_CHANGES=$(ECO)/eco_changes.tcl \
+	    ECO_BASE_CONGESTION=$(TOP)/reports/5_1_groute_congestion.rpt \
+	    $(ECO_PNR_RUN) $(PNR_LOG) $(ECO)/logs/5_route.log flow/top_path_eco.tcl > /dev/null
+	@grep -E "^(before eco|eco )" $(ECO)/logs/5_route.log
+	@grep -E "^(wns|tns|hold_wns_fast|router_drc|overflow)" $(ECO)/reports/eco_route.rpt
+
+eco-route: $(ECO)/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Antennas, fill, final views and GDS
+# ----------------------------------------------------------------------------
+$(ECO)/6_final.sha: $(ECO)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/top_path_eco_final.tcl,BUILD_DIR=$(ECO) FLOW_SDC=$(TOP_SDC))
+
+$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v &: $(ECO)/6_final.sha
+	$(ECO_FLOW) $(ECO_PNR_RUN) $(PNR_LOG) $(ECO)/logs/6_final.log flow/top_path_eco_final.tcl > /dev/null
+	@grep -E "^(wns|tns|hold_wns_fast|router_drc|antenna_nets|utilization)" $(ECO)/reports/6_final.rpt
+
+$(ECO)/6_final.gds: $(ECO)/6_final.def $(CORR)/6_final.gds scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $< --out $@ \
+	    --lyt $(CELLS)/sg13g2.lyt --map $(CELLS)/sg13g2.map \
+	    $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
+	    --gds $(CELLS)/gds/sg13g2_stdcell.gds $(foreach gds,$(TOP_SRAM_GDS),--gds $(gds)) --gds $(CORR)/6_final.gds
+
+eco-top:   $(ECO)/6_final.gds
+eco-final: $(ECO)/6_final.def
+eco-gds:   $(ECO)/6_final.gds

@@ -6,7 +6,7 @@
 # database that it is written from. A back-end include that adds a stage
 # sets them to its output (6_final.v, for example).
 
-.PHONY: equiv-corr equiv-top ci-equiv test-equiv
+.PHONY: equiv-corr equiv-top equiv-eco ci-equiv test-equiv
 
 CORR_LAST      ?= $(CORR)/3_place.odb
 TOP_LAST       ?= $(TOP)/3_place.odb
@@ -157,3 +157,38 @@ test-equiv: $(EQUIV_CORR)/in/hints/hints.lec $(EQUIV_CORR)/in/ref.v $(EQUIV_CORR
 	status=$$?; \
 	grep -h -E "Found difference for|suspect|Verdict" run.log | sed 's/^.*\[eqcheck\] //'; \
 	if [ $$status -ne 1 ]; then echo "test-equiv: exit $$status, 1 expected"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Top level after the functional ECO
+# ----------------------------------------------------------------------------
+# The ECO's last netlist against the patched RTL. The hints come from the
+# patched RTL's synthesis. The patch that the ECO stage synthesized on its
+# own has no hints, and its points are proved without them.
+EQUIV_ECO := $(EQUIV_DIR)/csr_top_eco
+
+$(EQUIV_ECO)/in/hints/hints.lec: $(ECO)/1_synth.v $(SYNTH_SCRIPT) tools/equiv.mk
+	$(call equiv_hints,csr_top_eco,$(ECO_SYNTH))
+
+$(EQUIV_ECO)/in/ref.v: $(ECO)/src/rtl/csr_params.vh $(EQUIV_TOP_LIBS) tools/equiv.mk
+	@mkdir -p $(EQUIV_ECO)/in
+	gatesyn ref --top csr_top -I $(ECO_SRC)/rtl --language 1364-2005 $(foreach lib,$(EQUIV_TOP_LIBS),--lib $(lib)) \
+	    --blackbox csr_corr --remove-port scan_out -o $(EQUIV_ECO)/in/ref.v --findings $(EQUIV_ECO)/in/ref.findings \
+	    $(ECO_FILES) > $(EQUIV_ECO)/ref.log 2>&1 || { cat $(EQUIV_ECO)/ref.log; exit 1; }
+
+$(EQUIV_ECO)/in/net.v: $(ECO_LAST) $(EQUIV_SCRIPTS)
+	@mkdir -p $(EQUIV_ECO)/in
+	EQUIV_DB=$(ECO_LAST) EQUIV_NETLIST=$(EQUIV_ECO)/last.v \
+	    $(PNR) -exit -no_splash -no_init -threads $(EQUIV_THREADS) $(PNR_LOG) $(EQUIV_ECO)/netlist.log \
+	    scripts/equiv_netlist.tcl > /dev/null
+	python3 scripts/drop_ports.py $(EQUIV_ECO)/last.v $(EQUIV_ECO)/in/net.v --top csr_top --port scan_out
+
+$(EQUIV_ECO)/in/csr_corr.lib: $(CORR)/views/csr_corr.lef
+	@mkdir -p $(@D)
+	cp $(CORR)/views/csr_corr_slow.lib $@
+
+$(EQUIV_ECO)/job.yaml: $(EQUIV_TEMPLATE) tools/equiv.mk
+	$(call equiv_job,csr_top,$(abspath $(EQUIV_TOP_LIBS)) in/csr_corr.lib,clk ring_clk,,control_rule: off)
+
+equiv-eco: $(EQUIV_ECO)/in/hints/hints.lec $(EQUIV_ECO)/in/ref.v $(EQUIV_ECO)/in/net.v \
+           $(EQUIV_ECO)/in/csr_corr.lib $(EQUIV_ECO)/job.yaml
+	$(call equiv_run,$(EQUIV_ECO))

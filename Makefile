@@ -140,6 +140,7 @@ include scripts/handoff.mk
 # Equivalence takes the last netlist that the flow of each level writes.
 CORR_LAST := $(CORR)/6_final.v
 TOP_LAST  := $(TOP)/6_final.v
+ECO_LAST  := $(ECO)/5_route.odb
 include tools/equiv.mk
 include tools/bench.mk
 include tools/mutants.mk
@@ -178,14 +179,27 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT      := $(BUILD)/ci
 CI_FUNCTION_JOBS := 6
 
-.PHONY: ci ci-cases ci-function ci-flow ci-early ci-checks ci-gate test-ci-gate
+.PHONY: ci ci-cases ci-function ci-flow ci-levels ci-eco ci-early ci-checks ci-gate test-ci-gate
 
 # The function checks and the runs from random start states need no layout,
 # so they run beside the flow, each on its own share of the cores.
 ci:
 	$(MAKE) ci-cases
 	$(MAKE) -j 3 --output-sync=target ci-function ci-bench ci-flow
+	$(MAKE) -j 2 --output-sync=target ci-levels ci-eco
+
+# The checks of both levels, one after another, beside the ECO of the top,
+# which needs only the top's final layout
+ci-levels:
 	$(MAKE) ci-gate ci-early ci-checks ci-equiv ci-mutants
+
+# The ECO of the top through routing, its gate, equivalence with the patched
+# RTL and the check of its frozen exceptions. Without a sign-off run of the
+# top, sign-off extracts the parasitics that the stage starts from.
+ci-eco:
+	$(MAKE) eco-route
+	python3 scripts/ci_gate.py --pending signoff/pending $(ECO)
+	$(MAKE) equiv-eco check-eco-frozen test-eco-frozen
 
 # The committed cases must be what the model writes today. The grid of the
 # electromigration check is hand-written and has no generator.
@@ -224,19 +238,25 @@ test-ci-gate:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS, the partition's sign-off before the
-# top's (the top's levels check reads it), then the project's own checks on
-# the final layouts. Run from a clean checkout.
-.PHONY: signoff signoff-corr signoff-top release
+# top's (the top's levels check reads it), the ECO of the top on its final
+# layout and sign-off of the result, then the project's own checks on the
+# final layouts, the ECO's included. Run from a clean checkout.
+.PHONY: signoff signoff-corr signoff-top signoff-eco release
 
 SIGNOFF_ARGS ?=
 
-signoff: signoff-corr signoff-top checks test-checks
+signoff: signoff-corr signoff-top signoff-eco checks test-checks checks-eco check-eco-frozen
 
 signoff-corr: gds-corr views-corr
 	signoff run signoff/csr_corr.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-corr gds-top
 	signoff run signoff/csr_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The ECO starts from the top's final layout and the parasitics of its
+# sign-off run.
+signoff-eco: signoff-top eco-top
+	signoff run signoff/csr_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # A release is the same run under sign-off's release bars, at which an open
 # item fails and the figures are compared with runs/signoff.csv, which a run

@@ -580,7 +580,7 @@ foreach name $rerouted { puts $channel "rerouted $name" }
 close $channel
 
 time_extracted_wires $rcx_rules
-stage_report eco_route [list router_drc $markers overflow $overflow cells_added [llength $added] \
+stage_report 5_route [list router_drc $markers overflow $overflow cells_added [llength $added] \
                             cells_removed [llength $removed] cells_moved $moved nets_rerouted [llength $rerouted] \
                             window_density [format %.3f $window_density] window_congested $congested \
                             before_wns [format %.3f [lindex $before 0]] before_hold_fast [format %.3f [lindex $before 2]]]

@@ -46,6 +46,45 @@ set markers [count_markers $build_dir/reports/6_final_drc.rpt]
 set wiring_faults [wiring_faults]
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Lengths of the top's chains, traced from each scan output back to its
+# input through buffers and inverters, since the ECO adds flops to a chain.
+proc scan_chain_length {chain} {
+    set block [ord::get_db_block]
+    set net   [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set seen [dict create]
+    while {$net ne $start} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { error "scan chain $chain: net [$net getName] has no driver" }
+        set inst [$driver getInst]
+        if {[dict exists $seen [$inst getName]]} { error "scan chain $chain: loop at [$inst getName]" }
+        dict set seen [$inst getName] 1
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            incr length
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {[is_buffer $inst] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan chain $chain: [$inst getName] ($master) on the chain"
+        }
+        if {$net eq "NULL"} { error "scan chain $chain: open at [$inst getName]" }
+    }
+    return $length
+}
+
+set lengths {}
+dict for {clock chains} $scan_chains {
+    foreach chain $chains { lappend lengths [scan_chain_length $chain] }
+}
+set channel [open $build_dir/reports/6_final_scan.rpt w]
+puts $channel [format "scan_chains       %s" $lengths]
+close $channel
+
+# ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 # Written ahead of extraction, which drops the router's patches.

@@ -24,6 +24,9 @@ CORR_SIGNOFF := $(BUILD)/signoff/csr_corr
 TOP_SIGNOFF  := $(BUILD)/signoff/csr_top
 CORR_CHAINS  ?= $(CORR)/reports/3_place.rpt
 TOP_CHAINS   ?= $(TOP)/reports/3_place.rpt
+TOP_HOLD     ?= $(TOP)/reports/hold_cells.txt
+# Design whose RTL the four-state run takes
+TOP_DESIGN   ?= csr_top
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -116,7 +119,7 @@ check-hold-area:
 	@rm -f $(CHECKS)/hold_area.corr $(CHECKS)/hold_area.top
 	@status=0; \
 	$(call session,$(call hold_session,corr,$(CORR_DB),$(CORR)/reports/hold_cells.txt,$(CHECKS)/hold_area.corr,),$(CHECKS)/hold_area_corr.log); \
-	$(call session,$(call hold_session,top,$(TOP_DB),$(TOP)/reports/hold_cells.txt,$(CHECKS)/hold_area.top,$(CHECKS)/hold_area.corr),$(CHECKS)/hold_area_top.log); \
+	$(call session,$(call hold_session,top,$(TOP_DB),$(TOP_HOLD),$(CHECKS)/hold_area.top,$(CHECKS)/hold_area.corr),$(CHECKS)/hold_area_top.log); \
 	exit $$status
 
 # The bad input names every buffer and inverter of the partition as a hold
@@ -231,7 +234,7 @@ define xprop_files
 { echo +incdir+rtl; echo $(CELL_MODELS)/sg13g2_udp.v; echo $(CELL_MODELS)/sg13g2_stdcell.v; \
   echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
   for kind in 256x16 256x32 256x48; do echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${kind}_c2_bm_bist.v; done; \
-  for file in $(call design_files,csr_top); do echo $$file; done | sed $(1); \
+  for file in $(call design_files,$(TOP_DESIGN)); do echo $$file; done | sed $(1); \
   echo tests/xprop/xprop_tb.sv; } > $(2)
 endef
 

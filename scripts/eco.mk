@@ -12,7 +12,7 @@ ECO_FILES    = $(addprefix $(ECO_SRC)/,$(call design_files,csr_top))
 # run with fewer threads reuses the base layout built with the default.
 ECO_THREADS ?= $(THREADS)
 
-eco-rtl:   $(ECO)/src.sha
+eco-rtl:   $(ECO)/src/rtl/csr_params.vh
 eco-synth: $(ECO)/1_synth.v
 
 # ----------------------------------------------------------------------------
@@ -70,7 +70,7 @@ $(ECO)/patch.v $(ECO)/patch_ports.tcl &: $(ECO)/1_synth.v $(TOP)/6_final.v scrip
 # ----------------------------------------------------------------------------
 # A whole sign-off run of the released top leaves them in its folder, and its
 # report names the DEF that it read. Without such a run, as in CI, sign-off
-# extracts them alone (--only parasitics, about three minutes).
+# extracts them alone (--only parasitics, 7.4 minutes at four threads).
 ECO_SPEF := $(ECO)/base_parasitics
 ECO_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
@@ -130,7 +130,7 @@ $(ECO)/5_route.odb: $(ECO)/5_route.sha
 	    ECO_BASE_CONGESTION=$(TOP)/reports/5_1_groute_congestion.rpt \
 	    $(ECO_PNR_RUN) $(PNR_LOG) $(ECO)/logs/5_route.log flow/top_path_eco.tcl > /dev/null
 	@grep -E "^(before eco|eco )" $(ECO)/logs/5_route.log
-	@grep -E "^(wns|tns|hold_wns_fast|router_drc|overflow)" $(ECO)/reports/eco_route.rpt
+	@grep -E "^(wns|tns|hold_wns_fast|router_drc|overflow)" $(ECO)/reports/5_route.rpt
 
 eco-route: $(ECO)/5_route.odb
 
@@ -153,3 +153,37 @@ $(ECO)/6_final.gds: $(ECO)/6_final.def $(CORR)/6_final.gds scripts/def2gds.py
 eco-top:   $(ECO)/6_final.gds
 eco-final: $(ECO)/6_final.def
 eco-gds:   $(ECO)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Frozen exceptions
+# ----------------------------------------------------------------------------
+# The sign-off configuration lists the removed cells and added flops by
+# name. The check holds the list to the stage's record, and must fail on a
+# record with one cell more.
+.PHONY: check-eco-frozen test-eco-frozen
+
+check-eco-frozen: $(ECO)/5_route.odb
+	python3 scripts/eco_frozen_list.py --config signoff/csr_top_eco.toml --record $(ECO)/reports/eco_cells.txt
+
+test-eco-frozen: $(ECO)/5_route.odb
+	@mkdir -p $(BUILD)/tests/eco_frozen
+	{ cat $(ECO)/reports/eco_cells.txt; echo "removed  eco_test_cell sg13g2_inv_1"; } > $(BUILD)/tests/eco_frozen/eco_cells.txt
+	@if python3 scripts/eco_frozen_list.py --config signoff/csr_top_eco.toml \
+	        --record $(BUILD)/tests/eco_frozen/eco_cells.txt > $(BUILD)/tests/eco_frozen/check.log; then \
+	    echo "test-eco-frozen: the check passed a list without a removed cell"; exit 1; \
+	fi; grep '^FAIL  frozen list: eco_test_cell' $(BUILD)/tests/eco_frozen/check.log
+
+# ----------------------------------------------------------------------------
+# Project checks on the ECO's layout
+# ----------------------------------------------------------------------------
+# The same checks as on the released layout, with the ECO's DEF, sign-off
+# folder, chain lengths, hold cells and patched RTL, in a folder of their
+# own.
+.PHONY: checks-eco
+
+ECO_SIGNOFF ?= $(BUILD)/signoff/csr_top_eco
+ECO_CHECKS   = TOP_DB=$(ECO)/6_final.def TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_CHAINS=$(ECO)/reports/6_final_scan.rpt \
+               TOP_HOLD=$(ECO)/reports/hold_cells.txt TOP_DESIGN=csr_top_eco CHECKS=$(BUILD)/checks_eco
+
+checks-eco: $(ECO)/6_final.def $(ECO)/src/rtl/csr_params.vh
+	$(MAKE) checks $(ECO_CHECKS)

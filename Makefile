@@ -195,11 +195,15 @@ ci-levels:
 
 # The ECO of the top through routing, its gate, equivalence with the patched
 # RTL and the check of its frozen exceptions. Without a sign-off run of the
-# top, sign-off extracts the parasitics that the stage starts from.
+# top, sign-off extracts the parasitics that the stage starts from. The
+# levels' layouts are done by then and taken as they stand (make -o), so
+# that this make never writes their stamps while ci-levels reads them.
+CI_ECO_INPUTS := $(foreach file,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(CORR)/views/csr_corr.lef,-o $(file))
+
 ci-eco:
-	$(MAKE) eco-route
+	$(MAKE) $(CI_ECO_INPUTS) eco-route
 	python3 scripts/ci_gate.py --pending signoff/pending $(ECO)
-	$(MAKE) equiv-eco check-eco-frozen test-eco-frozen
+	$(MAKE) $(CI_ECO_INPUTS) equiv-eco check-eco-frozen test-eco-frozen
 
 # The committed cases must be what the model writes today. The grid of the
 # electromigration check is hand-written and has no generator.

@@ -194,7 +194,8 @@ ci-levels:
 	$(MAKE) ci-gate ci-early ci-checks ci-equiv ci-mutants
 
 # The ECO of the top through routing, its gate, equivalence with the patched
-# RTL and the check of its frozen exceptions. Without a sign-off run of the
+# RTL, the check of its frozen exceptions and the testbench runs on the
+# patched RTL. Without a sign-off run of the
 # top, sign-off extracts the parasitics that the stage starts from. The
 # levels' layouts are done by then and taken as they stand (make -o), so
 # that this make never writes their stamps while ci-levels reads them.
@@ -204,6 +205,7 @@ ci-eco:
 	$(MAKE) $(CI_ECO_INPUTS) eco-route
 	python3 scripts/ci_gate.py --pending signoff/pending $(ECO)
 	$(MAKE) $(CI_ECO_INPUTS) equiv-eco check-eco-frozen test-eco-frozen
+	$(MAKE) bench-eco
 
 # The committed cases must be what the model writes today. The grid of the
 # electromigration check is hand-written and has no generator.
@@ -244,12 +246,13 @@ test-ci-gate:
 # Every level from its sources to GDS, the partition's sign-off before the
 # top's (the top's levels check reads it), the ECO of the top on its final
 # layout and sign-off of the result, then the project's own checks on the
-# final layouts, the ECO's included. Run from a clean checkout.
+# final layouts, the ECO's included, and the testbench runs on the ECO's
+# patched RTL. Run from a clean checkout.
 .PHONY: signoff signoff-corr signoff-top signoff-eco release
 
 SIGNOFF_ARGS ?=
 
-signoff: signoff-corr signoff-top signoff-eco checks test-checks checks-eco check-eco-frozen
+signoff: signoff-corr signoff-top signoff-eco checks test-checks checks-eco check-eco-frozen bench-eco
 
 signoff-corr: gds-corr views-corr
 	signoff run signoff/csr_corr.toml -j $(THREADS) $(SIGNOFF_ARGS)

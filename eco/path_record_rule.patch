@@ -1,8 +1,6 @@
-diff --git a/rtl/csr_path_list.v b/rtl/csr_path_list.v
-index b82cd0b..1341e7c 100644
 --- a/rtl/csr_path_list.v
 +++ b/rtl/csr_path_list.v
-@@ -66,35 +66,49 @@ module csr_path_list #(
+@@ -66,70 +66,119 @@
      // ------------------------------------------------------------------------
      reg       sending;
      reg       cut_pending;
@@ -21,14 +19,27 @@ index b82cd0b..1341e7c 100644
      reg [5:0] queued_count;
      reg       queued_ext_cut;
  
-     wire        busy      = sending | cut_pending;
+-    wire        busy      = sending | cut_pending;
 -    wire        start_new = record_start & ~busy;
-+    wire        start_new = record_start & ~busy & ~queued;
-     wire        start_old = queued & ~busy;
-     wire        last_beat = (index == paths - 6'd1);
-     wire [54:0] entry     = padded[55*index[4:0] +: 55];
-     wire        used      = index < count;
- 
+-    wire        start_old = queued & ~busy;
+-    wire        last_beat = (index == paths - 6'd1);
+-    wire [54:0] entry     = padded[55*index[4:0] +: 55];
+-    wire        used      = index < count;
++    // Waiting records that a newer one replaced, each still owed a cut beat.
++    // A record always waits while this count is above zero, so start_new
++    // needs no term for it.
++    reg [1:0] replaced;
++
++    wire        busy           = sending | cut_pending;
++    wire        replaced_any   = |replaced;
++    wire        start_replaced = ~busy & replaced_any;
++    wire        start_new      = record_start & ~busy & ~queued;
++    wire        start_old      = queued & ~busy & ~replaced_any;
++    wire        replace        = record_start & queued & ~start_old;
++    wire        last_beat      = (index == paths - 6'd1);
++    wire [54:0] entry          = padded[55*index[4:0] +: 55];
++    wire        used           = index < count;
++
 +    // The next extraction's start only arms a record, which is then cut by
 +    // the first write of an entry that holds one of its paths and has not
 +    // gone out. The value write of an entry always follows that write, and
@@ -38,7 +49,7 @@ index b82cd0b..1341e7c 100644
 +    wire        overwrite        = sending & armed & meta_write & (write_index >= unsent) & (write_index < count);
 +    wire        queued_overwrite = queued & queued_armed & meta_write & (write_index < queued_count);
 +    wire        queued_lost      = queued_cut | queued_overwrite;
-+
+ 
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              sending        <= 1'b0;
@@ -54,7 +65,8 @@ index b82cd0b..1341e7c 100644
              queued_paths   <= 6'd0;
              queued_count   <= 6'd0;
              queued_ext_cut <= 1'b0;
-@@ -102,17 +116,29 @@ module csr_path_list #(
++            replaced       <= 2'd0;
+             cut_event      <= 1'b0;
          end else begin
              cut_event <= 1'b0;
  
@@ -77,17 +89,33 @@ index b82cd0b..1341e7c 100644
 +                queued_armed <= 1'b1;
 +            end
 +
++            // count replaced records
++            // The count saturates at three, so a fourth replacement before
++            // the sender is free loses its record without a beat.
++            if (replace && !start_replaced && replaced != 2'd3) begin
++                replaced <= replaced + 2'd1;
++            end else if (start_replaced && !replace) begin
++                replaced <= replaced - 2'd1;
+             end
+ 
 +            // arm at the next extraction's start
-+            if (start_new) begin
+             if (start_new) begin
 +                armed <= 1'b0;
 +            end else if (start_old) begin
 +                armed <= queued_armed | deadline;
 +            end else if (deadline) begin
 +                armed <= 1'b1;
-             end
- 
-             if (start_new) begin
-@@ -122,14 +148,14 @@ module csr_path_list #(
++            end
++
++            if (start_replaced) begin
++                cut_pending <= 1'b1;
++                index       <= 6'd0;
++                ext_cut     <= 1'b0;
++                cut_event   <= 1'b1;
++            end else if (start_new) begin
+                 sending <= 1'b1;
+                 index   <= 6'd0;
+                 paths   <= record_paths;
                  count   <= record_count;
                  ext_cut <= record_ext_cut;
              end else if (start_old) begin

@@ -5,7 +5,7 @@
 .PHONY: eco-rtl eco-synth eco-top eco-route eco-final eco-gds
 
 ECO         := $(BUILD)/csr_top_eco
-ECO_PATCH   := eco/path_record_rule.patch
+ECO_PATCHES := eco/path_record_rule.patch eco/path_list_bench.patch
 ECO_SRC     := $(ECO)/src
 ECO_FILES    = $(addprefix $(ECO_SRC)/,$(call design_files,csr_top))
 # The stage has its own thread count, which its stamps leave out, so that a
@@ -18,16 +18,17 @@ eco-synth: $(ECO)/1_synth.v
 # ----------------------------------------------------------------------------
 # Patched RTL
 # ----------------------------------------------------------------------------
-# A copy of rtl/ with the patch applied. The base RTL is never patched, so
-# the released layout still builds from it.
+# A copy of rtl/ with the patches applied, which also add the path list's
+# unit testbench under tests/path_list. The base RTL and tests are never
+# patched, so the released layout still builds from them.
 $(ECO)/src.sha: FORCE
-	$(call stamp,$(TOP_RTL) $(ECO_PATCH),eco source)
+	$(call stamp,$(TOP_RTL) $(ECO_PATCHES),eco source)
 
 $(ECO)/src/rtl/csr_params.vh: $(ECO)/src.sha
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r rtl $(ECO_SRC)/rtl
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -179,7 +180,7 @@ test-eco-frozen: $(ECO)/5_route.odb
 # The same checks as on the released layout, with the ECO's DEF, sign-off
 # folder, chain lengths, hold cells and patched RTL, in a folder of their
 # own.
-.PHONY: checks-eco
+.PHONY: checks-eco bench-eco
 
 ECO_SIGNOFF ?= $(BUILD)/signoff/csr_top_eco
 ECO_CHECKS   = TOP_DB=$(ECO)/6_final.def TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_CHAINS=$(ECO)/reports/6_final_scan.rpt \
@@ -187,3 +188,17 @@ ECO_CHECKS   = TOP_DB=$(ECO)/6_final.def TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_CHAINS=$
 
 checks-eco: $(ECO)/6_final.def $(ECO)/src/rtl/csr_params.vh
 	$(MAKE) checks $(ECO_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Testbench runs on the patched RTL
+# ----------------------------------------------------------------------------
+# The random-start runs and the path list bench on the patched copy, against
+# the ECO's own pending list. A path list that cuts only by overwriting
+# passes pathstall_18 with the extractor's bad input, so only pathwait_21
+# must fail on it.
+ECO_BENCH = BENCH_RTL=$(ECO_SRC)/rtl BENCH_PENDING=eco/pending BENCH_WAIT_RUNS=pathwait_21 \
+            BENCH_OUT=$(BUILD)/bench_eco PATH_LIST_DIR=$(ECO_SRC)/tests/path_list \
+            PATH_LIST_OUT=$(BUILD)/path_list_eco
+
+bench-eco: $(ECO)/src/rtl/csr_params.vh
+	$(MAKE) -k ci-bench test-path-list test-path-list-bad $(ECO_BENCH)

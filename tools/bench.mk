@@ -135,10 +135,11 @@ test-bench-pathstall:
 
 # The third bad input is mutant 103 of the top's draw, whose bank 3 of
 # half 0 also reads on every extractor read of half 1. Only the bank read
-# checker can see it.
+# checker can see it. The mutant replaces the snapshot buffer of BENCH_RTL,
+# which the ECO's patch leaves as released.
 test-bench-bank-read:
 	@mkdir -p $(BENCH_OUT)/bad_bank
-	@$(call bench_files,'s#^rtl/csr_snap_buf.v$$#tests/mutants/top_103_csr_snap_buf.v#',$(BENCH_OUT)/bad_bank/files.f)
+	@$(call bench_files,'s#^$(BENCH_RTL)/csr_snap_buf.v$$#tests/mutants/top_103_csr_snap_buf.v#',$(BENCH_OUT)/bad_bank/files.f)
 	grep -q '^tests/mutants/top_103_csr_snap_buf.v$$' $(BENCH_OUT)/bad_bank/files.f
 	@$(call bench_run,bank_bad_21,$(BENCH_OUT)/bad_bank/files.f,$(BENCH_OUT)/bad_bank/bank_bad_21.log); \
 	if [ "$$verdict" = pass ]; then echo "test-bench-bank-read: the runs passed a bank read with no grant"; exit 1; fi; \

@@ -334,11 +334,54 @@ def main():
     if gone:
         raise SystemExit(f'eco_cones: registers gone from the new netlist: {gone[:5]}')
 
-    # Registers whose next state changes, and the gates that they need
+    # Registers whose next state changes, and the gates that they need.
+    # Synthesis of the new RTL may group the clock gates otherwise, or free a
+    # register from its gate. A layout gate then takes the OR of the new
+    # enables of the registers that it serves (a constant 1 where one of them
+    # is free), and each register whose own new enable differs from that
+    # takes a hold mux on its data. The clock tree stays as it is.
     endpoints = []
     added = []
     changed = []
-    gate_enables = {}
+    virtual = {}
+    old_served = collections.defaultdict(list)
+    for key, old_name in old_registers.items():
+        gate = gate_of(old, old_name)
+        if gate is not None:
+            old_served[net_name(gate)].append(key)
+
+    def virtual_net(kind, nets):
+        name = f'eco$virtual${len(virtual)}'
+        values = [new.value(net) for net in nets]
+        if kind == 'or':
+            value = 0
+            for item in values:
+                value |= item
+        else:
+            enable, data, hold = values
+            value = (enable & data) | (~enable & MASK & hold)
+        virtual[name] = (kind, nets)
+        new.memo[name] = value
+        return name
+
+    def new_enable(key):
+        gate = gate_of(new, new_registers[key])
+        return "1'b1" if gate is None else enable_net(new, gate)
+
+    def new_data(key):
+        """Data that gives the register its new next state under an enable
+        that holds its new one."""
+        pins = new.netlist.cells[new_registers[key]][1]
+        gate = gate_of(new, new_registers[key])
+        if gate is None:
+            return pins['D'][0]
+        return virtual_net('mux', [enable_net(new, gate), pins['D'][0], pins['Q'][0]])
+
+    def set_data(key, data):
+        if new.value(data) != old.value(old.netlist.cells[old_registers[key]][1]['D'][0]):
+            endpoints.append((key, 'D', data))
+
+    touched_gates = set()
     for key, new_name in sorted(new_registers.items()):
         if not in_scope(key):
             continue
@@ -354,28 +397,39 @@ def main():
         old_gate = gate_of(old, old_name)
         if next_state(new, new_name, new_gate) == next_state(old, old_name, old_gate):
             continue
-        if (new_gate is None) != (old_gate is None):
-            raise SystemExit(f'eco_cones: register {key} changes between a gated and a free clock')
         changed.append(key)
-        if new.value(data) != old.value(old.netlist.cells[old_name][1]['D'][0]):
-            endpoints.append((key, 'D', data))
-        if old_gate is not None:
-            gate_enables.setdefault(net_name(old_gate), set()).add(enable_net(new, new_gate))
+        if old_gate is None:
+            set_data(key, new_data(key))
+        else:
+            touched_gates.add(net_name(old_gate))
 
-    # A gate whose enable changes serves only changed registers, which all
-    # take one new enable
-    for gate_key, enables in sorted(gate_enables.items()):
-        if len({new.value(net) for net in enables}) != 1:
-            raise SystemExit(f'eco_cones: registers of gate {gate_key} get different enables')
-        enable = sorted(enables)[0]
+    for gate_key in sorted(touched_gates):
+        served = old_served[gate_key]
+        outside = [key for key in served if not in_scope(key) or key not in new_registers]
+        if outside:
+            raise SystemExit(f'eco_cones: gate {gate_key} also serves {outside[0]}, outside the changed modules')
         old_gate = next(name for name in old.netlist.cells if net_name(name) == gate_key)
-        if new.value(enable) == old.value(enable_net(old, old_gate)):
-            continue
-        for key, old_name in old_registers.items():
-            served = gate_of(old, old_name)
-            if served is not None and net_name(served) == gate_key and key not in changed:
-                raise SystemExit(f'eco_cones: gate {gate_key} also serves {key}, which does not change')
-        endpoints.append((gate_key, 'GATE', enable))
+        enables = sorted({new_enable(key) for key in served}, key=lambda net: new.value(net))
+        by_value = {}
+        for net in enables:
+            by_value.setdefault(new.value(net), net)
+        enables = list(by_value.values())
+        if len(enables) == 1:
+            enable = enables[0]
+        elif MASK in by_value:
+            enable = "1'b1"
+        else:
+            enable = virtual_net('or', enables)
+        enable_value = new.value(enable)
+        if enable_value != old.value(enable_net(old, old_gate)):
+            endpoints.append((gate_key, 'GATE', enable))
+        for key in served:
+            if key not in changed and enable_value == old.value(enable_net(old, old_gate)):
+                continue
+            if new.value(new_enable(key)) == enable_value:
+                set_data(key, new.netlist.cells[new_registers[key]][1]['D'][0])
+            else:
+                set_data(key, new_data(key))
 
     # Signatures that the layout has, kept only for those that the new
     # cones need
@@ -387,7 +441,9 @@ def main():
         if net in wanted:
             continue
         wanted[net] = new.value(net)
-        if new.leaf(net) is None:
+        if net in virtual:
+            stack.extend(virtual[net][1])
+        elif new.leaf(net) is None:
             stack.extend(input_net for _, input_net in new.inputs(new.driver[net][0]))
     needed = set(wanted.values())
     layout_nets = collections.defaultdict(list)
@@ -400,6 +456,7 @@ def main():
 
     # Gates to copy, down to nets that the layout already has
     order = []
+    virtual_order = []
     copied = set()
     references = {}
     stack = [net for _, _, net in endpoints] + resets
@@ -408,7 +465,7 @@ def main():
         if net in references:
             continue
         value = wanted[net]
-        leaf = new.leaf(net)
+        leaf = None if net in virtual else new.leaf(net)
         if value == 0 or value == MASK:
             references[net] = 'const ' + ('1' if value else '0')
         elif value in layout_nets:
@@ -417,6 +474,10 @@ def main():
             references[net] = leaf
         else:
             references[net] = f'new {net}'
+            if net in virtual:
+                virtual_order.append(net)
+                stack.extend(virtual[net][1])
+                continue
             name = new.driver[net][0]
             if name not in copied:
                 copied.add(name)
@@ -457,6 +518,14 @@ def main():
                 expression = re.sub(r'\b' + input_pin + r'\b', '@' + operand(input_net) + '@', expression)
             expression = expression.replace('@', '').replace('!', '~').replace('*', '&').replace('+', '|')
             assigns.append((operand(pins[pin][0]), expression))
+    for net in virtual_order:
+        kind, nets = virtual[net]
+        if kind == 'or':
+            expression = ' | '.join(operand(item) for item in nets)
+        else:
+            enable, data, hold = (operand(item) for item in nets)
+            expression = f'({enable} & {data}) | (~{enable} & {hold})'
+        assigns.append((operand(net), expression))
     for _, _, net in endpoints:
         if references[net].startswith('new'):
             outputs.setdefault(net, f'p_out_{len(outputs)}')
@@ -498,6 +567,7 @@ def main():
         summary.write(f'registers_changed  {len(changed)}\n')
         summary.write(f'data_changed       {sum(1 for e in endpoints if e[1] == "D")}\n')
         summary.write(f'gates_changed      {sum(1 for e in endpoints if e[1] == "GATE")}\n')
+        summary.write(f'hold_muxes         {sum(1 for kind, _ in virtual.values() if kind == "mux")}\n')
         summary.write(f'registers_added    {len(added)}\n')
         summary.write(f'cells_in_cones     {len(order)}\n')
         summary.write(f'patch_inputs       {len(inputs)}\n')

@@ -495,6 +495,16 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
     lappend held_cells $inst
 }
+
+# Repair moves cells along late paths unless they are locked, and it moved
+# two start buffers by one site. Start cells stay locked until the new
+# cells are legalized.
+set held_places {}
+foreach inst [$block getInsts] {
+    if {![dict exists $locations [$inst getName]] || ![$inst isPlaced]} continue
+    lappend held_places [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+}
 foreach net [$block getNets] {
     if {[dict exists $open_nets [$net getName]] || [$net isDoNotTouch]} continue
     $net setDoNotTouch 1
@@ -510,11 +520,52 @@ set eco_hold_margin  0.05
 
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# The late input of the path list comes over a long wire of the released
+# layout, which the changes do not touch. The nets along the paths that
+# still miss the margin at a changed endpoint are opened for buffering, and
+# their start cells stay as they are. A net joins the rerouted ones only
+# where repair connects a new cell to it.
+proc late_path_nets {endpoints slack} {
+    global block
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 4 \
+                          -slack_max $slack -sort_by_slack] {
+        set end [get_full_name [$path_end pin]]
+        if {[string range $end 0 [expr {[string last / $end] - 1}]] ni $endpoints} continue
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            set split [string last / $name]
+            if {$split < 0} continue
+            set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            lappend names [$net getName]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set endpoints [lsort -unique [concat [endpoint_names $changes eco_endpoint] $added]]
+set opened 0
+foreach name [late_path_nets $endpoints $eco_setup_margin] {
+    if {[dict exists $open_nets $name]} continue
+    set net [$block findNet $name]
+    if {![$net isDoNotTouch]} continue
+    $net setDoNotTouch 0
+    dict set open_nets $name 1
+    incr opened
+}
+puts "eco late paths: $opened nets of the released layout opened for buffering"
+repair_timing -setup -setup_margin $eco_setup_margin
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $eco_hold_margin
 note_hold_cells $build_dir/reports/hold_cells.txt [new_hold_buffers $before_hold]
 puts [format "eco timing after repair: wns %.3f tns %.3f hold_fast %.3f" [sta::worst_slack -max -corner slow] \
           [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 4 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew}
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
@@ -531,12 +582,19 @@ foreach inst [$block getInsts] {
 }
 set added [concat $added $repaired]
 legalize_new_cells
+foreach entry $held_places {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
 
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $locations $name]} continue
-    if {[$inst getLocation] ne [dict get $locations $name]} { incr moved }
+    if {[$inst getLocation] ne [dict get $locations $name]} {
+        incr moved
+        puts "eco moved: $name [[$inst getMaster] getName] [$inst getPlacementStatus] from [dict get $locations $name] to [$inst getLocation]"
+    }
 }
 puts [format "eco repair: %d cells added by repair, %d start cells moved" [llength $repaired] $moved]
 if {$moved > 0} { error "eco: legalization moved $moved cells of the released layout" }

@@ -20,27 +20,33 @@ extra_rules = false
 [frozen]
 start  = "build/csr_top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the two flops are added by the path record rule (armed, queued_armed) and join the clock tree on the leaf net of sending; the other cells are the old next-state logic of the path list, which the patch replaces and the stage sweeps"
+reason = "the four flops are added by the path record rule (armed, queued_armed and the two bits of replaced) and join the clock tree on the leaf net of sending; the other cells are the old next-state logic of the path list, which the patch replaces and the stage sweeps"
 except = ["u_extractor.u_list.armed$_DFFE_PN0P_",
-          "u_extractor.u_list.queued_armed$_DFFE_PN0P_", "_041310_",
-          "_055603_", "_055606_", "_055608_", "_055610_", "_055612_",
-          "_055613_", "_055614_", "_055616_", "_055716_", "_055717_",
-          "_055719_", "_055721_", "_055725_", "_055747_", "_055752_",
-          "_056219_", "_056220_", "_078574_", "_078575_", "_078576_",
-          "_078577_", "_078578_", "_078579_", "_078580_", "_078581_",
-          "_078582_", "_078583_", "_078584_", "_078585_", "rebuffer14593",
-          "rebuffer7307", "rebuffer7308", "remap29203", "remap29495",
-          "remap29496", "remap29497", "remap29498", "remap29499",
-          "remap29552", "remap29553", "remap29554", "remap29783",
-          "remap31224", "remap31290", "remap31411"]
+          "u_extractor.u_list.queued_armed$_DFFE_PN0P_",
+          'u_extractor.u_list.replaced\[0\]$_DFFE_PN0P_',
+          'u_extractor.u_list.replaced\[1\]$_DFFE_PN0P_', "_041310_",
+          "_042853_", "_045731_", "_045732_", "_045734_", "_045735_",
+          "_045739_", "_045742_", "_045743_", "_055603_", "_055606_",
+          "_055608_", "_055610_", "_055612_", "_055613_", "_055614_",
+          "_055616_", "_055716_", "_055717_", "_055719_", "_055721_",
+          "_055725_", "_055747_", "_055752_", "_056219_", "_056220_",
+          "_078574_", "_078575_", "_078576_", "_078577_", "_078578_",
+          "_078579_", "_078580_", "_078581_", "_078582_", "_078583_",
+          "_078584_", "_078585_", "rebuffer14593", "rebuffer7307",
+          "rebuffer7308", "remap28140", "remap29049", "remap29050",
+          "remap29051", "remap29203", "remap29495", "remap29496",
+          "remap29497", "remap29498", "remap29499", "remap29552",
+          "remap29553", "remap29554", "remap29783", "remap31224",
+          "remap31290", "remap31411"]
 
-# ECO size, from the patch's synthesis of 115 cells (113 gates and 2 flops)
-# with half as much again for the repair of the new nets. No start cell may
-# move. The router rewires neighbours of the nets that the stage routes
-# again, and the bound allows for twice the patch's 230 nets.
+# ECO size. The patch places 146 cells (141 gates, 4 flops and a tie), and
+# its two repair rounds added 94 buffers and sizes on the first run of the
+# stage, so the bound allows about 75% of the patch for repair. No start
+# cell may move. The stage routes 333 nets again, and the router rewires
+# their neighbours, which doubled the count at the first form of the rule.
 [[goal]]
 figure = "cells_added"
-max    = 175
+max    = 260
 
 [[goal]]
 figure = "cells_moved"
@@ -48,7 +54,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 500
+max    = 700
 
 [[mode]]
 name = "func"

@@ -548,17 +548,21 @@ proc late_path_nets {endpoints slack} {
 }
 
 set endpoints [lsort -unique [concat [endpoint_names $changes eco_endpoint] $added]]
-set opened 0
-foreach name [late_path_nets $endpoints $eco_setup_margin] {
-    if {[dict exists $open_nets $name]} continue
-    set net [$block findNet $name]
-    if {![$net isDoNotTouch]} continue
-    $net setDoNotTouch 0
-    dict set open_nets $name 1
-    incr opened
+for {set round 1} {$round <= 3} {incr round} {
+    set opened 0
+    foreach name [late_path_nets $endpoints $eco_setup_margin] {
+        if {[dict exists $open_nets $name]} continue
+        set net [$block findNet $name]
+        if {![$net isDoNotTouch]} continue
+        $net setDoNotTouch 0
+        dict set open_nets $name 1
+        incr opened
+    }
+    puts "eco late paths, round $round: $opened nets of the released layout opened for buffering"
+    if {$opened == 0} break
+    repair_timing -setup -setup_margin $eco_setup_margin
+    puts [format "eco timing after round %d: wns %.3f" $round [sta::worst_slack -max -corner slow]]
 }
-puts "eco late paths: $opened nets of the released layout opened for buffering"
-repair_timing -setup -setup_margin $eco_setup_margin
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $eco_hold_margin
 note_hold_cells $build_dir/reports/hold_cells.txt [new_hold_buffers $before_hold]

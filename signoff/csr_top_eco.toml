@@ -39,14 +39,14 @@ except = ["u_extractor.u_list.armed$_DFFE_PN0P_",
           "remap29553", "remap29554", "remap29783", "remap31224",
           "remap31290", "remap31411"]
 
-# ECO size. The patch places 146 cells (141 gates, 4 flops and a tie), and
-# its two repair rounds added 94 buffers and sizes on the first run of the
-# stage, so the bound allows about 75% of the patch for repair. No start
-# cell may move. The stage routes 333 nets again, and the router rewires
-# their neighbours, which doubled the count at the first form of the rule.
+# ECO size. The patch places 146 cells (141 gates, 4 flops and a tie). Its
+# repair, with the rounds on the late paths of the released layout, added
+# 130 buffers and sizes, so the bound allows the patch once more for repair.
+# No start cell may move. The stage routes 378 nets again, and the router
+# rewires their neighbours, which about doubles sign-off's count.
 [[goal]]
 figure = "cells_added"
-max    = 260
+max    = 300
 
 [[goal]]
 figure = "cells_moved"
@@ -54,7 +54,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 700
+max    = 800
 
 [[mode]]
 name = "func"

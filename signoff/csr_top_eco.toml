@@ -20,7 +20,7 @@ extra_rules = false
 [frozen]
 start  = "build/csr_top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the four flops are added by the path record rule (armed, queued_armed and the two bits of replaced) and join the clock tree on the leaf net of sending; the other cells are the old next-state logic of the path list, which the patch replaces and the stage sweeps"
+reason = "the four flops are added by the path record rule (armed, queued_armed and the two bits of replaced) and join the clock tree on the leaf net of cut_pending; the other cells are the old next-state logic of the path list, which the patch replaces and the stage sweeps"
 except = ["u_extractor.u_list.armed$_DFFE_PN0P_",
           "u_extractor.u_list.queued_armed$_DFFE_PN0P_",
           'u_extractor.u_list.replaced\[0\]$_DFFE_PN0P_',

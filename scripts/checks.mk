@@ -243,12 +243,17 @@ check-xprop:
 	@$(call xprop_files,'',$(CHECKS)/xprop.f)
 	@status=0; $(call session,$(call SIM_LIST,xprop_tb,$(CHECKS)/xprop.f),$(CHECKS)/xprop.log); exit $$status
 
-# The bad input is the output stage without the reset of rec_kind.
+# The bad input is the output stage without the reset of rec_kind, taken
+# from the file list of TOP_DESIGN, so that the ECO's patched copy is
+# tested too.
+XPROP_OUTSTAGE = $(filter %/csr_outstage.v,$(call design_files,$(TOP_DESIGN)))
+
 test-xprop:
 	@mkdir -p $(CHECK_TESTS)/xprop
-	sed '/^ *rec_kind  <= KIND_SNAPSHOT;/d' rtl/csr_outstage.v > $(CHECK_TESTS)/xprop/csr_outstage.v
-	! cmp -s rtl/csr_outstage.v $(CHECK_TESTS)/xprop/csr_outstage.v
-	@$(call xprop_files,'s#^rtl/csr_outstage.v$$#$(CHECK_TESTS)/xprop/csr_outstage.v#',$(CHECK_TESTS)/xprop/xprop.f)
+	@[ -f "$(XPROP_OUTSTAGE)" ] || { echo "test-xprop: no csr_outstage.v in $(TOP_DESIGN)"; exit 1; }
+	sed '/^ *rec_kind  <= KIND_SNAPSHOT;/d' $(XPROP_OUTSTAGE) > $(CHECK_TESTS)/xprop/csr_outstage.v
+	! cmp -s $(XPROP_OUTSTAGE) $(CHECK_TESTS)/xprop/csr_outstage.v
+	@$(call xprop_files,'s#^$(XPROP_OUTSTAGE)$$#$(CHECK_TESTS)/xprop/csr_outstage.v#',$(CHECK_TESTS)/xprop/xprop.f)
 	grep -q '^$(CHECK_TESTS)/xprop/csr_outstage.v$$' $(CHECK_TESTS)/xprop/xprop.f
 	@if $(call SIM_LIST,xprop_tb,$(CHECK_TESTS)/xprop/xprop.f) > $(CHECK_TESTS)/xprop/check.log 2>&1; then \
 	    echo "test-xprop: the check passed an output without reset"; exit 1; \

@@ -6,23 +6,30 @@
 Run 18: the path record rule as an ECO of the routed top
 ==========================================================
 
-The path record rule of runs 14 and 16 cuts a path record only when a later
-extraction overwrites an entry that the record has not yet sent, and sends
-a waiting record before a newer one (specification, section 3.11). A new
-layout of the changed netlist moved the free placement of channel A and
-missed routing and the clock plan, so run 18 puts the rule into the routed
-top of run 15 as a functional ECO. Release 1.1 keeps that layout, which
-``make`` still builds from the unchanged RTL. It was built on the ``eco``
-branch from commit 33c4650, with the base layouts copied from the build of
-that commit, which the stamps accepted unchanged.
+The path record rule of release 1.2 cuts a path record only when a later
+extraction overwrites an entry that the record has not yet sent, sends a
+waiting record before a newer one, and sends a waiting record that a newer
+one replaces as one cut beat, up to three of them counted (specification,
+sections 3.10 and 3.11). A new layout of the changed netlist moved the free
+placement of channel A and missed routing and the clock plan, so run 18
+puts the rule into the routed top of run 15 as a functional ECO. Release
+1.1 keeps that layout, which ``make`` still builds from the unchanged RTL.
+
+The ECO was first built and signed off with the rule of run 16, which
+differs only in replaced records. The figures of that form are kept in
+section 6 for comparison. Everything else in this record is the rule of
+release 1.2, built on the ``eco2`` branch with the base layouts copied from
+the build of the first form, which the stamps accepted unchanged at
+``THREADS=8`` and ``ECO_THREADS=4``.
 
 1 Stage
 =======
 
-The RTL change is ``eco/path_record_rule.patch``, the change of
-``rtl/csr_path_list.v`` from ``16_path_record_density.patch``. ``make
-eco-top`` applies it to a copy of the RTL in ``build/csr_top_eco/src`` and
-then runs the steps below on ``build/csr_top/6_final.odb``.
+The RTL change is ``eco/path_record_rule.patch``. The path list's unit
+testbench comes as ``eco/path_list_bench.patch``, which adds its files under
+``tests/path_list``. ``make eco-top`` applies both to a copy in
+``build/csr_top_eco/src`` and then runs the steps below on
+``build/csr_top/6_final.odb``.
 
 .. table:: Steps of the ECO stage
 
@@ -30,173 +37,268 @@ then runs the steps below on ``build/csr_top/6_final.odb``.
    Step                        What it does
    ==========================  =============================================================
    synthesis                   the patched RTL with the top's synthesis script, partition
-                               as a black box (50,605 cells in sign-off's count, against
-                               50,485)
+                               as a black box
    cones                       ``scripts/eco_cones.py``: registers of ``u_extractor.u_list``
                                whose next state differs, found by simulating both netlists,
                                and their cones down to nets that the layout already has,
                                written as a patch module
-   parasitics                  sign-off's SPEF of the released top, from its whole run when
-                               its report names the same DEF, else from ``signoff run
-                               signoff/csr_top.toml --only parasitics``
+   parasitics                  sign-off's SPEF of the released top
    patch timing                arrival of each patch input and required time of each output
                                on the released layout with sign-off's SPEF
-   patch synthesis             the patch module with the same synthesis script against those
-                               times, less 0.8 ns for wires
+   patch synthesis             the patch module against those times, less 0.8 ns for wires
    apply                       new cells and nets, dead gates swept, new cells placed for
-                               least wire length with every start cell fixed, legalized with
-                               every start cell locked, repair of the new cells and touched
-                               nets only, incremental global route, detailed route
+                               least wire length with every start cell fixed, repair of the
+                               new cells and touched nets with every start cell locked,
+                               repair rounds on the late paths, legalization, incremental
+                               global route, detailed route
    final                       antennas, fill, final views, chain lengths and GDS
    ==========================  =============================================================
 
-Registers outside the changed module keep their logic. Synthesis of the
-patched RTL grouped clock gates differently across the whole design (the
-ring's ``held_capture``, for example, came out gated), which is the same
-function and which sign-off's equivalence check accepts. Inside the path
-list, 37 registers change their next state. Of these, 18 take new data
-logic, and the other 19 keep theirs behind clock gates whose enables
-change (``clockgate$_12`` and ``clockgate$_13`` for the queued record,
-``clockgate$_269`` for ``index``). The flops ``armed`` and
-``queued_armed`` are added as scan flops on the clock leaf of ``sending``,
-ahead of it in its scan chain, which grows from 2,684 to 2,686 flops.
+Inside the path list, 37 registers change their next state and 4 are added
+(``armed``, ``queued_armed`` and the two bits of ``replaced``). The cones
+step wrote 28 data endpoints and 5 clock gate enables, with 123 gates in
+the cones, 71 patch inputs and 31 outputs. Patch synthesis gave 141 cells
+and ended 0.309 ns short of its own aim.
+
+Synthesis of the new RTL frees ``ext_cut`` from the gate that it shares
+with ``count[5:1]`` in the layout (``clockgate$_268``), and puts ``count``
+and ``paths`` behind separate gates whose enables are equal. The first run
+of the cones step stopped on this::
+
+   eco_cones: register u_extractor.u_list.ext_cut$_DFFE_PN0P_ changes between a gated and a free clock
+
+The step now gives a layout gate the OR of the new enables of the registers
+behind it, a constant 1 where one of them is free, and puts a hold mux on
+the data of each register whose own enable differs. ``clockgate$_268`` is
+therefore tied on, and ``count[5:1]`` take five hold muxes. The clock tree
+is not changed. The four added flops are scan flops on the clock leaf of
+``cut_pending``, ahead of it in its scan chain, which grows from 2,684 to
+2,688 flops.
 
 2 Trials
 ========
 
-The first form copied the synthesized gates as they were and placed each
-at the mean of its neighbours. The deadline signal reaches the path list
-at 6.73 ns over a 1,160 um wire from ``_042859_``, and the copied cones
-took it through eight gates, so the worst path to ``clockgate$_269``
-missed by 3.2 ns. Synthesis of the patch against the layout's times and a
-placement for least wire length closed it. The figures below are the
-flow's, on the estimate of the new nets and sign-off's SPEF for the rest,
-after the repair of the new cells.
+The first apply step failed its own check because repair had moved two
+start buffers (``rebuffer14250`` and ``rebuffer16075``) by one site::
 
-.. table:: Setup slack of the ECO trials before routing, slow corner
+   eco repair: 59 cells added by repair, 2 start cells moved
+   Error: top_path_eco.tcl, 542 eco: legalization moved 2 cells of the released layout
 
-   ===================================================  ==========  ============
-   Form                                                 WNS (ns)    Repair cells
-   ===================================================  ==========  ============
-   copied gates, mean place, no repair (routed)         -3.217      --
-   copied gates, mean place                             -1.411      72
-   patch synthesized, 0.35 ns for wires, mean place     -0.586      84
-   patch synthesized, 0.35 ns for wires, least wire     +0.041      42
-   patch synthesized, 0.8 ns for wires, least wire      +0.041      28
-   ===================================================  ==========  ============
+Repair moves cells along late paths unless they are locked, so every start
+cell now stays locked from the first repair until the new cells are
+legalized. The late inputs of the patch, the write index from the maximum
+tree and the deadline from the snapshot reader, arrive at 6.6 to 6.75 ns
+over long wires of the released layout, which the first repair could not
+touch. Later rounds open the nets of the released layout along the paths
+that still miss the repair's margin of 0.25 ns at a changed endpoint, so
+that repair may buffer them, while start cells keep their size and place.
+The table gives the slack after repair on sign-off's SPEF with placement
+estimates of the new nets, the routed flow's own figure and, where run,
+sign-off's.
 
-The mean place stacked the cells, and legalization moved 20 of them up to
-89 um. The quadratic placement left at most 26 um to legalization.
+.. table:: Setup slack of the ECO trials, slow corner
+
+   ============================================  ============  ==========  ==========
+   Form                                          After repair  Routed      Sign-off
+                                                 (ns)          flow (ns)   (ns)
+   ============================================  ============  ==========  ==========
+   one repair of the new cells and nets          -0.163        -0.269      --
+   one round on late paths (17 nets)             -0.041        +0.043      -0.048
+   one round, gate of ``index`` tied on          -0.064        -0.071      --
+   up to three rounds (17, 24 and 12 nets)       +0.041        +0.061      +0.037
+   ============================================  ============  ==========  ==========
+
+The sign-off figure of the second form comes from a whole run that was
+stopped after its slack check had failed. Its worst path ran from
+``u_extractor.u_tree.stage3[18]`` through the released maximum logic and 7
+patch gates to the enable of ``clockgate$_269``, which gates ``index``::
+
+                       0.0606    0.0003    8.0017 ^ clockgate$_269/GATE (sg13g2_slgcp_1)
+                                           7.9533   data required time
+                                          -0.0484   slack (VIOLATED)
+
+That gate sits high in the clock tree, so its enable is due about 0.4 ns
+before the data of the flops behind it. Tying it on and moving its enable
+to hold muxes on the data of ``index`` lost 0.02 ns, because the muxes and
+the buffered enable took more than the later required time gave, and it was
+not kept. On the kept form the third round opened 12 more nets and gained
+nothing further.
 
 3 Room and congestion
 =====================
 
 Before the first route the stage reads the placement and the released
 top's congestion map in a window of 100 by 100 um around the changed
-registers, at (1,716.3, 255.2) um in channel B. The rows there hold 8,960
-um2, of which cells take 54.3% and fill 4,091 um2, and the global route of
-run 15 names no congested edge in it. The ECO adds 1,018 um2 of cell area net
-of the swept cells, so no start cell had to move, and none did.
+registers, at (1,718.4, 246.5) um in channel B::
+
+   eco window at (1718.4, 246.5) um: rows 9836 um2, cells 53.5% of them, fill 4571 um2, 0 congested edges
+   eco placement: 146 cells added, 58 removed, largest displacement 38.5 um
+
+The ECO adds 2,967 um2 of cells and sweeps 499 um2, so it needs 2,468 um2
+of the 4,571 um2 of fill in the window, and no start cell had to move.
 
 4 Sign-off configuration
 ========================
 
 ``signoff/csr_top_eco.toml`` includes the top's locked limits, reads the
-ECO's DEF and GDS, takes the patched RTL's netlist as ``files.synth`` and
-``designs/csr_top_eco.json``, which points at the patched copy, as its
-design. Its ``[frozen]`` table starts from release 1.1's routed DEF and
-keeps ports, pins, pin order, outline, clock tree and placement. The lock
-check passed this name with the top's limits included. It passed a
-configuration of another name that included no locked limits at all too,
-with only a note, so the lock does not tie this configuration to the
-top's limits and the include must be kept by hand. ``make
-check-eco-frozen`` holds the exceptions to the stage's own record
-(``reports/eco_cells.txt``), and ``make test-eco-frozen`` sees it fail on
-a record with one more removed cell.
+ECO's DEF and GDS, and takes the patched RTL's netlist as ``files.synth``
+and ``designs/csr_top_eco.json``, which points at the patched copy, as its
+design, so sign-off's own testbench runs on the patched RTL. Its
+``[frozen]`` table starts from release 1.1's routed DEF and keeps ports,
+pins, pin order, outline, clock tree and placement, with the 4 added flops
+and the 58 swept cells as exceptions. ``make check-eco-frozen`` holds the
+list to the stage's record and passed, and ``make test-eco-frozen`` saw it
+fail on a record with one more removed cell.
 
-5 Results
+The goals were set after the stage's first full run and one ``--only
+frozen`` run of an earlier form, from the patch's 146 cells and 378 nets
+routed again: at most 300 cells added, 0 moved and 800 nets rerouted.
+
+5 Testbench runs on the patched RTL
+===================================
+
+``make bench-eco`` runs ``ci-bench`` on the patched copy with the ECO's own
+pending list (``eco/pending``, which holds only ``dropstall_19``) and
+``BENCH_WAIT_RUNS=pathwait_21``, then the path list testbench and its four
+bad inputs. It passed in 3 min 50 s with the outcomes below.
+
+.. table:: Testbench runs on the patched RTL
+
+   =========================  ======================================================
+   Run                        Outcome
+   =========================  ======================================================
+   first seven random runs    pass
+   ``dropstall_19``           fails, listed: snapshot records 15 and 16 cut at their
+                              63-chip deadlines, 507 errors, every path record whole
+   ``drop63_20``              passes
+   ``pathwait_21``            passes
+   ``pathdrop_22``            passes
+   ``pathreplace_23``         passes
+   path list testbench        passes (2,400 records, 290 replaced)
+   bad inputs of ci-bench     each fails as it must (early Doppler unload, extractor
+                              that does not wait, bank read without grant, listed
+                              run that passes, unknown listed run)
+   path list bad inputs       each fails as it must (released list, list of run 16,
+                              write of the next entry without a cut, count that
+                              wraps)
+   =========================  ======================================================
+
+The bank read bad input had named its mutant by the path ``rtl/``, which
+the file list of a patched copy does not hold, and now names it by
+``BENCH_RTL``. The testbench of sign-off passed its 16 items on the patched
+RTL in the whole run of section 6.
+
+6 Results
 =========
 
-The table compares the released layout with the ECO's. Sign-off figures
-come from the whole run of each, the flow's from its stage reports.
+The table compares the released layout with both forms of the ECO. Sign-off
+figures come from the whole run of each, the flow's from its stage reports.
 
 .. table:: Released top against the ECO
 
-   ==================================  =============  =============
-   Figure                              Run 15         Run 18
-   ==================================  =============  =============
-   sign-off setup slack (ns)           +0.042         +0.002
-   sign-off hold slack (ns)            +0.094         +0.094
-   flow's setup WNS (ns)               +0.068         +0.023
-   flow's hold WNS, fast (ns)          +0.099         +0.099
-   cells added                         --             149
-   cells removed                       --             46
-   start cells moved                   --             0
-   nets routed again by the stage      --             234
-   nets rerouted, sign-off's count     --             465
-   global route overflow               13             17
-   router markers, antenna nets        0, 0           0, 0
-   ==================================  =============  =============
+   ==================================  =============  =============  =============
+   Figure                              Run 15         Run 16 rule    Release 1.2
+   ==================================  =============  =============  =============
+   sign-off setup slack (ns)           +0.042         +0.002         +0.037
+   sign-off hold slack (ns)            +0.094         +0.094         +0.091
+   flow's setup WNS (ns)               +0.068         +0.023         +0.061
+   flow's hold WNS, fast (ns)          +0.099         +0.099         +0.099
+   cells added                         --             149            276
+   cells removed                       --             46             58
+   start cells moved                   --             0              0
+   nets routed again by the stage      --             234            378
+   nets rerouted, sign-off's count     --             465            613
+   global route overflow               13             17             16
+   router markers, antenna nets        0, 0           0, 0           0, 0
+   ==================================  =============  =============  =============
 
-The worst setup path at sign-off is the ECO's, from
-``u_snap_reader.deadline_number[6]`` to the enable of ``clockgate$_269``,
-which gates ``index``. The flow read it 0.021 ns better than sign-off.
-Sign-off counts every net whose wires differ, so its count includes the
-neighbours that the router moved. Of the 149 cells, 113 are the patch's
-gates, 2 its flops and 34 the repair's buffers, inverters and sizes.
+A whole sign-off run of ``signoff/csr_top_eco.toml`` (``-j 8 --record``)
+gave SIGNOFF PASS with 31 checks::
 
-A whole sign-off run of ``signoff/csr_top_eco.toml`` (``-j 4 --record``)
-gave SIGNOFF PASS with 31 checks. Equivalence with the patched RTL's
-netlist passed, and the frozen check passed with the 46 swept cells and the
-2 added flops as its exceptions. Its goals read 149 cells added (at most
-175), 0 moved (at most 0) and 465 nets rerouted (at most 500). The bounds
-were set after the stage's first run and one ``--only frozen`` run, from
-the patch's 115 cells and 230 nets. Mutants caught 29 of 30 and 16 of 20
-in control logic. The new survivor, number 17, holds ``~queued`` at 1 in
-``start_new`` of the path list, and no testbench run tells it apart. The
-project's checks on the ECO's layout (``make checks-eco``) all passed: flat
-setup +0.000 ns and hold +0.094 ns, register spread 0.266 ns, SRAM leads
-0.333 to 0.429 ns, hold buffers 0.67% of the design, electromigration, the
-four-state run of the patched RTL, and scan shift through all 21 chains,
-chain 16 with 2,686 flops. Rebuilt from an empty ECO folder, the stage gave
-the same DEF and GDS, by checksum, as the run that sign-off read.
+   PASS  slack        48 of 48 items passed, 390 s
+   PASS  frozen       7 of 7 items passed, 623 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS csr_top_eco: 31 passed; not applicable: rebuilt, faults, record
 
-6 Run time
+The worst setup path is no longer the ECO's. It runs from
+``u_combiner.wr_len[5]`` to ``u_extractor.u_maxima.g_block[30].entry[27]``
+at +0.037 ns, a path of the released layout with no ECO cell on it. The
+released top's worst path read +0.042 ns in run 15, and the 0.005 ns
+between them was not traced. No path to a changed endpoint is among the
+five worst of the clock ``clk``, the fifth at +0.049 ns. Hold is +0.091 ns at the fast corner, against +0.094 ns.
+The goals read 276 cells added (at most 300), 0 moved (at most 0) and 613
+nets rerouted (at most 800). Of the 276 cells, 141 are the patch's gates,
+4 its flops, 1 a tie and 130 the repair's inverters and buffers. Sign-off
+counts every net whose wires differ, so its 613 include the neighbours
+that the router moved.
+
+Equivalence of the routed netlist with the patched RTL passed in sign-off
+and in ``make equiv-eco`` (144 s). Mutants caught 29 of 30 and 16 of 20 in
+control logic, as for the first form. Survivor 17 still holds ``~queued``
+at 1 in ``start_new`` of the path list, now in ``record_start & ~busy &
+~queued``, and no testbench run tells it apart. The power figure rose from
+102.888 to 103.034 mW. The main figures are recorded in
+``runs/signoff.csv``.
+
+The project's checks on the ECO's layout (``make checks-eco``) gave flat
+setup +0.038 ns and hold +0.092 ns, register spread 0.266 ns, SRAM leads
+0.333 to 0.429 ns, hold buffers 1.56% of the top and 0.67% of the design,
+the four-state run of the patched RTL, and scan shift through all 21
+chains, chain 16 with 2,688 flops. Electromigration passed on both levels,
+and the top's worst figure is 0.178 mA/um on Metal1 against 1.0 mA/um.
+A first run, started before sign-off had written its IR results, failed
+only the top's electromigration items for want of the current files, and
+the run above followed.
+
+The bad inputs of the project's checks (``make test-checks`` with the ECO's
+layout, sign-off folder, chains, hold list and design) each failed as they
+must. The x-propagation bad input had named the output stage by the path
+``rtl/``, so the step stopped on the ECO's file list, and it now takes the
+file from the list of ``TOP_DESIGN``. It then failed as it must on the
+patched and on the released RTL, with ``rec_kind`` unknown in 22 of 600
+cycles.
+
+7 Run time
 ==========
 
-The times below are wall-clock at four threads, beside other jobs on the
-machine.
+The times below are wall-clock, beside other jobs on the machine.
 
 .. table:: Run times
 
-   =============================================  ==============
-   Step                                           Time
-   =============================================  ==============
-   ECO stage from an empty folder, to GDS         3 min 5 s
-   sign-off's parasitics alone                    7 min 22 s
-   equivalence with the patched RTL               2 min 22 s
-   ``make ci-eco`` without a sign-off run         10 min 25 s
-   whole sign-off run                             61 min
-   project checks on the ECO's layout             27 min
-   =============================================  ==============
+   =============================================  ==========  ==============
+   Step                                           Threads     Time
+   =============================================  ==========  ==============
+   ECO stage, cones to detailed route             4           1 min 30 s
+   ECO final step, with both levels' GDS          4           1 min 46 s
+   equivalence with the patched RTL               4           2 min 28 s
+   ``make bench-eco``                             2           3 min 50 s
+   whole sign-off run                             8           33 min 57 s
+   project checks on the ECO's layout             4           26 min 12 s
+   =============================================  ==========  ==============
 
-7 Not checked
+8 Not checked
 =============
 
-* The testbench runs ``drop63_20`` and ``dropstall_19`` and the path list's
-  unit testbench were not run on the patched RTL here. ``make ci-bench``
-  still runs the released RTL, and its pending rows are unchanged.
-* The sign-off setup slack of +0.002 ns is the ECO's own path, and the
-  flow read it 0.021 ns better. A second repair round at sign-off's
-  extraction scale was not tried. Taking every late input one inverter
-  earlier was tried and lost 0.25 ns, and was not kept.
+* ``make signoff`` and ``make ci`` were not run whole. The ECO's stage,
+  its sign-off run, ``make equiv-eco``, ``make bench-eco``, ``make
+  checks-eco``, ``make check-eco-frozen`` and ``make test-eco-frozen`` were
+  run by hand. ``bench-eco`` adds about 4 minutes to the ECO's part of CI,
+  whose whole time beside the levels' checks was not measured, so its
+  effect on the 30 minutes of CI is open.
+* The stage was not rebuilt from an empty ECO folder for this form. After
+  the scripts had been restored to the committed form, ``make eco-top``
+  redid the cones, patch timing and patch synthesis and gave the same
+  change script and DEF, by checksum.
+* The ECO's own worst path at sign-off was not read, only that none is
+  among the five worst paths of ``clk``.
+* A repair round on the routed and extracted wires at sign-off's scale, as
+  ``flow/top_timing_eco.tcl`` does for the released top, was not tried. The
+  repair reads sign-off's SPEF with placement estimates of the new nets,
+  which came within 0.007 ns of sign-off on the second form, where the
+  routed flow's own extraction read 0.09 ns better than sign-off.
+* The late-path rounds open 53 nets of the released layout for buffering.
+  How many of the 130 repair cells sit on those nets was not counted.
+* The goals were set after the stage's run, not ahead of it.
+* Survivor 17 of the mutants has no test that tells it apart.
 * The kit's extra rule decks, the density rule and the stricter antenna
   deck were not run, as for run 15.
-* ``make signoff`` and ``make ci`` were not run whole. The ECO's part of
-  CI was timed alone (section 6) and gave the same routed database, by
-  checksum, as the signed-off run. It runs beside the levels' own checks,
-  whose time was not measured here, so its effect on the 30 minutes of CI
-  is open. The sign-off command of ``signoff-eco`` was run by hand with
-  ``--record`` and its own output folder.
-* The synthesized patch ended 0.25 ns short of its own aim, which counts
-  0.8 ns for wires. The routed layout met sign-off's timing all the same.

@@ -34,17 +34,17 @@ csr_top,wire_length_um,6.98755e+06
 csr_top_eco,bench_beats_per_1023_cycles,890
 csr_top_eco,bench_bin_latency_cycles,13
 csr_top_eco,bench_pass_cycles,20
-csr_top_eco,cell_area_um2,1.3989e+06
+csr_top_eco,cell_area_um2,1.40035e+06
 csr_top_eco,core_area_um2,8.63602e+06
 csr_top_eco,die_area_um2,8.73805e+06
 csr_top_eco,die_aspect,4.00016
 csr_top_eco,excepted_endpoints,1228
 csr_top_eco,exceptions,16
-csr_top_eco,hold_slack_ns,0.094274
+csr_top_eco,hold_slack_ns,0.091449
 csr_top_eco,max_delays_ns,6
 csr_top_eco,period_ns,6.45
-csr_top_eco,power_mw,102.888
-csr_top_eco,setup_slack_ns,0.00199
-csr_top_eco,synth_cells,50605
-csr_top_eco,timed_endpoints,69996
-csr_top_eco,wire_length_um,6.99879e+06
+csr_top_eco,power_mw,103.034
+csr_top_eco,setup_slack_ns,0.036896
+csr_top_eco,synth_cells,50512
+csr_top_eco,timed_endpoints,70006
+csr_top_eco,wire_length_um,7.00576e+06

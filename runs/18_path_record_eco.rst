@@ -18,9 +18,9 @@ puts the rule into the routed top of run 15 as a functional ECO. Release
 The ECO was first built and signed off with the rule of run 16, which
 differs only in replaced records. The figures of that form are kept in
 section 6 for comparison. Everything else in this record is the rule of
-release 1.2, built on the ``eco2`` branch with the base layouts copied from
-the build of the first form, which the stamps accepted unchanged at
-``THREADS=8`` and ``ECO_THREADS=4``.
+release 1.2, built from a working tree whose files equal commit 03e9993,
+with the base layouts copied from the build of the first form, which the
+stamps accepted unchanged at ``THREADS=8`` and ``ECO_THREADS=4``.
 
 1 Stage
 =======

@@ -57,10 +57,10 @@ on the commit named in its record.
    17   csr_corr release sign-off           11a068c       +0.349    0         +0.057     0         0      549,794
    17   csr_top release sign-off            11a068c       +0.042    0         +0.094     --        0      1,397,885
    17   both levels, project checks         11a068c       +0.043    0         +0.094     --        --     3,484,553
-   18   csr_top ECO, run 16 rule, flow      dffc980       +0.023    0         +0.099     17        0      1,398,902
-   18   csr_top ECO, run 16 rule, sign-off  dffc980       +0.002    0         +0.094     --        0      1,398,902
-   18   both levels, run 16 rule, checks    dffc980       +0.000    0         +0.094     --        --     3,485,571
-   18   csr_top ECO, release 1.2, flow      10a2c6f       +0.061    0         +0.099     16        0      1,400,352
-   18   csr_top ECO, release 1.2, sign-off  10a2c6f       +0.037    0         +0.091     --        0      1,400,352
-   18   both levels, release 1.2, checks    10a2c6f       +0.038    0         +0.092     --        --     3,487,021
+   18   csr_top ECO, run 16 rule, flow      13c5f98       +0.023    0         +0.099     17        0      1,398,902
+   18   csr_top ECO, run 16 rule, sign-off  13c5f98       +0.002    0         +0.094     --        0      1,398,902
+   18   both levels, run 16 rule, checks    13c5f98       +0.000    0         +0.094     --        --     3,485,571
+   18   csr_top ECO, release 1.2, flow      03e9993       +0.061    0         +0.099     16        0      1,400,352
+   18   csr_top ECO, release 1.2, sign-off  03e9993       +0.037    0         +0.091     --        0      1,400,352
+   18   both levels, release 1.2, checks    03e9993       +0.038    0         +0.092     --        --     3,487,021
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

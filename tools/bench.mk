@@ -200,10 +200,12 @@ test-path-list: path-list-files
 
 # Bad inputs: the released list, the list of run 16, which replaces a
 # waiting record without a beat, and copies of the RTL whose write of the
-# next entry to send does not cut and whose count of replaced records wraps
-# after three.
+# next entry to send does not cut, whose count of replaced records wraps
+# after three, and which starts a new record beside a waiting one (the
+# survivor of sign-off's mutant check of the ECO).
 PATH_LIST_BAD := $(PATH_LIST_DIR)/csr_path_list_previous.v $(PATH_LIST_DIR)/csr_path_list_run16.v \
-                 $(PATH_LIST_OUT)/bad/next_entry.v $(PATH_LIST_OUT)/bad/count_wraps.v
+                 $(PATH_LIST_OUT)/bad/next_entry.v $(PATH_LIST_OUT)/bad/count_wraps.v \
+                 $(PATH_LIST_OUT)/bad/start_new.v
 
 test-path-list-bad: path-list-files
 	@mkdir -p $(PATH_LIST_OUT)/bad
@@ -211,6 +213,8 @@ test-path-list-bad: path-list-files
 	! cmp -s $(PATH_LIST_RTL)/csr_path_list.v $(PATH_LIST_OUT)/bad/next_entry.v
 	sed 's/ && replaced != 2.d3)/)/' $(PATH_LIST_RTL)/csr_path_list.v > $(PATH_LIST_OUT)/bad/count_wraps.v
 	! cmp -s $(PATH_LIST_RTL)/csr_path_list.v $(PATH_LIST_OUT)/bad/count_wraps.v
+	sed 's/= record_start & ~busy & ~queued;/= record_start \& ~busy;/' $(PATH_LIST_RTL)/csr_path_list.v > $(PATH_LIST_OUT)/bad/start_new.v
+	! cmp -s $(PATH_LIST_RTL)/csr_path_list.v $(PATH_LIST_OUT)/bad/start_new.v
 	@for list in $(PATH_LIST_BAD); do \
 	    [ -f $$list ] || { echo "test-path-list-bad: no $$list"; exit 1; }; \
 	    log=$(PATH_LIST_OUT)/bad/$$(basename $$list .v).log; \

@@ -460,3 +460,31 @@ Both figures come from the project's own checks (``make checks``) on the
 final layouts, with the parasitics of each level's release sign-off run. The
 hold-buffer area counts the SRAM delay cells and every cell that hold repair
 added.
+
+13 Path record ECO of release 1.2
+=================================
+
+The path record rule of release 1.2 (specification, section 3.10) is built
+as a functional ECO on the routed top of this release (run 18). It has not
+been released: its layout has no hand-off views, and every figure above is
+that of release 1.1. The ECO changes nothing at the block's ports or pins.
+The outline, the pin shapes and order, the partitions, the clock tree and
+the place of every cell of release 1.1 are kept, as sign-off's frozen check
+of the ECO confirmed. The differences that the chip sees are these.
+
+.. table:: What the ECO changes for the chip
+
+   ==============================  =============================  ============================
+   Item                            Release 1.1                    ECO (run 18)
+   ==============================  =============================  ============================
+   ports, pins, outline            as in section 3                unchanged
+   scan chain 16                   2,684 flops                    2,688 flops, four added
+                                                                  flops of the path list
+   longest chain, shift cycles     2,684                          2,688
+   path record stream              records cut or lost under the  section 3.10 of the
+                                   listed cases of section 11     specification, with
+                                                                  ``dropstall_19`` still open
+   setup, hold at sign-off         +0.042 ns, +0.094 ns           +0.037 ns, +0.091 ns
+   ==============================  =============================  ============================
+
+A scan pattern set for release 1.1 does not fit the ECO's chain 16.

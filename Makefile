@@ -267,10 +267,31 @@ signoff-eco: signoff-top eco-top
 
 # A release is the same run under sign-off's release bars, at which an open
 # item fails and the figures are compared with runs/signoff.csv, which a run
-# of its own must have written. The hand-off views follow a passing sign-off
-# of both levels, and every one of the project's checks runs after them,
-# whatever the others give.
+# of its own must have written. Release 1.2 hands off the ECO's layout:
+#  1. both levels from their sources, and their sign-off;
+#  2. the ECO on the top's final layout and its sign-off, beside the checks
+#     of the base layouts and the testbench runs on the patched RTL, which
+#     only read what the first step made (the base layouts are taken as they
+#     stand, make -o, so that no stamp of theirs is written meanwhile);
+#  3. the hand-off views of the ECO's layout, after its passing sign-off;
+#  4. the project's checks on the ECO's layout.
+# Every check runs whatever the others give; any failure fails the release.
+RELEASE_LOGS = $(BUILD)/release
+ECO_ONLY     = $(MAKE) $(CI_ECO_INPUTS)
+
 release:
 	$(MAKE) signoff-top SIGNOFF_ARGS=--release
-	$(MAKE) handoff HANDOFF_RUN="release from commit $$(git rev-parse --short HEAD)"
-	$(MAKE) -k checks test-checks
+	$(MAKE) eco-rtl
+	@rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	@echo "ECO and its sign-off in $(RELEASE_LOGS)/eco.log, base checks in $(RELEASE_LOGS)/checks.log"
+	@status=0; \
+	{ $(ECO_ONLY) eco-top && signoff run signoff/csr_top_eco.toml -j $(THREADS) --release; } \
+	    > $(RELEASE_LOGS)/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) -k checks test-checks bench-eco > $(RELEASE_LOGS)/checks.log 2>&1 || status=1; \
+	wait $$eco || status=2; \
+	tail -3 $(RELEASE_LOGS)/eco.log; grep -E "^(PASS|FAIL)  |^make.*Error" $(RELEASE_LOGS)/checks.log; \
+	if [ $$status -ne 2 ]; then \
+	    $(ECO_ONLY) handoff-eco HANDOFF_RUN="release from commit $$(git rev-parse --short HEAD)" || status=1; \
+	else echo "release: no hand-off, since the ECO or its sign-off failed"; fi; \
+	$(ECO_ONLY) -k checks-eco test-checks-eco check-eco-frozen test-eco-frozen || status=1; \
+	[ $$status -eq 0 ] || { echo "release: FAILED (see above and $(RELEASE_LOGS))"; exit 1; }

@@ -7,7 +7,7 @@
         test-scan-shift test-xprop
 
 CHECKS      := $(BUILD)/checks
-CHECK_TESTS := $(BUILD)/tests
+CHECK_TESTS ?= $(BUILD)/tests
 
 # ----------------------------------------------------------------------------
 # Inputs

@@ -180,14 +180,34 @@ test-eco-frozen: $(ECO)/5_route.odb
 # The same checks as on the released layout, with the ECO's DEF, sign-off
 # folder, chain lengths, hold cells and patched RTL, in a folder of their
 # own.
-.PHONY: checks-eco bench-eco
+.PHONY: checks-eco test-checks-eco bench-eco
 
 ECO_SIGNOFF ?= $(BUILD)/signoff/csr_top_eco
 ECO_CHECKS   = TOP_DB=$(ECO)/6_final.def TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_CHAINS=$(ECO)/reports/6_final_scan.rpt \
-               TOP_HOLD=$(ECO)/reports/hold_cells.txt TOP_DESIGN=csr_top_eco CHECKS=$(BUILD)/checks_eco
+               TOP_HOLD=$(ECO)/reports/hold_cells.txt TOP_DESIGN=csr_top_eco CHECKS=$(BUILD)/checks_eco \
+               CHECK_TESTS=$(BUILD)/tests_eco
 
 checks-eco: $(ECO)/6_final.def $(ECO)/src/rtl/csr_params.vh
 	$(MAKE) checks $(ECO_CHECKS)
+
+# The checks' bad inputs, made from the ECO's layout and patched RTL
+test-checks-eco: $(ECO)/6_final.def $(ECO)/src/rtl/csr_params.vh
+	$(MAKE) test-checks $(ECO_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO's layout
+# ----------------------------------------------------------------------------
+# The partition as signed off, and the top as the ECO leaves it. The
+# manifest names the ECO's layout and checks the stamps of its stage and of
+# the routed top that it started from.
+.PHONY: handoff-eco
+
+ECO_STAMPS := src.sha 1_synth.sha base_parasitics.sha 5_route.sha 6_final.sha
+
+handoff-eco:
+	$(MAKE) handoff HANDOFF_TOP=$(ECO) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_STAMPS="$(ECO_STAMPS)" \
+	    HANDOFF_TOP_BASE=$(TOP) HANDOFF_RUN="$(HANDOFF_RUN)" \
+	    HANDOFF_TOP_LAYOUT="$(ECO)/6_final.def, the path record ECO (eco/) on the routed top $(TOP)/6_final.odb"
 
 # ----------------------------------------------------------------------------
 # Testbench runs on the patched RTL

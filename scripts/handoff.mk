@@ -14,10 +14,20 @@ HANDOFF_WORK     = $(HANDOFF_OUT)/work
 
 CORR_VIEW_FILES := $(CORR)/views/csr_corr.lef $(CORR)/views/csr_corr.views.sdc \
                    $(foreach corner,$(HANDOFF_CORNERS),$(CORR)/views/csr_corr_$(corner).lib $(CORR)/views/csr_corr_$(corner).spef)
-HANDOFF_INPUTS  := $(CORR)/6_final.odb $(CORR)/6_final.def $(CORR)/6_final.gds $(CORR)/views.sha $(CORR_VIEW_FILES) \
-                   $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds
 CORR_STAMPS     := 1_synth.sha 2_floorplan.sha 3_place.sha 4_cts.sha 5_route.sha 6_final.sha views.sha
 TOP_STAMPS      := 1_synth.sha 2_floorplan.sha 3_place.sha 4_1_htree.sha 4_cts.sha 5_1_groute.sha 5_route.sha 5_2_clock.sha 5_3_repair.sha 5_4_clock.sha 5_5_eco.sha 6_final.sha
+
+# The top's layout, its sign-off record and its stage stamps. By default the
+# top as the flow routes it; make handoff-eco gives the ECO's layout, whose
+# stamps are the ECO stage's and, for its start, the routed top's.
+HANDOFF_TOP         ?= $(TOP)
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/csr_top
+HANDOFF_TOP_STAMPS  ?= $(TOP_STAMPS)
+HANDOFF_TOP_BASE    ?=
+HANDOFF_TOP_LAYOUT  ?= the top as the flow routes it
+
+HANDOFF_INPUTS   = $(CORR)/6_final.odb $(CORR)/6_final.def $(CORR)/6_final.gds $(CORR)/views.sha $(CORR_VIEW_FILES) \
+                   $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.gds
 HTREE_SCRIPTS   := flow/top_htree.tcl flow/top_config.tcl flow/setup.tcl flow/top_backend.tcl tools/top_hooks.tcl
 
 # One session of the layout tool: $(call handoff_session,ENVIRONMENT,SCRIPT,LOG)
@@ -36,10 +46,11 @@ handoff:
 	    --corr-db $(CORR)/6_final.odb --corr-def $(CORR)/6_final.def --corr-gds $(CORR)/6_final.gds \
 	    --corr-views-stamp $(CORR)/views.sha --corr-signoff $(BUILD)/signoff/csr_corr/report.json \
 	    --corr-stamps $(CORR_STAMPS) \
-	    --top-db $(TOP)/6_final.odb --top-signoff $(BUILD)/signoff/csr_top/report.json \
-	    --top-judged $(TOP)/6_final.def $(TOP)/6_final.gds $(CORR)/views/csr_corr.lef \
+	    --top-db $(HANDOFF_TOP)/6_final.odb --top-signoff $(HANDOFF_TOP_SIGNOFF)/report.json \
+	    --top-judged $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.gds $(CORR)/views/csr_corr.lef \
 	        $(foreach corner,$(HANDOFF_CORNERS),$(CORR)/views/csr_corr_$(corner).lib) \
-	    --top-stamps $(TOP_STAMPS)
+	    --top-stamps $(HANDOFF_TOP_STAMPS) --top-layout "$(HANDOFF_TOP_LAYOUT)" \
+	    $(if $(HANDOFF_TOP_BASE),--top-base-db $(HANDOFF_TOP_BASE)/6_final.odb --top-base-stamps $(TOP_STAMPS))
 
 	# Partition, as signed off
 	cp $(CORR)/6_final.gds $(HANDOFF_OUT)/gds/csr_corr.gds
@@ -51,10 +62,10 @@ handoff:
 	cp $(CORR)/views/csr_corr.views.sdc $(HANDOFF_OUT)/sdc/
 
 	# Top level, one corner a session
-	cp $(TOP)/6_final.gds $(HANDOFF_OUT)/gds/csr_top.gds
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF_OUT)/gds/csr_top.gds
 	grep -v set_driving_cell $(TOP_SDC) > $(HANDOFF_OUT)/sdc/csr_top.views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(call handoff_session,HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner HANDOFF_DB=$(TOP)/6_final.odb \
+	    $(call handoff_session,HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb \
 	        HANDOFF_SDC=$(HANDOFF_OUT)/sdc/csr_top.views.sdc CORR_VIEWS=$(CORR)/views,scripts/handoff_views.tcl,views_top_$$corner); \
 	done
 
@@ -64,7 +75,7 @@ handoff:
 	        HANDOFF_DB=$(CORR)/6_final.odb HANDOFF_SPEF="slow $(CORR)/views/csr_corr_slow.spef fast $(CORR)/views/csr_corr_fast.spef", \
 	        scripts/handoff_netlist.tcl,netlist_corr_$$mode); \
 	    $(call handoff_session,HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_LEVEL=top HANDOFF_MODE=$$mode CORR_VIEWS=$(CORR)/views \
-	        HANDOFF_DB=$(TOP)/6_final.odb HANDOFF_SPEF="slow $(HANDOFF_OUT)/spef/csr_top_slow.spef fast $(HANDOFF_OUT)/spef/csr_top_fast.spef", \
+	        HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SPEF="slow $(HANDOFF_OUT)/spef/csr_top_slow.spef fast $(HANDOFF_OUT)/spef/csr_top_fast.spef", \
 	        scripts/handoff_netlist.tcl,netlist_top_$$mode); \
 	done
 	cp constraints/csr_corr.func.sdc constraints/csr_corr.shift.sdc constraints/csr_top.func.sdc constraints/csr_top.shift.sdc \
@@ -77,14 +88,14 @@ handoff:
 	done
 
 	# Pins
-	python3 scripts/handoff_pins.py --def $(TOP)/6_final.def --csv $(HANDOFF_OUT)/pins/csr_top.pins.csv
+	python3 scripts/handoff_pins.py --def $(HANDOFF_TOP)/6_final.def --csv $(HANDOFF_OUT)/pins/csr_top.pins.csv
 	python3 scripts/handoff_pins.py --def $(CORR)/6_final.def --csv $(HANDOFF_OUT)/pins/csr_corr.pins.csv
 
 	# Manifest
 	python3 scripts/handoff_manifest.py write --root $(HANDOFF_OUT) --source $(HANDOFF_WORK)/source.json \
 	    --run "$(HANDOFF_RUN)" \
 	    --made "gds/csr_corr.gds=copied from $(CORR)/6_final.gds, the GDS of the partition's sign-off" \
-	    --made "gds/csr_top.gds=copied from $(TOP)/6_final.gds" \
+	    --made "gds/csr_top.gds=copied from $(HANDOFF_TOP)/6_final.gds" \
 	    --made "lef/csr_corr.lef=copied from $(CORR)/views (flow/corr_views.tcl)" \
 	    --made "lef/csr_top.lef=scripts/handoff_views.tcl, slow session" \
 	    --made "lib/csr_corr_*=copied from $(CORR)/views (flow/corr_views.tcl), one corner a session" \

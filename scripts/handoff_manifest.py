@@ -109,8 +109,16 @@ def source(args):
 
     record["partition"]["stamps"] = check_stamps(os.path.dirname(args.corr_db), args.corr_stamps)
     record["top"]["stamps"] = check_stamps(os.path.dirname(args.top_db), args.top_stamps)
-    for level in ("partition", "top"):
-        stamps = record[level]["stamps"]
+    record["top"]["layout"] = args.top_layout
+    levels = [("partition", record["partition"]["stamps"]), ("top", record["top"]["stamps"])]
+    # A top layout that is an ECO of another names its start, whose stamps
+    # must hold as well.
+    if args.top_base_db:
+        base = {"database": sha256(args.top_base_db),
+                "stamps": check_stamps(os.path.dirname(args.top_base_db), args.top_base_stamps)}
+        record["top"]["base"] = base
+        levels.append(("top start", base["stamps"]))
+    for level, stamps in levels:
         if stamps["missing"] or stamps["broken"]:
             print(f"FAIL  {level} stage stamps: missing {stamps['missing']}, out of step {stamps['broken']}")
             status = 1
@@ -173,8 +181,14 @@ def write(args):
         "           views written from the final database "
         + f"{partition['views_database']['database'][:12]}, as the views stamp records",
         "           " + stamp_text(partition["stamps"]),
-        "csr_top    " + top_text,
+        "csr_top    layout: " + record["top"].get("layout", "not given"),
+        "           " + top_text,
         "           " + stamp_text(record["top"]["stamps"]),
+    ]
+    if "base" in record["top"]:
+        base = record["top"]["base"]
+        lines += [f"           start: routed top database {base['database'][:12]}; " + stamp_text(base["stamps"])]
+    lines += [
         "",
         "Files marked 'estimate' give figures that rest on an abstract or a typical-only SRAM model.",
         "",
@@ -207,6 +221,9 @@ def main():
     check.add_argument("--top-signoff", required=True)
     check.add_argument("--top-judged", nargs="+", default=[])
     check.add_argument("--top-stamps", nargs="+", required=True)
+    check.add_argument("--top-layout", default="not given", help="what the top's layout is")
+    check.add_argument("--top-base-db", default="", help="start database of an ECO layout")
+    check.add_argument("--top-base-stamps", nargs="+", default=[])
     check.add_argument("--out", required=True)
 
     manifest = commands.add_parser("write", help="write MANIFEST and SHA256SUMS")

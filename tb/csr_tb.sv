@@ -407,6 +407,10 @@ module csr_tb;
     int  waiting_path = -1;
     bit  waiting_path_cut;
 
+    // path record that must end whole although the stall cuts others
+    int  whole_path = -1;
+    bit  whole_path_seen;
+
     // observed records, for runs without model data
     int  observed_beats [3];
     int  observed_records [3];
@@ -446,6 +450,7 @@ module csr_tb;
         path_short = 1'b0;
         ext_cut_seen = 1'b0;
         waiting_path_cut = 1'b0;
+        whole_path_seen = 1'b0;
         accept_cycles.delete();
         latency_min = 1 << 30;
         latency_max = -(1 << 30);
@@ -563,6 +568,8 @@ module csr_tb;
             if (last) begin
                 if (kind == KIND_PATH && record_count[kind] == path_stall_period - 1)
                     path_list_period = current_period();
+                if (kind == KIND_PATH && record_count[kind] == whole_path)
+                    whole_path_seen = 1'b1;
                 record_count[kind]++;
                 record_start[kind] = position[kind];
                 if (overload)
@@ -591,6 +598,9 @@ module csr_tb;
                                                                                    closing[14])));
                     if (record_count[kind] == waiting_path && in_record == 0)
                         waiting_path_cut = 1'b1;
+                    if (record_count[kind] == whole_path)
+                        fail($sformatf("path record %0d cut after %0d beats, but the next extraction must wait for it",
+                                       record_count[kind], in_record));
                 end
                 default:
                     if (data[63] !== closing[63] || data[61:48] !== closing[61:48])
@@ -680,6 +690,11 @@ module csr_tb;
     int  second_stall_cycles = 0;
     int  second_stall_taken = 0;
     int  second_stall_last = -1;
+    int  hold_beat = -1;
+    int  hold_cycles = 0;
+    int  hold_seen = 0;
+    bit  hold_counted = 1'b0;
+    bit  hold_done = 1'b0;
 
     bit  beat_waiting = 1'b0;
     int  beat_first_cycle = 0;
@@ -704,7 +719,7 @@ module csr_tb;
     // at the end of extraction in the first unloading period, which has the
     // least room, a long stall two periods later, and two whole periods late
     // in the case
-    function automatic logic stall_ready();
+    function automatic logic stall_ready(input bit path_shown, input logic [63:0] shown);
         int period;
         int chip;
 
@@ -715,6 +730,25 @@ module csr_tb;
         if (stall_left > 0) begin
             stall_left--;
             return 1'b0;
+        end
+
+        // A case may hold the port once its stall has ended, from the first
+        // cycle in which it shows a given path beat. That beat and the one
+        // chosen behind it fill the output stage, so the path list keeps the
+        // rest of its record.
+        if (path_shown && hold_beat > 0 && !hold_done && random_stall_last == path_stall_period
+                && !hold_counted) begin
+            hold_counted = 1'b1;
+            hold_seen++;
+            if (hold_seen == hold_beat) begin
+                hold_done = 1'b1;
+                stall_left = hold_cycles - 1;
+                $display("hold of %0d cycles from cycle %0d, at path beat %0d after the stall",
+                         hold_cycles, cycle, hold_beat);
+                if (shown !== 64'h2000)
+                    fail($sformatf("the held path beat %h is not the beat of a replaced list", shown));
+                return 1'b0;
+            end
         end
         if (period < 0)
             return 1'b1;
@@ -794,7 +828,7 @@ module csr_tb;
 
         // recorder
         if (ready_mode == READY_STALLS)
-            ready = stall_ready();
+            ready = stall_ready(valid === 1'b1 && kind == 2'(KIND_PATH), data);
         else if (ready_mode == READY_RANDOM)
             ready = 1'($urandom_range(0, 1));
         else
@@ -805,6 +839,7 @@ module csr_tb;
             observed_first_kind = int'(kind);
 
         if (valid === 1'b1 && ready && rst_n) begin
+            hold_counted = 1'b0;
             accept_cycles.push_back(cycle);
             if (check_mode == CHECK_COMPARE)
                 compare_beat(int'(kind), last, data, beat_first_cycle);
@@ -1181,6 +1216,12 @@ module csr_tb;
             path_stall_cuts = meta.exists("stall_cuts");
             if (meta.exists("waiting_path_list"))
                 waiting_path = meta_value("waiting_path_list");
+            if (meta.exists("whole_path_list"))
+                whole_path = meta_value("whole_path_list");
+            if (meta.exists("hold_path_beat")) begin
+                hold_beat = meta_value("hold_path_beat");
+                hold_cycles = meta_value("hold_cycles");
+            end
         end
         configure("after configuration");
         reset_checker(CHECK_COMPARE);
@@ -1194,6 +1235,8 @@ module csr_tb;
             fail($sformatf("the stall of period %0d never started", path_stall_period));
         if (second_stall_beats >= 0 && (!stalled || second_stall_last != path_stall_period + 1))
             fail("the second stall (+second_stall_beats) never started");
+        if (hold_beat > 0 && !hold_done)
+            fail($sformatf("the hold at path beat %0d after the stall never started", hold_beat));
 
         // Where the case asks for it, the stall must push the path list of the
         // snapshot before into the next period.
@@ -1214,6 +1257,14 @@ module csr_tb;
                      whole_after_overload[KIND_PATH], whole_after_overload[KIND_DOP]);
             if (whole_after_overload[KIND_SNAP] == 0 || whole_after_overload[KIND_PATH] == 0)
                 fail("no whole snapshot and path record after the stall");
+        end
+
+        // A path list that the next extraction waits for must end whole.
+        if (whole_path >= 0) begin
+            if (!whole_path_seen)
+                fail($sformatf("the path list of snapshot %0d did not end whole", whole_path));
+            else
+                $display("path list of snapshot %0d ends whole", whole_path);
         end
 
         // The path list that waits behind a cut one passes its deadline

@@ -75,6 +75,25 @@ WAIT_STALL_CYCLES = 141
 # follows from the RTL's timing and not from the model.
 REPLACE_STALL_CYCLES = 150
 
+# Recorder stall, gap and hold of the pathpromote case, on the stimulus of
+# pathdrop. The stall holds the path lists of snapshots 4 to 7 past the last
+# bin of period 8, and ends in a gap of smp_valid before period 9, so that
+# the snapshot record of 8 ends before the writer reaches its latest start.
+# The port is then held from its third path beat after the stall, the beat
+# of the second replaced list, while the list of snapshot 7 is promoted.
+# Stalls of 212 to 228 cycles, gaps of 80 to 200 cycles and holds of 10 to
+# 60 cycles did so in the RTL. The figures follow from the RTL's timing and
+# not from the model.
+PROMOTE_STALL_CYCLES = 220
+PROMOTE_GAP_CYCLES = 120
+PROMOTE_HOLD_BEAT = 3
+PROMOTE_HOLD_CYCLES = 40
+
+# Recorder stall of the longstall case, on the stimulus of pathdrop. The cut
+# beat of the snapshot record of 5 leaves after the writer has started
+# snapshot 9, which the RTL does from a stall of 215 cycles on.
+LONG_STALL_CYCLES = 240
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -245,6 +264,8 @@ class Case:
     stall_pushes_path_list: bool = False
     stall_cuts: bool = False
     waiting_path_list: int = -1
+    hold: tuple = None
+    whole_path_list: int = -1
     ring_ns: float = EVENT_RING_NS
     check: str = ""
     note: str = ""
@@ -581,6 +602,29 @@ def cases():
              stall=(WAIT_STALL_PERIOD, WAIT_STALL_CHIP, REPLACE_STALL_CYCLES), stall_cuts=True,
              waiting_path_list=WAIT_STALL_PERIOD, ring_ns=7.0, check="pathdrop",
              note="150-cycle recorder stall at L = 63, a waiting path list replaced by the next"),
+        # The same stimulus with a longer stall that ends in a gap before
+        # period 9, and a hold of the port while the waiting list of
+        # snapshot 7 is promoted. The extraction of snapshot 8 must wait for
+        # that list, since the writer stays short of the latest start.
+        Case("pathpromote", seed=1404, length=63, periods=25, prealign=20,
+             paths=[Path(50, 50.0, 0.6), Path(55, 22.0, -1.1, 100.0),
+                    Path(10, 16.0, 2.0, -300.0)],
+             noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0,
+             change={"gaps": [(WAIT_STALL_PERIOD + 4, 0, PROMOTE_GAP_CYCLES)]},
+             stall=(WAIT_STALL_PERIOD, WAIT_STALL_CHIP, PROMOTE_STALL_CYCLES), stall_cuts=True,
+             waiting_path_list=WAIT_STALL_PERIOD, hold=(PROMOTE_HOLD_BEAT, PROMOTE_HOLD_CYCLES),
+             whole_path_list=WAIT_STALL_PERIOD + 2, ring_ns=7.0, check="pathpromote",
+             note="220-cycle recorder stall at L = 63 into a 120-cycle smp_valid gap, port held as a waiting "
+                  "path list is promoted"),
+        # The same stimulus with a stall that holds the cut beat of the
+        # snapshot record of 5 until snapshot 9 has started.
+        Case("longstall", seed=1404, length=63, periods=25, prealign=20,
+             paths=[Path(50, 50.0, 0.6), Path(55, 22.0, -1.1, 100.0),
+                    Path(10, 16.0, 2.0, -300.0)],
+             noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0,
+             stall=(WAIT_STALL_PERIOD, WAIT_STALL_CHIP, LONG_STALL_CYCLES), stall_cuts=True,
+             waiting_path_list=WAIT_STALL_PERIOD, ring_ns=7.0, check="longstall",
+             note="240-cycle recorder stall at L = 63, a cut snapshot record sent after snapshot n + 4 has started"),
     ]
 
 
@@ -751,11 +795,27 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         assert len(unloads) == model.BANKS * window, "no Doppler record of set 1"
         assert all(beat >> 63 for _, beat in unloads), "set 1 is not valid"
 
-    if case.check == "pathdrop":
+    if case.check in ("pathdrop", "pathpromote", "longstall"):
         period, _, cycles = case.stall
         length = case.length
         assert case.stall_cuts and case.waiting_path_list == period
         assert length == model.MIN_LENGTH and cycles > 2 * length, "the stall does not hold three path lists"
+
+    # The stall must hold the lists of snapshots 4 to 7 and end in the gap,
+    # and the extraction of 8 must find a path to write.
+    if case.check == "pathpromote":
+        period, chip, cycles = case.stall
+        gap_period, gap_chip, gap = case.change["gaps"][0]
+        to_gap = (gap_period - period) * case.length - chip
+        assert gap_chip == 0 and gap_period == period + 4 == case.whole_path_list + 2
+        assert to_gap < cycles < to_gap + gap, "the stall does not end in the gap"
+        assert run.snapshots[gap_period - 2].paths and run.snapshots[gap_period - 1].paths
+        assert case.hold and case.hold[0] == 3, "the hold is not at the beat of the second replaced list"
+
+    # The stall must last until snapshot n + 4 has started.
+    if case.check == "longstall":
+        period, chip, cycles = case.stall
+        assert cycles > 4 * case.length - chip, "the stall ends before snapshot n + 4 starts"
 
     if case.check == "gaps":
         assert any(s.adj for s in run.snapshots), "tracking loop never moved"
@@ -1091,6 +1151,11 @@ def build(case, out_dir):
         meta.append(("stall_cuts", 1))
     if case.waiting_path_list >= 0:
         meta.append(("waiting_path_list", case.waiting_path_list))
+    if case.hold:
+        meta += [("hold_path_beat", case.hold[0]),
+                 ("hold_cycles", case.hold[1])]
+    if case.whole_path_list >= 0:
+        meta.append(("whole_path_list", case.whole_path_list))
     if events:
         meta += [("event_ring_ns", int(case.ring_ns)),
                  ("event_land_period", case.change["land_period"]),

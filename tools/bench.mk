@@ -19,7 +19,7 @@ BENCH_RTL     ?= rtl
 # the number that ends the run's name. The Doppler order checker and the
 # snapshot bank read checker are bound into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
-                dropstall_19 drop63_20 pathwait_21 pathdrop_22 pathreplace_23
+                dropstall_19 drop63_20 pathwait_21 pathdrop_22 pathreplace_23 pathpromote_24 longstall_25
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -33,6 +33,8 @@ bench_args_drop63_20      := +case=drop63 +ring_ns=7
 bench_args_pathwait_21    := +case=pathstall +ring_ns=7 +second_stall_beats=1 +second_stall_cycles=60
 bench_args_pathdrop_22    := +case=pathdrop +ring_ns=7
 bench_args_pathreplace_23 := +case=pathreplace +ring_ns=7
+bench_args_pathpromote_24 := +case=pathpromote +ring_ns=7
+bench_args_longstall_25   := +case=longstall +ring_ns=7
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 bench_args_bank_bad_21    := +case=len63 +ring_ns=7
 

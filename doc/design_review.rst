@@ -371,6 +371,30 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        63-chip period, and the snapshot records of 15 and                                                           stalls of 40 to 59 cycles pass, 60 to 72
        16 are cut at their deadlines                                                                                cycles cut the snapshot record of 16, and
                                                                                                                     76 and 80 cycles cut that of 15 as well
+   40  L = 63, recorder stall of 220 cycles from chip 50   medium    none in release 1.2. The fix is to have the    random-start run pathpromote_24: fails on
+       of period 5 that ends in a 120-cycle smp_valid gap            extractor wait for busy | queued of the path   the ECO RTL with 2 errors and on the
+       before period 9, and rec_ready low for 40 cycles              list in place of path_valid. A copy of the     released RTL with 41, where the replaced
+       from the beat of the second replaced record. The              ECO RTL with it passes the case and gives the  records are lost (listed miss on both). In
+       path list promotes the waiting record of snapshot             same outcome on every other random-start run   the other twelve runs on the ECO RTL the
+       7 in the next cycle, path_valid is low for that               and on the path list bench. Its ECO needs the  nearest promotion came 10 cycles from such
+       cycle, and the extractor, with the snapshot record            extractor's start logic in the cones as well   a start (pathreplace_23)
+       of 8 sent and the writer short of the latest                  as the path list
+       start, starts the extraction of 8. Its first write
+       cuts the record of 7 before its first beat,
+       against section 8.3
+   41  L = 63, recorder stall of 240 cycles from chip 50   low       none in either release. The stall is far       random-start run longstall_25: fails on the
+       of period 5. The snapshot reader keeps the status             beyond the allowance of section 9.1, but       ECO RTL with 1 error and on the released
+       of four snapshots, indexed by the snapshot number             sections 3.9 and 3.10 give the status word of  RTL with 37, where path records are lost as
+       modulo 4. The cut beat of snapshot record 5 leaves            every cut beat without a limit on the stall.   well (listed miss on both)
+       after snapshot 9 has started and taken its                    Either the snapshot reader keeps the status
+       context, and carries mark_err, clean and q at 0               of the record that it is sending, or the
+       (status 00058000 for 0005a005). A stall of 214                specification states the limit
+       cycles keeps the status and one of 215 loses it
+   42  a cut snapshot record's beat carries 0 in [63:32]   low       none in the design, whose cut beat follows     none. No check of bits [63:32] of a cut
+       in both releases, while the interface                         the form of the last beat for L even (section  snapshot beat was added
+       specification, section 6.3, gives bin 2j there.               3.9). The interface specification now gives 0
+       The testbench compares only bits [31:0] of that               in [63:32]
+       beat, so no run shows it
    ==  ==================================================  ========  =============================================  ===========================================
 
 The review found the rest sound. With ``rec_ready`` high, L falling to 63
@@ -385,10 +409,14 @@ specification, section 9, states. A reset of ``ring_rst_n`` in mid-record
 was worked by reading only, since none of the bench's ring resets fell
 while a path record was being sent.
 
-Two questions were left open. The path list's ``path_valid`` is low for one
-cycle when a waiting or replaced record is promoted, and the extractor
-reads that as "the record has been sent", so it could start a pass early
-against section 8.3. No run reached this in 13 targeted attempts, and the
-RTL is not changed for it. The ``pathdrop`` stimulus with a 240-cycle stall
-fails on both RTLs on a snapshot record's status, and its cause was not
-looked into.
+Two questions were left open at first and were then settled by the cases
+of rows 40 and 41. The path list's ``path_valid`` is low for one cycle when
+a waiting or replaced record is promoted, and the extractor reads that as
+"the record has been sent". No run reached this in 13 targeted attempts.
+The case of row 40 reaches it with a recorder stall that ends in a gap of
+``smp_valid``, which holds the writer short of the latest start while the
+snapshot record drains. The ``pathdrop`` stimulus with a 240-cycle stall
+failed on both RTLs on a snapshot record's status, and row 41 gives the
+cause. Both faults need stalls far beyond the allowance of section 9.1,
+and neither is fixed in release 1.2, whose layout was built before they
+were found.

@@ -212,8 +212,8 @@ one of its paths before that path has been sent.
    ================  ==============================================  ==============================================
    Record            Deadline                                        Cut beat
    ================  ==============================================  ==============================================
-   snapshot n        start of extraction of snapshot n               bin 2j in [63:32], status word with ``cut``
-                                                                     = 1 in [31:0]
+   snapshot n        start of extraction of snapshot n               0 in [63:32], status word with ``cut`` = 1
+                                                                     in [31:0]
    path list of n    the first write, by the extraction of           the next path number, with ``valid`` = 0,
                      snapshot n + 1 or a later one, of an entry      ``cut`` = 1, ``ext_cut`` as on the list's
                      that holds a path of n not yet sent             other beats, and bits [63:22] and [12:0]

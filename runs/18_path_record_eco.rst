@@ -299,6 +299,104 @@ The times below are wall-clock, beside other jobs on the machine.
 * The late-path rounds open 53 nets of the released layout for buffering.
   How many of the 130 repair cells sit on those nets was not counted.
 * The goals were set after the stage's run, not ahead of it.
-* Survivor 17 of the mutants has no test that tells it apart.
+* Survivor 17 of the mutants is told apart only by the path list's own
+  testbench, whose fifth bad input it is (119 errors). Sign-off's mutant
+  check cannot count that bench.
 * The kit's extra rule decks, the density rule and the stricter antenna
   deck were not run, as for run 15.
+
+9 Release build (run 19)
+========================
+
+Release 1.2 was built from a fresh clone of commit 68584a4 into an empty
+build folder beside the locked limit files, with ``make gds-corr views-corr
+gds-top`` and then ``make release`` at eight threads. The release step
+signed off both levels under the release bars, ran the ECO stage and its
+sign-off beside the base layouts' checks and the testbench runs on the
+patched RTL, wrote the hand-off views of the ECO's layout, and ran the
+project's checks and their bad inputs on that layout. It ended with exit 0.
+
+.. table:: Sign-off under the release bars, run 19
+
+   ===============  ========  =============  ============  ============================
+   Configuration    Checks    Setup (ns)     Hold (ns)     Not applicable
+   ===============  ========  =============  ============  ============================
+   ``csr_corr``     30        +0.349         +0.057        frozen, rebuilt, levels,
+                                                           faults
+   ``csr_top``      31        +0.042         +0.094        frozen, rebuilt, faults
+   ``csr_top_eco``  32        +0.037         +0.091        rebuilt, faults
+   ===============  ========  =============  ============  ============================
+
+The lock check compared the locked limits at every level, and the record
+check matched ``runs/signoff.csv``. The lines below are from the ECO's run::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        48 of 48 items passed, 319 s
+   PASS  frozen       7 of 7 items passed, 538 s
+   PASS  lvs          12 of 12 items passed, 1702 s
+   PASS  drc          3 of 3 items passed, 1869 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS csr_top_eco: 32 passed; not applicable: rebuilt, faults
+
+The goals read 276 cells added, 0 moved and 613 nets rerouted, and the
+ECO's IR drop is 0.0995% on ``VDD`` and 0.091% on ``VSS``. The stage gave
+the same figures as in section 6, at eight threads where the ECO of
+section 6 ran at four. The final DEF and GDS of all three layouts equal by
+SHA-256 those of the builds of sections 1 to 6 and of release 1.1, so the
+base still rebuilds release 1.1 byte for byte.
+
+.. table:: Layouts of run 19
+
+   ======================  ==============================  ==============================
+   Layout                  DEF, SHA-256 (first 16)         GDS, SHA-256 (first 16)
+   ======================  ==============================  ==============================
+   ``csr_corr``            82450a38d3406e06                16c5db9a87ee757a
+   ``csr_top``             d7a8033e4eaa23a5                1d308b806c4dfe73
+   ``csr_top_eco``         ee95556bf185f00f                87088ee090f095f3
+   ======================  ==============================  ==============================
+
+The project's checks passed on the base layouts and on the ECO's. On the
+ECO's layout they read flat setup +0.038 ns and hold +0.092 ns in ``func``,
+tap spread 6 ps, skew 0.559 ns, register spread 0.266 ns, SRAM leads 0.333
+to 0.429 ns flat, hold buffers 1.56% of the top and 0.67% of the design,
+electromigration at most 0.178 of 1.0 mA/um (the top's Metal1), scan shift
+through all 21 chains with chain 16 at 2,688 flops, and no unknown output
+in the four-state run of the patched RTL. Every bad input of ``make
+test-checks`` failed as it must on both layouts, and so did that of the
+frozen list. ``make bench-eco`` passed every run but the listed
+``dropstall_19``.
+
+The hand-off (37 files, 712 MB) holds the partition as signed off and the
+top as the ECO leaves it. Its manifest names the commit, the ECO's layout
+and its start::
+
+   csr_top    layout: build/csr_top_eco/6_final.def, the path record ECO (eco/) on the routed top build/csr_top/6_final.odb
+              sign-off record build/signoff/csr_top_eco/report.json gives PASS; 6_final.def equal, 6_final.gds equal, ...
+              start: routed top database 852f8bcd10be; scripts, constraints and RTL of every stage equal to HEAD
+
+A copy of the kit's antenna deck, made stricter so that a diode joined
+only by a higher metal does not count, which the repository does not hold,
+found nothing in the GDS of ``csr_corr`` (8.5
+minutes) nor in that of the ECO's top (44 minutes, one thread), both equal
+to those of run 19.
+
+.. table:: Run times of run 19, eight threads
+
+   ===============================================  ==========
+   Step                                             Time
+   ===============================================  ==========
+   flow of both levels to GDS and views             19 min
+   sign-off of ``csr_corr``                         12 min
+   sign-off of ``csr_top``                          32 min
+   ECO stage and its sign-off, beside the base      35 min
+   checks and the patched RTL's testbench runs
+   hand-off and checks on the ECO's layout          27 min
+   whole release step                               105 min
+   ===============================================  ==========
+
+Two faults of the ECO RTL were found after this build, both under recorder
+stalls far beyond the allowance of the specification, section 9.1 (design
+review, rows 40 and 41). They are not in this layout's fix, and their runs
+``pathpromote_24`` and ``longstall_25`` are listed misses.
+

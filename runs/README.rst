@@ -10,7 +10,8 @@ Each run that decided something has a record in this folder. The table
 gives the figures of each, at the slow corner unless stated. Hold is at the
 fast corner. Rows of a routed layout give the sign-off figures over both
 modes, and the area includes the code SRAM. A run of the working tree rests
-on the commit named in its record.
+on the commit named in its record. Run 19, the release build of release
+1.2, is recorded in section 9 of the record of run 18.
 
 .. table:: Runs
 
@@ -63,4 +64,8 @@ on the commit named in its record.
    18   csr_top ECO, release 1.2, flow      03e9993       +0.061    0         +0.099     16        0      1,400,352
    18   csr_top ECO, release 1.2, sign-off  03e9993       +0.037    0         +0.091     --        0      1,400,352
    18   both levels, release 1.2, checks    03e9993       +0.038    0         +0.092     --        --     3,487,021
+   19   csr_corr release sign-off           68584a4       +0.349    0         +0.057     0         0      549,794
+   19   csr_top release sign-off            68584a4       +0.042    0         +0.094     --        0      1,397,885
+   19   csr_top ECO release sign-off        68584a4       +0.037    0         +0.091     --        0      1,400,352
+   19   both levels, ECO layout, checks     68584a4       +0.038    0         +0.092     --        --     3,487,021
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

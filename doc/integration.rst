@@ -18,14 +18,16 @@ pair and 21 scan chains. What is seen at the ports and the registers is
 specified in the interface specification. These notes cover what the chip
 needs to place, connect, time and test the block.
 
-This is release 1.1, built from a clean checkout of commit 11a068c (run
-17). Both levels give SIGNOFF PASS under sign-off's release bars. The
-layouts equal those of run 15 (commit d73637c) byte for byte. The partition
-is the one of release 1.0, and the top level has a new clock tree, corrected
-after routing, and a data path ECO. The clock tree now meets every target
-of its plan (section 5). The block still cuts a path record at the largest
-decrease of the code length (section 11). The figures in these notes come from the runs
-named beside them.
+This is release 1.2, built from a clean checkout of commit 68584a4 (run
+19, tag ``v1.2``). All three sign-off configurations, the partition, the
+base top level and the top level after the path record ECO, give SIGNOFF
+PASS under sign-off's release bars. The partition is the one of release
+1.0. The top level is that of release 1.1, with its clock tree of run 15,
+and a functional ECO on its routed layout that brings in the path record
+rule of the specification, section 3.10. The ECO changes nothing at the
+ports or pins (section 13). The hand-off views are those of the ECO's
+layout, and the figures in these notes come from the runs named beside
+them.
 
 2 Outline
 =========
@@ -125,7 +127,7 @@ block.
 
 The reference edge lies 2.488 ns after the edge at the ``clk`` pin at the
 slow corner and 1.043 ns after it at the fast corner (final stage report of
-the layout of run 17). The chip must therefore clock the down-converter's
+the base layout of run 19, whose clock tree the ECO keeps). The chip must therefore clock the down-converter's
 output register and the recorder's input register about that much after
 the edge at the ``clk`` pin, or carry the difference in its own budget. The
 timing views (section 9) hold the same requirements as setup and hold
@@ -164,18 +166,19 @@ arrivals are these.
    Figure                            Slow                Fast                Source
    ================================  ==================  ==================  ==================================
    clk pin to the four taps          0.752 to 0.758 ns   0.322 to 0.327 ns   project check, flat (slow), and
-                                                                             final stage report (fast), run 17
-   clk pin of a partition to its     1.695 ns            0.738 ns            final stage report, run 17
+                                                                             final stage report (fast), run 19
+   clk pin of a partition to its     1.695 ns            0.738 ns            final stage report, run 19
    registers
-   mean arrival at the registers     2.488 ns            1.043 ns            final stage report, run 17
-   latest arrival at a flop or SRAM  2.611 ns            --                  project check, flat, run 17
+   mean arrival at the registers     2.488 ns            1.043 ns            final stage report, run 19
+   latest arrival at a flop or SRAM  2.611 ns            --                  project check, flat, run 19
    ================================  ==================  ==================  ==================================
 
-The tree meets the targets of the specification, section 13.2. The project's
-clock check of run 17 reads these figures at the slow corner, with the
-parasitics of the release sign-off of each level.
+The stage reports are those of the base top, whose tree the ECO keeps. The
+tree meets the targets of the specification, section 13.2. The project's
+clock check of run 19 reads these figures on the ECO's layout at the slow
+corner, with the parasitics of the release sign-off of each level.
 
-.. table:: Clock targets, run 17
+.. table:: Clock targets, run 19
 
    ================================  ==================  ==================  ==================
    Figure                            Top level           Flat                Limit
@@ -241,18 +244,19 @@ and the drop of the chip's own grid up to the straps is not included.
    ==========================  =================  ========================================
    Figure                      Value              Source
    ==========================  =================  ========================================
-   IR drop, ``csr_top``        0.099% (1.19 mV),  sign-off, run 17, ``VDD`` (``VSS``
-                               share 2%           0.091%, 1.09 mV)
-   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off, run 17
+   IR drop, ``csr_top``        0.100% (1.19 mV),  sign-off of the ECO, run 19, ``VDD``
+                               share 2%           (``VSS`` 0.091%, 1.09 mV)
+   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off, run 19
                                share 1%
-   power, whole block          102.9 mW           sign-off, run 17, typical corner
-   power, top level's own      30.4 mW            sum of the instance report of the same
-   cells and SRAMs                                sign-off run
-   power, one ``csr_corr``     18.1 mW            sign-off, run 17, typical corner
+   power, whole block          103.0 mW           sign-off of the ECO, run 19, typical
+                                                  corner
+   power, top level's own      30.5 mW            the whole block less four partitions
+   cells and SRAMs
+   power, one ``csr_corr``     18.1 mW            sign-off, run 19, typical corner
    ==========================  =================  ========================================
 
 The top's drop was 0.315% in release 1.0 (run 12) and changed with the clock
-tree, as the record of run 17 describes.
+tree of release 1.1, as the record of run 17 describes.
 
 The top's power check simulates the partitions as RTL and counts each of
 them at the 18.13 mW of the partition's own run, so the block's figure
@@ -261,7 +265,7 @@ the four partitions. The workload is the testbench's sustained run at the
 longest code, with ``ring_clk`` at 40 ns, and its activity leaves out
 glitches. Both levels meet the electromigration limits on every layer at
 the currents of their own sign-off runs, the worst at 0.178 of 1.0 mA/um on
-the top's Metal1 (project check, run 17).
+the top's Metal1 (project check on the ECO's layout, run 19).
 
 7 Scan
 ======
@@ -273,7 +277,7 @@ the west edge, and no chain mixes clocks or edges. For a scan test,
 with ``clk`` and ``ring_clk`` at 25 MHz. In ``scan_mode`` the reset
 synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly,
 and every clock gate is open. The chains are these, with their lengths
-from the placement reports of run 17.
+from the chain report of the ECO's layout in run 19.
 
 .. table:: Scan chains
 
@@ -283,15 +287,15 @@ from the placement reports of run 17.
    4p + c       chain c of partition p (p and c     clk       1,089 for c = 0
                 from 0 to 3)                                  to 2, 1,088 for
                                                               c = 3
-   16 to 19     the top's ``clk`` flops             clk       2,684, 2,684,
+   16 to 19     the top's ``clk`` flops             clk       2,688, 2,684,
                                                               2,684, 2,681
    20           the top's ``ring_clk`` flops        ring_clk  197
    ===========  ==================================  ========  =================
 
-The longest chain takes 2,684 shift cycles, about 107 us at 25 MHz. The
+The longest chain takes 2,688 shift cycles, about 108 us at 25 MHz. The
 project's scan check shifted 64 bits through each of the 21 chains on the
-routed netlists of run 17, and each chain returned them after as many
-shifts as it has flops.
+routed netlists of the ECO's layout in run 19, and each chain returned them
+after as many shifts as it has flops.
 
 8 Resets
 ========
@@ -334,11 +338,11 @@ SPEF files of a level carry the same wires. Sign-off times slow with
 maximum and fast with minimum RC, which these files do not reproduce.
 
 The top's timing views time the partitions by their own timing views, so
-their figures are estimates. The views of ``csr_top`` written in run 17
-give a minimum period for ``clk`` of 6.13 ns at the slow corner, 3.90 ns at
+their figures are estimates. The views of ``csr_top`` written in run 19
+give a minimum period for ``clk`` of 6.13 ns at the slow corner, 3.91 ns at
 the typical and 2.71 ns at the fast corner. Sign-off, which times the slow
-corner with 12% more wire capacitance, has only +0.042 ns of setup slack at
-6.45 ns (run 17), so the slow view's figure is optimistic. The views leave
+corner with 12% more wire capacitance, has only +0.037 ns of setup slack at
+6.45 ns (run 19), so the slow view's figure is optimistic. The views leave
 out the top's path exceptions that name an end point, which are the
 bounds between ``clk`` and ``ring_clk``, so the crossings may read tighter
 in the views than in the block.
@@ -346,12 +350,13 @@ in the views than in the block.
 10 Hand-off files
 =================
 
-``make handoff`` writes the hand-off from the final layouts of both levels
-and the partition's views into one folder (``build/handoff``, or
-``HANDOFF_OUT``). It depends on the final files by path only, so it never
-rebuilds a stage, and it stops on a missing input. In run 17 it took about
-1.6 minutes with eight threads and wrote 710 MB. The folder holds these
-files.
+``make handoff-eco`` writes the hand-off from the partition's final layout
+and views and the ECO's layout of the top into one folder
+(``build/handoff``, or ``HANDOFF_OUT``), and ``make handoff`` does the same
+with the base top. Both depend on the final files by path only, so they
+never rebuild a stage, and they stop on a missing input. In run 19 the
+hand-off took about 1.6 minutes with eight threads and wrote 712 MB. The
+folder holds these files.
 
 .. table:: Hand-off folder
 
@@ -393,33 +398,33 @@ final database that the GDS was written from, by the hash that the views'
 stamp records. A mismatch stops the hand-off. Where no sign-off record is
 available, the manifest says so and only the database check holds. For the
 top it records the verdict of the top's sign-off record and whether that
-run read the same layout and the same partition views.
+run read the same layout and the same partition views. For the ECO's
+layout it names that layout and its start, and checks the stamps of the
+ECO stage and of the routed top that the stage started from.
 
 11 Not checked
 ==============
 
 The following was not run or does not hold for the hand-off of release
-1.1 (run 17).
+1.2 (run 19).
 
-* A decrease of the code length from 671 to 63 chips cuts the path record
-  of snapshot q = 15 after 15 of its 21 beats, and with a recorder stall
-  of 80 cycles at the end of the last long period the snapshot records of
-  q = 15 and q = 16 are cut as well (specification, section 3.11). The
-  testbench runs ``drop63_20`` and ``dropstall_19`` show this and stand as
-  listed misses. A new length of 95 chips failed in the same way, and 79
-  and 127 chips passed. Other pairs of lengths were not run. Until this is
-  corrected, a host that must keep every record whole should not decrease L
-  from the longest code to 95 chips or fewer in one write.
-* The path list can also drop a whole path record, without a beat, when a
-  record becomes ready in the cycle in which the sender goes idle while
-  another one waits (specification, section 3.11). This needs a recorder
-  stall of about a period, and no testbench run covers it.
+* Under recorder stalls far beyond the allowance of the specification,
+  section 9.1, two rules are not met (design review, rows 40 and 41). A
+  stall that ends in a gap of ``smp_valid`` can let an extraction start
+  while a waiting path record is promoted, which then cuts that record
+  before its first beat (testbench run ``pathpromote_24``). A cut snapshot
+  beat that leaves after snapshot n + 4 has started carries ``mark_err``,
+  ``clean`` and q at 0 (``longstall_25``). Both runs stand as listed
+  misses.
+* A decrease of the code length from 671 to 63 chips with a recorder stall
+  of 80 cycles at the end of the last long period cuts the snapshot
+  records of q = 15 and q = 16 at their 63-chip deadlines (specification,
+  section 3.11, testbench run ``dropstall_19``, a listed miss). Every path
+  record ends whole there. Without the stall, every record ends whole. A
+  host that must keep every snapshot record whole should not stall the
+  recorder while it decreases L from the longest code to 63 chips.
 * The kit's extra rule decks and the density rule were not run at either
   level.
-* Sign-off's lock check found no locked copy of the limit files beside the
-  release checkout and compared nothing at either level. A run of that
-  check alone on the same commit, in a checkout beside the locked files,
-  passed at both levels.
 * The timing views of ``csr_top`` were not compared with flat timing or
   with sign-off.
 * The abstract of ``csr_top`` was not read back into a test design or
@@ -428,7 +433,7 @@ The following was not run or does not hold for the hand-off of release
   compared each GDS with its own netlist.
 * The resolved constraints were not read by sign-off.
 * The H-tree script was copied as HEAD holds it and was not run again.
-  Its stamp in the layout equals that file.
+  Its stamp in the base layout equals that file.
 * The antenna values that the abstracts carry were not compared with the
   layouts.
 
@@ -437,54 +442,55 @@ The following was not run or does not hold for the hand-off of release
 
 The requirements ask for a note of the measured tap-to-tap spread and the
 hold-buffer area with the hand-off. The figures below were measured on
-the release build of run 17 (commit 11a068c), whose layouts equal those of
-commit d73637c (run 15) byte for byte.
+the release build of run 19 (commit 68584a4), on the ECO's layout of the
+top and the partition's layout.
 
 .. table:: Hand-off figures
 
    =================================  ============  ====================================  ========  ============
    Figure                             Limit         Measured                              Run       Layout of
    =================================  ============  ====================================  ========  ============
-   tap-to-tap spread, slow corner     100 ps        6 ps at the top level (taps 0.759,    17        d73637c
-                                                    0.756, 0.761 and 0.762 ns), 6 ps
+   tap-to-tap spread, slow corner     100 ps        6 ps at the top level (taps 0.759,    19        ECO of
+                                                    0.756, 0.761 and 0.762 ns), 6 ps                d73637c
                                                     flat (0.755, 0.752, 0.757 and
                                                     0.758 ns)
-   hold-buffer area, whole design     2% of cell    0.67% (23,395 of 3,484,553 um2, each  17        d73637c
-                                      area          partition counted four times)
-   hold-buffer area, csr_top alone    2%            1.56% (21,798 um2 in 1,602 cells of   17        d73637c
-                                                    1,397,885 um2)
-   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            17        d73637c
+   hold-buffer area, whole design     2% of cell    0.67% (23,395 of 3,487,021 um2, each  19        ECO of
+                                      area          partition counted four times)                   d73637c
+   hold-buffer area, csr_top alone    2%            1.56% (21,798 um2 in 1,602 cells of   19        ECO of
+                                                    1,400,352 um2)                                  d73637c
+   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            19        8eaa112
    =================================  ============  ====================================  ========  ============
 
-Both figures come from the project's own checks (``make checks``) on the
-final layouts, with the parasitics of each level's release sign-off run. The
-hold-buffer area counts the SRAM delay cells and every cell that hold repair
-added.
+Both figures come from the project's own checks (``make checks-eco``) on
+the final layouts, with the parasitics of each level's release sign-off
+run. The hold-buffer area counts the SRAM delay cells and every cell that
+hold repair added. The ECO's stage adds the cells of its own hold repair
+to the base top's list, and the list kept its 1,602 cells.
 
-13 Path record ECO of release 1.2
-=================================
+13 Changes from release 1.1
+===========================
 
-The path record rule of release 1.2 (specification, section 3.10) is built
-as a functional ECO on the routed top of this release (run 18). It has not
-been released: its layout has no hand-off views, and every figure above is
-that of release 1.1. The ECO changes nothing at the block's ports or pins.
-The outline, the pin shapes and order, the partitions, the clock tree and
-the place of every cell of release 1.1 are kept, as sign-off's frozen check
-of the ECO confirmed. The differences that the chip sees are these.
+Release 1.2 puts the path record rule of the specification, section 3.10,
+into the routed top of release 1.1 by a functional ECO (run 18). The
+outline, the pin shapes and order, the partitions, the clock tree and the
+place of every cell of release 1.1 are kept, as sign-off's frozen check
+of the ECO confirms. Nothing changes at the block's ports or pins. The
+differences that the chip sees are these.
 
-.. table:: What the ECO changes for the chip
+.. table:: Changes from release 1.1
 
    ==============================  =============================  ============================
-   Item                            Release 1.1                    ECO (run 18)
+   Item                            Release 1.1                    Release 1.2
    ==============================  =============================  ============================
    ports, pins, outline            as in section 3                unchanged
    scan chain 16                   2,684 flops                    2,688 flops, four added
                                                                   flops of the path list
    longest chain, shift cycles     2,684                          2,688
-   path record stream              records cut or lost under the  section 3.10 of the
-                                   listed cases of section 11     specification, with
-                                                                  ``dropstall_19`` still open
+   path record stream              records cut or lost when L     section 3.10 of the
+                                   falls to 63 chips and under    specification, with the
+                                   long recorder stalls           cases of section 11
    setup, hold at sign-off         +0.042 ns, +0.094 ns           +0.037 ns, +0.091 ns
+   power at typical                102.9 mW                       103.0 mW
    ==============================  =============================  ============================
 
-A scan pattern set for release 1.1 does not fit the ECO's chain 16.
+A scan pattern set for release 1.1 does not fit chain 16 of release 1.2.

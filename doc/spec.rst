@@ -376,7 +376,13 @@ therefore does not meet this section. The testbench runs ``drop63_20``,
 ``dropstall_19``, ``pathdrop_22`` and ``pathreplace_23`` fail on it and
 stand as listed misses.
 ``dropstall_19`` fails on release 1.2 as well, because of its snapshot
-records (section 3.11).
+records (section 3.11). Under recorder stalls far beyond the allowance of
+section 9.1, release 1.2 fails two more runs. In ``pathpromote_24`` the
+extraction starts in the cycle in which a waiting record is promoted and
+cuts it before its first beat, against section 8.3. In ``longstall_25`` a
+cut snapshot beat that leaves after snapshot n + 4 has started carries
+``mark_err``, ``clean`` and q at 0, because the status of only four
+snapshots is kept.
 
 3.11 Further rules
 ------------------

@@ -158,7 +158,7 @@ routed again: at most 300 cells added, 0 moved and 800 nets rerouted.
 ===================================
 
 ``make bench-eco`` runs ``ci-bench`` on the patched copy with the ECO's own
-pending list (``eco/pending``, which holds only ``dropstall_19``) and
+pending list (``eco/pending``, which then held only ``dropstall_19``) and
 ``BENCH_WAIT_RUNS=pathwait_21``, then the path list testbench and its four
 bad inputs. It passed in 3 min 50 s with the outcomes below.
 

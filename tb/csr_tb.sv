@@ -583,10 +583,14 @@ module csr_tb;
             logic [64:0] closing;
             closing = expected[kind][next_record(kind, index) - 1];
             case (kind)
-                KIND_SNAP:
+                KIND_SNAP: begin
                     if (data[31:0] !== (closing[31:0] | 32'h8000))
                         fail($sformatf("cut snapshot record %0d: status %h, expected %h with cut",
                                        record_count[kind], data[31:0], closing[31:0]));
+                    if (data[63:32] !== '0)
+                        fail($sformatf("cut snapshot record %0d: beat %h, expected 0 in bits [63:32]",
+                                       record_count[kind], data));
+                end
                 KIND_PATH: begin
                     if (data[21:16] !== in_record[5:0])
                         fail($sformatf("cut path record %0d: path number %0d at beat %0d",

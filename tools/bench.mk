@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: ci-bench bench-random bench-pending test-bench-random test-bench-pathstall test-bench-pending \
-        test-bench-bank-read path-list-files test-path-list test-path-list-bad
+        test-bench-bank-read test-bench-cut-beat path-list-files test-path-list test-path-list-bad
 
 BENCH_OUT     := $(BUILD)/bench
 BENCH_THREADS ?= 1
@@ -37,6 +37,7 @@ bench_args_pathpromote_24 := +case=pathpromote +ring_ns=7
 bench_args_longstall_25   := +case=longstall +ring_ns=7
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 bench_args_bank_bad_21    := +case=len63 +ring_ns=7
+bench_args_cut_bad_26     := +test=stalls +case=workload +ring_ns=7 +seed=3
 
 bench_seed = $(lastword $(subst _, ,$(1)))
 
@@ -150,6 +151,26 @@ test-bench-bank-read:
 	echo "bad input failed as it must: $$verdict"; \
 	grep '^BANK READS' $(BENCH_OUT)/bad_bank/bank_bad_21.log
 
+# The fourth bad input sends the upper half of the queue's head word in
+# bits [63:32] of a cut snapshot beat, in a copy of the snapshot reader.
+# The stall run passes on both RTLs and cuts snapshot records, so the run
+# must fail, and fail on the check of those bits alone.
+test-bench-cut-beat:
+	@mkdir -p $(BENCH_OUT)/bad_cut
+	sed "s/{1'b1, 32'd0, cut_status}/{1'b1, entry0[63:32], cut_status}/" $(BENCH_RTL)/csr_snap_reader.v > $(BENCH_OUT)/bad_cut/csr_snap_reader.v
+	! cmp -s $(BENCH_RTL)/csr_snap_reader.v $(BENCH_OUT)/bad_cut/csr_snap_reader.v
+	@$(call bench_files,'s#^$(BENCH_RTL)/csr_snap_reader.v$$#$(BENCH_OUT)/bad_cut/csr_snap_reader.v#',$(BENCH_OUT)/bad_cut/files.f)
+	grep -q '^$(BENCH_OUT)/bad_cut/csr_snap_reader.v$$' $(BENCH_OUT)/bad_cut/files.f
+	@$(call bench_run,cut_bad_26,$(BENCH_OUT)/bad_cut/files.f,$(BENCH_OUT)/bad_cut/cut_bad_26.log); \
+	log=$(BENCH_OUT)/bad_cut/cut_bad_26.log; \
+	if [ "$$verdict" = pass ]; then echo "test-bench-cut-beat: the runs passed a cut snapshot beat with bits [63:32] set"; exit 1; fi; \
+	grep -Eq '^ERROR at [0-9.]+ ns: cut snapshot record [0-9]+: beat [0-9a-f]{16}, expected 0 in bits \[63:32\]$$' $$log \
+	    || { echo "test-bench-cut-beat: failed, but not on the cut beat's bits [63:32] ($$verdict, $$log)"; exit 1; }; \
+	other=$$(grep '^ERROR' $$log | grep -Ev '^ERROR at [0-9.]+ ns: cut snapshot record [0-9]+: beat [0-9a-f]{16}, expected 0 in bits \[63:32\]$$'); \
+	[ -z "$$other" ] || { echo "test-bench-cut-beat: errors beside the check of bits [63:32] ($$log)"; echo "$$other" | head -5; exit 1; }; \
+	echo "bad input failed as it must: $$verdict, $$(grep -E '^[0-9]+ errors$$' $$log)"; \
+	grep -m 1 '^ERROR' $$log
+
 # The pending list must not pass a run that passes, nor name one that does
 # not exist. Both bad inputs are scratch lists, and the passing run is the
 # shortest one.
@@ -227,4 +248,4 @@ test-path-list-bad: path-list-files
 
 ci-bench:
 	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-bank-read \
-	    test-bench-pending
+	    test-bench-cut-beat test-bench-pending

@@ -361,7 +361,7 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
                                                                                                                     errors
    38  the cut beat of a cut path record keeps its         low       the interface specification, section 6.3, now  every run of the top-level testbench checks
        ``ext_cut`` (bit 14) in the RTL and in section                gives ``ext_cut`` on the cut beat              every bit of a cut path beat. Two copies of
-       3.11, but the interface specification gave its                                                              the released list, one that clears
+       3.11, but the interface specification gave its                                                               the released list, one that clears
        other fields as 0                                                                                            ``ext_cut`` there and one that keeps the
                                                                                                                     power, fail on this check alone
    39  L falls from 671 to 63 with an 80-cycle recorder    medium    none in release 1.2. Section 9.1 allows 80     random-start run ``dropstall_19``: fails on
@@ -390,11 +390,13 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        context, and carries mark_err, clean and q at 0               of the record that it is sending, or the
        (status 00058000 for 0005a005). A stall of 214                specification states the limit
        cycles keeps the status and one of 215 loses it
-   42  a cut snapshot record's beat carries 0 in [63:32]   low       none in the design, whose cut beat follows     none. No check of bits [63:32] of a cut
-       in both releases, while the interface                         the form of the last beat for L even (section  snapshot beat was added
-       specification, section 6.3, gives bin 2j there.               3.9). The interface specification now gives 0
-       The testbench compares only bits [31:0] of that               in [63:32]
-       beat, so no run shows it
+   42  a cut snapshot record's beat carries 0 in [63:32]   low       none in the design, whose cut beat follows     every run of the top-level testbench checks
+       in both releases, while the interface                         the form of the last beat for L even (section  bits [63:32] of a cut snapshot beat. A copy
+       specification, section 6.3, gives bin 2j there.               3.9). The interface specification now gives 0  of the snapshot reader that sends the upper
+       The testbench compares only bits [31:0] of that               in [63:32]                                     half of the queue's head word there fails
+       beat, so no run shows it                                                                                     the stall run from random start 26 on this
+                                                                                                                    check alone, with 2 errors on both RTLs
+                                                                                                                    (``make test-bench-cut-beat``)
    ==  ==================================================  ========  =============================================  ===========================================
 
 The review found the rest sound. With ``rec_ready`` high, L falling to 63

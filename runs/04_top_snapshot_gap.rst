@@ -2,9 +2,9 @@
 .. 04_top_snapshot_gap.rst: top-level global route and the snapshot row
 .. ==========================================================================
 
-==============================================
+================================================
 Run 04: global route of csr_top and the SRAM row
-==============================================
+================================================
 
 The first global route of the top, after the clock tree and timing repair,
 ended with 4,763 overflowing gcell edges, and the repair on the global

@@ -95,8 +95,8 @@ the hand-off views and the project's checks with their bad inputs.
 Both sign-off reports carry ``release: true`` and an empty list of checks
 not run. The record checks compared the figures with ``runs/signoff.csv``,
 which run 15 wrote, and passed (19 and 17 items). The lock check had
-nothing to compare in the clean clone, which has no lock folder beside it
-(``N/A lock: there is no ../shared/lock``). It was run on its own on the
+nothing to compare in the clean clone, which has no lock folder beside it,
+and read N/A. It was run on its own on the
 same commit in a checkout beside the lock folder, and passed at both
 levels (2 of 2 items each).
 

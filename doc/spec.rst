@@ -322,6 +322,18 @@ is its last, with ``cut`` = 1, and the rest is dropped. The deadline of the
 snapshot record of n is the extractor's start for snapshot n, and that of a
 Doppler record is the end of its unloading period.
 
+The cut beat of a snapshot record carries the status word of snapshot n
+(section 3.9), with ``cut`` = 1, after a recorder stall of any length, also
+when newer snapshots have been written meanwhile. The snapshot reader holds
+the status of the last four snapshots, one context each, and a stall of
+four periods or more lets snapshot n + 4 take the context of n. The reader
+then rebuilds the status from 19 registers rather than keeping a status
+for every period that a stall can last. Because ``mark_err`` is sticky from
+reset, it keeps the number of the first snapshot that ended with it and a
+bit that is set once the record being sent has reached that number.
+``clean`` is 0 only for the first record after reset, which one bit marks,
+and q is n modulo 16.
+
 The path list has a single buffer of P entries. The path record of n is
 therefore cut in the same way when the extraction of snapshot n + 1, or of
 a later snapshot, writes an entry that holds one of the record's paths and
@@ -872,9 +884,14 @@ leaves 465 cycles for 168 reads and 168 clears.
 
 The extractor works on snapshot n during period n + 1 in half n mod 2, which
 the writer no longer uses. It starts once the output reader and the Doppler
-reader have finished with snapshot n and the path list of snapshot n - 1
-has been sent, and at the latest at bin L - 8 - T x P of period n + 1
-(section 7.1). The Doppler reader is always waited for. For a snapshot of an
+reader have finished with snapshot n and the path list is free, and at the
+latest at bin L - 8 - T x P of period n + 1 (section 7.1). The path list is
+free in a cycle in which it sends no record or cut beat and holds no
+waiting record. A replaced record is owed its beat only while a newer one
+waits (section 3.10), so the rule covers those beats as well. An extraction
+that starts before its latest start therefore never starts in the cycle in
+which a waiting record is promoted, when ``path_valid`` is low for one
+cycle. The Doppler reader is always waited for. For a snapshot of an
 unloading set the Doppler reader has nothing to read, and the extractor
 starts once the last snapshot beat has gone, about R + 3 cycles into the
 next period.

@@ -13,6 +13,8 @@ source flow/top_backend.tcl
 set step      $::env(ECO_STEP)
 set base_db   $::env(ECO_BASE_DB)
 set spef_dir  $::env(ECO_SPEF_DIR)
+set ::eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
+set ::register_clock [expr {[info exists ::env(ECO_REGISTER_CLOCK)] ? $::env(ECO_REGISTER_CLOCK) : "anchor"}]
 
 read_db $base_db
 read_top_constraints 1
@@ -87,7 +89,21 @@ proc register_neighbour {names} {
             set best $distance
         }
     }
-    if {$neighbour eq "NULL"} { error "eco: no changed register on the free clock" }
+    if {$neighbour ne "NULL"} { return $neighbour }
+
+    # Endpoints ahead of the registers: the nearest start register on the
+    # free clock
+    foreach candidate [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$candidate getMaster] getName]]} continue
+        set driver [net_driver [[$candidate findITerm CLK] getNet]]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+        set distance [distance_to_anchor $candidate]
+        if {$neighbour eq "NULL" || $distance < $best} {
+            set neighbour $candidate
+            set best $distance
+        }
+    }
+    if {$neighbour eq "NULL"} { error "eco: no register on the free clock" }
     return $neighbour
 }
 
@@ -302,7 +318,7 @@ proc resolve {kind args} {
         }
         const {
             set master [expr {[lindex $args 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-            set name   eco_tie_$ties
+            set name   ${::eco_prefix}tie_$ties
             incr ties
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
             set net  [odb::dbNet_create $block ${name}_net]
@@ -343,16 +359,30 @@ proc eco_endpoint {name pin kind args} {
     lappend touched [$net getName]
 }
 
-# The added register is the scan twin of its synthesized flop.
+# The added register is the scan twin of its synthesized flop. With
+# ECO_REGISTER_CLOCK = nearest, its clock and scan chain wait until it is
+# placed (join_nearest_registers).
 proc eco_register {name master q_net kind args} {
-    global block db added touched chain_inserts neighbour
+    global block db added touched chain_inserts neighbour late_registers
     regsub {^sg13g2_} $master sg13g2_s twin
     set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
     lappend added $name
     set q [$block findNet $q_net]
     if {$q eq "NULL"} { set q [odb::dbNet_create $block $q_net] }
+    if {[net_driver $q] ne "NULL"} { error "eco: the output net $q_net of $name already has a driver" }
     [$inst findITerm Q] connect $q
     [$inst findITerm RESET_B] connect [resolve $kind {*}$args]
+    lappend touched $q_net [[[$inst findITerm RESET_B] getNet] getName]
+    if {$::register_clock eq "nearest"} {
+        lappend late_registers $name
+        return
+    }
+    join_register $inst $neighbour
+}
+
+proc join_register {inst neighbour} {
+    global touched chain_inserts
+    set q_net [[[$inst findITerm Q] getNet] getName]
     foreach pin {CLK SCE} {
         set net [[$neighbour findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
@@ -362,12 +392,84 @@ proc eco_register {name master q_net kind args} {
     set previous [$scan_in getNet]
     $scan_in disconnect
     [$inst findITerm SCD] connect $previous
-    $scan_in connect $q
-    lappend touched [$previous getName] $q_net [[[$inst findITerm RESET_B] getNet] getName]
-    lappend chain_inserts [list $name [$neighbour getName]]
+    $scan_in connect [[$inst findITerm Q] getNet]
+    lappend touched [$previous getName] $q_net
+    lappend chain_inserts [list [$inst getName] [$neighbour getName]]
+}
+
+# Each placed register joins the clock and chain of the nearest start
+# register of its own unit on the free clock.
+proc join_nearest_registers {} {
+    global block locations late_registers touched
+    if {![llength $late_registers]} return
+    set units [lsort -unique [lmap name $late_registers { lindex [split $name .] 0 }]]
+    set candidates {}
+    foreach candidate [$block getInsts] {
+        set candidate_name [$candidate getName]
+        if {![dict exists $locations $candidate_name]} continue
+        if {[lindex [split $candidate_name .] 0] ni $units} continue
+        if {![string match sg13g2_sdf* [[$candidate getMaster] getName]]} continue
+        set driver [net_driver [[$candidate findITerm CLK] getNet]]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+        lappend candidates [list $candidate [lindex [split $candidate_name .] 0] {*}[$candidate getLocation]]
+    }
+    foreach name $late_registers {
+        set inst [$block findInst $name]
+        set unit [lindex [split $name .] 0]
+        lassign [$inst getLocation] x y
+        set best NULL
+        set best_distance 0
+        foreach entry $candidates {
+            lassign $entry candidate candidate_unit cx cy
+            if {$candidate_unit ne $unit} continue
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} { error "eco: no start register of $unit on the free clock" }
+        join_register $inst $best
+        puts [format "eco register %s: clock and chain of %s, %.1f um away" $name [$best getName] [um $best_distance]]
+
+        # The reset comes from the nearest leaf of the same reset tree
+        set reset [[$inst findITerm RESET_B] getNet]
+        set source [reset_source $reset]
+        set ranked [lsort -real -index 0 [lmap entry $candidates {
+            lassign $entry candidate candidate_unit cx cy
+            list [expr {abs($cx - $x) + abs($cy - $y)}] $candidate
+        }]]
+        foreach entry [lrange $ranked 0 39] {
+            set leaf [[[lindex $entry 1] findITerm RESET_B] getNet]
+            if {$leaf eq $reset || [reset_source $leaf] ne $source} continue
+            [$inst findITerm RESET_B] disconnect
+            [$inst findITerm RESET_B] connect $leaf
+            lappend touched [$leaf getName]
+            break
+        }
+    }
+}
+
+# Driver at the root of a reset net through buffers and inverters, with the
+# number of inversions
+proc reset_source {net} {
+    set inversions 0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return [list [$net getName] [expr {$inversions % 2}]] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            incr inversions
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return [list [$inst getName] [expr {$inversions % 2}]]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
 }
 
 set chain_inserts {}
+set late_registers {}
 source $changes
 global_connect
 
@@ -461,7 +563,14 @@ proc legalize_new_cells {} {
     check_placement
 }
 
+# New cells may keep free sites beside them (ECO_PADDING), so that they do
+# not fill the congested rows around the changed units.
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 0}]
+if {$padding > 0} {
+    set_placement_padding -instances [lmap name $added { $block findInst $name }] -left $padding -right $padding
+}
 legalize_new_cells
+join_nearest_registers
 set displacement 0.0
 foreach name $added {
     set inst [$block findInst $name]
@@ -512,6 +621,8 @@ foreach net [$block getNets] {
 }
 puts [format "eco timing before repair: wns %.3f tns %.3f hold_fast %.3f" [sta::worst_slack -max -corner slow] \
           [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 8 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew}
 # The routed and extracted paths to clockgate$_269 came 0.07 ns below the
 # estimate that repair aimed at, and sign-off reads long wires slower than
 # the flow's extraction, so repair aims well above zero.
@@ -526,13 +637,26 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # still miss the margin at a changed endpoint are opened for buffering, and
 # their start cells stay as they are. A net joins the rerouted ones only
 # where repair connects a new cell to it.
+# With endpoints ahead of the registers (ECO_LATE_PATHS = through), a path
+# counts when it passes a new cell.
 proc late_path_nets {endpoints slack} {
-    global block
+    global block added
+    set through [expr {[info exists ::env(ECO_LATE_PATHS)] && $::env(ECO_LATE_PATHS) eq "through"}]
     set names {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 4 \
                           -slack_max $slack -sort_by_slack] {
         set end [get_full_name [$path_end pin]]
-        if {[string range $end 0 [expr {[string last / $end] - 1}]] ni $endpoints} continue
+        if {$through} {
+            set passes 0
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name $pin]
+                if {[string range $name 0 [expr {[string last / $name] - 1}]] in $added} {
+                    set passes 1
+                    break
+                }
+            }
+            if {!$passes} continue
+        } elseif {[string range $end 0 [expr {[string last / $end] - 1}]] ni $endpoints} continue
         foreach pin [[$path_end path] pins] {
             set name [get_full_name $pin]
             set split [string last / $name]

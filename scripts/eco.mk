@@ -4,9 +4,23 @@
 
 .PHONY: eco-rtl eco-synth eco-top eco-route eco-final eco-gds
 
-ECO         := $(BUILD)/csr_top_eco
+# A stage of this file makes one ECO on one routed layout. The first ECO
+# starts from the top's final layout. The second is made by the same rules
+# in a make of its own, with these variables set for it (see the end of the
+# file), and starts from the first ECO's final layout.
+ECO_NAME    := csr_top_eco
+ECO         := $(BUILD)/$(ECO_NAME)
 ECO_PATCHES := eco/path_record_rule.patch eco/path_list_bench.patch
 ECO_SRC     := $(ECO)/src
+ECO_CONFIG  := signoff/$(ECO_NAME).toml
+ECO_PENDING := eco/pending
+ECO_PREFIX  := eco_
+
+# Start layout, its sign-off folder and configuration
+ECO_BASE         := $(TOP)
+ECO_BASE_SIGNOFF := $(TOP_SIGNOFF)
+ECO_BASE_CONFIG  := signoff/csr_top.toml
+ECO_BASE_LAYOUT   = $(ECO_BASE)/6_final.def
 ECO_FILES    = $(addprefix $(ECO_SRC)/,$(call design_files,csr_top))
 # The stage has its own thread count, which its stamps leave out, so that a
 # run with fewer threads reuses the base layout built with the default.
@@ -58,11 +72,12 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.sha
 ECO_SCOPE   := u_extractor.u_list
 ECO_LIBS     = $(sort $(TOP_LIBS) $(CORR)/views/csr_corr_slow.lib)
 ECO_CONES    = python3 scripts/eco_cones.py
+ECO_CONES_OPTIONS :=
 
-$(ECO)/patch.v $(ECO)/patch_ports.tcl &: $(ECO)/1_synth.v $(TOP)/6_final.v scripts/eco_cones.py
+$(ECO)/patch.v $(ECO)/patch_ports.tcl &: $(ECO)/1_synth.v $(ECO_BASE)/6_final.v scripts/eco_cones.py
 	@mkdir -p $(ECO)/reports
-	$(ECO_CONES) cones --layout $(TOP)/6_final.v --synth $(ECO)/1_synth.v \
-	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach scope,$(ECO_SCOPE),--scope $(scope)) \
+	$(ECO_CONES) cones --layout $(ECO_BASE)/6_final.v --synth $(ECO)/1_synth.v \
+	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach scope,$(ECO_SCOPE),--scope $(scope)) $(ECO_CONES_OPTIONS) \
 	    --patch $(ECO)/patch.v --out $(ECO)/patch_ports.tcl --summary $(ECO)/reports/eco_cones.rpt
 	@grep -E "^(registers|data|gates|cells|patch)_" $(ECO)/reports/eco_cones.rpt
 
@@ -75,15 +90,15 @@ $(ECO)/patch.v $(ECO)/patch_ports.tcl &: $(ECO)/1_synth.v $(TOP)/6_final.v scrip
 ECO_SPEF := $(ECO)/base_parasitics
 ECO_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
-$(ECO_SPEF).sha: $(TOP)/6_final.def FORCE
-	$(call stamp,$(TOP)/6_final.def,eco parasitics)
+$(ECO_SPEF).sha: $(ECO_BASE_LAYOUT) FORCE
+	$(call stamp,$(ECO_BASE_LAYOUT),eco parasitics)
 
 $(ECO_SPEF)/slow_1p08V_125C.spef: $(ECO_SPEF).sha
 	@rm -rf $(ECO_SPEF) && mkdir -p $(ECO_SPEF) $(ECO)/logs
-	@if python3 scripts/eco_signoff_input.py $(TOP_SIGNOFF)/report.json $(TOP)/6_final.def; then \
-	    echo "parasitics from the sign-off run in $(TOP_SIGNOFF)"; source=$(TOP_SIGNOFF)/parasitics; \
+	@if python3 scripts/eco_signoff_input.py $(ECO_BASE_SIGNOFF)/report.json $(ECO_BASE_LAYOUT); then \
+	    echo "parasitics from the sign-off run in $(ECO_BASE_SIGNOFF)"; source=$(ECO_BASE_SIGNOFF)/parasitics; \
 	else \
-	    signoff run signoff/csr_top.toml --only parasitics -j $(ECO_THREADS) --out $(ECO)/base_signoff \
+	    signoff run $(ECO_BASE_CONFIG) --only parasitics -j $(ECO_THREADS) --out $(ECO)/base_signoff \
 	        > $(ECO)/logs/base_parasitics.log 2>&1 || { tail -5 $(ECO)/logs/base_parasitics.log; exit 1; }; \
 	    source=$(ECO)/base_signoff/parasitics; \
 	fi; \
@@ -93,11 +108,12 @@ $(ECO_SPEF)/slow_1p08V_125C.spef: $(ECO_SPEF).sha
 # Patch timing, synthesis and change script
 # ----------------------------------------------------------------------------
 ECO_FLOW    = BUILD_DIR=$(ECO) FLOW_SDC=$(TOP_SDC) CORR_VIEWS=$(CORR)/views THREADS=$(ECO_THREADS) \
-              ECO_BASE_DB=$(TOP)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF)
+              ECO_BASE_DB=$(ECO_BASE)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF) $(ECO_FLOW_OPTIONS)
+ECO_FLOW_OPTIONS :=
 ECO_PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(ECO_THREADS)
 ECO_BACKEND := $(TOP_BACKEND) flow/top_path_eco.tcl
 
-$(ECO)/patch.sdc $(ECO)/patch_nets.txt &: $(ECO)/patch_ports.tcl $(TOP)/6_final.odb $(ECO_SPEF)/slow_1p08V_125C.spef \
+$(ECO)/patch.sdc $(ECO)/patch_nets.txt &: $(ECO)/patch_ports.tcl $(ECO_BASE)/6_final.odb $(ECO_SPEF)/slow_1p08V_125C.spef \
                                           $(ECO_BACKEND)
 	@mkdir -p $(ECO)/logs
 	$(ECO_FLOW) ECO_STEP=constrain ECO_PORTS=$(ECO)/patch_ports.tcl ECO_RESOLVED=$(ECO)/patch_nets.txt \
@@ -114,19 +130,19 @@ $(ECO)/patch_synth.v: $(ECO)/patch.v $(ECO)/patch.sdc $(SYNTH_SCRIPT)
 	@grep -E "^wns|^tns" $(ECO)/reports/patch/synth_timing.rpt
 
 $(ECO)/eco_changes.tcl: $(ECO)/patch_synth.v $(ECO)/patch_nets.txt scripts/eco_cones.py
-	$(ECO_CONES) changes --patch-netlist $(ECO)/patch_synth.v --resolved $(ECO)/patch_nets.txt \
+	$(ECO_CONES) changes --patch-netlist $(ECO)/patch_synth.v --resolved $(ECO)/patch_nets.txt $(ECO_CHANGES_OPTIONS) \
 	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $@ --summary $(ECO)/reports/eco_cones.rpt
 	@grep -E "^patch_cells" $(ECO)/reports/eco_cones.rpt
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the changes
 # ----------------------------------------------------------------------------
-$(ECO)/5_route.sha: $(TOP)/6_final.odb $(ECO)/eco_changes.tcl $(ECO_SPEF)/slow_1p08V_125C.spef FORCE
-	$(call stamp,$(TOP)/6_final.odb $(TOP)/reports/5_1_groute_congestion.rpt $(ECO)/eco_changes.tcl $(ECO_SPEF)/*.spef $(ECO_BACKEND),BUILD_DIR=$(ECO) FLOW_SDC=$(TOP_SDC))
+$(ECO)/5_route.sha: $(ECO_BASE)/6_final.odb $(ECO)/eco_changes.tcl $(ECO_SPEF)/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(ECO_BASE)/6_final.odb $(TOP)/reports/5_1_groute_congestion.rpt $(ECO)/eco_changes.tcl $(ECO_SPEF)/*.spef $(ECO_BACKEND),BUILD_DIR=$(ECO) FLOW_SDC=$(TOP_SDC)$(if $(ECO_FLOW_OPTIONS), $(ECO_FLOW_OPTIONS)))
 
 $(ECO)/5_route.odb: $(ECO)/5_route.sha
 	@mkdir -p $(ECO)/reports $(ECO)/logs
-	cp $(TOP)/reports/hold_cells.txt $(ECO)/reports/hold_cells.txt
+	cp $(ECO_BASE)/reports/hold_cells.txt $(ECO)/reports/hold_cells.txt
 	$(ECO_FLOW) ECO_STEP=apply ECO_CHANGES=$(ECO)/eco_changes.tcl \
 	    ECO_BASE_CONGESTION=$(TOP)/reports/5_1_groute_congestion.rpt \
 	    $(ECO_PNR_RUN) $(PNR_LOG) $(ECO)/logs/5_route.log flow/top_path_eco.tcl > /dev/null
@@ -164,12 +180,12 @@ eco-gds:   $(ECO)/6_final.gds
 .PHONY: check-eco-frozen test-eco-frozen
 
 check-eco-frozen: $(ECO)/5_route.odb
-	python3 scripts/eco_frozen_list.py --config signoff/csr_top_eco.toml --record $(ECO)/reports/eco_cells.txt
+	python3 scripts/eco_frozen_list.py --config $(ECO_CONFIG) --record $(ECO)/reports/eco_cells.txt
 
 test-eco-frozen: $(ECO)/5_route.odb
 	@mkdir -p $(BUILD)/tests/eco_frozen
 	{ cat $(ECO)/reports/eco_cells.txt; echo "removed  eco_test_cell sg13g2_inv_1"; } > $(BUILD)/tests/eco_frozen/eco_cells.txt
-	@if python3 scripts/eco_frozen_list.py --config signoff/csr_top_eco.toml \
+	@if python3 scripts/eco_frozen_list.py --config $(ECO_CONFIG) \
 	        --record $(BUILD)/tests/eco_frozen/eco_cells.txt > $(BUILD)/tests/eco_frozen/check.log; then \
 	    echo "test-eco-frozen: the check passed a list without a removed cell"; exit 1; \
 	fi; grep '^FAIL  frozen list: eco_test_cell' $(BUILD)/tests/eco_frozen/check.log
@@ -182,10 +198,11 @@ test-eco-frozen: $(ECO)/5_route.odb
 # own.
 .PHONY: checks-eco test-checks-eco bench-eco
 
-ECO_SIGNOFF ?= $(BUILD)/signoff/csr_top_eco
+ECO_SIGNOFF ?= $(BUILD)/signoff/$(ECO_NAME)
 ECO_CHECKS   = TOP_DB=$(ECO)/6_final.def TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_CHAINS=$(ECO)/reports/6_final_scan.rpt \
-               TOP_HOLD=$(ECO)/reports/hold_cells.txt TOP_DESIGN=csr_top_eco CHECKS=$(BUILD)/checks_eco \
-               CHECK_TESTS=$(BUILD)/tests_eco
+               TOP_HOLD=$(ECO)/reports/hold_cells.txt TOP_DESIGN=$(ECO_NAME) CHECKS=$(BUILD)/checks_$(ECO_KEY) \
+               CHECK_TESTS=$(BUILD)/tests_$(ECO_KEY)
+ECO_KEY      = $(subst csr_top_,,$(ECO_NAME))
 
 checks-eco: $(ECO)/6_final.def $(ECO)/src/rtl/csr_params.vh
 	$(MAKE) checks $(ECO_CHECKS)
@@ -203,11 +220,12 @@ test-checks-eco: $(ECO)/6_final.def $(ECO)/src/rtl/csr_params.vh
 .PHONY: handoff-eco
 
 ECO_STAMPS := src.sha 1_synth.sha base_parasitics.sha 5_route.sha 6_final.sha
+ECO_LAYOUT_NOTE := the path record ECO (eco/)
 
 handoff-eco:
 	$(MAKE) handoff HANDOFF_TOP=$(ECO) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_STAMPS="$(ECO_STAMPS)" \
-	    HANDOFF_TOP_BASE=$(TOP) HANDOFF_RUN="$(HANDOFF_RUN)" \
-	    HANDOFF_TOP_LAYOUT="$(ECO)/6_final.def, the path record ECO (eco/) on the routed top $(TOP)/6_final.odb"
+	    HANDOFF_TOP_BASE=$(ECO_BASE) HANDOFF_RUN="$(HANDOFF_RUN)" \
+	    HANDOFF_TOP_LAYOUT="$(ECO)/6_final.def, $(ECO_LAYOUT_NOTE) on the routed top $(ECO_BASE)/6_final.odb"
 
 # ----------------------------------------------------------------------------
 # Testbench runs on the patched RTL
@@ -216,9 +234,48 @@ handoff-eco:
 # the ECO's own pending list. A path list that cuts only by overwriting
 # passes pathstall_18 with the extractor's bad input, so only pathwait_21
 # must fail on it.
-ECO_BENCH = BENCH_RTL=$(ECO_SRC)/rtl BENCH_PENDING=eco/pending BENCH_WAIT_RUNS=pathwait_21 \
-            BENCH_OUT=$(BUILD)/bench_eco PATH_LIST_DIR=$(ECO_SRC)/tests/path_list \
-            PATH_LIST_OUT=$(BUILD)/path_list_eco
+ECO_BENCH = BENCH_RTL=$(ECO_SRC)/rtl BENCH_PENDING=$(ECO_PENDING) BENCH_WAIT_RUNS=pathwait_21 \
+            BENCH_OUT=$(BUILD)/bench_$(ECO_KEY) PATH_LIST_DIR=$(ECO_SRC)/tests/path_list \
+            PATH_LIST_OUT=$(BUILD)/path_list_$(ECO_KEY)
 
 bench-eco: $(ECO)/src/rtl/csr_params.vh
 	$(MAKE) -k ci-bench test-path-list test-path-list-bad $(ECO_BENCH)
+
+# ============================================================================
+# Second ECO, on the first ECO's final layout
+# ============================================================================
+# The same rules in a make of its own. The extractor waits for list_busy of
+# the path list, and the snapshot reader keeps the status of the record
+# that it sends. The changes reach the extractor, the snapshot reader and
+# the output stage, whose registers take the cut beat, and the added
+# registers lie far from the anchor of the changed ones, so each joins the
+# clock and scan chain of its nearest start register in its own unit.
+.PHONY: eco2-rtl eco2-synth eco2-route eco2-top check-eco2-frozen test-eco2-frozen checks-eco2 \
+        test-checks-eco2 handoff-eco2 bench-eco2
+
+ECO2_NAME := csr_top_eco2
+ECO2      := $(BUILD)/$(ECO2_NAME)
+ECO2_SIGNOFF ?= $(BUILD)/signoff/$(ECO2_NAME)
+ECO2_VARS  = ECO_NAME=$(ECO2_NAME) ECO_PATCHES="$(ECO_PATCHES) eco/list_wait_status.patch" \
+             ECO_SCOPE="u_extractor u_snap_reader u_outstage" ECO_CONES_OPTIONS="--width 32768 --bands 64 --rectify" \
+             ECO_CHANGES_OPTIONS="--prefix eco2_" ECO_FLOW_OPTIONS="ECO_PREFIX=eco2_ ECO_REGISTER_CLOCK=nearest ECO_LATE_PATHS=through ECO_PADDING=2" \
+             ECO_BASE=$(ECO) ECO_BASE_SIGNOFF=$(ECO_SIGNOFF) ECO_BASE_CONFIG=$(ECO_CONFIG) \
+             ECO_PENDING=eco/pending2 ECO_SIGNOFF=$(ECO2_SIGNOFF) \
+             ECO_LAYOUT_NOTE="the record status ECO (eco/) on the path record ECO"
+ECO2_MAKE  = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO2_VARS) $(CI_ECO_INPUTS)
+ECO2_BASE  = $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v
+
+eco2-rtl:
+	$(ECO2_MAKE) eco-rtl
+
+eco2-synth:
+	$(ECO2_MAKE) eco-synth
+
+eco2-route: $(ECO2_BASE)
+	$(ECO2_MAKE) $(foreach file,$(ECO2_BASE),-o $(file)) eco-route
+
+eco2-top: $(ECO2_BASE)
+	$(ECO2_MAKE) $(foreach file,$(ECO2_BASE),-o $(file)) eco-top
+
+check-eco2-frozen test-eco2-frozen checks-eco2 test-checks-eco2 handoff-eco2 bench-eco2:
+	$(ECO2_MAKE) $(foreach file,$(ECO2_BASE),-o $(file)) $(subst eco2,eco,$@)

@@ -22,6 +22,9 @@ import sys
 
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
+BANDS = 0
+SPARSE_MASK = 0
+DENSE_MASK = 0
 
 # ----------------------------------------------------------------------------
 # Liberty pins and functions
@@ -177,8 +180,40 @@ def is_buffer(master):
     return re.match(r'sg13g2_(buf|dlygate)', master) is not None
 
 
+def set_words(width, bands):
+    global WIDTH, MASK, BANDS, SPARSE_MASK, DENSE_MASK
+    WIDTH = width
+    MASK = (1 << width) - 1
+    BANDS = bands
+    SPARSE_MASK = DENSE_MASK = 0
+    if not bands:
+        return
+    band = width // bands
+    for index in range(bands):
+        if index % 3 == 1:
+            SPARSE_MASK |= ((1 << band) - 1) << (index * band)
+        elif index % 3 == 2:
+            DENSE_MASK |= ((1 << band) - 1) << (index * band)
+
+
+# Uniform words almost never make two buses equal, so a cone that matters
+# only then (wr_period == ext_snap in the extractor's wait, for example)
+# looks unchanged. With bands, the bits of a bus are mostly 0 in a third of
+# the bands and mostly 1 in another, where such compares come true, while
+# single registers and ports stay uniform.
 def leaf_word(key):
-    return int.from_bytes(hashlib.shake_256(key.encode()).digest(WIDTH // 8), 'little')
+    digest = hashlib.shake_256(key.encode())
+    if not BANDS or re.search(r'\\?\[\d+\\?\]', key) is None:
+        return int.from_bytes(digest.digest(WIDTH // 8), 'little')
+    size = WIDTH // 8
+    stream = digest.digest(size * 6)
+    words = [int.from_bytes(stream[index * size:(index + 1) * size], 'little') for index in range(6)]
+    sparse = dense = words[0]
+    for word in words[1:]:
+        sparse &= word
+        dense |= word
+    uniform = MASK & ~SPARSE_MASK & ~DENSE_MASK
+    return (words[0] & uniform) | (sparse & SPARSE_MASK) | (dense & DENSE_MASK)
 
 
 class Graph:
@@ -301,6 +336,345 @@ def registers(graph):
     return {net_name(name): name for name, (master, _) in graph.netlist.cells.items() if is_flop(master)}
 
 
+
+# ----------------------------------------------------------------------------
+# Rectification ahead of the registers
+# ----------------------------------------------------------------------------
+# A change that reaches the registers through logic that the layout keeps
+# (a select, a priority mux) is cheaper where it enters that logic. Each
+# endpoint's target is the value that its pin must take. A point ahead of
+# it is an input pin of a layout gate, or a whole net with every load,
+# whose value can be replaced so that every register and gate pin that it
+# reaches takes its target, and every other one keeps its old value. The
+# replacement is a net of the new cones, or its complement, that matches
+# wherever the point matters. Points with the cheapest replacement are
+# taken, then all of them are checked together, and any endpoint that no
+# point serves stays at its register.
+RECTIFY_DEPTH = 24
+RECTIFY_CONE = 3000
+RECTIFY_POOL = 20000
+RECTIFY_COMBINED = 2000
+RECTIFY_COMBINED_COST = 2
+
+
+def observed(graph, name):
+    master = graph.netlist.cells[name][0]
+    return is_flop(master) or is_clock_gate(master) or graph.library[master] is None or \
+        not any(direction == 'output' and function for direction, function in graph.library[master].values())
+
+
+def outputs_of(graph, name):
+    master, pins = graph.netlist.cells[name]
+    return [nets[0] for pin, nets in pins.items() if nets and graph.library[master][pin][0] == 'output']
+
+
+def forward_cone(graph, start_nets, start_cell):
+    """Nets that a point drives through logic, and the pins where that
+    logic ends, or None for a cone too large."""
+    nets = set(start_nets)
+    if start_cell is not None:
+        nets.update(outputs_of(graph, start_cell))
+    ends = set()
+    queue = list(nets)
+    while queue:
+        net = queue.pop()
+        if graph.netlist.ports.get(net) == 'output':
+            ends.add(('port', net))
+        for cell, pin in graph.loads.get(net, []):
+            if observed(graph, cell):
+                ends.add((cell, pin))
+                continue
+            for output in outputs_of(graph, cell):
+                if output not in nets:
+                    nets.add(output)
+                    queue.append(output)
+                    if len(nets) > RECTIFY_CONE:
+                        return None, None
+    return nets, ends
+
+
+def cone_values(graph, cone, net_overrides, pin_overrides):
+    """Values of the cone's nets with some nets and gate pins replaced."""
+    values = dict(net_overrides)
+
+    def value(net):
+        if net in values:
+            return values[net]
+        if net not in cone:
+            return graph.value(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current not in cone:
+                values[current] = graph.value(current)
+                stack.pop()
+                continue
+            cell, pin = graph.driver[current]
+            inputs = graph.inputs(cell)
+            pending = [n for input_pin, n in inputs if (cell, input_pin) not in pin_overrides and n not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            operands = {input_pin: pin_overrides.get((cell, input_pin), values.get(n)) for input_pin, n in inputs}
+            operands['MASK'] = MASK
+            values[current] = eval(graph.function(graph.netlist.cells[cell][0], pin), {}, operands)
+        return values[net]
+    return value
+
+
+def rectify(old, new, endpoints, layout_values, make, report):
+    cells = {net_name(name): name for name in old.netlist.cells}
+    targets = {}
+    for instance, pin, net in endpoints:
+        name = cells.get(instance)
+        if name is None or pin not in ('D', 'GATE'):
+            continue
+        targets[(name, pin)] = (instance, new.value(net))
+    if not targets:
+        return endpoints
+
+    # Candidate points, backwards from each target through layout logic
+    points = {}
+    for (name, pin), _ in targets.items():
+        frontier = [(old.netlist.cells[name][1][pin][0], 0)]
+        seen = set()
+        while frontier:
+            net, depth = frontier.pop()
+            if net in seen or depth >= RECTIFY_DEPTH or net not in old.driver or old.leaf(net) is not None:
+                continue
+            seen.add(net)
+            cell, _ = old.driver[net]
+            for input_pin, input_net in old.inputs(cell):
+                points.setdefault(('pin', cell, input_pin), depth + 1)
+                if old.leaf(input_net) is None:
+                    points.setdefault(('net', input_net), depth + 1)
+                frontier.append((input_net, depth + 1))
+
+    # Replacements: nets of the new cones, cheapest first
+    pool = []
+    cost = {}
+
+    def patch_cost(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in cost:
+                stack.pop()
+                continue
+            value = new.value(current)
+            if value in layout_values or value in (0, MASK) or new.leaf(current) is not None:
+                cost[current] = 0
+                stack.pop()
+                continue
+            inputs = [n for _, n in new.inputs(new.driver[current][0])]
+            pending = [n for n in inputs if n not in cost]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            cost[current] = 1 + sum(cost[n] for n in inputs)
+        return cost[net]
+
+    # Logic levels from the registers, so that of two equal replacements the
+    # one that settles earlier is taken. A net that the layout has counts
+    # with the least level of the layout nets that carry it.
+    def levels(graph, nets, known):
+        level = {}
+        for net in nets:
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in level:
+                    stack.pop()
+                    continue
+                value = graph.value(current)
+                if value in known:
+                    level[current] = known[value]
+                    stack.pop()
+                    continue
+                if graph.leaf(current) is not None or current not in graph.driver:
+                    level[current] = 0
+                    stack.pop()
+                    continue
+                inputs = [n for _, n in graph.inputs(graph.driver[current][0]) if not n.startswith("1'b")]
+                pending = [n for n in inputs if n not in level]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                stack.pop()
+                level[current] = 1 + max((level[n] for n in inputs), default=0)
+        return level
+
+    layout_level = {}
+    for net, net_level in levels(old, [n for n in old.driver if not n.startswith("1'b")], {}).items():
+        value = old.value(net)
+        if net_level < layout_level.get(value, net_level + 1):
+            layout_level[value] = net_level
+
+    seen = set()
+    queue = [net for _, _, net in endpoints if net in new.driver or net in new.netlist.ports]
+    while queue and len(pool) < RECTIFY_POOL:
+        net = queue.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        pool.append(net)
+        if net in new.driver and new.leaf(net) is None:
+            queue.extend(n for _, n in new.inputs(new.driver[net][0]))
+    new_level = levels(new, pool, layout_level)
+    pool.sort(key=lambda net: (patch_cost(net), new_level[net], net))
+
+    def fits(value, must_one, must_zero):
+        return value & must_zero == 0 and ~value & must_one == 0
+
+    # A replacement is a net of the new cones or its complement, else one
+    # gate of a cheap net and another input of the point's gate, which
+    # serves a select that the layout keeps (entry & ~cut | cut_status).
+    combined = [net for net in pool if cost[net] <= RECTIFY_COMBINED_COST][:RECTIFY_COMBINED]
+
+    def replacement(must_one, must_zero, others):
+        best = None
+        for net in pool:
+            if best is not None and (cost[net], new_level[net]) >= best[1:]:
+                break
+            if fits(new.value(net), must_one, must_zero):
+                best = (('net', net), cost[net], new_level[net])
+            elif fits(new.value(net) ^ MASK, must_one, must_zero):
+                best = (('not', net), cost[net] + 1, new_level[net] + 1)
+        if best is not None and best[1] <= 1:
+            return best[:2]
+        for other in others:
+            other_value = old.value(other)
+            for other_invert in (False, True):
+                side = other_value ^ (MASK if other_invert else 0)
+                for net in combined:
+                    if best is not None and cost[net] + 1 >= best[1]:
+                        break
+                    value = new.value(net)
+                    for invert in (False, True):
+                        operand = value ^ (MASK if invert else 0)
+                        for kind in ('and', 'or'):
+                            if fits(operand & side if kind == 'and' else operand | side, must_one, must_zero):
+                                return ('gate', kind, net, invert, other, other_invert), cost[net] + 1
+        return None if best is None else best[:2]
+
+    def expected(end):
+        if end in targets:
+            return targets[end][1]
+        if end[0] == 'port':
+            return old.value(end[1])
+        return old.value(old.netlist.cells[end[0]][1][end[1]][0])
+
+    def end_value(value, end):
+        return value(end[1]) if end[0] == 'port' else value(old.netlist.cells[end[0]][1][end[1]][0])
+
+    # Each point with its replacement and the targets that it serves
+    found = []
+    for point, depth in points.items():
+        if point[0] == 'net':
+            loads = [(cell, pin) for cell, pin in old.loads[point[1]]]
+            cone, ends = forward_cone(old, [point[1]], None)
+            others = []
+        else:
+            loads = [(point[1], point[2])]
+            cone, ends = forward_cone(old, [], point[1])
+            others = [net for pin, net in old.inputs(point[1]) if pin != point[2] and not net.startswith("1'b")]
+            local = [(old.netlist.cells[point[1]][1][point[2]][0], 0)]
+            while local:
+                net, level = local.pop()
+                if net.startswith("1'b") or net in others or len(others) >= 12:
+                    continue
+                others.append(net)
+                if level < 3 and net in old.driver and old.leaf(net) is None:
+                    local.extend((n, level + 1) for _, n in old.inputs(old.driver[net][0]))
+        if cone is None or not any(end in targets for end in ends):
+            continue
+        if point[0] == 'net':
+            low = cone_values(old, cone, {point[1]: 0}, {})
+            high = cone_values(old, cone, {point[1]: MASK}, {})
+        else:
+            low = cone_values(old, cone, {}, {(point[1], point[2]): 0})
+            high = cone_values(old, cone, {}, {(point[1], point[2]): MASK})
+        must_one = must_zero = 0
+        for end in ends:
+            target = expected(end)
+            low_miss = end_value(low, end) ^ target
+            high_miss = end_value(high, end) ^ target
+            if low_miss & high_miss:
+                break
+            must_one |= low_miss
+            must_zero |= high_miss
+        else:
+            if must_one & must_zero:
+                continue
+            choice = replacement(must_one, must_zero, others)
+            if choice is None:
+                continue
+            served = sorted(end for end in ends if end in targets)
+            found.append((choice[1], -len(served), -depth, point, loads, choice[0], served, cone))
+
+    # Cheapest points first, each taken while it serves a target still open
+    found.sort(key=lambda item: (item[0] / -item[1], item[1], item[2], str(item[3])))
+    chosen = []
+    open_targets = set(targets)
+    for item in found:
+        if open_targets & set(item[6]) and set(item[6]) <= open_targets:
+            chosen.append(item)
+            open_targets -= set(item[6])
+
+    def choice_value(choice):
+        if choice[0] == 'net':
+            return new.value(choice[1])
+        if choice[0] == 'not':
+            return new.value(choice[1]) ^ MASK
+        _, kind, net, invert, other, other_invert = choice
+        operand = new.value(net) ^ (MASK if invert else 0)
+        side = old.value(other) ^ (MASK if other_invert else 0)
+        return operand & side if kind == 'and' else operand | side
+
+    # All points together
+    net_overrides = {}
+    pin_overrides = {}
+    cone = set()
+    for _, _, _, point, _, choice, _, point_cone in chosen:
+        value = choice_value(choice)
+        if point[0] == 'net':
+            net_overrides[point[1]] = value
+        else:
+            pin_overrides[(point[1], point[2])] = value
+        cone |= point_cone
+    together = cone_values(old, cone, net_overrides, pin_overrides)
+    ends = set()
+    for item in chosen:
+        ends |= forward_cone(old, [item[3][1]] if item[3][0] == 'net' else [], item[3][1] if item[3][0] == 'pin' else None)[1]
+    failed = [end for end in ends if end_value(together, end) != expected(end)]
+    if failed:
+        report.append(f'rectify_failed     {len(failed)} pins, endpoints kept at the registers')
+        return endpoints
+
+    served = set()
+    result = []
+    for _, _, _, point, loads, choice, targets_served, _ in chosen:
+        served |= set(targets_served)
+        net = make(choice)
+        for cell, pin in loads:
+            result.append((net_name(cell), pin, net))
+        report.append(f'rectified  {point[0]} {net_name(point[1])}{"/" + point[2] if point[0] == "pin" else ""} '
+                      f'for {len(targets_served)} endpoints, {len(loads)} loads')
+    for instance, pin, net in endpoints:
+        name = cells.get(instance)
+        if name is not None and (name, pin) in served:
+            continue
+        result.append((instance, pin, net))
+    report.append(f'rectify_points     {len(chosen)}')
+    report.append(f'rectify_kept       {len(open_targets)}')
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     steps = parser.add_subparsers(dest='step', required=True)
@@ -311,6 +685,9 @@ def main():
                             help='instance path of a changed module; registers elsewhere are kept')
     cones_step.add_argument('--patch', required=True, help='patch module to write')
     cones_step.add_argument('--patch-top', default='eco_patch')
+    cones_step.add_argument('--width', type=int, default=2048, help='random patterns in each signature')
+    cones_step.add_argument('--bands', type=int, default=0, help='bands of sparse and dense bus bits, 0 for none')
+    cones_step.add_argument('--rectify', action='store_true', help='change the layout logic ahead of the registers')
     changes_step = steps.add_parser('changes', help='change script from the synthesized patch')
     changes_step.add_argument('--patch-netlist', required=True)
     changes_step.add_argument('--resolved', required=True, help='nets of the patch ports')
@@ -323,6 +700,7 @@ def main():
     if options.step == 'changes':
         return changes(options)
 
+    set_words(options.width, options.bands)
     library = read_library(options.lib)
     old = Graph(Netlist(options.layout), library)
     new = Graph(Netlist(options.synth), library)
@@ -350,13 +728,21 @@ def main():
         if gate is not None:
             old_served[net_name(gate)].append(key)
 
-    def virtual_net(kind, nets):
+    def virtual_net(kind, nets, layout_value=None):
         name = f'eco$virtual${len(virtual)}'
         values = [new.value(net) for net in nets]
-        if kind == 'or':
+        if kind == 'layout':
+            value = layout_value
+        elif kind == 'or':
             value = 0
             for item in values:
                 value |= item
+        elif kind == 'and':
+            value = MASK
+            for item in values:
+                value &= item
+        elif kind == 'not':
+            value = values[0] ^ MASK
         else:
             enable, data, hold = values
             value = (enable & data) | (~enable & MASK & hold)
@@ -388,10 +774,10 @@ def main():
         new_gate = gate_of(new, new_name)
         data = new.netlist.cells[new_name][1]['D'][0]
         if key not in old_registers:
-            if new_gate is not None:
-                raise SystemExit(f'eco_cones: added register {key} is behind a clock gate')
+            # An added register goes on the free clock, so the enable of its
+            # synthesized gate becomes a hold mux ahead of D.
             added.append((key, new_name))
-            endpoints.append((key, 'D', data))
+            endpoints.append((key, 'D', data if new_gate is None else new_data(key)))
             continue
         old_name = old_registers[key]
         old_gate = gate_of(old, old_name)
@@ -430,6 +816,24 @@ def main():
                 set_data(key, new.netlist.cells[new_registers[key]][1]['D'][0])
             else:
                 set_data(key, new_data(key))
+
+    report = []
+    if options.rectify:
+        layout_values = {old.value(net) for net in set(old.driver) | set(old.loads) if not net.startswith("1'b")}
+
+        def make(choice):
+            if choice[0] == 'net':
+                return choice[1]
+            if choice[0] == 'not':
+                return virtual_net('not', [choice[1]])
+            _, kind, net, invert, other, other_invert = choice
+            operand = virtual_net('not', [net]) if invert else net
+            side = virtual_net('layout', [], old.value(other))
+            if other_invert:
+                side = virtual_net('not', [side])
+            return virtual_net(kind, [operand, side])
+
+        endpoints = rectify(old, new, endpoints, layout_values, make, report)
 
     # Signatures that the layout has, kept only for those that the new
     # cones need
@@ -485,11 +889,21 @@ def main():
             stack.extend(input_net for _, input_net in new.inputs(name))
 
     # Outputs of added registers exist only once the layout session has made
-    # them, under their synthesized names
+    # them, under their synthesized names. A name that the layout already
+    # has, as one that an earlier ECO left can, is replaced by the
+    # register's own.
+    layout_nets = {net_name(net) for _, pins in old.netlist.cells.values() for nets in pins.values() for net in nets}
+    added_q = {}
+    for key, new_name in added:
+        name = net_name(new.netlist.cells[new_name][1]['Q'][0])
+        if name in layout_nets:
+            name = re.sub(r'\$_[A-Z0-9_]+_$', '', key) + '_q'
+            if name in layout_nets:
+                raise SystemExit(f'eco_cones: no free name for the output of added register {key}')
+        added_q[key] = name
     added_outputs = {}
     for key, new_name in added:
-        q_net = new.netlist.cells[new_name][1]['Q'][0]
-        added_outputs['pin {' + key + '} Q'] = 'added {' + net_name(q_net) + '}'
+        added_outputs['pin {' + key + '} Q'] = 'added {' + added_q[key] + '}'
     for net, reference in references.items():
         references[net] = added_outputs.get(reference, reference)
 
@@ -522,6 +936,10 @@ def main():
         kind, nets = virtual[net]
         if kind == 'or':
             expression = ' | '.join(operand(item) for item in nets)
+        elif kind == 'and':
+            expression = ' & '.join(operand(item) for item in nets)
+        elif kind == 'not':
+            expression = '~' + operand(nets[0])
         else:
             enable, data, hold = (operand(item) for item in nets)
             expression = f'({enable} & {data}) | (~{enable} & {hold})'
@@ -555,7 +973,7 @@ def main():
             out.write(f'patch_output {port}\n')
         for key, new_name in added:
             master, pins = new.netlist.cells[new_name]
-            out.write(f'patch_register {{{key}}} {master} {{{net_name(pins["Q"][0])}}} {references[pins["RESET_B"][0]]}\n')
+            out.write(f'patch_register {{{key}}} {master} {{{added_q[key]}}} {references[pins["RESET_B"][0]]}\n')
         for instance, pin, net in endpoints:
             reference = references[net]
             if reference.startswith('new'):
@@ -565,6 +983,8 @@ def main():
 
     with open(options.summary, 'w') as summary:
         summary.write(f'registers_changed  {len(changed)}\n')
+        for line in report:
+            summary.write(line + '\n')
         summary.write(f'data_changed       {sum(1 for e in endpoints if e[1] == "D")}\n')
         summary.write(f'gates_changed      {sum(1 for e in endpoints if e[1] == "GATE")}\n')
         summary.write(f'hold_muxes         {sum(1 for kind, _ in virtual.values() if kind == "mux")}\n')

@@ -119,7 +119,9 @@ test-bench-random:
 	grep -m 1 'Doppler bank 0 unload starts' $(BENCH_OUT)/bad/order_bad_15.log
 
 # The second bad input lets the extractor start without waiting for the
-# path list of the snapshot before, in a copy of the extractor. Each run of
+# path list of the snapshot before, in a copy of the extractor. The pattern
+# takes the wait of either RTL (path_valid, or list_busy after the second
+# ECO). Each run of
 # BENCH_WAIT_RUNS must fail on it. A path list that cuts only by overwriting
 # passes pathstall_18 with it, because the list stays ahead of the early
 # extraction's writes, and only the second stall of pathwait_21 catches it.
@@ -127,7 +129,7 @@ BENCH_WAIT_RUNS ?= pathstall_18 pathwait_21
 
 test-bench-pathstall:
 	@mkdir -p $(BENCH_OUT)/bad_path
-	sed "s/((rdr_ok \& ~path_valid) | latest_start)/(rdr_ok | latest_start)/" $(BENCH_RTL)/csr_extractor.v > $(BENCH_OUT)/bad_path/csr_extractor.v
+	sed "s/((rdr_ok \& ~\(path_valid\|list_busy\)) | latest_start)/(rdr_ok | latest_start)/" $(BENCH_RTL)/csr_extractor.v > $(BENCH_OUT)/bad_path/csr_extractor.v
 	! cmp -s $(BENCH_RTL)/csr_extractor.v $(BENCH_OUT)/bad_path/csr_extractor.v
 	@$(call bench_files,'s#^$(BENCH_RTL)/csr_extractor.v$$#$(BENCH_OUT)/bad_path/csr_extractor.v#',$(BENCH_OUT)/bad_path/files.f)
 	grep -q '^$(BENCH_OUT)/bad_path/csr_extractor.v$$' $(BENCH_OUT)/bad_path/files.f

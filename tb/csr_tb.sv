@@ -164,6 +164,10 @@ module csr_tb;
         void'($value$plusargs("period_ns=%f", clk_ns));
         void'($value$plusargs("second_stall_beats=%d", second_stall_beats));
         void'($value$plusargs("second_stall_cycles=%d", second_stall_cycles));
+        void'($value$plusargs("stall_cycles=%d", stall_cycles_arg));
+        void'($value$plusargs("stall_chip=%d", stall_chip_arg));
+        void'($value$plusargs("snapshot_cut=%d", snapshot_cut));
+        void'($value$plusargs("snapshot_cut_beats=%d", snapshot_cut_beats));
         figures = $test$plusargs("figures");
         started = 1'b1;
     end
@@ -578,10 +582,15 @@ module csr_tb;
             return;
         end
 
-        // A record cut at its deadline ends early with its cut flag set.
-        if (overload && last === 1'b1 && cut_flag(kind, data)) begin
+        // A record cut at its deadline ends early with its cut flag set. Where
+        // the run names the one snapshot record that a stall must cut, that
+        // record is cut after exactly the given number of beats and no other.
+        if ((overload || (kind == KIND_SNAP && record_count[kind] == snapshot_cut && in_record == snapshot_cut_beats))
+                && last === 1'b1 && cut_flag(kind, data)) begin
             logic [64:0] closing;
             closing = expected[kind][next_record(kind, index) - 1];
+            if (kind == KIND_SNAP && record_count[kind] == snapshot_cut)
+                snapshot_cut_seen = 1'b1;
             case (kind)
                 KIND_SNAP: begin
                     if (data[31:0] !== (closing[31:0] | 32'h8000))
@@ -694,6 +703,11 @@ module csr_tb;
     int  second_stall_cycles = 0;
     int  second_stall_taken = 0;
     int  second_stall_last = -1;
+    int  stall_cycles_arg = -1;
+    int  stall_chip_arg = -1;
+    int  snapshot_cut = -1;
+    int  snapshot_cut_beats = -1;
+    bit  snapshot_cut_seen = 1'b0;
     int  hold_beat = -1;
     int  hold_cycles = 0;
     int  hold_seen = 0;
@@ -1141,7 +1155,7 @@ module csr_tb;
         expect_bit(status, ST_RING_RST_SEEN, 1'b0, label);
         if (position[KIND_SNAP] > 0)
             expect_bit(status, ST_MARK_ERR, expected[KIND_SNAP][position[KIND_SNAP] - 1][14], label);
-        expect_bit(status, ST_CUT, cut_expected || overload || ext_cut_seen, label);
+        expect_bit(status, ST_CUT, cut_expected || overload || ext_cut_seen || snapshot_cut_seen, label);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1217,6 +1231,10 @@ module csr_tb;
             path_stall_period = meta_value("stall_period");
             path_stall_chip = meta_value("stall_chip");
             path_stall_cycles = meta_value("stall_cycles");
+            if (stall_cycles_arg >= 0)
+                path_stall_cycles = stall_cycles_arg;
+            if (stall_chip_arg >= 0)
+                path_stall_chip = stall_chip_arg;
             path_stall_cuts = meta.exists("stall_cuts");
             if (meta.exists("waiting_path_list"))
                 waiting_path = meta_value("waiting_path_list");
@@ -1227,6 +1245,10 @@ module csr_tb;
                 hold_cycles = meta_value("hold_cycles");
             end
         end
+        if (!stalled && (stall_cycles_arg >= 0 || stall_chip_arg >= 0))
+            fail($sformatf("case %s has no stall for +stall_cycles or +stall_chip", case_name));
+        if ((snapshot_cut >= 0) != (snapshot_cut_beats >= 0))
+            fail("+snapshot_cut and +snapshot_cut_beats must be given together");
         configure("after configuration");
         reset_checker(CHECK_COMPARE);
         if (stalled)
@@ -1261,6 +1283,14 @@ module csr_tb;
                      whole_after_overload[KIND_PATH], whole_after_overload[KIND_DOP]);
             if (whole_after_overload[KIND_SNAP] == 0 || whole_after_overload[KIND_PATH] == 0)
                 fail("no whole snapshot and path record after the stall");
+        end
+
+        // the one snapshot record that the run names as cut
+        if (snapshot_cut >= 0) begin
+            if (!snapshot_cut_seen)
+                fail($sformatf("snapshot record %0d was not cut after %0d beats", snapshot_cut, snapshot_cut_beats));
+            else
+                $display("snapshot record %0d cut after %0d beats", snapshot_cut, snapshot_cut_beats);
         end
 
         // A path list that the next extraction waits for must end whole.

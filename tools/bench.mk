@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: ci-bench bench-random bench-pending test-bench-random test-bench-pathstall test-bench-pending \
-        test-bench-bank-read test-bench-cut-beat path-list-files test-path-list test-path-list-bad
+        test-bench-bank-read test-bench-cut-beat test-bench-allowance path-list-files test-path-list test-path-list-bad
 
 BENCH_OUT     := $(BUILD)/bench
 BENCH_THREADS ?= 1
@@ -19,7 +19,8 @@ BENCH_RTL     ?= rtl
 # the number that ends the run's name. The Doppler order checker and the
 # snapshot bank read checker are bound into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
-                dropstall_19 drop63_20 pathwait_21 pathdrop_22 pathreplace_23 pathpromote_24 longstall_25
+                dropstall_19 drop63_20 pathwait_21 pathdrop_22 pathreplace_23 pathpromote_24 longstall_25 \
+                allowstall_26 overstall_27
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -35,6 +36,10 @@ bench_args_pathdrop_22    := +case=pathdrop +ring_ns=7
 bench_args_pathreplace_23 := +case=pathreplace +ring_ns=7
 bench_args_pathpromote_24 := +case=pathpromote +ring_ns=7
 bench_args_longstall_25   := +case=longstall +ring_ns=7
+bench_args_allowstall_26  := +case=dropstall +ring_ns=7 +stall_cycles=59
+bench_args_overstall_27   := +case=dropstall +ring_ns=7 +stall_cycles=60 +snapshot_cut=16 +snapshot_cut_beats=31
+bench_args_allowstall_bad_26 := +case=dropstall +ring_ns=7 +stall_cycles=60
+bench_args_overstall_bad_27  := +case=dropstall +ring_ns=7 +stall_cycles=59 +snapshot_cut=16 +snapshot_cut_beats=31
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
 bench_args_bank_bad_21    := +case=len63 +ring_ns=7
 bench_args_cut_bad_26     := +test=stalls +case=workload +ring_ns=7 +seed=3
@@ -173,6 +178,25 @@ test-bench-cut-beat:
 	echo "bad input failed as it must: $$verdict, $$(grep -E '^[0-9]+ errors$$' $$log)"; \
 	grep -m 1 '^ERROR' $$log
 
+# Each of the two stall runs after the fall from 671 to 63 chips is played
+# with the other's stall. The run of the allowance must then fail at the cut
+# last beat of snapshot record 16, and the run one cycle beyond must fail
+# because that record ends whole.
+test-bench-allowance: $(BENCH_OUT)/files.f
+	@mkdir -p $(BENCH_OUT)/bad_allowance
+	@$(call bench_run,allowstall_bad_26,$<,$(BENCH_OUT)/bad_allowance/allowstall_bad_26.log); \
+	log=$(BENCH_OUT)/bad_allowance/allowstall_bad_26.log; \
+	if [ "$$verdict" = pass ]; then echo "test-bench-allowance: a 60-cycle stall passed the run of the allowance"; exit 1; fi; \
+	grep -Eq '^ERROR at [0-9.]+ ns: snapshot beat [0-9]+ \(record 16, beat 31\)' $$log \
+	    || { echo "test-bench-allowance: failed, but not at the last beat of snapshot record 16 ($$verdict, $$log)"; exit 1; }; \
+	echo "bad input failed as it must: $$verdict, $$(grep -E '^[0-9]+ errors$$' $$log)"; grep -m 1 '^ERROR' $$log
+	@$(call bench_run,overstall_bad_27,$<,$(BENCH_OUT)/bad_allowance/overstall_bad_27.log); \
+	log=$(BENCH_OUT)/bad_allowance/overstall_bad_27.log; \
+	if [ "$$verdict" = pass ]; then echo "test-bench-allowance: a 59-cycle stall passed the run one cycle beyond"; exit 1; fi; \
+	grep -q '^ERROR at [0-9.]* ns: snapshot record 16 was not cut after 31 beats$$' $$log \
+	    || { echo "test-bench-allowance: failed, but not on the missing cut ($$verdict, $$log)"; exit 1; }; \
+	echo "bad input failed as it must: $$verdict, $$(grep -E '^[0-9]+ errors$$' $$log)"; grep -m 1 '^ERROR' $$log
+
 # The pending list must not pass a run that passes, nor name one that does
 # not exist. Both bad inputs are scratch lists, and the passing run is the
 # shortest one.
@@ -250,4 +274,4 @@ test-path-list-bad: path-list-files
 
 ci-bench:
 	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-bank-read \
-	    test-bench-cut-beat test-bench-pending
+	    test-bench-cut-beat test-bench-allowance test-bench-pending

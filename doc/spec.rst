@@ -432,12 +432,15 @@ reference model follows them.
   sent when the next extraction starts, ends whole, and the run passes.
   The run ``dropstall`` adds a recorder stall of 80 cycles from chip 620
   of the last long period, which ends 29 cycles into the first 63-chip
-  period. Every path record ends whole there too. The extraction of
-  q = 15, however, must start at bin 43 of that period, where fewer than
-  T + 2 bins are left, while its snapshot record is still behind. The
-  snapshot records of q = 15 and of the next snapshot are therefore cut at
-  their deadlines, after 329 of 336 and 23 of 32 beats, and the RTL does
-  not meet the last sentence in that run, which stays a listed miss.
+  period. That is beyond the allowance of 59 cycles that section 9.1
+  derives for a stall from that chip after this fall. Every path record
+  ends whole there too. The extraction of q = 15, however, must start at
+  bin 43 of that period, where fewer than T + 2 bins are left, while its
+  snapshot record is still behind. The snapshot records of q = 15 and of
+  the next snapshot are therefore cut at their deadlines, after 329 of 336
+  and 23 of 32 beats, as section 3.10 specifies. The case expects every
+  record whole, so the run stays a listed miss. The runs ``allowstall_26``
+  and ``overstall_27`` play the same case with stalls of 59 and 60 cycles.
   Copies of both runs with new lengths of 79, 95 and 127 chips and the
   same stimulus otherwise passed with the path list of run 16, which
   differs from that of release 1.2 only in replaced records. Other pairs of
@@ -969,7 +972,8 @@ the end of the range.
    ==============================================  =========  =======
 
 At L = 671 the recorder can therefore hold ``rec_ready`` low for up to 80
-cycles in any period without losing a path or any other beat. The figure is
+cycles in any period of a constant code length without losing a path or any
+other beat. The figure is
 rounded down from 86 by R + 1 = 6 cycles. At L = 511 the allowance is 50
 cycles on the same terms. A longer stall first cuts the Doppler record of
 bank 0 at the end of the period. The path list is never the first record
@@ -987,6 +991,98 @@ and L - W - T x P + 4. That is 8 at L = 63, 19 at L = 127 and 35 at 255,
 511, 657 and 671, and it is at least 8 at every length from 63 to 671. At 63
 and 127 chips the first unloading period has no room for a stall when the
 window ends at bin L - 1.
+
+The first period after a fall of the code length has less room, because the
+snapshot record of q = 15 is still long while its deadline and that of the
+next snapshot record fall in short periods (sections 3.11 and 7.1). The
+allowance is derived here for the fall from 671 to 63 chips with the stall
+starting at chip 620 of period 15, the last long period, as in the testbench
+case ``dropstall``. Positions are the writer's count of bins, which reaches
+L in the last cycle of a period and 1 in the next. The derivation takes the
+cycle-level terms below from the RTL, beside R = 5 and the bin latency of 13
+(section 6).
+
+1. In the cycle in which chip c is at the port, the writer's count is
+   c - 12, so the stall begins at bin 608.
+2. The snapshot reader requests a beat 4 cycles before the output stage
+   takes it, and the beat leaves the port in the cycle after the take.
+3. Only the writer can refuse the snapshot reader a read. In the cycle in
+   which the count is b, the writer uses bank (b + 1) mod 4 of its half up
+   to b = L - 2, and the other half after that. Beat k, which reads the
+   banks of bins 2k and 2k + 1, is refused while the writer is on one of
+   them, so in a half that is being written an even beat is read only at
+   b mod 4 = 1 or 2 and an odd beat only at 3 or 0.
+4. The extraction of snapshot n starts one bin after the bin at which it is
+   due, and a last beat that the output stage takes in that cycle still
+   ends the record whole.
+
+Snapshot record 16 sets the limit. Its deadline is the start of extraction
+of snapshot 16 at bin 16 of period 17, one bin after the latest start at
+L = 63, so its last beat must be requested by bin 12. From bin 1 of period
+17 the writer is in the other half and one beat is read every cycle, so at
+most 12 beats fall into period 17 and at least 20 must be read in period
+16. There the reads alternate with the writer up to bin 61, and bins 62 and
+63 take one each, so beat 17 must be read by bin 60 and beat 0 by bin 26.
+The reader turns to record 16 one cycle after it has requested the last beat
+of record 15, which then leaves the port 4 cycles later, so record 15 must
+have left by bin 30 of period 16.
+
+Record 15 (336 beats) has sent beat j before the stall when its first offer,
+2j + 1 + 13 + R cycles after chip 0, comes before chip 620. That holds for
+beats 0 to 300. The other 35 beats leave at one a cycle from the cycle in
+which ``rec_ready`` rises, provided that the stall ends at bin 667 or later.
+The 7 beats held in the output stage and the reader's queue then cover the
+last bins that the writer puts into their half. The last beat leaves at bin
+608 + N + 34 - 671 = N - 29 of period 16 for a stall of N cycles, and
+record 16 therefore stays whole for N up to 59. Record 15 has a later
+deadline, the start of extraction of snapshot 15 at
+bin 43 of period 16, where fewer than T + 2 = 22 bins are left, and it
+stays whole for N up to 73. The table follows the allowance and the first
+stall beyond it.
+
+.. table:: Stall after the fall from 671 to 63 chips, from chip 620 of period 15
+
+   ================================================  ================  ================
+   Quantity                                          N = 59            N = 60
+   ================================================  ================  ================
+   ``rec_ready`` low, bins of period 15              608 to 666        608 to 667
+   record 15, beats sent before the stall            301               301
+   record 15, last beat at the port, bin of 16       30                31
+   record 16, first request, bin of 16               26                27
+   record 16, first read, bin of 16                  26                29
+   record 16, beats read in period 16                21                19
+   record 16, last read, bin of 17                   11                13
+   record 16, last beat at the output stage, bin 17  15                17
+   extraction of snapshot 16 starts, bin of 17       16                16
+   outcome                                           every record      record 16 cut
+                                                     whole             after 31 of 32
+                                                                       beats
+   ================================================  ================  ================
+
+The recorder can therefore hold ``rec_ready`` low for 59 cycles from chip
+620 of the last 671-chip period, 21 cycles less than at a constant length.
+One cycle more cuts snapshot record 16 after 31 beats and leaves every other
+record whole (section 3.10). Longer stalls cut record 16 after 29 beats at
+64 to 67 cycles, 27 at 68 to 71 and 25 at 72 and 73, and from 74 cycles
+record 15 is cut as well. All of these outcomes were seen in simulation of
+the case on the RTL of release 1.2 at every stall length from 36 to 80
+cycles.
+
+The allowance depends on where the stall starts. For a stall from chip c
+that ends at bin 667 of period 15 or later, the same steps give
+378 - c + floor((c - 18) / 2) cycles, which is 49 from chip 640 and 39 from
+chip 660, as simulated. A stall that ends earlier meets the writer in the
+half of record 15, whose remaining beats then go at one every two cycles,
+and the expression overstates the allowance. From chip 600 it gives 69,
+while in simulation stalls of 56 to 60 cycles kept every record whole and
+stalls of 61 to 71 cycles cut record 16.
+
+The steps hold for a fall from L1 to an odd L2 in which the extraction of
+q = 15 stops for the short period before its own latest start, that is
+L2 - T1 - 1 below L1 - 8 - T1 x P1 (L2 up to 263 chips at L1 = 671), and
+in which the first snapshot record of L2 is still behind at its latest
+start. Their figures then follow from S, T and P of both lengths and the
+bank phase of the new period. Only the pair 671 and 63 was simulated.
 
 10 SRAM read and hold budgets
 =============================

@@ -364,13 +364,17 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        3.11, but the interface specification gave its                                                               the released list, one that clears
        other fields as 0                                                                                            ``ext_cut`` there and one that keeps the
                                                                                                                     power, fail on this check alone
-   39  L falls from 671 to 63 with an 80-cycle recorder    medium    none in release 1.2. Section 9.1 allows 80     random-start run ``dropstall_19``: fails on
-       stall from chip 620 of period 15. With the ECO RTL            cycles at L = 671, and no section derives the  both RTLs (listed miss). On the run-16 form
-       every path record ends whole, but the extraction              allowance of the first period after a          of the rule, which differs from the ECO RTL
-       of snapshot 15 must start at bin 43 of the first              decrease. Section 3.11 states the outcome      only in replaced records, copies with
-       63-chip period, and the snapshot records of 15 and                                                           stalls of 40 to 59 cycles pass, 60 to 72
-       16 are cut at their deadlines                                                                                cycles cut the snapshot record of 16, and
-                                                                                                                    76 and 80 cycles cut that of 15 as well
+   39  L falls from 671 to 63 with an 80-cycle recorder    medium    none in release 1.2. Section 9.1 derives the   random-start run ``dropstall_19``: fails on
+       stall from chip 620 of period 15. With the ECO RTL            allowance of this stall after the fall, 59     both RTLs (listed miss). Random-start runs
+       every path record ends whole, but the extraction              cycles from chip 620 of period 15 against 80   ``allowstall_26`` (59 cycles, every record
+       of snapshot 15 must start at bin 43 of the first              at a constant length, so the 80-cycle stall    whole) and ``overstall_27`` (60 cycles,
+       63-chip period, and the snapshot records of 15 and            lies beyond it and its cuts are those of       snapshot record 16 cut after 31 beats
+       16 are cut at their deadlines                                 section 3.10 (section 3.11)                    alone) pass on the ECO RTL and fail on the
+                                                                                                                    released RTL, whose path list cuts path
+                                                                                                                    record 15 (listed misses). On the ECO RTL
+                                                                                                                    stalls of 36 to 59 cycles pass, 60 to 73
+                                                                                                                    cut the snapshot record of 16, and 74 to 80
+                                                                                                                    that of 15 as well
    40  L = 63, recorder stall of 220 cycles from chip 50   medium    none in release 1.2. The fix is to have the    random-start run pathpromote_24: fails on
        of period 5 that ends in a 120-cycle smp_valid gap            extractor wait for busy | queued of the path   the ECO RTL with 2 errors and on the
        before period 9, and rec_ready low for 40 cycles              list in place of path_valid. A copy of the     released RTL with 41, where the replaced

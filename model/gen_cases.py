@@ -94,6 +94,15 @@ PROMOTE_HOLD_CYCLES = 40
 # snapshot 9, which the RTL does from a stall of 215 cycles on.
 LONG_STALL_CYCLES = 240
 
+# Recorder stall of the dopstall case, on the stimulus of pathdrop, from chip
+# 30 of period 8, the unloading period of bank 0. It holds the cut beat of
+# bank 0 until period 10 has started, so the unloading period of bank 1
+# passes without a beat. From 105 cycles on the RTL drops the record of
+# bank 1 when the request of bank 2 arrives.
+DOP_STALL_PERIOD = 8
+DOP_STALL_CHIP = 30
+DOP_STALL_CYCLES = 110
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -625,6 +634,16 @@ def cases():
              stall=(WAIT_STALL_PERIOD, WAIT_STALL_CHIP, LONG_STALL_CYCLES), stall_cuts=True,
              waiting_path_list=WAIT_STALL_PERIOD, ring_ns=7.0, check="longstall",
              note="240-cycle recorder stall at L = 63, a cut snapshot record sent after snapshot n + 4 has started"),
+        # The same stimulus with a stall in the first unloading period that
+        # lasts past the end of the second, so that the record of bank 1
+        # must come as one cut beat behind that of bank 0.
+        Case("dopstall", seed=1404, length=63, periods=25, prealign=20,
+             paths=[Path(50, 50.0, 0.6), Path(55, 22.0, -1.1, 100.0),
+                    Path(10, 16.0, 2.0, -300.0)],
+             noise=6.0, carrier=500.0, nco_freq=0, lead=3, threshold=0,
+             stall=(DOP_STALL_PERIOD, DOP_STALL_CHIP, DOP_STALL_CYCLES), stall_cuts=True,
+             ring_ns=7.0, check="dopstall",
+             note="110-cycle recorder stall at L = 63 from the first unloading period past the end of the second"),
     ]
 
 
@@ -816,6 +835,13 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
     if case.check == "longstall":
         period, chip, cycles = case.stall
         assert cycles > 4 * case.length - chip, "the stall ends before snapshot n + 4 starts"
+
+    # The stall must start in the first unloading period and last past the
+    # end of the second.
+    if case.check == "dopstall":
+        period, chip, cycles = case.stall
+        assert period == model.BANKS, "the stall does not start in the first unloading period"
+        assert chip + cycles > 2 * case.length, "the stall ends before the second unloading period does"
 
     if case.check == "gaps":
         assert any(s.adj for s in run.snapshots), "tracking loop never moved"

@@ -20,7 +20,7 @@ BENCH_RTL     ?= rtl
 # snapshot bank read checker are bound into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
                 dropstall_19 drop63_20 pathwait_21 pathdrop_22 pathreplace_23 pathpromote_24 longstall_25 \
-                allowstall_26 overstall_27
+                allowstall_26 overstall_27 dopstall_28
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -38,6 +38,7 @@ bench_args_pathpromote_24 := +case=pathpromote +ring_ns=7
 bench_args_longstall_25   := +case=longstall +ring_ns=7
 bench_args_allowstall_26  := +case=dropstall +ring_ns=7 +stall_cycles=59
 bench_args_overstall_27   := +case=dropstall +ring_ns=7 +stall_cycles=60 +snapshot_cut=16 +snapshot_cut_beats=31
+bench_args_dopstall_28    := +case=dopstall +ring_ns=7
 bench_args_allowstall_bad_26 := +case=dropstall +ring_ns=7 +stall_cycles=60
 bench_args_overstall_bad_27  := +case=dropstall +ring_ns=7 +stall_cycles=59 +snapshot_cut=16 +snapshot_cut_beats=31
 bench_args_order_bad_15   := +case=len63 +ring_ns=7

@@ -1,3 +1,4 @@
 bench_random:dropstall_19  snapshot record 15 cut after 329 of 336 beats and snapshot record 16 cut at its latest start, at their 63-chip deadlines, when L falls from 671 to 63 chips with an 80-cycle recorder stall from chip 620 of period 15 (505 snapshot beats mismatched, 507 errors, every path record whole). The stall lies beyond the 59-cycle allowance that the specification, section 9.1, derives for this fall. The cuts come from the deadlines of the short periods, as section 3.10 specifies, not from the path list, and the case expects every record whole (csr_top testbench, section 7.1)
 bench_random:pathpromote_24  path list of snapshot 7 cut before its first beat when a 220-cycle recorder stall at L = 63 ends in an smp_valid gap and the port is held as that waiting list is promoted (2 errors). The extractor reads the one low cycle of path_valid at the promotion as the list sent and starts the extraction of snapshot 8 then, against the specification, section 8.3 (csr_top testbench, section 5)
 bench_random:longstall_25  cut beat of snapshot record 5 with mark_err, clean and q at 0 (status 00058000 for 0005a005) after a 240-cycle recorder stall at L = 63 that ends after snapshot 9 has started (1 error). The snapshot reader keeps the status of four snapshots, and the specification, sections 3.9 and 3.10, sets no limit on the stall (csr_top testbench, section 5)
+bench_random:dopstall_28  Doppler record of bank 1 lost without a beat (112 Doppler beats mismatched, 113 errors) when a 110-cycle recorder stall at L = 63 from chip 30 of period 8 holds the cut beat of bank 0 until period 10 has started, and the request of bank 2 replaces the one of bank 1, where the specification, section 3.10, sends a record that misses its deadline as one cut beat (csr_top testbench, section 5)

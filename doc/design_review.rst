@@ -401,6 +401,35 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        beat, so no run shows it                                                                                     the stall run from random start 26 on this
                                                                                                                     check alone, with 2 errors on both RTLs
                                                                                                                     (``make test-bench-cut-beat``)
+   43  L = 63, recorder stall of 110 cycles from chip 30   low       none in either release or in the second ECO,   random-start run dopstall_28: fails on the
+       of period 8, the first unloading period. The                  which leaves the Doppler control as released.  released RTL, on release 1.2 and on the
+       Doppler record of bank 0 is cut at the end of the             The stall is beyond the allowance of section   second ECO with 113 errors, 112 Doppler
+       period, and its cut beat waits at the unload.                 9.1, but section 3.10 gives every record that  beats mismatched (listed miss on all
+       Period 10 starts before the stall ends, its                   misses its deadline one cut beat. Either the   three). A scratch copy of the Doppler
+       request of bank 2 takes the place of that of bank             Doppler control keeps a request that has not   control that keeps one such request passes
+       1, which has sent nothing, and the record of bank             started and sends its cut beat behind the one  it
+       1 is lost without a beat, against section 3.10.               that waits, or section 3.10 states that such
+       Stalls of 105 cycles and more from that chip do               a record is dropped, which the bank field of
+       so, and so does one of 271 cycles from chip 50 of             the next record shows
+       period 5
+   44  section 3.10 of the second ECO says that a stall    low       text only. The sentence should give the        longstall_25, whose cut beat of record 5
+       of four periods or more lets snapshot n + 4 take              condition, a cut beat that leaves after        takes the rebuilt status on the second
+       the context of n. The context is taken whenever               snapshot n + 4 has started, instead of a       ECO's RTL (seen with a probe at 215 and 240
+       the cut beat of n leaves after snapshot n + 4 has             length                                         cycles, and not at 214)
+       started. From chip 50 of period 5 at L = 63 a
+       stall of 215 cycles (3.4 periods) does so, and the
+       240 cycles of longstall_25 are 3.8 periods. Read
+       as a limit, the sentence leaves the rebuilt status
+       untested below four periods
+   45  section 3.6 starts the extractor once the Doppler   low       text only. Section 3.6 should add that the     pathpromote_24 for the promotion cycle, and
+       reader has finished and either the output reader              extractor also waits, up to the latest start,  pathstall_18 and pathwait_21, which fail on
+       has finished or the latest start has come, with no            until the path list is free (section 8.3)      an extractor without the wait (make
+       wait for the path list. Sections 7.1 and 8.3 add                                                             test-bench-pathstall)
+       that wait, and the second ECO makes it a wait for
+       a free path list in 8.3 alone. Read from section
+       3.6, an extractor that starts in the promotion
+       cycle of row 40, or one that never waits for the
+       path list, meets the rule
    ==  ==================================================  ========  =============================================  ===========================================
 
 The review found the rest sound. With ``rec_ready`` high, L falling to 63
@@ -426,3 +455,63 @@ failed on both RTLs on a snapshot record's status, and row 41 gives the
 cause. Both faults need stalls far beyond the allowance of section 9.1,
 and neither is fixed in release 1.2, whose layout was built before they
 were found.
+
+The rules of the second ECO (``eco/list_wait_status.patch``, sections 3.10
+and 8.3) were then reviewed in the same way, on its RTL and on that of
+release 1.2. Rows 43 to 45 give the faults found. The cases were run from
+random start 25 in copies of ``pathpromote`` and ``longstall`` with other
+stalls, gaps and holds, with probes bound into the extractor, the path
+list, the snapshot reader and the Doppler control, which are not kept.
+
+Recorder stalls of 205 to 225, 240, 252 and 270 cycles from chip 50 of
+period 5 at L = 63 pass on the RTL of the second ECO, where release 1.2
+loses the status from 215 cycles on (row 41). A stray mark at chip 10 of
+period 7, inside the stall, was added to copies with stalls of 200, 214,
+215, 240, 252 and 270 cycles, and they pass as well. Stalls of 271 cycles
+and more also lose the Doppler record of row 43, and stalls of six and
+eight periods (378 and 504 cycles) lose the fourth replaced path list, as
+section 3.10 allows, which the testbench cannot follow. In those two copies
+with the stray mark, records 5 to 7 and 5 to 9 take the rebuilt status,
+every cut snapshot beat carries the model's status word, so ``mark_err`` is
+0 up to record 6 and 1 from record 7 on, and the runs fail only on the
+Doppler record and the lost path lists. The ``dropstall`` stimulus with
+stalls of 56 to 100 cycles from chip 620 of period 15 cuts the same records
+on both RTLs. Every record is whole at 56 and 59 cycles, snapshot record 16
+is cut from 60 cycles on and snapshot record 15 as well from 74 (row 39).
+With those cuts accepted, stalls of 80, 140, 252 and 315 cycles pass there
+on the RTL of the second ECO, and one of 504 cycles loses replaced path
+lists as above. The specification gave no allowance for the first period
+after a fall of L when these runs were made, so they were not judged
+against one.
+
+The promotion of a waiting record was worked in 288 copies of
+``pathpromote`` (stalls of 200 to 240 cycles, gaps of 40 to 200 cycles,
+holds of 10 and 40 cycles at the first to fourth path beat after the stall)
+and 171 copies of ``longstall`` (stalls of 130 to 300 cycles). In all 6,110
+extraction starts before the latest start the path list was free. The
+latest start fell while the list was sending a record, while it held a cut
+beat (also in the cycle in which that beat was taken), with one, two and
+three replaced records owed, in the cycle in which the beat of a replaced
+record starts, and three times in the cycle of a promotion. Every one of
+these cases was found sound. The copies failed only on the Doppler record
+of row 43, or on the hold of the copy, which the case checks to be the beat
+of a replaced record. No start fell in the cycle in which the last beat of
+a record is taken while another one waits, so that case was worked by
+reading only, and the rule holds there because the waiting record keeps the
+list busy.
+
+A reset of ``rst_n`` alone was applied at 23 points from cycle 4,830 to
+5,130 of the stall of 220 cycles in ``pathpromote`` and of a 252-cycle
+stall in the copy of ``longstall`` with the stray mark, at the last cycle
+of each stall and the cycle after it, and in the two cycles after the hold
+of ``pathpromote``, in a copy of the testbench that is not kept. On the RTL
+of the second ECO, and at points of the same range in ``pathpromote`` and
+in ``longstall`` itself on that of release 1.2, ``rec_valid`` stayed low
+during the reset, and the first beat offered after it was the first beat of
+snapshot 0, whole with the reset code length, neither clean nor marked, as
+the interface specification, section 9, gives it. On release 1.2 the runs
+whose reset came after the faults of rows 40 and 41 failed on those alone.
+A reset of ``ring_rst_n`` alone at the same points on the RTL of the second
+ECO left every record as the model gives it, and set only
+``ring_rst_seen``. Both were found sound. ``make bench-eco2`` passed, with
+``dropstall_19`` and ``dopstall_28`` as its listed misses.

@@ -430,6 +430,19 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        3.6, an extractor that starts in the promotion
        cycle of row 40, or one that never waits for the
        path list, meets the rule
+   46  L = 63, one recorder stall of 2,080,000 cycles      low       none in either release or in the second ECO.   no run, because the case takes about 15
+       (about 33,000 periods) in a run of synthetic                  Section 3.10 should bound the stall at fewer   minutes in the simulator. It was seen in
+       samples. The snapshot reader takes the record                 than 32,768 periods (13 ms at L = 63, 142 ms   two scratch runs on the second ECO's RTL,
+       being sent as overdue while the number of the last            at L = 671), since the 16-bit snapshot number  which are not kept. Both releases share the
+       extraction started, less its own number, is below             of the status word cannot tell records apart   test of the difference
+       2^15. Once that difference reaches 32,768 the cut             beyond 65,536 periods either
+       beat is withdrawn and the fetch side waits for a
+       snapshot that no context holds. In 40 periods
+       after the stall no snapshot beat comes, while path
+       and Doppler beats do. After a stall of 2,050,000
+       cycles the cut beats come at one a cycle. Section
+       3.10 of the second ECO gives the cut beat after a
+       stall of any length
    ==  ==================================================  ========  =============================================  ===========================================
 
 The review found the rest sound. With ``rec_ready`` high, L falling to 63
@@ -458,7 +471,7 @@ were found.
 
 The rules of the second ECO (``eco/list_wait_status.patch``, sections 3.10
 and 8.3) were then reviewed in the same way, on its RTL and on that of
-release 1.2. Rows 43 to 45 give the faults found. The cases were run from
+release 1.2. Rows 43 to 46 give the faults found. The cases were run from
 random start 25 in copies of ``pathpromote`` and ``longstall`` with other
 stalls, gaps and holds, with probes bound into the extractor, the path
 list, the snapshot reader and the Doppler control, which are not kept.

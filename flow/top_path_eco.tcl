@@ -408,9 +408,7 @@ proc join_nearest_registers {} {
         set candidate_name [$candidate getName]
         if {![dict exists $locations $candidate_name]} continue
         if {[lindex [split $candidate_name .] 0] ni $units} continue
-        if {![string match sg13g2_sdf* [[$candidate getMaster] getName]]} continue
-        set driver [net_driver [[$candidate findITerm CLK] getNet]]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+        if {![string match sg13g2_sdf* [[$candidate getMaster] getName]] || ![free_clock $candidate]} continue
         lappend candidates [list $candidate [lindex [split $candidate_name .] 0] {*}[$candidate getLocation]]
     }
     foreach name $late_registers {
@@ -447,6 +445,20 @@ proc join_nearest_registers {} {
             lappend touched [$leaf getName]
             break
         }
+    }
+}
+
+# A register on the free clock has no clock gate between it and the root,
+# however many tree buffers lie between
+proc free_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return 1 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} { return 0 }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return 1 }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
 }
 
@@ -563,12 +575,6 @@ proc legalize_new_cells {} {
     check_placement
 }
 
-# New cells may keep free sites beside them (ECO_PADDING), so that they do
-# not fill the congested rows around the changed units.
-set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 0}]
-if {$padding > 0} {
-    set_placement_padding -instances [lmap name $added { $block findInst $name }] -left $padding -right $padding
-}
 legalize_new_cells
 join_nearest_registers
 set displacement 0.0

@@ -21,6 +21,7 @@ ECO_BASE         := $(TOP)
 ECO_BASE_SIGNOFF := $(TOP_SIGNOFF)
 ECO_BASE_CONFIG  := signoff/csr_top.toml
 ECO_BASE_LAYOUT   = $(ECO_BASE)/6_final.def
+ECO_BASE_STAMPS   = $(TOP_STAMPS)
 ECO_FILES    = $(addprefix $(ECO_SRC)/,$(call design_files,csr_top))
 # The stage has its own thread count, which its stamps leave out, so that a
 # run with fewer threads reuses the base layout built with the default.
@@ -224,7 +225,7 @@ ECO_LAYOUT_NOTE := the path record ECO (eco/)
 
 handoff-eco:
 	$(MAKE) handoff HANDOFF_TOP=$(ECO) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_STAMPS="$(ECO_STAMPS)" \
-	    HANDOFF_TOP_BASE=$(ECO_BASE) HANDOFF_RUN="$(HANDOFF_RUN)" \
+	    HANDOFF_TOP_BASE=$(ECO_BASE) HANDOFF_TOP_BASE_STAMPS="$(ECO_BASE_STAMPS)" HANDOFF_RUN="$(HANDOFF_RUN)" \
 	    HANDOFF_TOP_LAYOUT="$(ECO)/6_final.def, $(ECO_LAYOUT_NOTE) on the routed top $(ECO_BASE)/6_final.odb"
 
 # ----------------------------------------------------------------------------
@@ -258,8 +259,8 @@ ECO2      := $(BUILD)/$(ECO2_NAME)
 ECO2_SIGNOFF ?= $(BUILD)/signoff/$(ECO2_NAME)
 ECO2_VARS  = ECO_NAME=$(ECO2_NAME) ECO_PATCHES="$(ECO_PATCHES) eco/list_wait_status.patch" \
              ECO_SCOPE="u_extractor u_snap_reader u_outstage" ECO_CONES_OPTIONS="--width 32768 --bands 64 --rectify" \
-             ECO_CHANGES_OPTIONS="--prefix eco2_" ECO_FLOW_OPTIONS="ECO_PREFIX=eco2_ ECO_REGISTER_CLOCK=nearest ECO_LATE_PATHS=through ECO_PADDING=2" \
-             ECO_BASE=$(ECO) ECO_BASE_SIGNOFF=$(ECO_SIGNOFF) ECO_BASE_CONFIG=$(ECO_CONFIG) \
+             ECO_CHANGES_OPTIONS="--prefix eco2_" ECO_FLOW_OPTIONS="ECO_PREFIX=eco2_ ECO_REGISTER_CLOCK=nearest ECO_LATE_PATHS=through" \
+             ECO_BASE=$(ECO) ECO_BASE_SIGNOFF=$(ECO_SIGNOFF) ECO_BASE_CONFIG=$(ECO_CONFIG) ECO_BASE_STAMPS="$(ECO_STAMPS)" \
              ECO_PENDING=eco/pending2 ECO_SIGNOFF=$(ECO2_SIGNOFF) \
              ECO_LAYOUT_NOTE="the record status ECO (eco/) on the path record ECO"
 ECO2_MAKE  = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO2_VARS) $(CI_ECO_INPUTS)

@@ -181,29 +181,37 @@ def is_buffer(master):
 
 
 def set_words(width, bands):
-    global WIDTH, MASK, BANDS, SPARSE_MASK, DENSE_MASK
+    global WIDTH, MASK, BANDS, SPARSE_MASK, DENSE_MASK, SHARED_MASK
     WIDTH = width
     MASK = (1 << width) - 1
     BANDS = bands
-    SPARSE_MASK = DENSE_MASK = 0
+    SPARSE_MASK = DENSE_MASK = SHARED_MASK = 0
     if not bands:
         return
     band = width // bands
     for index in range(bands):
-        if index % 3 == 1:
+        if index % 4 == 1:
             SPARSE_MASK |= ((1 << band) - 1) << (index * band)
-        elif index % 3 == 2:
+        elif index % 4 == 2:
             DENSE_MASK |= ((1 << band) - 1) << (index * band)
+        elif index % 4 == 3:
+            SHARED_MASK |= ((1 << band) - 1) << (index * band)
 
 
 # Uniform words almost never make two buses equal, so a cone that matters
 # only then (wr_period == ext_snap in the extractor's wait, for example)
-# looks unchanged. With bands, the bits of a bus are mostly 0 in a third of
-# the bands and mostly 1 in another, where such compares come true, while
-# single registers and ports stay uniform.
+# looks unchanged. With bands, the bits of a bus are mostly 0 in a quarter
+# of the bands and mostly 1 in another, and in a third quarter bit i of
+# every bus takes one word of its own, so that buses are equal there with
+# any value. Single registers and ports stay uniform, also those of a
+# generate loop (g_context[1].valid).
+SHARED_MASK = 0
+
+
 def leaf_word(key):
     digest = hashlib.shake_256(key.encode())
-    if not BANDS or re.search(r'\\?\[\d+\\?\]', key) is None:
+    bits = re.findall(r'\\?\[(\d+)\\?\](?=\$|\})', key)
+    if not BANDS or not bits:
         return int.from_bytes(digest.digest(WIDTH // 8), 'little')
     size = WIDTH // 8
     stream = digest.digest(size * 6)
@@ -212,8 +220,9 @@ def leaf_word(key):
     for word in words[1:]:
         sparse &= word
         dense |= word
-    uniform = MASK & ~SPARSE_MASK & ~DENSE_MASK
-    return (words[0] & uniform) | (sparse & SPARSE_MASK) | (dense & DENSE_MASK)
+    shared = int.from_bytes(hashlib.shake_256(f'bit {bits[-1]}'.encode()).digest(size), 'little')
+    uniform = MASK & ~SPARSE_MASK & ~DENSE_MASK & ~SHARED_MASK
+    return (words[0] & uniform) | (sparse & SPARSE_MASK) | (dense & DENSE_MASK) | (shared & SHARED_MASK)
 
 
 class Graph:
@@ -572,59 +581,74 @@ def rectify(old, new, endpoints, layout_values, make, report):
     def end_value(value, end):
         return value(end[1]) if end[0] == 'port' else value(old.netlist.cells[end[0]][1][end[1]][0])
 
-    # Each point with its replacement and the targets that it serves
-    found = []
-    for point, depth in points.items():
+    # Each point with its replacement and the targets that it serves, with
+    # other points (base) already replaced
+    cones = {}
+    local_nets = {}
+    for point in points:
         if point[0] == 'net':
-            loads = [(cell, pin) for cell, pin in old.loads[point[1]]]
-            cone, ends = forward_cone(old, [point[1]], None)
-            others = []
-        else:
-            loads = [(point[1], point[2])]
-            cone, ends = forward_cone(old, [], point[1])
-            others = [net for pin, net in old.inputs(point[1]) if pin != point[2] and not net.startswith("1'b")]
-            local = [(old.netlist.cells[point[1]][1][point[2]][0], 0)]
-            while local:
-                net, level = local.pop()
-                if net.startswith("1'b") or net in others or len(others) >= 12:
-                    continue
-                others.append(net)
-                if level < 3 and net in old.driver and old.leaf(net) is None:
-                    local.extend((n, level + 1) for _, n in old.inputs(old.driver[net][0]))
-        if cone is None or not any(end in targets for end in ends):
+            cones[point] = forward_cone(old, [point[1]], None)
+            local_nets[point] = []
             continue
+        cones[point] = forward_cone(old, [], point[1])
+        others = [net for pin, net in old.inputs(point[1]) if pin != point[2] and not net.startswith("1'b")]
+        local = [(old.netlist.cells[point[1]][1][point[2]][0], 0)]
+        while local:
+            net, level = local.pop()
+            if net.startswith("1'b") or net in others or len(others) >= 12:
+                continue
+            others.append(net)
+            if level < 3 and net in old.driver and old.leaf(net) is None:
+                local.extend((n, level + 1) for _, n in old.inputs(old.driver[net][0]))
+        local_nets[point] = others
+
+    def overrides(point, value, net_values, pin_values):
+        nets, pins = dict(net_values), dict(pin_values)
         if point[0] == 'net':
-            low = cone_values(old, cone, {point[1]: 0}, {})
-            high = cone_values(old, cone, {point[1]: MASK}, {})
+            nets[point[1]] = value
         else:
-            low = cone_values(old, cone, {}, {(point[1], point[2]): 0})
-            high = cone_values(old, cone, {}, {(point[1], point[2]): MASK})
+            pins[(point[1], point[2])] = value
+        return nets, pins
+
+    def try_point(point, depth, base_nets={}, base_pins={}, base_cone=frozenset()):
+        cone, ends = cones[point]
+        if cone is None or not any(end in targets for end in ends):
+            return None
+        cone = cone | base_cone
+        low = cone_values(old, cone, *overrides(point, 0, base_nets, base_pins))
+        high = cone_values(old, cone, *overrides(point, MASK, base_nets, base_pins))
         must_one = must_zero = 0
         for end in ends:
             target = expected(end)
             low_miss = end_value(low, end) ^ target
             high_miss = end_value(high, end) ^ target
             if low_miss & high_miss:
-                break
+                return None
             must_one |= low_miss
             must_zero |= high_miss
-        else:
-            if must_one & must_zero:
-                continue
-            choice = replacement(must_one, must_zero, others)
-            if choice is None:
-                continue
-            served = sorted(end for end in ends if end in targets)
-            found.append((choice[1], -len(served), -depth, point, loads, choice[0], served, cone))
+        if must_one & must_zero:
+            return None
+        choice = replacement(must_one, must_zero, local_nets[point])
+        if choice is None:
+            return None
+        loads = list(old.loads[point[1]]) if point[0] == 'net' else [(point[1], point[2])]
+        served = sorted(end for end in ends if end in targets)
+        return (choice[1], -len(served), -depth, point, loads, choice[0], served, cone)
+
+    found = [item for item in (try_point(point, depth) for point, depth in points.items()) if item is not None]
 
     # Cheapest points first, each taken while it serves a target still open
     found.sort(key=lambda item: (item[0] / -item[1], item[1], item[2], str(item[3])))
-    chosen = []
-    open_targets = set(targets)
-    for item in found:
-        if open_targets & set(item[6]) and set(item[6]) <= open_targets:
-            chosen.append(item)
-            open_targets -= set(item[6])
+    def select(items, wanted):
+        picked = []
+        left = set(wanted)
+        for item in sorted(items, key=lambda item: (item[0] / -item[1], item[1], item[2], str(item[3]))):
+            if left & set(item[6]) and set(item[6]) <= left:
+                picked.append(item)
+                left -= set(item[6])
+        return picked, left
+
+    chosen, open_targets = select(found, targets)
 
     def choice_value(choice):
         if choice[0] == 'net':

@@ -24,6 +24,7 @@ HANDOFF_TOP         ?= $(TOP)
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/csr_top
 HANDOFF_TOP_STAMPS  ?= $(TOP_STAMPS)
 HANDOFF_TOP_BASE    ?=
+HANDOFF_TOP_BASE_STAMPS ?= $(TOP_STAMPS)
 HANDOFF_TOP_LAYOUT  ?= the top as the flow routes it
 
 HANDOFF_INPUTS   = $(CORR)/6_final.odb $(CORR)/6_final.def $(CORR)/6_final.gds $(CORR)/views.sha $(CORR_VIEW_FILES) \
@@ -50,7 +51,7 @@ handoff:
 	    --top-judged $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.gds $(CORR)/views/csr_corr.lef \
 	        $(foreach corner,$(HANDOFF_CORNERS),$(CORR)/views/csr_corr_$(corner).lib) \
 	    --top-stamps $(HANDOFF_TOP_STAMPS) --top-layout "$(HANDOFF_TOP_LAYOUT)" \
-	    $(if $(HANDOFF_TOP_BASE),--top-base-db $(HANDOFF_TOP_BASE)/6_final.odb --top-base-stamps $(TOP_STAMPS))
+	    $(if $(HANDOFF_TOP_BASE),--top-base-db $(HANDOFF_TOP_BASE)/6_final.odb --top-base-stamps $(HANDOFF_TOP_BASE_STAMPS))
 
 	# Partition, as signed off
 	cp $(CORR)/6_final.gds $(HANDOFF_OUT)/gds/csr_corr.gds

@@ -158,8 +158,9 @@ with position 0.
 -------------------
 
 The extractor works on snapshot n during period n + 1, in half n mod 2. It
-makes passes until P paths are found, the peak falls to the threshold, or
-the period ends. One pass:
+starts as section 8.3 states, which includes waiting, up to the latest
+start, until the path list is free. It makes passes until P paths are
+found, the peak falls to the threshold, or the period ends. One pass:
 
 1. The block j with the largest maximum is chosen, ties to the lower j. The
    peak bin is p = 16j + position, with power Pp.
@@ -325,14 +326,20 @@ Doppler record is the end of its unloading period.
 The cut beat of a snapshot record carries the status word of snapshot n
 (section 3.9), with ``cut`` = 1, after a recorder stall of any length, also
 when newer snapshots have been written meanwhile. The snapshot reader holds
-the status of the last four snapshots, one context each, and a stall of
-four periods or more lets snapshot n + 4 take the context of n. The reader
-then rebuilds the status from 19 registers rather than keeping a status
+the status of the last four snapshots, one context each, and snapshot n + 4
+takes the context of n when it starts. A cut beat that leaves after that
+gets its status rebuilt from 19 registers, rather than from a status kept
 for every period that a stall can last. Because ``mark_err`` is sticky from
 reset, it keeps the number of the first snapshot that ended with it and a
 bit that is set once the record being sent has reached that number.
 ``clean`` is 0 only for the first record after reset, which one bit marks,
 and q is n modulo 16.
+
+Snapshot numbers are counted modulo 2^16, and the reader takes a record as
+overdue while the extraction's snapshot is less than 2^15 snapshots ahead
+of it. A single stall of 32,768 periods or more (13 ms at L = 63, 142 ms
+at L = 671) therefore withdraws the cut beat, and snapshot records stop
+until the numbers meet again. This is the only bound on the stall.
 
 The path list has a single buffer of P entries. The path record of n is
 therefore cut in the same way when the extraction of snapshot n + 1, or of
@@ -379,22 +386,17 @@ record are no longer held. Its fields are listed below.
 
 It is the only beat of its record, so ``rec_last`` is 1.
 
-The rules of the path record in this section are those of release 1.2,
-which brings them into the routed top of release 1.1 by an ECO. The path
-list of release 1.1 cuts the path record of n at the start of extraction of
-snapshot n + 1, and it drops a waiting record without a beat and without
-setting ``cut`` when another record replaces it. The layout of release 1.1
-therefore does not meet this section. The testbench runs ``drop63_20``,
-``dropstall_19``, ``pathdrop_22`` and ``pathreplace_23`` fail on it and
-stand as listed misses.
-``dropstall_19`` fails on release 1.2 as well, because of its snapshot
-records (section 3.11). Under recorder stalls far beyond the allowance of
-section 9.1, release 1.2 fails two more runs. In ``pathpromote_24`` the
-extraction starts in the cycle in which a waiting record is promoted and
-cuts it before its first beat, against section 8.3. In ``longstall_25`` a
-cut snapshot beat that leaves after snapshot n + 4 has started carries
-``mark_err``, ``clean`` and q at 0, because the status of only four
-snapshots is kept.
+The rules of this section are those of release 1.3, which brings them into
+the routed top of release 1.1 by two ECOs. The path list of release 1.1
+cuts the path record of n at the start of extraction of snapshot n + 1, and
+it drops a waiting record without a beat and without setting ``cut`` when
+another record replaces it. The first ECO (release 1.2) corrects the path
+list. In release 1.2 the extraction can still start in the cycle in which a
+waiting record is promoted and cut it before its first beat, against
+section 8.3 (testbench run ``pathpromote_24``), and a cut snapshot beat that
+leaves after snapshot n + 4 has started carries ``mark_err``, ``clean`` and
+q at 0 (``longstall_25``). The second ECO (release 1.3) corrects both. The
+runs that each release fails stand as listed misses of its lane.
 
 3.11 Further rules
 ------------------

@@ -141,6 +141,7 @@ include scripts/handoff.mk
 CORR_LAST := $(CORR)/6_final.v
 TOP_LAST  := $(TOP)/6_final.v
 ECO_LAST  := $(ECO)/5_route.odb
+ECO2_LAST := $(ECO2)/5_route.odb
 include tools/equiv.mk
 include tools/bench.mk
 include tools/mutants.mk
@@ -201,10 +202,10 @@ ci-levels:
 # that this make never writes their stamps while ci-levels reads them.
 CI_ECO_INPUTS := $(foreach file,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(CORR)/views/csr_corr.lef,-o $(file))
 
-# The first ECO goes through its final layout, which the second starts
+# The first ECO goes through its final layout and GDS, which the second starts
 # from. Its checks then run beside the second ECO's lane.
 ci-eco:
-	$(MAKE) $(CI_ECO_INPUTS) eco-final
+	$(MAKE) $(CI_ECO_INPUTS) eco-top
 	python3 scripts/ci_gate.py --pending signoff/pending $(ECO)
 	$(MAKE) -j 2 --output-sync=target ci-eco-checks ci-eco2
 
@@ -219,7 +220,7 @@ CI_ECO2_INPUTS := $(CI_ECO_INPUTS) $(foreach file,$(ECO)/6_final.odb $(ECO)/6_fi
 ci-eco2:
 	$(MAKE) $(CI_ECO2_INPUTS) eco2-route
 	python3 scripts/ci_gate.py --pending signoff/pending $(ECO2)
-	$(MAKE) $(CI_ECO2_INPUTS) equiv-eco2 check-eco2-frozen test-eco2-frozen
+	$(MAKE) $(CI_ECO2_INPUTS) equiv-eco2 test-equiv-eco2 check-eco2-frozen test-eco2-frozen
 	$(MAKE) bench-eco2
 
 # The committed cases must be what the model writes today. The grid of the

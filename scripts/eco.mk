@@ -280,3 +280,21 @@ eco2-top: $(ECO2_BASE)
 
 check-eco2-frozen test-eco2-frozen checks-eco2 test-checks-eco2 handoff-eco2 bench-eco2:
 	$(ECO2_MAKE) $(foreach file,$(ECO2_BASE),-o $(file)) $(subst eco2,eco,$@)
+
+# ----------------------------------------------------------------------------
+# Pictures of the documents
+# ----------------------------------------------------------------------------
+# The handed-off top (the first ECO's layout), and a close view of the
+# snapshot reader, path list and output stage on the second ECO's layout,
+# with the cells that each ECO added marked (red first, blue second).
+.PHONY: pictures
+
+PICTURE_LAYERS := 10/0=7fb77e,30/0=9b6bc2,50/0=e0913a,134/0=c0392b
+
+pictures: $(ECO)/6_final.gds $(ECO2)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(ECO)/6_final.gds --width 1200 \
+	    --layers "$(PICTURE_LAYERS)" --out doc/img/csr_top.png
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(ECO2)/6_final.gds --def $(ECO2)/6_final.def \
+	    --mark $(ECO)/reports/eco_cells.txt=1000/0 --mark $(ECO2)/reports/eco_cells.txt=1001/0 \
+	    --box 600,0,3100,700 --width 1200 \
+	    --layers "10/0=d5d5d5,30/0=c8c8c8,50/0=b8c4d0,1000/0=d62728,1001/0=1f4fd6" --out doc/img/csr_top_ecos.png

@@ -419,7 +419,7 @@ proc join_nearest_registers {} {
         set best_distance 0
         foreach entry $candidates {
             lassign $entry candidate candidate_unit cx cy
-            if {$candidate_unit ne $unit} continue
+            if {$candidate_unit ne $unit || ![has_room $candidate CLK]} continue
             set distance [expr {abs($cx - $x) + abs($cy - $y)}]
             if {$best eq "NULL" || $distance < $best_distance} {
                 set best $candidate
@@ -439,13 +439,22 @@ proc join_nearest_registers {} {
         }]]
         foreach entry [lrange $ranked 0 39] {
             set leaf [[[lindex $entry 1] findITerm RESET_B] getNet]
-            if {$leaf eq $reset || [reset_source $leaf] ne $source} continue
+            if {$leaf eq $reset || ![has_room [lindex $entry 1] RESET_B] || [reset_source $leaf] ne $source} continue
             [$inst findITerm RESET_B] disconnect
             [$inst findITerm RESET_B] connect $leaf
             lappend touched [$leaf getName]
             break
         }
     }
+}
+
+# A register's clock or reset net can take one more load
+# within the Liberty fanout limit of 8
+proc has_room {inst pins} {
+    foreach pin $pins {
+        if {[llength [[[$inst findITerm $pin] getNet] getITerms]] > 8} { return 0 }
+    }
+    return 1
 }
 
 # A register on the free clock has no clock gate between it and the root,

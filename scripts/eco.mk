@@ -289,11 +289,9 @@ check-eco2-frozen test-eco2-frozen checks-eco2 test-checks-eco2 handoff-eco2 ben
 # with the cells that each ECO added marked (red first, blue second).
 .PHONY: pictures
 
-PICTURE_LAYERS := 10/0=7fb77e,30/0=9b6bc2,50/0=e0913a,134/0=c0392b
-
 pictures: $(ECO)/6_final.gds $(ECO2)/6_final.gds
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(ECO)/6_final.gds --width 1200 \
-	    --layers "$(PICTURE_LAYERS)" --out doc/img/csr_top.png
+	    --layers "$(TOP_IMAGE_LAYERS)" --out doc/img/csr_top.png
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(ECO2)/6_final.gds --def $(ECO2)/6_final.def \
 	    --mark $(ECO)/reports/eco_cells.txt=1000/0 --mark $(ECO2)/reports/eco_cells.txt=1001/0 \
 	    --box 600,0,3100,700 --width 1200 \

@@ -375,24 +375,24 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
                                                                                                                     stalls of 36 to 59 cycles pass, 60 to 73
                                                                                                                     cut the snapshot record of 16, and 74 to 80
                                                                                                                     that of 15 as well
-   40  L = 63, recorder stall of 220 cycles from chip 50   medium    none in release 1.2. The fix is to have the    random-start run pathpromote_24: fails on
-       of period 5 that ends in a 120-cycle smp_valid gap            extractor wait for busy | queued of the path   the ECO RTL with 2 errors and on the
-       before period 9, and rec_ready low for 40 cycles              list in place of path_valid. A copy of the     released RTL with 41, where the replaced
-       from the beat of the second replaced record. The              ECO RTL with it passes the case and gives the  records are lost (listed miss on both). In
-       path list promotes the waiting record of snapshot             same outcome on every other random-start run   the other twelve runs on the ECO RTL the
-       7 in the next cycle, path_valid is low for that               and on the path list bench. Its ECO needs the  nearest promotion came 10 cycles from such
-       cycle, and the extractor, with the snapshot record            extractor's start logic in the cones as well   a start (pathreplace_23)
-       of 8 sent and the writer short of the latest                  as the path list
+   40  L = 63, recorder stall of 220 cycles from chip 50   medium    the extractor waits for list_busy (busy |      random-start run pathpromote_24: passes on
+       of period 5 that ends in a 120-cycle smp_valid gap            queued) of the path list in place of           the second ECO's RTL, fails on the first
+       before period 9, and rec_ready low for 40 cycles              path_valid, in the second ECO                  ECO's RTL with 2 errors and on the released
+       from the beat of the second replaced record. The              (eco/list_wait_status.patch, specification     RTL with 41 (listed miss in both lanes)
+       path list promotes the waiting record of snapshot             sections 3.6 and 8.3). Its layout is built
+       7 in the next cycle, path_valid is low for that               and EQUIVALENT to that RTL but not signed off
+       cycle, and the extractor, with the snapshot record            (run 20), so release 1.2 still has the fault
+       of 8 sent and the writer short of the latest
        start, starts the extraction of 8. Its first write
        cuts the record of 7 before its first beat,
        against section 8.3
-   41  L = 63, recorder stall of 240 cycles from chip 50   low       none in either release. The stall is far       random-start run longstall_25: fails on the
-       of period 5. The snapshot reader keeps the status             beyond the allowance of section 9.1, but       ECO RTL with 1 error and on the released
-       of four snapshots, indexed by the snapshot number             sections 3.9 and 3.10 give the status word of  RTL with 37, where path records are lost as
-       modulo 4. The cut beat of snapshot record 5 leaves            every cut beat without a limit on the stall.   well (listed miss on both)
-       after snapshot 9 has started and taken its                    Either the snapshot reader keeps the status
-       context, and carries mark_err, clean and q at 0               of the record that it is sending, or the
-       (status 00058000 for 0005a005). A stall of 214                specification states the limit
+   41  L = 63, recorder stall of 240 cycles from chip 50   low       a cut beat whose context snapshot n + 4 has    random-start run longstall_25: passes on
+       of period 5. The snapshot reader keeps the status             taken gets its status rebuilt from 19          the second ECO's RTL, fails on the first
+       of four snapshots, indexed by the snapshot number             registers (sticky mark from the first marked   ECO's RTL with 1 error and on the released
+       modulo 4. The cut beat of snapshot record 5 leaves            snapshot's number, clean from a first-record   RTL with 37 (listed miss in both lanes)
+       after snapshot 9 has started and taken its                    bit, q = n mod 16), in the second ECO
+       context, and carries mark_err, clean and q at 0               (section 3.10). Its layout is not signed off
+       (status 00058000 for 0005a005). A stall of 214                (run 20), so release 1.2 still has the fault
        cycles keeps the status and one of 215 loses it
    42  a cut snapshot record's beat carries 0 in [63:32]   low       none in the design, whose cut beat follows     every run of the top-level testbench checks
        in both releases, while the interface                         the form of the last beat for L even (section  bits [63:32] of a cut snapshot beat. A copy
@@ -412,30 +412,30 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        Stalls of 105 cycles and more from that chip do               a record is dropped, which the bank field of
        so, and so does one of 271 cycles from chip 50 of             the next record shows
        period 5
-   44  section 3.10 of the second ECO says that a stall    low       text only. The sentence should give the        longstall_25, whose cut beat of record 5
-       of four periods or more lets snapshot n + 4 take              condition, a cut beat that leaves after        takes the rebuilt status on the second
-       the context of n. The context is taken whenever               snapshot n + 4 has started, instead of a       ECO's RTL (seen with a probe at 215 and 240
-       the cut beat of n leaves after snapshot n + 4 has             length                                         cycles, and not at 214)
+   44  section 3.10 of the second ECO says that a stall    low       section 3.10 now gives the condition: the      longstall_25, whose cut beat of record 5
+       of four periods or more lets snapshot n + 4 take              context is rebuilt for a cut beat that leaves  takes the rebuilt status on the second
+       the context of n. The context is taken whenever               after snapshot n + 4 has started               ECO's RTL (seen with a probe at 215 and 240
+       the cut beat of n leaves after snapshot n + 4 has                                                            cycles, and not at 214)
        started. From chip 50 of period 5 at L = 63 a
        stall of 215 cycles (3.4 periods) does so, and the
        240 cycles of longstall_25 are 3.8 periods. Read
        as a limit, the sentence leaves the rebuilt status
        untested below four periods
-   45  section 3.6 starts the extractor once the Doppler   low       text only. Section 3.6 should add that the     pathpromote_24 for the promotion cycle, and
-       reader has finished and either the output reader              extractor also waits, up to the latest start,  pathstall_18 and pathwait_21, which fail on
-       has finished or the latest start has come, with no            until the path list is free (section 8.3)      an extractor without the wait (make
+   45  section 3.6 starts the extractor once the Doppler   low       section 3.6 now refers to section 8.3 for the  pathpromote_24 for the promotion cycle, and
+       reader has finished and either the output reader              start, which includes the wait, up to the      pathstall_18 and pathwait_21, which fail on
+       has finished or the latest start has come, with no            latest start, until the path list is free      an extractor without the wait (make
        wait for the path list. Sections 7.1 and 8.3 add                                                             test-bench-pathstall)
        that wait, and the second ECO makes it a wait for
        a free path list in 8.3 alone. Read from section
        3.6, an extractor that starts in the promotion
        cycle of row 40, or one that never waits for the
        path list, meets the rule
-   46  L = 63, one recorder stall of 2,080,000 cycles      low       none in either release or in the second ECO.   no run, because the case takes about 15
-       (about 33,000 periods) in a run of synthetic                  Section 3.10 should bound the stall at fewer   minutes in the simulator. It was seen in
-       samples. The snapshot reader takes the record                 than 32,768 periods (13 ms at L = 63, 142 ms   two scratch runs on the second ECO's RTL,
-       being sent as overdue while the number of the last            at L = 671), since the 16-bit snapshot number  which are not kept. Both releases share the
-       extraction started, less its own number, is below             of the status word cannot tell records apart   test of the difference
-       2^15. Once that difference reaches 32,768 the cut             beyond 65,536 periods either
+   46  L = 63, one recorder stall of 2,080,000 cycles      low       none in the design. Section 3.10 now states    no run, because the case takes about 15
+       (about 33,000 periods) in a run of synthetic                  the bound: a single stall of 32,768 periods    minutes in the simulator. It was seen in
+       samples. The snapshot reader takes the record                 or more (13 ms at L = 63, 142 ms at L = 671)   two scratch runs on the second ECO's RTL,
+       being sent as overdue while the number of the last            withdraws the cut beat, because the overdue    which are not kept. Both releases share the
+       extraction started, less its own number, is below             test takes a difference below 2^15             test of the difference
+       2^15. Once that difference reaches 32,768 the cut
        beat is withdrawn and the fetch side waits for a
        snapshot that no context holds. In 40 periods
        after the stall no snapshot beat comes, while path

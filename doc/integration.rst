@@ -19,7 +19,8 @@ specified in the interface specification. These notes cover what the chip
 needs to place, connect, time and test the block.
 
 This is release 1.2, built from a clean checkout of commit 68584a4 (run
-19, tag ``v1.2``). All three sign-off configurations, the partition, the
+19). The repository carries no release tags. Releases are named by commit
+in section 14. All three sign-off configurations, the partition, the
 base top level and the top level after the path record ECO, give SIGNOFF
 PASS under sign-off's release bars. The partition is the one of release
 1.0. The top level is that of release 1.1, with its clock tree of run 15,
@@ -494,3 +495,29 @@ differences that the chip sees are these.
    ==============================  =============================  ============================
 
 A scan pattern set for release 1.1 does not fit chain 16 of release 1.2.
+
+14 Releases and a pending change
+================================
+
+Each release is named by the commit that it was built from. The table
+gives the first eight digits of the SHA-256 of each handed-off layout, from
+the build of run 19.
+
+.. table:: Releases
+
+   =======  ========  ===  =====================  =====================
+   Release  Commit    Run  Top, DEF / GDS         Partition, DEF / GDS
+   =======  ========  ===  =====================  =====================
+   1.0      8eaa112   12   not recorded           82450a38 / 16c5db9a
+   1.1      11a068c   17   d7a8033e / 1d308b80    82450a38 / 16c5db9a
+   1.2      68584a4   19   ee95556b / 87088ee0    82450a38 / 16c5db9a
+   =======  ========  ===  =====================  =====================
+
+A second ECO on release 1.2's routed top (run 20) makes the extractor wait
+until the path list is free and keeps the status of a cut snapshot beat
+after any recorder stall (specification, sections 3.10 and 8.3, design
+review, rows 40 and 41). It would add 19 flops to the snapshot reader and
+to scan chains in its area, and change nothing at the ports or pins. Its
+layout misses setup by 0.011 ns at sign-off and is not handed off. Release 1.2 stays
+the block to integrate, with the two faults of those rows under recorder
+stalls far beyond the allowance of section 9.1 of the specification.

@@ -386,8 +386,8 @@ record are no longer held. Its fields are listed below.
 
 It is the only beat of its record, so ``rec_last`` is 1.
 
-The rules of this section are those of release 1.3, which brings them into
-the routed top of release 1.1 by two ECOs. The path list of release 1.1
+The rules of this section are those of the RTL of the second ECO, which
+brings them into the routed top of release 1.1 by two ECOs. The path list of release 1.1
 cuts the path record of n at the start of extraction of snapshot n + 1, and
 it drops a waiting record without a beat and without setting ``cut`` when
 another record replaces it. The first ECO (release 1.2) corrects the path
@@ -395,8 +395,9 @@ list. In release 1.2 the extraction can still start in the cycle in which a
 waiting record is promoted and cut it before its first beat, against
 section 8.3 (testbench run ``pathpromote_24``), and a cut snapshot beat that
 leaves after snapshot n + 4 has started carries ``mark_err``, ``clean`` and
-q at 0 (``longstall_25``). The second ECO (release 1.3) corrects both. The
-runs that each release fails stand as listed misses of its lane.
+q at 0 (``longstall_25``). The second ECO corrects both in its RTL. Its
+layout is not signed off yet, so no release has it. The runs that each RTL
+fails stand as listed misses of its lane.
 
 3.11 Further rules
 ------------------

@@ -68,4 +68,6 @@ on the commit named in its record. Run 19, the release build of release
    19   csr_top release sign-off            68584a4       +0.042    0         +0.094     --        0      1,397,885
    19   csr_top ECO release sign-off        68584a4       +0.037    0         +0.091     --        0      1,400,352
    19   both levels, ECO layout, checks     68584a4       +0.038    0         +0.092     --        --     3,487,021
+   20   csr_top ECO 2, flow                 761a8ec       -0.017    -0.017    +0.025     14        0      1,405,322
+   20   csr_top ECO 2, sign-off             761a8ec       -0.011    -0.011    +0.024     --        0      1,405,322
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

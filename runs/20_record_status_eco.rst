@@ -46,7 +46,8 @@ runs fail on the first ECO's RTL (2 and 1 errors) and on the released RTL.
 u_snap_reader u_outstage`` and the first ECO's final layout and sign-off
 parasitics as its start. The cones step needed three additions, each given
 by an option, so that the first ECO rebuilds byte for byte (DEF ee95556b,
-GDS 87088ee0, equal to run 19):
+GDS 87088ee0, equal to run 19, from a clone of commit 7262ef5 on run 19's
+base layouts at ``ECO_THREADS=8``):
 
 * Bands of signatures (``--bands 64``). Uniform random words almost never
   make two buses equal, so the extractor's wait (``wr_period ==

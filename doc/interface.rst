@@ -147,7 +147,9 @@ realigns, so the samples are counted on from the first mark.
 
 Counting the edge that takes chip b of period n as edge 1, bin b of snapshot
 n is written at edge 13. At the stream, beat j of snapshot n is driven by
-edge 13 + R counted from chip 2j + 1 (the specification, section 6.1).
+edge 13 + R counted from chip 2j + 1, and later while the output reader is
+still behind the writer after a recorder stall (the specification,
+section 6.1).
 
 6 Record stream
 ===============
@@ -265,7 +267,8 @@ misses on it.
 
 At L = 671, the longest code of the build, the recorder may hold
 ``rec_ready`` low for up to 80 cycles in any period without a cut, and at
-L = 511 for up to 50 (the block specification, section 9.1).
+L = 511 for up to 50. The periods are counted from the write of bin 0, as
+the block specification, section 9.1, states.
 
 7 Configuration ring
 ====================
@@ -355,7 +358,8 @@ The fields of CTRL are these.
    ========  ==============  ==========  ================================================
    Bits      Field           Reset       Function
    ========  ==============  ==========  ================================================
-   [9:0]     ``code_len``    4*TAPS-1    L, limited to 63 to 4*TAPS-1
+   [9:0]     ``code_len``    4*TAPS-1    L, 63 to 4*TAPS-1. Values outside are
+                                         clamped to the nearer limit
    [13:10]   ``code_sel``    0           code k for a load
    [14]      ``load``        0           1 starts a weight load
    [15]      ``track_en``    0           Doppler tracking loop on
@@ -367,8 +371,9 @@ The fields of CTRL are these.
 
 ``nco_freq`` and the code swap take effect at the start of the next period.
 ``code_len`` takes effect at the start of the next period whose phase q
-(the period number modulo 16) is 0, and a code swap that falls due while a
-new ``code_len`` waits is held back with it. All of them take effect at once
+(the period number modulo 16) is 0. Only a length that differs from the L
+in force waits, and a code swap that falls due meanwhile is held back with
+it (the specification, section 3.11). All of them take effect at once
 while unaligned. ``threshold``, RESP, ``lead``,
 ``loop_shift`` and ``track_en`` are read by each unit when it uses it.
 
@@ -401,14 +406,21 @@ The fields of STATUS are these.
    [3]       ``mark_err``       a time mark error since the last read
    [4]       ``cut``            a record or an extraction was cut since the last read
    [5]       ``aligned``        a code period has started
-   [6]       ``load_busy``      a weight load is under way
+   [6]       ``load_busy``      1 during the 256 reads of a load and while a load
+                                request waits, 0 while an ended load only waits for
+                                its swap
    [11:7]    0
-   [17:12]   ``pass_max``       longest extraction pass since the last read, cycles
+   [17:12]   ``pass_max``       longest extraction pass since the last read, cycles,
+                                0 if no pass ran
    [37:18]   ``adj``            tracking adjustment, signed
-   [53:38]   ``period``         periods since alignment, modulo 2^16
-   [59:54]   ``paths``          paths found in the last extracted snapshot
+   [53:38]   ``period``         number n of the current period, modulo 2^16
+   [59:54]   ``paths``          paths found in the last snapshot whose extraction
+                                ended, 0 where no pass could start
    [63:60]   0
    ========  =================  =========================================================
+
+After ``rst_n`` and ``ring_rst_n`` low together, the first read shows both
+``clk_rst_seen`` and ``ring_rst_seen`` at 1.
 
 8 Scan
 ======
@@ -476,11 +488,11 @@ follows.
                                                          the old word. The handshake stays busy meanwhile, up to
                                                          256 ``clk`` cycles (42 ``ring_clk`` cycles) longer, and
                                                          an update in that time is refused.
-   CTRL write with ``load`` = 1 during a load            the other fields are applied and the load request
-                                                         waits. It starts once the running load has ended and
-                                                         its weights are swapped in, with the ``code_sel`` of
-                                                         the latest waiting request. ``load_busy`` stays 1 while
-                                                         a request waits.
+   CTRL write with ``load`` = 1 before a load's swap     the other fields are applied and the load request
+                                                         waits, also when the load's 256 reads have ended. It
+                                                         starts once that load's weights are swapped in, with
+                                                         the ``code_sel`` of the latest waiting request.
+                                                         ``load_busy`` stays 1 while a request waits.
    ``ring_update`` during a transfer                     refused. No register changes and ``update_lost`` is
                                                          set, so the same update can be repeated.
    ``ring_update`` while the ``clk`` side is in reset    refused in the same way (section 9)
@@ -498,8 +510,8 @@ follows.
                                                          The Doppler reader is never cut and keeps priority.
    beats of different kinds ready together               snapshot, then path, then Doppler. A beat already
                                                          offered stays until taken.
-   recorder stall                                        up to 80 cycles a period at L = 671 costs nothing.
-                                                         Longer stalls cut records at their deadlines
+   recorder stall                                        up to 80 cycles a period at L = 671 costs nothing,
+                                                         and longer stalls cut records at their deadlines
                                                          (section 6.3).
    path list still being sent while the next             the list is cut at its next entry once the extraction
    extraction runs                                       overwrites one of its paths that has not yet passed to
@@ -521,8 +533,9 @@ follows.
                                                          In the first period of a shorter L the extraction of
                                                          the last snapshot of the old length may end early,
                                                          with ``ext_cut`` on its path list.
-   code load ends during a set                           the new weights apply from the next period, and that
-                                                         set is not valid.
+   code load ends during a set                           the new weights apply from the next period. Whether
+                                                         the set stays valid is given in the specification,
+                                                         section 3.8.
    first path of snapshot n found late                   the new NCO frequency applies from chip 0 of period
                                                          n + 2 whenever the pass ended, so no result depends on
                                                          ``rec_ready``.

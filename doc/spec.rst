@@ -130,8 +130,10 @@ A CTRL write with ``load`` = 1 starts a background load of code
 ``code_sel`` into the shadow weights of all four partitions. The load reads
 all 256 words once, one a cycle, and words from ``TAPS`` (168) up are read
 but not used. The new weights are used from the first period that starts
-after the load ends, or at once while unaligned. A code write that arrives
-during a load waits until the load ends, so the load reads the old word.
+after the load ends, or at once while unaligned. A load request that
+arrives during a load, or after its 256 reads but before its swap, waits
+for that swap and then starts. A code write that arrives during a load
+waits until the load ends, so the load reads the old word.
 
 3.5 Snapshot buffer and block maxima
 ------------------------------------
@@ -210,7 +212,9 @@ Let z(n) be the peak value of the first path of snapshot n. When
 ``adj`` is 0 after reset and while ``track_en`` is 0. The value of ``adj``
 after snapshot n is used from period n + 2 on, whatever cycle the first pass
 ended in: f_m = (``nco_freq`` + adj_m) mod 2^20, with adj_m the value after
-the updates from snapshots up to m - 2.
+the updates from snapshots up to m - 2. A write of ``track_en`` = 0 clears
+``adj`` at once, without the delay of two periods that updates have, so
+every period that starts after the write uses ``nco_freq`` alone.
 
 3.8 Doppler accumulator
 -----------------------
@@ -222,7 +226,8 @@ q = 8 to 15 bank q - 8 is unloaded.
 The window start w0 is fixed for a set at its period with q = 0:
 w0 = (p_first(n - 2) - ``lead``) mod L, where p_first is the bin of the first
 path of that snapshot. If that snapshot has no path, w0 keeps its value
-(0 after reset). Window bin i (0 to W - 1) is snapshot bin (w0 + i) mod L.
+(0 after reset), reduced modulo the set's L. Window bin i (0 to W - 1) is
+snapshot bin (w0 + i) mod L.
 
 Bank k (0 to 7) holds a 24-bit I and Q per window bin at address i. With
 m = (k x s) mod 8 and the window bin's value (I, Q), the term is
@@ -237,9 +242,9 @@ rot(m, I, Q):
 
 For s = 0 the term is written into the bank; for s = 1 to 7 it is added.
 
-A set is valid when every snapshot in it is clean and the code did not
-change during it. L never changes within a set (section 3.11). Snapshot 0 after a reset is not clean; all later
-snapshots are clean.
+A set is valid when its eight accumulated snapshots are clean and no code
+swap takes effect at q = 1 to 7. L never changes within a set (section
+3.11). Snapshot 0 after a reset is not clean; all later snapshots are clean.
 
 Unloading bank 0 starts only after the last write of the set's eighth
 snapshot.
@@ -415,8 +420,10 @@ reference model follows them.
   path record use the L of snapshot n, also when the snapshot is extracted
   in a period with another L. The latest start of the extractor uses the
   same L and P, and is never earlier than bin 0.
-* A code swap that falls due while a written ``code_len`` has not yet taken
-  effect waits with it, so that the code and its length change together.
+* A written ``code_len`` equal to the L in force, after the limits of
+  section 5.1, changes nothing and replaces a length that waits. Only a
+  different length waits for q = 0, and a code swap that falls due
+  meanwhile waits with it, so that the code and its length change together.
 * Snapshot q = 15 of the last set of the old L is extracted in the first
   period of the new one. Its extraction starts about R + 3 cycles into that
   period and a pass starts only while T + 2 bins of the new period remain, so
@@ -449,9 +456,8 @@ reference model follows them.
   differs from that of release 1.2 only in replaced records. Other pairs of
   lengths were not run.
 * For a Doppler set, w0 and W are fixed at q = 0 from that period's L.
-* A set is valid when all eight snapshots are clean and share one code.
-  Every code swap counts as a change, even to the same code. A change that
-  takes effect at q = 0 keeps the set valid.
+* A Doppler set is valid as section 3.8 states. Every code swap counts
+  there, even one to the same code.
 * Unused path entries have bits [15] and [13:0] at 0. ``ext_cut`` is set on every
   beat of a path record whose extraction was cut, its cut beat included.
   Only the beat of a replaced record (section 3.10) has ``ext_cut`` = 0
@@ -461,7 +467,7 @@ reference model follows them.
   period n + 1.
 * The tracking update needs first paths in both n - 1 and n. The value of
   ``adj`` in force in period m is the value after snapshot m - 2, and 0 for
-  m < 2.
+  m < 2. A write of ``track_en`` = 0 acts sooner (section 3.7).
 * ``clean`` is 1 for every snapshot but snapshot 0 after a reset, however
   many samples came before alignment.
 * The path record of the last snapshot and the Doppler unload of the last
@@ -579,7 +585,8 @@ segment is loaded with its read value. CTRL, RESP and CODE read as 0.
    ========  ==============  ==========  ==========================================
    Bits      Field           Reset       Function
    ========  ==============  ==========  ==========================================
-   [9:0]     ``code_len``    4*TAPS-1    L, limited to 63 to 4*TAPS-1
+   [9:0]     ``code_len``    4*TAPS-1    L, 63 to 4*TAPS-1. Values outside are
+                                         clamped to the nearer limit
    [13:10]   ``code_sel``    0           code k for a load
    [14]      ``load``        0           1 starts a weight load
    [15]      ``track_en``    0           Doppler tracking loop on
@@ -613,14 +620,21 @@ the shift register. A capture clears the sticky bits that it reports.
    [3]       ``mark_err``       sticky, section 3.1
    [4]       ``cut``            a record or an extraction was cut since the last read
    [5]       ``aligned``        a code period has started
-   [6]       ``load_busy``      a weight load is under way
+   [6]       ``load_busy``      1 during the 256 reads of a load and while a load
+                                request waits, 0 while an ended load only waits
+                                for its swap
    [11:7]    0
-   [17:12]   ``pass_max``       longest extraction pass since the last read, cycles
+   [17:12]   ``pass_max``       longest extraction pass since the last read, cycles,
+                                0 if no pass ran
    [37:18]   ``adj``            tracking adjustment, signed
-   [53:38]   ``period``         periods since alignment, modulo 2^16
-   [59:54]   ``paths``          paths found in the last extracted snapshot
+   [53:38]   ``period``         number n of the current period, modulo 2^16
+   [59:54]   ``paths``          paths found in the last snapshot whose extraction
+                                ended, 0 where no pass could start
    [63:60]   0
    ========  =================  =====================================================
+
+After ``rst_n`` and ``ring_rst_n`` low together, the first read shows both
+``clk_rst_seen`` and ``ring_rst_seen`` at 1.
 
 5.3 Transfers between the clocks
 --------------------------------
@@ -694,9 +708,7 @@ period, and each macro pin is then driven by one flop beside it.
 
 The testbench sees the bin write only through the snapshot record. The
 output reader presents snapshot beat j a fixed number of cycles R after
-bin 2j + 1 is written, provided that it is not behind the writer. That holds
-in a period when ``rec_ready`` has been high since the start of the period
-before it, because snapshot beats have priority on the stream.
+bin 2j + 1 is written, provided that it is not behind the writer.
 
 The delay R is a constant of the top-level RTL, given below.
 
@@ -715,8 +727,15 @@ output stage drives the beat onto ``rec_data`` at edge 18. With edge 1
 taking chip 2j + 1 of period n, beat j of snapshot n is therefore driven by
 edge 13 + R = 18, which is the port-to-beat delay. For every beat that carries a bin 2j + 1, the testbench
 subtracts R from the measured delay and reports the largest result as
-``bin_latency_cycles``. Every result must be exactly 13, with or without
-gaps in ``smp_valid``.
+``bin_latency_cycles``. In a run without recorder stalls every result must
+be exactly 13, with or without gaps in ``smp_valid``.
+
+A recorder stall can leave the reader behind the writer in the half being
+written, and it gains only once the writer has left that half, so it can
+take several periods until it is no longer behind and the delay of 13 + R
+holds again. At an even L a reader that has fallen behind can stay up to 3
+cycles behind in every later period, and beat j is then driven by edge
+16 + R at most. The bin write keeps its latency of 13 in either case.
 
 7 Extraction pass budget
 ========================
@@ -975,8 +994,9 @@ the end of the range.
    ==============================================  =========  =======
 
 At L = 671 the recorder can therefore hold ``rec_ready`` low for up to 80
-cycles in any period of a constant code length without losing a path or any
-other beat. The figure is
+cycles in any period of a constant code length, counted from the cycle in
+which bin 0 is written (12 cycles after chip 0 at the port), without losing
+a path or any other beat. The figure is
 rounded down from 86 by R + 1 = 6 cycles. At L = 511 the allowance is 50
 cycles on the same terms. A longer stall first cuts the Doppler record of
 bank 0 at the end of the period. The path list is never the first record

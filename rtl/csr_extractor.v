@@ -90,7 +90,10 @@ module csr_extractor #(
     // The Doppler reader is always waited for. The output reader and the
     // sending of the previous path list are waited for only until the latest
     // start, so that a stall that ends late in a period costs no path beat.
-    wire        go             = loaded & ~running & dop_ok & ((rdr_ok & ~path_valid) | latest_start);
+    // The wait is on list_busy, since path_valid drops for one cycle while a
+    // waiting list is promoted.
+    wire        list_busy;
+    wire        go             = loaded & ~running & dop_ok & ((rdr_ok & ~list_busy) | latest_start);
 
     assign ext_half    = ext_snap[0];
     assign trk_snap    = ext_snap;
@@ -795,7 +798,8 @@ module csr_extractor #(
         .path_data      (path_data),
         .path_last      (path_last),
         .path_take      (path_take),
-        .cut_event      (list_cut)
+        .cut_event      (list_cut),
+        .list_busy      (list_busy)
     );
 
     reg extract_cut;

@@ -167,10 +167,21 @@ module csr_snap_reader (
 
     // A record is overdue once extraction has started on its snapshot. It
     // then ends with one status beat, and every queued beat is dropped.
+    // After a stall of four periods or more its context holds a newer
+    // snapshot, and the status is rebuilt. The mark error is sticky from
+    // reset, so it is set for every record from the first one that ends
+    // with it, clean is 0 only for the first record after reset, and q is
+    // n modulo 16.
+    reg         mark_seen;
+    reg  [15:0] mark_number;
+    reg         out_marked;
+    reg         out_first;
+
     wire [1:0]  out_slot   = out_number[1:0];
     wire        out_known  = ctx_valid[out_slot] & (ctx_number[16*out_slot +: 16] == out_number);
-    wire [31:0] cut_status = {out_number, 1'b1, out_known & ctx_mark[out_slot], out_known & ctx_clean[out_slot],
-                              9'd0, out_known ? ctx_q[4*out_slot +: 4] : 4'd0};
+    wire        out_mark   = out_marked | (mark_seen & (out_number == mark_number));
+    wire [31:0] cut_status = out_known ? {out_number, 1'b1, ctx_mark[out_slot], ctx_clean[out_slot], 9'd0, ctx_q[4*out_slot +: 4]} :
+                                         {out_number, 1'b1, out_mark, ~out_first, 9'd0, out_number[3:0]};
     wire [15:0] overdue_by = deadline_number - out_number;
 
     assign cut_mode = out_on & deadline_any & (overdue_by < 16'h8000);
@@ -244,6 +255,10 @@ module csr_snap_reader (
             rdr_done        <= 1'b0;
             rdr_done_snap   <= 16'd0;
             cut_event       <= 1'b0;
+            mark_seen       <= 1'b0;
+            mark_number     <= 16'd0;
+            out_marked      <= 1'b0;
+            out_first       <= 1'b1;
         end else begin
             rdr_done  <= 1'b0;
             cut_event <= cut_start;
@@ -294,7 +309,15 @@ module csr_snap_reader (
                 rdr_done      <= 1'b1;
                 rdr_done_snap <= out_number;
                 out_number    <= out_number + 16'd1;
+                out_first     <= 1'b0;
             end
+
+            // first record that ends with a mark error
+            if (wr_done && wr_mark_err && !mark_seen) begin
+                mark_seen   <= 1'b1;
+                mark_number <= wr_period;
+            end
+            out_marked <= out_mark;
         end
     end
 

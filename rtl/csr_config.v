@@ -30,6 +30,7 @@ module csr_config (
     output wire [15:0] cfg_code_data,
 
     input  wire        load_busy,
+    input  wire        corr_load,
     input  wire        ev_mark_err,
     input  wire        ev_cut,
     input  wire        aligned,
@@ -88,6 +89,7 @@ module csr_config (
         .cfg_code_addr  (cfg_code_addr),
         .cfg_code_data  (cfg_code_data),
         .load_busy      (load_busy),
+        .corr_load      (corr_load),
         .ev_mark_err    (ev_mark_err),
         .ev_cut         (ev_cut),
         .aligned        (aligned),

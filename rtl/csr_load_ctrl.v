@@ -33,7 +33,12 @@ module csr_load_ctrl (
     // the shadow weights are never overwritten before they are used.
     assign start     = (queued || cfg_load_req) && !loading && !swap_pending;
     assign swap_take = swap_pending && (!aligned || (chip0 && !swap_hold));
-    assign load_busy = loading || queued;
+
+    // A code write waits on this, so that it never meets the reads of a load
+    // in the code SRAMs. It covers the edge that starts a load as well, so
+    // that no load starts beside a code write, but not a request that waits
+    // for the swap of an ended load.
+    assign load_busy = loading || start;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -30,6 +30,7 @@ module csr_settings (
     output reg  [15:0] cfg_code_data,
 
     input  wire        load_busy,
+    input  wire        corr_load,
     input  wire        ev_mark_err,
     input  wire        ev_cut,
     input  wire        aligned,
@@ -52,6 +53,8 @@ module csr_settings (
     reg       cut;
     reg [5:0] pass_max;
     reg       ring_rst_seen;
+    reg       load_waiting;
+    reg       request_behind;
 
     // ------------------------------------------------------------------------
     // Request and acknowledge
@@ -63,8 +66,8 @@ module csr_settings (
         .q     (req_sync)
     );
 
-    // A code write is held back while a weight load runs, so that the load
-    // reads the old word. The acknowledge waits with it.
+    // A code write is held back while a weight load reads or starts, so
+    // that the load reads the old word. The acknowledge waits with it.
     wire code_wait = (held_kind == KIND_CODE) & load_busy;
     wire start     = req_sync & ~ack & ~code_wait;
 
@@ -188,13 +191,37 @@ module csr_settings (
     end
 
     // ------------------------------------------------------------------------
+    // Waiting load request
+    // ------------------------------------------------------------------------
+    // load_busy leaves out a request that waits for the swap of an ended
+    // load, so STATUS follows such a request here, from its cfg_load_req to
+    // the corr_load that starts it. A request in the cycle in which a waiting
+    // one starts is queued behind that load, so that corr_load leaves it
+    // waiting.
+    always @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            load_waiting   <= 1'b0;
+            request_behind <= 1'b0;
+        end else begin
+            request_behind <= cfg_load_req & load_waiting;
+            if (cfg_load_req) begin
+                load_waiting <= 1'b1;
+            end else if (corr_load && !request_behind) begin
+                load_waiting <= 1'b0;
+            end
+        end
+    end
+
+    wire load_status = load_busy | load_waiting;
+
+    // ------------------------------------------------------------------------
     // Held status
     // ------------------------------------------------------------------------
     // Not reset, like the ring's held register: a clk reset after the
     // capture must not change the word that the ring side is about to load.
     always @(posedge clk) begin
         if (capture) begin
-            status_held <= {paths, period, adj, pass_max, load_busy, aligned, cut, mark_err, ring_rst_seen};
+            status_held <= {paths, period, adj, pass_max, load_status, aligned, cut, mark_err, ring_rst_seen};
         end
     end
 

@@ -74,12 +74,15 @@ module csr_top (
         .rst_out_n (ring_rst_sync_n)
     );
 
-    // rst_n as seen from ring_clk, held low until two ring_clk edges after release
-    csr_reset_sync u_rst_clk_in_ring (
-        .clk       (ring_clk),
-        .rst_in_n  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (clk_reset_in_ring_n)
+    // rst_n as seen from ring_clk, where it refuses updates. It is sampled as
+    // data, so that it changes only at a ring_clk edge and never splits the
+    // update taken at an edge. The flops have no reset because neither reset
+    // may change what the ring side sees of rst_n.
+    csr_sync2 u_rst_clk_in_ring (
+        .clk   (ring_clk),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (clk_reset_in_ring_n)
     );
 
     // ------------------------------------------------------------------------
@@ -99,6 +102,7 @@ module csr_top (
     wire [7:0]  cfg_code_addr;
     wire [15:0] cfg_code_data;
     wire        load_busy;
+    wire        corr_load;
     wire        ev_mark_err;
     wire        ev_cut;
     wire        aligned;
@@ -134,6 +138,7 @@ module csr_top (
         .cfg_code_addr     (cfg_code_addr),
         .cfg_code_data     (cfg_code_data),
         .load_busy         (load_busy),
+        .corr_load         (corr_load),
         .ev_mark_err       (ev_mark_err),
         .ev_cut            (ev_cut),
         .aligned           (aligned),
@@ -163,7 +168,6 @@ module csr_top (
     wire [3:0]  s3_q;
     wire        s3_aligned;
     wire [3:0]  corr_code_sel;
-    wire        corr_load;
     wire        corr_swap;
     wire [35:0] corr_active_taps;
     wire        set_valid;

@@ -50,15 +50,36 @@ reason = "held registers, read only after the synchronized request or acknowledg
 # Asynchronous resets
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-to     = ["u_config.u_ring.clk_rst_seen", "u_config.u_settings.ring_rst_seen"]
-reason = "sticky reset-seen bits, set asynchronously by the other domain's reset and cleared by a ring read"
+from   = ["rst_n"]
+to     = ["u_config.u_ring.clk_rst_seen"]
+reason = "sticky bit set asynchronously by rst_n and only read into STATUS. The ring clears it only once its synchronized rst_n shows the release, so no clearing edge meets the release of the set"
+
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_n"]
+to     = ["u_config.u_settings.ring_rst_seen"]
+reason = "sticky bit set asynchronously by ring_rst_n and only read into STATUS. A capture clears it, and a capture needs the synchronized request that the ring reset clears, so no clearing edge meets the release of the set"
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
+from   = ["rst_n"]
+to     = ["u_rst_clk.*"]
 modes  = ["func"]
-reason = "outside resets, released through the two-flop reset synchronizers"
+reason = "rst_n clears every clk flop at once through the clk reset synchronizer, which releases two clk edges after the rise and its copies one edge later"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_rst_ring.*"]
+modes  = ["func"]
+reason = "ring_rst_n clears every ring_clk flop at once through the ring reset synchronizer, which releases two ring_clk edges after the rise"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_rst_clk_in_ring.*"]
+modes  = ["func"]
+reason = "rst_n as a level into two ring_clk flops, whose output refuses ring updates while the clk side is in reset. It changes only at a ring_clk edge, so an update is taken whole or refused"
 
 [[crossing]]
 scheme = "other"

@@ -66,6 +66,7 @@ module csr_front (
     wire        swap_hold;
     wire [7:0]  cos_value;
     wire [7:0]  sin_value;
+    wire [19:0] adj_due;
 
     // Edge 1: input register. Its reset releases one edge before that of
     // the other registers, so that it takes the first sample while they
@@ -119,7 +120,7 @@ module csr_front (
         .chip0        (chip0),
         .aligned      (aligned),
         .cfg_nco_freq (cfg_nco_freq),
-        .adj          (adj),
+        .adj          (adj_due),
         .cos_value    (cos_value),
         .sin_value    (sin_value)
     );
@@ -158,7 +159,10 @@ module csr_front (
         .trk_q          (trk_q),
         .cfg_track_en   (cfg_track_en),
         .cfg_loop_shift (cfg_loop_shift),
-        .adj            (adj)
+        .chip0          (chip0),
+        .period         (period),
+        .adj            (adj),
+        .adj_due        (adj_due)
     );
 
 endmodule

@@ -11,7 +11,10 @@ module csr_track (
     input  wire [15:0] trk_q,
     input  wire        cfg_track_en,
     input  wire [3:0]  cfg_loop_shift,
-    output reg  [19:0] adj
+    input  wire        chip0,
+    input  wire [15:0] period,
+    output reg  [19:0] adj,
+    output wire [19:0] adj_due
 );
 
     reg                z_valid;
@@ -44,6 +47,8 @@ module csr_track (
     wire signed [20:0] adj_wide;
     wire signed [20:0] step_wide;
     wire signed [20:0] adj_sum;
+    reg                early;
+    reg         [19:0] adj_before;
 
     // ------------------------------------------------------------------------
     // First paths of consecutive snapshots
@@ -143,5 +148,25 @@ module csr_track (
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Value for the next chip 0
+    // ------------------------------------------------------------------------
+    // An update from the snapshot of the period in progress comes only when
+    // a gap of smp_valid holds back chip 0 of the next period. That period
+    // keeps the value from before the update, which applies one period later.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            early      <= 1'b0;
+            adj_before <= 20'd0;
+        end else if (!cfg_track_en || chip0) begin
+            early      <= 1'b0;
+        end else if (step_valid && (z_snap == period)) begin
+            early      <= 1'b1;
+            adj_before <= adj;
+        end
+    end
+
+    assign adj_due = early ? adj_before : adj;
 
 endmodule

@@ -36,6 +36,7 @@ module csr_doppler (
     input  wire        dop_beat_ready,
     output wire [63:0] dop_beat_data,
     output wire        dop_beat_last,
+    output wire        cut_event,
 
     // Settings and set validity
     input  wire [7:0]  cfg_lead,
@@ -53,7 +54,6 @@ module csr_doppler (
     wire [7:0]   job_index0;
     wire         unload_start;
     wire [2:0]   unload_bank;
-    wire         unload_cut_only;
     wire         tag_valid;
     wire [9:0]   tag_w0;
     wire [8:0]   tag_w;
@@ -80,6 +80,8 @@ module csr_doppler (
     wire [2:0]   active_bank;
     wire [7:0]   lane_addr;
     wire [383:0] lane_data;
+    wire [383:0] lane_write_data;
+    wire         fill_write;
 
     csr_doppler_ctrl u_ctrl (
         .clk               (clk),
@@ -110,7 +112,6 @@ module csr_doppler (
         .job_index0        (job_index0),
         .unload_start      (unload_start),
         .unload_bank       (unload_bank),
-        .unload_cut_only   (unload_cut_only),
         .tag_valid         (tag_valid),
         .tag_w0            (tag_w0),
         .tag_w             (tag_w),
@@ -168,16 +169,21 @@ module csr_doppler (
         .busy           (accum_busy)
     );
 
+    // Eighth snapshot's writes of window bins 0 to 3
+    assign fill_write = accum_write && (job_s == 3'd7) && (accum_addr[7:2] == 6'd0);
+
     csr_doppler_unload u_unload (
         .clk            (clk),
         .rst_n          (rst_n),
         .start          (unload_start),
         .start_bank     (unload_bank),
-        .start_cut_only (unload_cut_only),
         .stop           (wr_first),
         .tag_valid      (tag_valid),
         .tag_w0         (tag_w0),
         .tag_w          (tag_w),
+        .fill_write     (fill_write),
+        .fill_addr      (accum_addr[1:0]),
+        .fill_data      (lane_write_data[47:0]),
         .lane_data      (lane_data),
         .lane_read      (unload_read),
         .lane_addr      (unload_addr),
@@ -188,7 +194,8 @@ module csr_doppler (
         .dop_beat_valid (dop_beat_valid),
         .dop_beat_ready (dop_beat_ready),
         .dop_beat_data  (dop_beat_data),
-        .dop_beat_last  (dop_beat_last)
+        .dop_beat_last  (dop_beat_last),
+        .cut_event      (cut_event)
     );
 
     // ------------------------------------------------------------------------
@@ -216,7 +223,8 @@ module csr_doppler (
                 .term_q         (term_q),
                 .term_rot_i     (term_rot_i),
                 .term_rot_q     (term_rot_q),
-                .bank_data      (lane_data[k * 48 +: 48])
+                .bank_data      (lane_data[k * 48 +: 48]),
+                .write_data     (lane_write_data[k * 48 +: 48])
             );
         end
     endgenerate

@@ -17,7 +17,8 @@ module csr_doppler_lane #(
     input  wire [15:0] term_q,
     input  wire [16:0] term_rot_i,
     input  wire [16:0] term_rot_q,
-    output reg  [47:0] bank_data
+    output reg  [47:0] bank_data,
+    output wire [47:0] write_data
 );
 
     wire        gclk;
@@ -105,6 +106,8 @@ module csr_doppler_lane #(
             bank_data <= mem_dout;
         end
     end
+
+    assign write_data = mem_din;
 
     csr_sram_256x48 u_bank (
         .clk  (clk),

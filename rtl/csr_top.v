@@ -569,8 +569,6 @@ module csr_top (
         .path_take     (path_take)
     );
 
-    assign ev_cut = ext_cut | snap_cut;
-
     // ------------------------------------------------------------------------
     // Doppler accumulator
     // ------------------------------------------------------------------------
@@ -578,6 +576,7 @@ module csr_top (
     wire        dop_beat_ready;
     wire [63:0] dop_beat_data;
     wire        dop_beat_last;
+    wire        dop_cut;
 
     csr_doppler u_doppler (
         .clk            (clk),
@@ -606,9 +605,12 @@ module csr_top (
         .dop_beat_ready (dop_beat_ready),
         .dop_beat_data  (dop_beat_data),
         .dop_beat_last  (dop_beat_last),
+        .cut_event      (dop_cut),
         .cfg_lead       (cfg_lead),
         .set_valid      (set_valid)
     );
+
+    assign ev_cut = ext_cut | snap_cut | dop_cut;
 
     // ------------------------------------------------------------------------
     // Output stage

@@ -182,10 +182,24 @@ def settle(changes):
 
 
 @dataclass
+class RespWrite:
+    """A RESP write that may land during the passes on snapshots first to last.
+
+    Earlier snapshots use the response before it, later ones its own.
+    """
+    first: int
+    last: int
+    resp: tuple
+
+
+@dataclass
 class Records:
     snapshot: list = field(default_factory=list)
     path: list = field(default_factory=list)
     doppler: list = field(default_factory=list)
+    # path records by snapshot, one for each count of passes that used the
+    # response before a RESP write (0 to P)
+    path_choices: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -268,10 +282,13 @@ class CsrModel:
     # Path extraction
     # ----------------------------------------------------------------------
 
-    def extract(self, half, length, maxima, positions):
+    def extract(self, half, length, maxima, positions, responses=None):
+        """Passes on one snapshot; responses gives h(k) for each pass."""
         settings = self.settings
+        if responses is None:
+            responses = [settings.resp] * paths_for(length)
         found = []
-        for _ in range(paths_for(length)):
+        for response_set in responses:
             block = int(np.argmax(maxima))
             peak_power = int(maxima[block])
             peak = block * BLOCK + int(positions[block])
@@ -281,7 +298,7 @@ class CsrModel:
             peak_q = int(self.half[half, 1, peak])
             found.append((peak, peak_i, peak_q, peak_power))
 
-            span = [((peak + offset) % length, settings.resp[offset + 4]) for offset in SPAN]
+            span = [((peak + offset) % length, response_set[offset + 4]) for offset in SPAN]
             for position, response in span:
                 old_i = int(self.half[half, 0, position])
                 old_q = int(self.half[half, 1, position])
@@ -338,11 +355,13 @@ class CsrModel:
     # Run
     # ----------------------------------------------------------------------
 
-    def run(self, data, marks, changes=()):
+    def run(self, data, marks, changes=(), resp_writes=()):
         """Records for the valid samples `data` with their `marks`.
 
         The samples must end at a period boundary. Every record of every
-        complete period is returned, in order per kind.
+        complete period is returned, in order per kind. The path record of
+        a snapshot that a RESP write may meet is the one whose passes all
+        used the response before it, and the others are in path_choices.
         """
         settings = self.settings
         data = np.asarray(data, dtype=np.int64)
@@ -364,6 +383,12 @@ class CsrModel:
         delay_i[MAX_BINS:MAX_BINS + start], delay_q[MAX_BINS:MAX_BINS + start] = \
             derotate(data[:start], phases)
         phase = (phase + frequency * start) % PHASE_MOD
+
+        writes = sorted(resp_writes, key=lambda write: write.first)
+        for before, after in zip(writes, writes[1:]):
+            if not before.first <= before.last < after.first <= after.last:
+                raise ValueError("RESP writes must meet separate snapshots")
+        response = settings.resp
 
         length = settings.code_len
         code = settings.code_sel
@@ -452,7 +477,20 @@ class CsrModel:
                                                        bank_i[bank], bank_q[bank])
 
             # path extraction, done in the next period
-            found = self.extract(half, length, maxima, positions)
+            while writes and number > writes[0].last:
+                response = writes.pop(0).resp
+            count = paths_for(length)
+            if writes and writes[0].first <= number:
+                saved = self.half[half].copy()
+                outcomes = []
+                for old_passes in range(count + 1):
+                    self.half[half] = saved
+                    found = self.extract(half, length, maxima.copy(), positions.copy(),
+                                         [response] * old_passes + [writes[0].resp] * (count - old_passes))
+                    outcomes.append(self.path_record(length, found))
+                records.path_choices[number] = outcomes
+            else:
+                found = self.extract(half, length, maxima, positions, [response] * count)
             records.path += self.path_record(length, found)
             first_path.append(found[0][0] if found else None)
 

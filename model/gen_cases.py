@@ -103,6 +103,39 @@ DOP_STALL_PERIOD = 8
 DOP_STALL_CHIP = 30
 DOP_STALL_CYCLES = 110
 
+# Recorder stalls of the doplost case, at L = 63 in set 1. The first lasts
+# from the unloading period of bank 2 past the end of that of bank 3, the
+# second from that of bank 5 past the end of those of banks 6 and 7. The
+# unloading periods of banks 3, 6 and 7 then pass without a ready cycle.
+DOP_LOST_STALL = (26, 26, 141)
+DOP_ZERO_STALL = (29, 50, 157)
+
+# Recorder stalls of the dopstatus case, at L = 95 (W = 24), one in every
+# period with q = 15. On the released RTL the first two cut bank 7 after 23
+# of its 24 beats and the third after 20. The last holds rec_ready low for
+# 50 of the 95 cycles of the period, which leaves too few ready cycles for
+# the snapshot beats and all 24 beats of bank 7. STATUS is read every 20 to
+# 220 ring_clk cycles in the run.
+DOP_STATUS_STALLS = [(15, 66, 33), (31, 60, 33), (47, 60, 38), (63, 40, 50)]
+DOP_STATUS_POLLS = (20, 220)
+
+# RESP writes of the respwrite case. A write lands within RESP_LAND_MARGIN
+# cycles of its flight. The passes on snapshot n run after the writer has
+# ended it and before it starts snapshot n + 2, which the span from chip 0
+# of period n + 1, less RESP_SPAN_AHEAD, to chip 0 of period n + 2, plus
+# RESP_SPAN_BEHIND, covers with a margin. Writes are two to three periods
+# apart, so that no snapshot can meet two of them.
+RESP_LAND_MARGIN = 40
+RESP_SPAN_AHEAD = 20
+RESP_SPAN_BEHIND = 40
+RESP_LIMIT = 512
+
+# Gaps of the trackgap case. The gap before chip 0 of period 3 is the
+# longest allowed, 3 L + 100 cycles, so that the passes on snapshot 2 and
+# its loop update end inside it.
+TRACK_LENGTH = 81
+TRACK_LONG_GAP_PERIOD = 3
+
 # Measured response, k = -4 to 4. It is asymmetric on purpose, so that a
 # reversed tap order in the subtraction shows up in the path records.
 RESPONSE = (-3, 6, -14, 52, 256, 40, -9, 4, -1)
@@ -218,6 +251,15 @@ def resp_word(response):
     return word
 
 
+def track_gaps(length, periods, seed):
+    """A gap of 0 to 3 L + 100 cycles before chip 0 of every period from 1 on."""
+    rng = np.random.default_rng(seed)
+    longest = 3 * length + 100
+    gaps = [(period, 0, int(rng.integers(0, longest + 1))) for period in range(1, periods)]
+    gaps[TRACK_LONG_GAP_PERIOD - 1] = (TRACK_LONG_GAP_PERIOD, 0, longest)
+    return gaps
+
+
 def configuration(settings, words, late_words=None):
     ops = [ring_op(CTRL_BITS, ctrl_word(settings, 0), SELECT_CODE)]
     keys = sorted(words)
@@ -275,6 +317,9 @@ class Case:
     waiting_path_list: int = -1
     hold: tuple = None
     whole_path_list: int = -1
+    stall_list: list = None
+    status_polls: tuple = None
+    resp_writes: bool = False
     ring_ns: float = EVENT_RING_NS
     check: str = ""
     note: str = ""
@@ -388,6 +433,44 @@ def received(case, rng, starts):
         hits = rng.random(total) < case.impulses
         component[hits] = rng.choice([127, -128], size=int(hits.sum()))
     return x_i, x_q
+
+
+# --------------------------------------------------------------------------
+# RESP writes
+# --------------------------------------------------------------------------
+
+def resp_plan(case, settings, starts):
+    """Ring writes of random responses at random lines, and the snapshots
+    whose passes each of them may meet.
+
+    The first write selects RESP from CTRL, where the configuration leaves
+    the ring. The case has no smp_valid gap, so line k carries sample k.
+    """
+    assert not case.gaps and not case.change, "RESP writes are timed for a case without gaps"
+    rng = np.random.default_rng([case.seed, 2])
+    length = case.length
+    timed = [(0, *ring_op(CTRL_BITS, ctrl_word(settings, 0), SELECT_RESP))]
+    flight = write_flight(RESP_BITS + SELECT_BITS, case.ring_ns)
+
+    def span(number):
+        end = starts[number + 2] if number + 2 < len(starts) else starts[number + 1] + length
+        return starts[number + 1] - RESP_SPAN_AHEAD, end + RESP_SPAN_BEHIND
+
+    line = starts[1] - flight + int(rng.integers(0, length))
+    assert line >= write_cycles(CTRL_BITS + SELECT_BITS, case.ring_ns) + EVENT_SPACING
+
+    writes = []
+    while line + flight + RESP_LAND_MARGIN < starts[-2]:
+        response = tuple(int(value) for value in rng.integers(-RESP_LIMIT, RESP_LIMIT, size=len(model.SPAN)))
+        timed.append((line, *ring_op(RESP_BITS, resp_word(response), SELECT_RESP)))
+        earliest = line + flight - RESP_LAND_MARGIN
+        latest = line + flight + RESP_LAND_MARGIN
+        met = [n for n in range(case.periods) if span(n)[0] <= latest and earliest <= span(n)[1]]
+        writes.append(model.RespWrite(min(met), max(met), response))
+        spacing = int(rng.integers(2 * length + 150, 3 * length + 150))
+        assert spacing > write_cycles(RESP_BITS + SELECT_BITS, case.ring_ns) + EVENT_SPACING
+        line += spacing
+    return timed, writes
 
 
 # --------------------------------------------------------------------------
@@ -644,6 +727,60 @@ def cases():
              stall=(DOP_STALL_PERIOD, DOP_STALL_CHIP, DOP_STALL_CYCLES), stall_cuts=True,
              ring_ns=7.0, check="dopstall",
              note="110-cycle recorder stall at L = 63 from the first unloading period past the end of the second"),
+        # One strong path at L = 63 and the window of set 1 from bin 0. The
+        # stall of the case, or that of +stall_period=29 +stall_chip=50
+        # +stall_cycles=157, lets whole unloading periods pass without a ready
+        # cycle, so those records must come as one cut beat with window bin 0.
+        Case("doplost", seed=2515, length=63, periods=36, prealign=20,
+             paths=[Path(50, 50.0, 0.6)],
+             noise=6.0, carrier=300.0, nco_freq=0, lead=50, threshold=0,
+             stall=DOP_LOST_STALL, stall_cuts=True, ring_ns=7.0, check="doplost",
+             note="141-cycle recorder stall at L = 63 over the unloading period of bank 3 of set 1"),
+        # A stall at the end of every period with q = 15, and STATUS reads
+        Case("dopstatus", seed=2616, length=95, periods=66, prealign=30,
+             paths=[Path(40, 50.0, -0.4)],
+             noise=6.0, carrier=-200.0, nco_freq=0, lead=40, threshold=0,
+             stall=DOP_STATUS_STALLS[0], stall_list=DOP_STATUS_STALLS[1:], stall_cuts=True,
+             status_polls=DOP_STATUS_POLLS, ring_ns=7.0, check="dopstatus",
+             note="recorder stall at the end of every period with q = 15 at L = 95, STATUS read in the run"),
+        # Short codes with the window ending at bin L - 1, where the first
+        # unloading period has the least room (specification, section 9.1)
+        Case("windowend63", seed=2763, length=63, periods=42, prealign=20,
+             paths=[Path(50, 50.0, 0.9)],
+             noise=6.0, carrier=200.0, nco_freq=0, lead=3, threshold=0,
+             ring_ns=7.0, check="window_end_sets",
+             note="window ending at bin L - 1 in sets 1 and 2, rec_ready high"),
+        Case("windowend64", seed=2764, length=64, periods=42, prealign=20,
+             paths=[Path(51, 50.0, 0.9)],
+             noise=6.0, carrier=200.0, nco_freq=0, lead=3, threshold=0,
+             ring_ns=7.0, check="window_end_sets",
+             note="window ending at bin L - 1 in sets 1 and 2, rec_ready high"),
+        Case("windowend65", seed=2765, length=65, periods=42, prealign=20,
+             paths=[Path(52, 50.0, 0.9)],
+             noise=6.0, carrier=200.0, nco_freq=0, lead=3, threshold=0,
+             ring_ns=7.0, check="window_end_sets",
+             note="window ending at bin L - 1 in sets 1 and 2, rec_ready high"),
+        Case("windowend71", seed=2771, length=71, periods=42, prealign=20,
+             paths=[Path(56, 50.0, 0.9)],
+             noise=6.0, carrier=200.0, nco_freq=0, lead=3, threshold=0,
+             ring_ns=7.0, check="window_end_sets",
+             note="window ending at bin L - 1 in sets 1 and 2, rec_ready high"),
+        # RESP is written with random taps every two to three periods, so
+        # that some writes land while the passes on a snapshot run. Every
+        # snapshot holds P paths above the threshold.
+        Case("respwrite", seed=2414, length=160, periods=40, prealign=150,
+             paths=[Path(20, 30.0, 0.4), Path(52, 22.0, -1.7), Path(85, 18.0, 2.6),
+                    Path(113, 15.0, -0.3), Path(141, 12.0, 1.2)],
+             noise=6.0, threshold=0, resp_writes=True, ring_ns=7.0, check="respwrite",
+             note="RESP written with random taps at random lines, P paths in every snapshot"),
+        # One strong path with a carrier offset of 0.019 rad a sample, which
+        # turns the peak by about 90 degrees a period, so that adj moves at
+        # every snapshot. Gaps of smp_valid before chip 0 of every period.
+        Case("trackgap", seed=2919, length=TRACK_LENGTH, periods=24, prealign=40,
+             paths=[Path(30, 100.0, 0.7)],
+             noise=4.0, carrier=0.019 * model.PHASE_MOD / (2 * math.pi), track_en=1, loop_shift=0,
+             threshold=0, change={"gaps": track_gaps(TRACK_LENGTH, 24, 2919)}, check="trackgap",
+             note="tracking loop with gaps of 0 to 3 L + 100 cycles before chip 0 of every period"),
     ]
 
 
@@ -712,7 +849,7 @@ def strongest_delay(case, number):
     return max(active, key=lambda p: p.amplitude).delay % length
 
 
-def self_check(case, settings, words, data, marks, changes, run, records, rng):
+def self_check(case, settings, words, data, marks, changes, run, records, rng, resp_writes=()):
     numbers = sorted({0, 1, len(run.snapshots) - 1})
     reference_bins(case, settings, words, data, marks, run, numbers, rng, changes)
 
@@ -726,9 +863,10 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
     # every TAPS.
     noise = np.random.default_rng([case.seed, 1]).integers(-32768, 32768,
                                                            size=(2, 2, model.MAX_BINS))
-    again = model.CsrModel(settings, words, snapshot_init=noise).run(data, marks, changes)
+    again = model.CsrModel(settings, words, snapshot_init=noise).run(data, marks, changes, resp_writes)
     assert again.snapshot == records.snapshot
     assert again.path == records.path
+    assert again.path_choices == records.path_choices
     assert again.doppler == records.doppler
 
     # Doppler banks against a floating-point DFT of the same windows
@@ -843,9 +981,51 @@ def self_check(case, settings, words, data, marks, changes, run, records, rng):
         assert period == model.BANKS, "the stall does not start in the first unloading period"
         assert chip + cycles > 2 * case.length, "the stall ends before the second unloading period does"
 
+    # Both stalls let whole unloading periods of set 1 pass.
+    if case.check == "doplost":
+        for period, chip, cycles in (case.stall, DOP_ZERO_STALL):
+            assert period // model.SET_LENGTH == 1 and period % model.SET_LENGTH >= model.BANKS
+            assert chip + cycles > 2 * case.length, "no unloading period passes within the stall"
+        assert records.doppler[model.BANKS * model.window_for(case.length)][1] >> 63, "set 1 is not valid"
+
+    # One stall at the end of every period with q = 15, each followed by
+    # another period, so that bank 7 has a deadline.
+    if case.check == "dopstatus":
+        stalls = [case.stall] + case.stall_list
+        assert all(p % model.SET_LENGTH == model.SET_LENGTH - 1 for p, _, _ in stalls), \
+            "a stall lies in a period with q other than 15"
+        assert stalls[-1][0] + 1 < case.periods, "no period follows the last stall"
+        assert all(chip + cycles < case.length + 10 for _, chip, cycles in stalls), \
+            "a stall reaches into the extraction window of the next period"
+
+    # The window of every set from set 1 on ends at bin L - 1, and the
+    # unloading period of its bank 0 is followed by another period.
+    if case.check == "window_end_sets":
+        sets = range(1, (case.periods - model.BANKS - 2) // model.SET_LENGTH + 1)
+        assert len(sets) >= 2, "fewer than two sets end their bank 0 period"
+        for number in sets:
+            first = run.snapshots[number * model.SET_LENGTH - 2].paths[0][0]
+            start = (first - case.lead) % case.length
+            assert start + model.window_for(case.length) == case.length, f"set {number} window at {start}"
+
     if case.check == "gaps":
         assert any(s.adj for s in run.snapshots), "tracking loop never moved"
         assert run.snapshots[-1].mark_err == 1 and run.snapshots[11].mark_err == 0
+
+    # Every pass finds a path, and enough writes can change the outcome of
+    # a pass that is not the last one.
+    if case.check == "respwrite":
+        count = model.paths_for(case.length)
+        assert all(len(s.paths) == count for s in run.snapshots), "a snapshot has fewer than P paths"
+        split = [n for n, outcomes in records.path_choices.items() if len(set(map(tuple, outcomes))) > 2]
+        assert len(split) >= len(resp_writes) // 2, f"respwrite: only snapshots {split} tell the passes apart"
+
+    # adj moves after every snapshot, and the passes on snapshot 2 fall in
+    # the longest gap.
+    if case.check == "trackgap":
+        adj = [s.adj for s in run.snapshots]
+        assert all(after != before for before, after in zip(adj[1:], adj[2:])), f"trackgap: adj {adj}"
+        assert case.change["gaps"][TRACK_LONG_GAP_PERIOD - 1] == (TRACK_LONG_GAP_PERIOD, 0, 3 * case.length + 100)
 
     if case.check == "window_end":
         start = (run.snapshots[14].paths[0][0] - case.lead) % case.length
@@ -1057,9 +1237,12 @@ def build(case, out_dir):
         marks[starts[12] + 40] = True
 
     # model
+    resp_events, resp_writes = [], []
+    if case.resp_writes:
+        resp_events, resp_writes = resp_plan(case, settings, starts)
     run = model.CsrModel(settings, words)
-    records = run.run(data, marks, changes)
-    self_check(case, settings, words, data, marks, changes, run, records, rng)
+    records = run.run(data, marks, changes, resp_writes)
+    self_check(case, settings, words, data, marks, changes, run, records, rng, resp_writes)
 
     # cycles
     before, idle_marks = gap_plan(case, rng, starts)
@@ -1134,6 +1317,10 @@ def build(case, out_dir):
             assert 30 <= (after_land - line - flight) % LOAD_CYCLES <= model.TAPS - 30, \
                 "the word after the load lands outside the kept words of a pass"
 
+    if resp_events:
+        assert not events
+        events = [f"{at} {op_width} {op_value:x}" for at, op_width, op_value in resp_events]
+
     # files
     folder = os.path.join(out_dir, case.name)
     os.makedirs(folder, exist_ok=True)
@@ -1144,6 +1331,11 @@ def build(case, out_dir):
     write_lines(os.path.join(folder, "dop.txt"), beat_lines(records.doppler))
     if events:
         write_lines(os.path.join(folder, "events.txt"), events)
+    if records.path_choices:
+        write_lines(os.path.join(folder, "path_alt.txt"),
+                    [f"{number} {old_passes} {last} {data:016x}"
+                     for number, outcomes in sorted(records.path_choices.items())
+                     for old_passes, beats in enumerate(outcomes) for last, data in beats])
 
     meta = [
         ("seed", case.seed),
@@ -1182,9 +1374,19 @@ def build(case, out_dir):
                  ("hold_cycles", case.hold[1])]
     if case.whole_path_list >= 0:
         meta.append(("whole_path_list", case.whole_path_list))
+    if case.stall_list:
+        write_lines(os.path.join(folder, "stalls.txt"),
+                    [f"{period} {chip} {cycles}" for period, chip, cycles in case.stall_list])
+        meta.append(("stall_list", len(case.stall_list)))
+    if case.status_polls:
+        meta += [("status_poll_min", case.status_polls[0]),
+                 ("status_poll_max", case.status_polls[1])]
+    if records.path_choices:
+        meta.append(("path_choices", len(records.path_choices)))
     if events:
-        meta += [("event_ring_ns", int(case.ring_ns)),
-                 ("event_land_period", case.change["land_period"]),
+        meta.append(("event_ring_ns", int(case.ring_ns)))
+    if events and "code_len" in case.change:
+        meta += [("event_land_period", case.change["land_period"]),
                  ("event_len_period", case.change["length_period"]),
                  ("event_code_period", case.change["code_period"]),
                  ("code_len_after", case.change["code_len"])]

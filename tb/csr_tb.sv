@@ -166,6 +166,7 @@ module csr_tb;
         void'($value$plusargs("second_stall_cycles=%d", second_stall_cycles));
         void'($value$plusargs("stall_cycles=%d", stall_cycles_arg));
         void'($value$plusargs("stall_chip=%d", stall_chip_arg));
+        void'($value$plusargs("stall_period=%d", stall_period_arg));
         void'($value$plusargs("snapshot_cut=%d", snapshot_cut));
         void'($value$plusargs("snapshot_cut_beats=%d", snapshot_cut_beats));
         figures = $test$plusargs("figures");
@@ -356,6 +357,7 @@ module csr_tb;
         load_beats(KIND_SNAP, "snap.txt", "snap_beats");
         load_beats(KIND_PATH, "path.txt", "path_beats");
         load_beats(KIND_DOP, "dop.txt", "dop_beats");
+        load_path_choices();
         if (meta.exists("events") && meta["events"] != event_line.size())
             fail($sformatf("events.txt holds %0d writes, meta.txt gives %0d",
                            event_line.size(), meta["events"]));
@@ -565,6 +567,11 @@ module csr_tb;
             end
         end
 
+        // A path record that a RESP write may meet has one outcome for each
+        // pass that can see the new response first.
+        if (kind == KIND_PATH && path_choice_match(record_count[kind], in_record, last, data))
+            beat = {last, data};
+
         if (last === beat[64] && data === beat[63:0]) begin
             if (kind == KIND_PATH && record_count[kind] == path_stall_period - 1)
                 second_stall(current_period());
@@ -615,11 +622,16 @@ module csr_tb;
                         fail($sformatf("path record %0d cut after %0d beats, but the next extraction must wait for it",
                                        record_count[kind], in_record));
                 end
-                default:
+                default: begin
                     if (data[63] !== closing[63] || data[61:48] !== closing[61:48])
                         fail($sformatf("cut Doppler record %0d: tag %h, expected %h",
                                        record_count[kind], data[63:48], closing[63:48]));
+                    if (data[47:0] !== beat[47:0])
+                        fail($sformatf("cut Doppler record %0d after %0d beats: beat %h, expected window bin %0d %h",
+                                       record_count[kind], in_record, data, in_record, beat[47:0]));
+                end
             endcase
+            note_cut(kind, record_count[kind], in_record);
             cuts[kind]++;
             record_count[kind]++;
             position[kind] = next_record(kind, index);
@@ -705,6 +717,7 @@ module csr_tb;
     int  second_stall_last = -1;
     int  stall_cycles_arg = -1;
     int  stall_chip_arg = -1;
+    int  stall_period_arg = -1;
     int  snapshot_cut = -1;
     int  snapshot_cut_beats = -1;
     bit  snapshot_cut_seen = 1'b0;
@@ -787,9 +800,12 @@ module csr_tb;
             stall_left = path_stall_cycles - 1;
             if (path_stall_cuts)
                 overload = 1'b1;
+            note_stall(path_stall_cycles);
             $display("stall of %0d cycles from cycle %0d, period %0d", path_stall_cycles, cycle, period);
             return 1'b0;
         end
+        if (listed_stall(period, chip))
+            return 1'b0;
         if ((period < path_stall_period - 1 || period > allowance_period + 1) && period < long_stall_period
                 && $urandom_range(0, 99) == 0) begin
             stall_left = $urandom_range(0, 7);
@@ -1093,6 +1109,219 @@ module csr_tb;
     end
 
     // ========================================================================
+    // Listed stalls, Doppler cuts and STATUS reads in traffic
+    // ========================================================================
+
+    // The writer ends a period 12 cycles after its last chip is at the port,
+    // and a record's deadline is counted 3 cycles later still, so that a
+    // deadline taken a little late is no failure.
+    localparam int DEADLINE_MARGIN = 15;
+
+    // A cut may be counted in STATUS up to this many cycles after its beat is
+    // taken, and a capture lands within two ring_clk periods and the
+    // synchronizer after its update.
+    localparam int CUT_COUNT_LAG = 8;
+
+    int      stall_from [$];
+    int      stall_to [$];
+    realtime stall_from_ns [$];
+
+    int      listed_period [$];
+    int      listed_chip [$];
+    int      listed_cycles [$];
+    int      listed_next = 0;
+
+    int      doppler_cut_beats [int];
+    realtime cut_from_ns [$];
+    realtime cut_to_ns [$];
+    string   cut_name [$];
+
+    bit      status_polls_on = 1'b0;
+    bit      poll_stop = 1'b0;
+    bit      poll_busy = 1'b0;
+    int      poll_min;
+    int      poll_max;
+    realtime poll_update_ns [$];
+    logic    poll_cut [$];
+
+    // rec_ready is low from this cycle for the given number of cycles
+    function automatic void note_stall(input int cycles);
+        stall_from.push_back(cycle);
+        stall_to.push_back(cycle + cycles);
+        stall_from_ns.push_back($realtime);
+    endfunction
+
+    function automatic bit listed_stall(input int period, input int chip);
+        if (listed_next >= listed_period.size() || period != listed_period[listed_next]
+                || chip != listed_chip[listed_next])
+            return 1'b0;
+        stall_left = listed_cycles[listed_next] - 1;
+        if (path_stall_cuts)
+            overload = 1'b1;
+        note_stall(listed_cycles[listed_next]);
+        $display("stall of %0d cycles from cycle %0d, period %0d, chip %0d (stalls.txt)",
+                 listed_cycles[listed_next], cycle, period, chip);
+        listed_next++;
+        return 1'b1;
+    endfunction
+
+    // A cut is counted between the start of the stall that caused it and a
+    // little after its beat is taken.
+    function automatic void note_cut(input int kind, input int record, input int in_record);
+        realtime from_ns = 0.0;
+
+        foreach (stall_from_ns[i])
+            if (stall_from_ns[i] <= $realtime)
+                from_ns = stall_from_ns[i];
+        cut_from_ns.push_back(from_ns);
+        cut_to_ns.push_back($realtime + CUT_COUNT_LAG * clk_ns);
+        cut_name.push_back($sformatf("%s record %0d, cut after %0d beats", kind_name(kind), record, in_record));
+        if (kind == KIND_DOP)
+            doppler_cut_beats[record] = in_record;
+    endfunction
+
+    task automatic load_listed_stalls();
+        int    fd;
+        string line;
+        int    period;
+        int    chip;
+        int    cycles;
+
+        fd = $fopen({case_dir, "/stalls.txt"}, "r");
+        if (fd == 0) begin
+            fail($sformatf("cannot open %s/stalls.txt", case_dir));
+            return;
+        end
+        while ($fgets(line, fd) > 0)
+            if ($sscanf(line, "%d %d %d", period, chip, cycles) == 3) begin
+                listed_period.push_back(period);
+                listed_chip.push_back(chip);
+                listed_cycles.push_back(cycles);
+            end
+        $fclose(fd);
+        if (listed_period.size() != meta_value("stall_list"))
+            fail($sformatf("stalls.txt holds %0d stalls, meta.txt gives %0d", listed_period.size(),
+                           meta_value("stall_list")));
+    endtask
+
+    // A Doppler record whose whole unloading period lies within one stall has
+    // sent no beat by its deadline, so it must come as one cut beat. The
+    // record of bank k of set m is unloaded in period 16m + 8 + k.
+    task automatic check_doppler_cuts();
+        int length;
+        int period;
+        int first;
+        int deadline;
+
+        if (listed_next != listed_period.size())
+            fail($sformatf("stall %0d of stalls.txt never started", listed_next));
+        if (meta.exists("code_len_after"))
+            return;
+        length = meta_value("code_len");
+        for (int record = 0; record < expected_records[KIND_DOP]; record++) begin
+            period = 16 * (record / 8) + 8 + record % 8;
+            if ((period + 1) * length >= sample_cycle.size())
+                break;
+            first = sample_cycle[period * length];
+            deadline = sample_cycle[(period + 1) * length] + DEADLINE_MARGIN;
+            foreach (stall_from[i])
+                if (stall_from[i] <= first && stall_to[i] > deadline) begin
+                    if (!doppler_cut_beats.exists(record))
+                        fail($sformatf("Doppler record %0d was not cut, but its unloading period %0d lies within the stall from cycle %0d to %0d",
+                                       record, period, stall_from[i], stall_to[i] - 1));
+                    else if (doppler_cut_beats[record] != 0)
+                        fail($sformatf("Doppler record %0d was cut after %0d beats, but its unloading period %0d lies within the stall from cycle %0d to %0d",
+                                       record, doppler_cut_beats[record], period, stall_from[i], stall_to[i] - 1));
+                    else
+                        $display("Doppler record %0d, unloaded in period %0d within the stall, comes as one cut beat",
+                                 record, period);
+                end
+        end
+    endtask
+
+    task automatic start_case_extras();
+        logic [127:0] seen;
+
+        if (meta.exists("stall_list"))
+            load_listed_stalls();
+        if (!meta.exists("status_poll_min"))
+            return;
+        if (event_line.size() != 0)
+            fail("a case with ring writes in the run cannot read STATUS in traffic");
+        poll_min = meta_value("status_poll_min");
+        poll_max = meta_value("status_poll_max");
+        status_polls_on = 1'b1;
+
+        // BYPASS stays selected between the reads, so that no read writes CTRL.
+        ring_write(segment_bits(ring_select) + 4, reselect(SEL_BYPASS), seen);
+        fork
+            status_poller();
+        join_none
+    endtask
+
+    task automatic status_poller();
+        logic [127:0] seen;
+        logic [63:0]  status;
+        realtime      update_ns;
+
+        forever begin
+            repeat ($urandom_range(poll_min, poll_max)) @(negedge ring_clk);
+            poll_busy = 1'b1;
+            if (poll_stop) begin
+                poll_busy = 1'b0;
+                break;
+            end
+            ring_write(segment_bits(ring_select) + 4, reselect(SEL_STATUS), seen);
+            update_ns = last_update_ns;
+            ring_write(segment_bits(SEL_STATUS) + 4, 128'(SEL_BYPASS) << segment_bits(SEL_STATUS), seen);
+            status = seen[63:0];
+            poll_update_ns.push_back(update_ns);
+            poll_cut.push_back(status[ST_CUT]);
+            expect_bit(status, ST_UPDATE_LOST, 1'b0, $sformatf("read at %0.1f ns", update_ns));
+            if (status[ST_CUT] !== 1'b0)
+                $display("STATUS read at %0.1f ns: cut %b", update_ns, status[ST_CUT]);
+            poll_busy = 1'b0;
+        end
+    endtask
+
+    task automatic status_poll_stop();
+        poll_stop = 1'b1;
+        wait (!poll_busy);
+    endtask
+
+    // Each cut must show in a STATUS read whose capture can follow it and
+    // whose previous capture can precede it. The closing read is the last.
+    task automatic check_status_polls(input logic [63:0] closing);
+        realtime span;
+        realtime previous;
+        bit      shown;
+        int      candidates;
+
+        poll_update_ns.push_back(capture_update_ns);
+        poll_cut.push_back(closing[ST_CUT]);
+        span = 2.0 * ring_ns + CUT_COUNT_LAG * clk_ns;
+        $display("STATUS read %0d times in traffic and once at the end, %0d cuts",
+                 poll_update_ns.size() - 1, cut_from_ns.size());
+        if (cut_from_ns.size() == 0)
+            fail("no record was cut, so the reads of STATUS in traffic test nothing");
+        foreach (cut_from_ns[i]) begin
+            shown = 1'b0;
+            candidates = 0;
+            foreach (poll_update_ns[r]) begin
+                previous = r == 0 ? -1.0e12 : poll_update_ns[r - 1];
+                if (cut_to_ns[i] > previous && cut_from_ns[i] <= poll_update_ns[r] + span) begin
+                    candidates++;
+                    if (poll_cut[r] === 1'b1)
+                        shown = 1'b1;
+                end
+            end
+            if (!shown)
+                fail($sformatf("%s between %0.1f and %0.1f ns, but no STATUS read that can follow it shows cut (%0d reads)",
+                               cut_name[i], cut_from_ns[i], cut_to_ns[i], candidates));
+        end
+    endtask
+
+    // ========================================================================
     // Resets
     // ========================================================================
 
@@ -1146,6 +1375,7 @@ module csr_tb;
     endtask
 
     task automatic closing_status(input string label, output logic [63:0] status);
+        status_poll_stop();
         read_status(status);
         print_status(label, status);
         expect_bit(status, ST_UPDATE_LOST, 1'b0, label);
@@ -1155,7 +1385,10 @@ module csr_tb;
         expect_bit(status, ST_RING_RST_SEEN, 1'b0, label);
         if (position[KIND_SNAP] > 0)
             expect_bit(status, ST_MARK_ERR, expected[KIND_SNAP][position[KIND_SNAP] - 1][14], label);
-        expect_bit(status, ST_CUT, cut_expected || overload || ext_cut_seen || snapshot_cut_seen, label);
+        if (status_polls_on)
+            check_status_polls(status);
+        else
+            expect_bit(status, ST_CUT, cut_expected || overload || ext_cut_seen || snapshot_cut_seen, label);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1235,6 +1468,8 @@ module csr_tb;
                 path_stall_cycles = stall_cycles_arg;
             if (stall_chip_arg >= 0)
                 path_stall_chip = stall_chip_arg;
+            if (stall_period_arg >= 0)
+                path_stall_period = stall_period_arg;
             path_stall_cuts = meta.exists("stall_cuts");
             if (meta.exists("waiting_path_list"))
                 waiting_path = meta_value("waiting_path_list");
@@ -1245,14 +1480,15 @@ module csr_tb;
                 hold_cycles = meta_value("hold_cycles");
             end
         end
-        if (!stalled && (stall_cycles_arg >= 0 || stall_chip_arg >= 0))
-            fail($sformatf("case %s has no stall for +stall_cycles or +stall_chip", case_name));
+        if (!stalled && (stall_cycles_arg >= 0 || stall_chip_arg >= 0 || stall_period_arg >= 0))
+            fail($sformatf("case %s has no stall for +stall_cycles, +stall_chip or +stall_period", case_name));
         if ((snapshot_cut >= 0) != (snapshot_cut_beats >= 0))
             fail("+snapshot_cut and +snapshot_cut_beats must be given together");
         configure("after configuration");
         reset_checker(CHECK_COMPARE);
         if (stalled)
             ready_mode = READY_STALLS;
+        start_case_extras();
         start_case_stim(0, stim.size());
         wait_stim();
         ready_mode = READY_HIGH;
@@ -1275,6 +1511,7 @@ module csr_tb;
                          path_list_period);
         end
         check_counts();
+        check_doppler_cuts();
 
         // cuts of a stall beyond the allowance
         if (path_stall_cuts) begin
@@ -1781,6 +2018,9 @@ module csr_tb;
         closing_status("at the end", status);
     endtask
 
+    `include "tb/csr_tb_choices.svh"
+    `include "tb/csr_tb_ringstop.svh"
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1803,6 +2043,7 @@ module csr_tb;
                               + 2 * (2 * reset_len + 300) * clk_ns + 8 * (70 + ring_wait) * ring_ns
                               + 2 * (5 * (70 + ring_wait) * ring_ns + (2 * SWEEP_LEN + 140) * clk_ns + 2 * RESET_NS)
                               + (7.0 * ring_ns / clk_ns + 2) * (150 * ring_ns + 8 * clk_ns + 2 * RESET_NS);
+            "ringstop": total = ring_total + ring_stop_ns();
             default:  total = ring_total + stim_total;
         endcase
         return 1.5 * total / 1000.0 + 20.0;
@@ -1864,6 +2105,7 @@ module csr_tb;
                 "compare": run_compare();
                 "stalls":  run_stalls();
                 "resets":  run_resets();
+                "ringstop": run_ring_stop();
                 default:   fail($sformatf("unknown test %s", test_name));
             endcase
 

@@ -20,7 +20,8 @@ BENCH_RTL     ?= rtl
 # snapshot bank read checker are bound into the RTL in each run.
 BENCH_RANDOM := resets_both_11 resets_both_12 resets_ring_13 workload_14 wrap_16 len200_17 pathstall_18 \
                 dropstall_19 drop63_20 pathwait_21 pathdrop_22 pathreplace_23 pathpromote_24 longstall_25 \
-                allowstall_26 overstall_27 dopstall_28
+                allowstall_26 overstall_27 dopstall_28 ringstop_41 respwrite_42 trackgap_43 \
+                doplost_51 dopzero_52 windowend63_53 windowend64_54 windowend65_55 windowend71_56 dopstatus_57
 
 bench_args_resets_both_11 := +test=resets +case=len63 +ring_ns=40 +seed=11
 bench_args_resets_both_12 := +test=resets +case=len63 +ring_ns=40 +seed=12
@@ -39,6 +40,16 @@ bench_args_longstall_25   := +case=longstall +ring_ns=7
 bench_args_allowstall_26  := +case=dropstall +ring_ns=7 +stall_cycles=59
 bench_args_overstall_27   := +case=dropstall +ring_ns=7 +stall_cycles=60 +snapshot_cut=16 +snapshot_cut_beats=31
 bench_args_dopstall_28    := +case=dopstall +ring_ns=7
+bench_args_ringstop_41    := +test=ringstop +case=len63 +ring_ns=40 +seed=41
+bench_args_respwrite_42   := +case=respwrite +ring_ns=7
+bench_args_trackgap_43    := +case=trackgap +ring_ns=7
+bench_args_doplost_51     := +case=doplost +ring_ns=7
+bench_args_dopzero_52     := +case=doplost +ring_ns=7 +stall_period=29 +stall_chip=50 +stall_cycles=157
+bench_args_windowend63_53 := +case=windowend63 +ring_ns=7
+bench_args_windowend64_54 := +case=windowend64 +ring_ns=7
+bench_args_windowend65_55 := +case=windowend65 +ring_ns=7
+bench_args_windowend71_56 := +case=windowend71 +ring_ns=7
+bench_args_dopstatus_57   := +case=dopstatus +ring_ns=7
 bench_args_allowstall_bad_26 := +case=dropstall +ring_ns=7 +stall_cycles=60
 bench_args_overstall_bad_27  := +case=dropstall +ring_ns=7 +stall_cycles=59 +snapshot_cut=16 +snapshot_cut_beats=31
 bench_args_order_bad_15   := +case=len63 +ring_ns=7
@@ -126,12 +137,12 @@ test-bench-random:
 
 # The second bad input lets the extractor start without waiting for the
 # path list of the snapshot before, in a copy of the extractor. The pattern
-# takes the wait of either RTL (path_valid, or list_busy after the second
-# ECO). Each run of
-# BENCH_WAIT_RUNS must fail on it. A path list that cuts only by overwriting
-# passes pathstall_18 with it, because the list stays ahead of the early
-# extraction's writes, and only the second stall of pathwait_21 catches it.
-BENCH_WAIT_RUNS ?= pathstall_18 pathwait_21
+# takes the wait of release 1.2 (path_valid) or of the RTL (list_busy).
+# Each run of BENCH_WAIT_RUNS must fail on it. The path list cuts only by
+# overwriting, so pathstall_18 passes such an extractor, because the list
+# stays ahead of the early extraction's writes. The second stall of
+# pathwait_21 and the promotion of pathpromote_24 catch it.
+BENCH_WAIT_RUNS ?= pathwait_21 pathpromote_24
 
 test-bench-pathstall:
 	@mkdir -p $(BENCH_OUT)/bad_path
@@ -146,8 +157,7 @@ test-bench-pathstall:
 
 # The third bad input is mutant 103 of the top's draw, whose bank 3 of
 # half 0 also reads on every extractor read of half 1. Only the bank read
-# checker can see it. The mutant replaces the snapshot buffer of BENCH_RTL,
-# which the ECO's patch leaves as released.
+# checker can see it. The mutant replaces the snapshot buffer of BENCH_RTL.
 test-bench-bank-read:
 	@mkdir -p $(BENCH_OUT)/bad_bank
 	@$(call bench_files,'s#^$(BENCH_RTL)/csr_snap_buf.v$$#tests/mutants/top_103_csr_snap_buf.v#',$(BENCH_OUT)/bad_bank/files.f)
@@ -161,7 +171,7 @@ test-bench-bank-read:
 
 # The fourth bad input sends the upper half of the queue's head word in
 # bits [63:32] of a cut snapshot beat, in a copy of the snapshot reader.
-# The stall run passes on both RTLs and cuts snapshot records, so the run
+# The stall run passes and cuts snapshot records, so the run
 # must fail, and fail on the check of those bits alone.
 test-bench-cut-beat:
 	@mkdir -p $(BENCH_OUT)/bad_cut
@@ -224,9 +234,7 @@ test-bench-pending:
 # Path list bench
 # ----------------------------------------------------------------------------
 # The unit bench checks csr_path_list against its own model of the path
-# record rule of release 1.2. Its files come with the ECO's patch, so both
-# targets run on a patched copy and are not part of ci-bench. On the
-# released list the bench fails.
+# record rule. On the list of release 1.1 the bench fails.
 PATH_LIST_OUT ?= $(BUILD)/path_list
 PATH_LIST_RTL ?= $(BENCH_RTL)
 PATH_LIST_DIR ?= tests/path_list
@@ -248,11 +256,11 @@ test-path-list: path-list-files
 	else echo "FAIL  path list bench ($(PATH_LIST_OUT)/rtl.log)"; grep -m 5 '^ERROR' $(PATH_LIST_OUT)/rtl.log; exit 1; fi
 	@grep -E '^(RECORDS|WRITES|REPLACED)' $(PATH_LIST_OUT)/rtl.log
 
-# Bad inputs: the released list, the list of run 16, which replaces a
+# Bad inputs: the list of release 1.1, the list of run 16, which replaces a
 # waiting record without a beat, and copies of the RTL whose write of the
 # next entry to send does not cut, whose count of replaced records wraps
 # after three, and which starts a new record beside a waiting one (the
-# survivor of sign-off's mutant check of the ECO).
+# survivor of sign-off's mutant check of the first ECO of release 1.2).
 PATH_LIST_BAD := $(PATH_LIST_DIR)/csr_path_list_previous.v $(PATH_LIST_DIR)/csr_path_list_run16.v \
                  $(PATH_LIST_OUT)/bad/next_entry.v $(PATH_LIST_OUT)/bad/count_wraps.v \
                  $(PATH_LIST_OUT)/bad/start_new.v
@@ -275,4 +283,4 @@ test-path-list-bad: path-list-files
 
 ci-bench:
 	$(MAKE) -k -j 2 --output-sync=target bench-random test-bench-random test-bench-pathstall test-bench-bank-read \
-	    test-bench-cut-beat test-bench-allowance test-bench-pending
+	    test-bench-cut-beat test-bench-allowance test-bench-pending test-path-list test-path-list-bad

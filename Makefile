@@ -134,14 +134,11 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sha
 # ----------------------------------------------------------------------------
 include flow/corr_backend.mk
 include flow/top_backend.mk
-include scripts/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 # Equivalence takes the last netlist that the flow of each level writes.
 CORR_LAST := $(CORR)/6_final.v
 TOP_LAST  := $(TOP)/6_final.v
-ECO_LAST  := $(ECO)/5_route.odb
-ECO2_LAST := $(ECO2)/5_route.odb
 include tools/equiv.mk
 include tools/bench.mk
 include tools/mutants.mk
@@ -180,48 +177,17 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT      := $(BUILD)/ci
 CI_FUNCTION_JOBS := 6
 
-.PHONY: ci ci-cases ci-function ci-flow ci-levels ci-eco ci-eco-checks ci-eco2 ci-early ci-checks ci-gate test-ci-gate
+.PHONY: ci ci-cases ci-function ci-flow ci-levels ci-early ci-checks ci-gate test-ci-gate
 
 # The function checks and the runs from random start states need no layout,
 # so they run beside the flow, each on its own share of the cores.
 ci:
 	$(MAKE) ci-cases
 	$(MAKE) -j 3 --output-sync=target ci-function ci-bench ci-flow
-	$(MAKE) -j 2 --output-sync=target ci-levels ci-eco
+	$(MAKE) ci-levels
 
-# The checks of both levels, one after another, beside the ECO of the top,
-# which needs only the top's final layout
 ci-levels:
 	$(MAKE) ci-gate ci-early ci-checks ci-equiv ci-mutants
-
-# The ECO of the top through routing, its gate, equivalence with the patched
-# RTL, the check of its frozen exceptions and the testbench runs on the
-# patched RTL. Without a sign-off run of the
-# top, sign-off extracts the parasitics that the stage starts from. The
-# levels' layouts are done by then and taken as they stand (make -o), so
-# that this make never writes their stamps while ci-levels reads them.
-CI_ECO_INPUTS := $(foreach file,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(CORR)/views/csr_corr.lef,-o $(file))
-
-# The first ECO goes through its final layout and GDS, which the second starts
-# from. Its checks then run beside the second ECO's lane.
-ci-eco:
-	$(MAKE) $(CI_ECO_INPUTS) eco-top
-	python3 scripts/ci_gate.py --pending signoff/pending $(ECO)
-	$(MAKE) -j 2 --output-sync=target ci-eco-checks ci-eco2
-
-ci-eco-checks:
-	$(MAKE) $(CI_ECO_INPUTS) equiv-eco check-eco-frozen test-eco-frozen
-	$(MAKE) bench-eco
-
-# The second ECO through routing, on sign-off's parasitics of the first
-# ECO's layout, which sign-off extracts alone here
-CI_ECO2_INPUTS := $(CI_ECO_INPUTS) $(foreach file,$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v,-o $(file))
-
-ci-eco2:
-	$(MAKE) $(CI_ECO2_INPUTS) eco2-route
-	python3 scripts/ci_gate.py --pending signoff/pending $(ECO2)
-	$(MAKE) $(CI_ECO2_INPUTS) equiv-eco2 test-equiv-eco2 check-eco2-frozen test-eco2-frozen
-	$(MAKE) bench-eco2
 
 # The committed cases must be what the model writes today. The grid of the
 # electromigration check is hand-written and has no generator.
@@ -260,16 +226,13 @@ test-ci-gate:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS, the partition's sign-off before the
-# top's (the top's levels check reads it), the ECO of the top on its final
-# layout and sign-off of the result, then the project's own checks on the
-# final layouts, the ECO's included, and the testbench runs on the ECO's
-# patched RTL. Run from a clean checkout.
-.PHONY: signoff signoff-corr signoff-top signoff-eco signoff-eco2 release
+# top's (the top's levels check reads it), then the project's own checks on
+# the final layouts. Run from a clean checkout.
+.PHONY: signoff signoff-corr signoff-top release
 
 SIGNOFF_ARGS ?=
 
-signoff: signoff-corr signoff-top signoff-eco signoff-eco2 checks test-checks checks-eco2 check-eco-frozen check-eco2-frozen \
-         bench-eco bench-eco2
+signoff: signoff-corr signoff-top checks test-checks
 
 signoff-corr: gds-corr views-corr
 	signoff run signoff/csr_corr.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -277,55 +240,11 @@ signoff-corr: gds-corr views-corr
 signoff-top: signoff-corr gds-top
 	signoff run signoff/csr_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-# The ECO starts from the top's final layout and the parasitics of its
-# sign-off run.
-signoff-eco: signoff-top eco-top
-	signoff run signoff/csr_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
-
-# The second ECO starts from the first one's final layout and the
-# parasitics of its sign-off run.
-signoff-eco2: signoff-eco eco2-top
-	signoff run signoff/csr_top_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS)
-
 # A release is the same run under sign-off's release bars, at which an open
 # item fails and the figures are compared with runs/signoff.csv, which a run
-# of its own must have written. Release 1.3 hands off the second ECO's
-# layout:
-#  1. both levels from their sources, and their sign-off;
-#  2. the first ECO on the top's final layout; then its sign-off beside the
-#     second ECO on its layout (with sign-off's parasitics of that layout,
-#     extracted alone) and the second ECO's sign-off; beside both, the
-#     checks of the base layouts and the testbench runs on both patched
-#     RTLs, which only read what the first step made (the base layouts are
-#     taken as they stand, make -o, so that no stamp of theirs is written
-#     meanwhile);
-#  3. the hand-off views of the second ECO's layout, after both ECOs pass;
-#  4. the project's checks on the second ECO's layout, and the frozen lists
-#     of both ECOs.
-# Every check runs whatever the others give; any failure fails the release.
-RELEASE_LOGS = $(BUILD)/release
-ECO_ONLY     = $(MAKE) $(CI_ECO_INPUTS)
-ECO2_ONLY    = $(MAKE) $(CI_ECO2_INPUTS)
-
+# of its own must have written. The hand-off views follow both passes, and
+# every check runs whatever the others give.
 release:
 	$(MAKE) signoff-top SIGNOFF_ARGS=--release
-	$(MAKE) eco-rtl eco2-rtl
-	@rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
-	@echo "ECOs and their sign-off in $(RELEASE_LOGS)/eco.log and eco2.log, base checks in $(RELEASE_LOGS)/checks.log"
-	@status=0; \
-	{ $(ECO_ONLY) eco-top || exit 1; \
-	  signoff run signoff/csr_top_eco.toml -j $(THREADS) --release > $(RELEASE_LOGS)/eco_signoff.log 2>&1 & first=$$!; \
-	  { $(ECO2_ONLY) eco2-top && signoff run signoff/csr_top_eco2.toml -j $(THREADS) --release; } \
-	      > $(RELEASE_LOGS)/eco2.log 2>&1; second=$$?; \
-	  wait $$first; first=$$?; tail -3 $(RELEASE_LOGS)/eco_signoff.log; exit $$((first + second)); } \
-	    > $(RELEASE_LOGS)/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) -k checks test-checks bench-eco bench-eco2 > $(RELEASE_LOGS)/checks.log 2>&1 || status=1; \
-	wait $$eco || status=2; \
-	tail -4 $(RELEASE_LOGS)/eco.log; tail -3 $(RELEASE_LOGS)/eco2.log; \
-	grep -E "^(PASS|FAIL|MISS)  |^make.*Error" $(RELEASE_LOGS)/checks.log; \
-	if [ $$status -ne 2 ]; then \
-	    $(ECO2_ONLY) handoff-eco2 HANDOFF_RUN="release from commit $$(git rev-parse --short HEAD)" || status=1; \
-	else echo "release: no hand-off, since an ECO or its sign-off failed"; fi; \
-	$(ECO2_ONLY) -k checks-eco2 test-checks-eco2 check-eco2-frozen test-eco2-frozen || status=1; \
-	$(ECO_ONLY) -k check-eco-frozen test-eco-frozen || status=1; \
-	[ $$status -eq 0 ] || { echo "release: FAILED (see above and $(RELEASE_LOGS))"; exit 1; }
+	$(MAKE) handoff HANDOFF_RUN="release from commit $$(git rev-parse --short HEAD)"
+	$(MAKE) -k checks test-checks

@@ -401,16 +401,16 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        beat, so no run shows it                                                                                     the stall run from random start 26 on this
                                                                                                                     check alone, with 2 errors on both RTLs
                                                                                                                     (``make test-bench-cut-beat``)
-   43  L = 63, recorder stall of 110 cycles from chip 30   low       none in either release or in the second ECO,   random-start run dopstall_28: fails on the
-       of period 8, the first unloading period. The                  which leaves the Doppler control as released.  released RTL, on release 1.2 and on the
-       Doppler record of bank 0 is cut at the end of the             The stall is beyond the allowance of section   second ECO with 113 errors, 112 Doppler
-       period, and its cut beat waits at the unload.                 9.1, but section 3.10 gives every record that  beats mismatched (listed miss on all
-       Period 10 starts before the stall ends, its                   misses its deadline one cut beat. Either the   three). A scratch copy of the Doppler
-       request of bank 2 takes the place of that of bank             Doppler control keeps a request that has not   control that keeps one such request passes
-       1, which has sent nothing, and the record of bank             started and sends its cut beat behind the one  it
-       1 is lost without a beat, against section 3.10.               that waits, or section 3.10 states that such
-       Stalls of 105 cycles and more from that chip do               a record is dropped, which the bank field of
-       so, and so does one of 271 cycles from chip 50 of             the next record shows
+   43  L = 63, recorder stall of 110 cycles from chip 30   low       the Doppler unload keeps the cut beat of each  random-start run dopstall_28, and
+       of period 8, the first unloading period. The                  record in its beat buffer, up to four, and     doplost_51 and dopzero_52, in which a whole
+       Doppler record of bank 0 is cut at the end of the             starts the next bank's record on time behind   unloading period lies within the stall
+       period, and its cut beat waits at the unload.                 it. A record whose deadline passes while four
+       Period 10 starts before the stall ends, its                   wait is lost without a beat and sets STATUS
+       request of bank 2 takes the place of that of bank             cut (interface specification, section 6.3)
+       1, which has sent nothing, and the record of bank
+       1 is lost without a beat, against section 3.10.
+       Stalls of 105 cycles and more from that chip do
+       so, and so does one of 271 cycles from chip 50 of
        period 5
    44  section 3.10 of the second ECO says that a stall    low       section 3.10 now gives the condition: the      longstall_25, whose cut beat of record 5
        of four periods or more lets snapshot n + 4 take              context is rebuilt for a cut beat that leaves  takes the rebuilt status on the second

@@ -176,8 +176,9 @@ the last beat of each record. Records of different kinds are interleaved
 beat by beat. Records of one kind are sent in order, one after the other,
 and whole unless they are cut (section 6.3). The stream carries one path
 list for every snapshot, unless more than three lists are replaced during
-one recorder stall (section 6.3). The record formats are those of the
-specification, section 3.9.
+one recorder stall, and one Doppler record for every unloading period,
+unless one stall spans more than four Doppler deadlines (section 6.3).
+The record formats are those of the specification, section 3.9.
 
 .. table:: Record kinds
 
@@ -204,6 +205,12 @@ have come next is sent as the last beat, with ``rec_last`` = 1 and ``cut`` =
 1, and the rest of the record is dropped. A record none of whose beats was
 sent by its deadline is therefore sent as one beat. The ``cut`` bit of
 STATUS is set as well.
+
+The cut beat of a Doppler record waits in the unload, and the next bank's
+record starts on time behind it. Up to four Doppler cut beats can wait. A
+Doppler record whose deadline passes while four wait is lost without a beat
+and sets the ``cut`` bit of STATUS. This takes a recorder stall that spans
+five Doppler deadlines.
 
 The deadlines are listed below. A path list has no fixed deadline, because
 the block keeps only one list. It is cut when a later extraction overwrites
@@ -256,14 +263,6 @@ nothing at the port shows which list is missing. The beat of a replaced list is 
    [13]          ``cut`` = 1
    [12:0]        0
    ============  ====================================
-
-These rules of the path list are those of release 1.2, an ECO on the
-routed top of release 1.1. The layout of release 1.1 cuts the path list of
-n at the start of extraction of snapshot n + 1, and it drops a waiting list
-without a beat and without setting ``cut`` when another list replaces it.
-It does not meet this section, and the testbench runs ``drop63_20``,
-``dropstall_19``, ``pathdrop_22`` and ``pathreplace_23`` stand as listed
-misses on it.
 
 At L = 671, the longest code of the build, the recorder may hold
 ``rec_ready`` low for up to 80 cycles in any period without a cut, and at
@@ -484,10 +483,14 @@ follows.
    ====================================================  ========================================================
    Case                                                  Outcome
    ====================================================  ========================================================
-   CODE write during a weight load                       the write waits until the load ends, so the load reads
-                                                         the old word. The handshake stays busy meanwhile, up to
-                                                         256 ``clk`` cycles (42 ``ring_clk`` cycles) longer, and
-                                                         an update in that time is refused.
+   CODE write during a weight load                       the write waits until the 256 reads of the load end, so
+                                                         the load reads the old word. The handshake stays busy
+                                                         meanwhile, up to 256 ``clk`` cycles (42 ``ring_clk``
+                                                         cycles) longer, and an update in that time is refused.
+                                                         A CODE write while a load request waits for the swap
+                                                         of an ended load is applied at once, and that load
+                                                         then reads the new word. No load starts in the cycle
+                                                         in which a code write is applied.
    CTRL write with ``load`` = 1 before a load's swap     the other fields are applied and the load request
                                                          waits, also when the load's 256 reads have ended. It
                                                          starts once that load's weights are swapped in, with
@@ -536,9 +539,11 @@ follows.
    code load ends during a set                           the new weights apply from the next period. Whether
                                                          the set stays valid is given in the specification,
                                                          section 3.8.
-   first path of snapshot n found late                   the new NCO frequency applies from chip 0 of period
-                                                         n + 2 whenever the pass ended, so no result depends on
-                                                         ``rec_ready``.
+   first path of snapshot n found early or late          the new NCO frequency applies from chip 0 of period
+                                                         n + 2, whether the first pass ended in period n (in a
+                                                         gap before chip 0 of period n + 1) or in period n + 1,
+                                                         so no result depends on ``rec_ready`` or on gaps.
+                                                         STATUS ``adj`` shows the new value at once.
    bank 0 unload and the eighth accumulation             the unload starts only after the last accumulation
                                                          write.
    extraction near the period end                        no pass starts with fewer than T + 2 bins of the

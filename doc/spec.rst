@@ -132,8 +132,11 @@ all 256 words once, one a cycle, and words from ``TAPS`` (168) up are read
 but not used. The new weights are used from the first period that starts
 after the load ends, or at once while unaligned. A load request that
 arrives during a load, or after its 256 reads but before its swap, waits
-for that swap and then starts. A code write that arrives during a load
-waits until the load ends, so the load reads the old word.
+for that swap and then starts. A code write that arrives during the 256
+reads of a load waits until they end, so the load reads the old word. A
+code write that arrives while a load request waits for the swap of an
+ended load is applied at once, and that load then reads the new word. No
+load starts in the cycle in which a code write is applied.
 
 3.5 Snapshot buffer and block maxima
 ------------------------------------
@@ -180,7 +183,10 @@ found, the peak falls to the threshold, or the period ends. One pass:
       bI' = sat16(bI - ((vI*h(k) + 128) >>> 8))
       bQ' = sat16(bQ - ((vQ*h(k) + 128) >>> 8))
 
-   and the nine bins are written back.
+   and the nine bins are written back. The nine taps h(-4) to h(4) are
+   taken from RESP together in the cycle in which the peak is chosen, so
+   every pass uses one whole response. A RESP write that lands during a
+   pass is first used by a later pass.
 6. The maximum of every block read is rebuilt from its 16 values, with the
    new values in place of the old, over bins below L only. Ties go to the
    lower bin.
@@ -212,9 +218,13 @@ Let z(n) be the peak value of the first path of snapshot n. When
 ``adj`` is 0 after reset and while ``track_en`` is 0. The value of ``adj``
 after snapshot n is used from period n + 2 on, whatever cycle the first pass
 ended in: f_m = (``nco_freq`` + adj_m) mod 2^20, with adj_m the value after
-the updates from snapshots up to m - 2. A write of ``track_en`` = 0 clears
-``adj`` at once, without the delay of two periods that updates have, so
-every period that starts after the write uses ``nco_freq`` alone.
+the updates from snapshots up to m - 2. When a gap of ``smp_valid`` holds
+back chip 0 of period n + 1, the update from snapshot n can come before that
+chip. It is then kept out of period n + 1 and used from period n + 2. The
+``adj`` field of STATUS shows the value after the latest update at once.
+A write of ``track_en`` = 0 clears ``adj`` at once, without the delay of
+two periods that updates have, so every period that starts after the write
+uses ``nco_freq`` alone.
 
 3.8 Doppler accumulator
 -----------------------
@@ -326,7 +336,9 @@ kind stay until ``rec_ready`` takes it.
 A record that is not fully sent by its deadline is cut short: its next beat
 is its last, with ``cut`` = 1, and the rest is dropped. The deadline of the
 snapshot record of n is the extractor's start for snapshot n, and that of a
-Doppler record is the end of its unloading period.
+Doppler record is the end of its unloading period. The cut beat of a
+Doppler record waits in the unload while the next bank's record starts, as
+the interface specification, section 6.3, states.
 
 The cut beat of a snapshot record carries the status word of snapshot n
 (section 3.9), with ``cut`` = 1, after a recorder stall of any length, also
@@ -391,19 +403,6 @@ record are no longer held. Its fields are listed below.
 
 It is the only beat of its record, so ``rec_last`` is 1.
 
-The rules of this section are those of the RTL of the second ECO, which
-brings them into the routed top of release 1.1 by two ECOs. The path list of release 1.1
-cuts the path record of n at the start of extraction of snapshot n + 1, and
-it drops a waiting record without a beat and without setting ``cut`` when
-another record replaces it. The first ECO (release 1.2) corrects the path
-list. In release 1.2 the extraction can still start in the cycle in which a
-waiting record is promoted and cut it before its first beat, against
-section 8.3 (testbench run ``pathpromote_24``), and a cut snapshot beat that
-leaves after snapshot n + 4 has started carries ``mark_err``, ``clean`` and
-q at 0 (``longstall_25``). The second ECO corrects both in its RTL. Its
-layout is not signed off yet, so no release has it. The runs that each RTL
-fails stand as listed misses of its lane.
-
 3.11 Further rules
 ------------------
 
@@ -434,8 +433,8 @@ reference model follows them.
   chips, for example, at most four of the eight paths are found. No other
   record is affected.
 
-  In release 1.2, a path record of q = 15 that ends early holds its paths
-  in its first entries, which go out first. It is cut only if the extraction of the next
+  A path record of q = 15 that ends early holds its paths in its first
+  entries, which go out first. It is cut only if the extraction of the next
   snapshot writes one of them before it has been sent (section 3.10). In
   the testbench run ``drop63``, where L falls from 671 to 63 chips with
   ``rec_ready`` high, that record (21 beats, two paths) is still being
@@ -452,9 +451,9 @@ reference model follows them.
   record whole, so the run stays a listed miss. The runs ``allowstall_26``
   and ``overstall_27`` play the same case with stalls of 59 and 60 cycles.
   Copies of both runs with new lengths of 79, 95 and 127 chips and the
-  same stimulus otherwise passed with the path list of run 16, which
-  differs from that of release 1.2 only in replaced records. Other pairs of
-  lengths were not run.
+  same stimulus otherwise passed with a path list that differs from that
+  of section 3.10 only in replaced records. Other pairs of lengths were not
+  run.
 * For a Doppler set, w0 and W are fixed at q = 0 from that period's L.
 * A Doppler set is valid as section 3.8 states. Every code swap counts
   there, even one to the same code.
@@ -652,6 +651,12 @@ its side and never the held data. A transfer in flight therefore either
 completes with its own data or is dropped. Each reset sets the reset-seen
 bit of the other domain asynchronously.
 
+The ring side sees ``rst_n`` through a two-flop synchronizer in
+``ring_clk``, for its fall as well as its rise, so every register that takes
+an update sees the same value of it at a ``ring_clk`` edge. An update at
+the first three ``ring_clk`` edges after ``rst_n`` falls can therefore still
+be taken, and the ``clk`` side applies it once after it leaves reset.
+
 6 Bin latency
 =============
 
@@ -811,7 +816,8 @@ snapshot record's deadline therefore always falls inside period n + 1.
 
 The extractor always waits for the Doppler reader. Its last read request is
 granted at most W + d - 9 cycles into period n + 1, with d of section 9.1,
-because 9 cycles of pipeline follow it up to the last accumulation write.
+because at least 9 cycles of pipeline follow it up to the last accumulation
+write.
 The first pass then starts 3 cycles later. The table gives the worst case,
 with the Doppler window ending at bin L - 1 and the reader at its bound.
 
@@ -823,11 +829,11 @@ with the Doppler window ending at bin L - 1 and the reader at its bound.
    passes P                                        2      4      8      16     20     21
    longest pass T                                  20     20     20     20     22     20
    latest start, bin of period n + 1               15     39     87     183    209    243
-   Doppler reader's last grant, W + d - 9          15     42     90     154    190    194
-   first pass starts at the latest                 18     45     93     184    210    244
-   last pass starts                                38     105    233    484    628    644
+   Doppler reader's last grant, W + d - 9          16     42     90     154    190    194
+   first pass starts at the latest                 19     45     93     184    210    244
+   last pass starts                                39     105    233    484    628    644
    last pass start allowed, bin L - T - 2          41     105    233    489    633    649
-   end of the P passes                             58     125    253    504    650    664
+   end of the P passes                             59     125    253    504    650    664
    ==============================================  =====  =====  =====  =====  =====  =====
 
 Every code length from 63 to 671 chips has room for its P passes in this
@@ -887,10 +893,10 @@ The worst case is a window that ends at bin L - 1. Its W reads run at the
 two-cycle pace from cycle L - W and end at cycle L + W - 2. The last Doppler
 write of snapshot n must come at most W + 35 cycles after the period end
 (203 cycles into period n + 1 at L = 671, and 163 at L = 511). That leaves
-37 cycles after the last read, about 9 of them for the pipeline (snapshot
-read through the SRAM input register, twiddle, Doppler read, add, write) and
-the rest for bank slots lost to an output reader that is catching up. With
-no slot lost the reader finishes about W + 7 cycles after the period end.
+37 cycles after the last read, 10 of them for the pipeline (snapshot read
+through the SRAM input register, twiddle, Doppler read, add, write) and the
+rest for bank slots lost to an output reader that is catching up. With no
+slot lost the last write comes W + 8 cycles after the period end at every L.
 Section 9.1 tightens the bound for short codes and for the extraction
 window.
 
@@ -899,10 +905,13 @@ are read by about cycle 300 and the 21 tail bins from cycle 650, so the
 reader finishes about 30 cycles after the period end.
 
 In an unloading set the Doppler reader is idle. In the period with q = 8 + k,
-bank k sends its W words as the stream takes them and is cleared word by word
-behind the reads. Bank 0 starts only after the eighth snapshot's last
-accumulation write, at most 203 cycles into the period at L = 671, which
-leaves 465 cycles for 168 reads and 168 clears.
+bank k sends its W words as the stream takes them. The banks are never
+cleared, because the first snapshot of the next set is written into them
+rather than added (section 3.8). Bank 0 starts in the cycle after the eighth
+snapshot's last accumulation write, and window bins 0 to 3 of bank 0 are
+taken from that snapshot's writes, so they need no read. Its first beat is
+therefore sent two cycles after that write, at most 205 cycles into the
+period at L = 671, which leaves 466 cycles for its 168 beats.
 
 8.3 Extractor
 -------------
@@ -964,10 +973,11 @@ every value from 163 to 167 falls short in the same way.
 9.1 Recorder stall
 ------------------
 
-The period with q = 8 has the least room. Bank 0 can send its first beat
-only after the eighth snapshot's last accumulation write (section 3.8), plus
-three cycles of read latency. The path list of the eighth snapshot is
-completed in the same period and goes ahead of the Doppler beats. A stall of
+The period with q = 8 has the least room. Bank 0 starts only after the
+eighth snapshot's last accumulation write (section 3.8), and its first beat
+is sent two cycles after that write (section 8.2). The path list of the
+eighth snapshot is completed in the same period and goes ahead of the
+Doppler beats. A stall of
 S cycles within the period takes only S / 2 cycles from the path and Doppler
 beats, because the other half would have carried snapshot beats. Those wait
 and go out at one beat a cycle once the writer has left the half, early in
@@ -984,36 +994,39 @@ the end of the range.
    Quantity                                        L = 671    L = 511
    ==============================================  =========  =======
    last accumulation write, W + 35                 203        163
-   first Doppler beat                              206        166
-   cycles left in the period                       465        345
+   first Doppler beat                              205        165
+   cycles left in the period                       466        346
    of which snapshot beats                         233        173
-   cycles for path and Doppler beats               232        172
+   cycles for path and Doppler beats               233        173
    path and Doppler beats                          189        144
-   spare cycles                                    43         28
-   recorder stall that cuts no record, 2 x spare   86         56
+   spare cycles                                    44         29
+   recorder stall that cuts no record, 2 x spare   88         58
+   the same, less R + 1 = 6 cycles                 82         52
    ==============================================  =========  =======
 
 At L = 671 the recorder can therefore hold ``rec_ready`` low for up to 80
 cycles in any period of a constant code length, counted from the cycle in
 which bin 0 is written (12 cycles after chip 0 at the port), without losing
-a path or any other beat. The figure is
-rounded down from 86 by R + 1 = 6 cycles. At L = 511 the allowance is 50
-cycles on the same terms. A longer stall first cuts the Doppler record of
-bank 0 at the end of the period. The path list is never the first record
-cut, because the extraction that overwrites it waits for it up to the
-latest start of the next period.
+a path or any other beat. The figure is rounded down from 82. At L = 511
+the allowance is 50 cycles on the same terms, rounded down from 52. A
+longer stall first cuts the Doppler record of bank 0 at the end of the
+period. The path list is never the first record cut, because the
+extraction that overwrites it waits for it up to the latest start of the
+next period.
 
-With a reader finish of W + d cycles after the period end, the spare cycles
-in that period are floor((L - W - d - 3) / 2) - P - W, which stays at or
-above zero for d up to L - 3W - 2P - 3. In the extraction window of section
-7.1 the reader's last grant at W + d - 9 and the first pass 3 cycles later
-must leave room for P passes of T cycles, the last of them starting by bin
-L - T - 2, which holds for d up to L - W - T x P + 4. The bound
-of section 8.2 is therefore W + d with d the least of 35, L - 3W - 2P - 3
-and L - W - T x P + 4. That is 8 at L = 63, 19 at L = 127 and 35 at 255,
-511, 657 and 671, and it is at least 8 at every length from 63 to 671. At 63
-and 127 chips the first unloading period has no room for a stall when the
-window ends at bin L - 1.
+With the last accumulation write W + d cycles after the period end, the
+spare cycles in that period are floor((L - W - d - 2) / 2) - P - W, which
+stays at or above zero for d up to L - 3W - 2P - 2. In the extraction
+window of section 7.1 the reader's last grant at W + d - 9 and the first
+pass 3 cycles later must leave room for P passes of T cycles, the last of
+them starting by bin L - T - 2, which holds for d up to L - W - T x P + 4.
+The bound of section 8.2 is therefore W + d with d the least of 35,
+L - 3W - 2P - 2 and L - W - T x P + 4. That is 9 at L = 63 and 65, 19 at
+L = 127 and 35 at 255, 511, 657 and 671, and it is at least 9 at every
+length from 63 to 671.
+With no slot lost d is 8 (section 8.2), so every length has room for at
+least one cycle of lost slots. At 63 chips the first unloading period then
+has no spare cycle when the window ends at bin L - 1.
 
 The first period after a fall of the code length has less room, because the
 snapshot record of q = 15 is still long while its deadline and that of the
@@ -1088,8 +1101,7 @@ One cycle more cuts snapshot record 16 after 31 beats and leaves every other
 record whole (section 3.10). Longer stalls cut record 16 after 29 beats at
 64 to 67 cycles, 27 at 68 to 71 and 25 at 72 and 73, and from 74 cycles
 record 15 is cut as well. All of these outcomes were seen in simulation of
-the case on the RTL of release 1.2 at every stall length from 36 to 80
-cycles.
+the case on the RTL at every stall length from 36 to 80 cycles.
 
 The allowance depends on where the stall starts. For a stall from chip c
 that ends at bin 667 of period 15 or later, the same steps give
@@ -1786,7 +1798,8 @@ behind the reset.
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``rst_n`` is low, samples are ignored, ``rec_valid`` is low and updates from
-the ring are refused. While ``ring_rst_n`` is low, ``ring_out`` is low and
+the ring are refused from the third ``ring_clk`` edge after its fall
+(section 5.3). While ``ring_rst_n`` is low, ``ring_out`` is low and
 shifts and updates are ignored. The interface specification, section 9,
 gives the first cycle in which each port accepts a transfer again.
 
@@ -1814,10 +1827,11 @@ high, or it would apply the same data twice.
 
 The same 200 ns is 31 ``clk`` periods. It also covers the two-flop
 synchronizer that brings ``rst_n`` into the ring domain, so the ring side
-always sees a reset of the ``clk`` side and refuses updates during it. A
-``ring_rst_n`` alone needs less (its far side is ``clk``), and the same
-length is required for both to keep one rule. Every flop of both domains is
-cleared at the asserting edge, so no pipeline needs clock cycles to clear.
+always sees a reset of the ``clk`` side and refuses updates during it from
+the third ``ring_clk`` edge after the fall. A ``ring_rst_n`` alone needs
+less (its far side is ``clk``), and the same length is required for both to
+keep one rule. Every flop that a reset clears is cleared at the asserting
+edge, so no pipeline needs clock cycles to clear.
 The third stage of the ``clk`` reset releases the units one ``clk`` cycle
 (6.45 ns) later. They still leave reset before the ring side accepts an
 update, which it does only after its own two-flop synchronizer of 40 ns

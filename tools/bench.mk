@@ -155,13 +155,13 @@ test-bench-pathstall:
 	if [ "$$verdict" = pass ]; then echo "test-bench-pathstall: $(run) passed an extractor that cuts the path list"; exit 1; fi; \
 	echo "bad input failed $(run) as it must: $$verdict"; grep -m 1 '^ERROR' $(BENCH_OUT)/bad_path/$(run).log;)
 
-# The third bad input is mutant 103 of the top's draw, whose bank 3 of
+# The third bad input is mutant 102 of the top's draw, whose bank 3 of
 # half 0 also reads on every extractor read of half 1. Only the bank read
 # checker can see it. The mutant replaces the snapshot buffer of BENCH_RTL.
 test-bench-bank-read:
 	@mkdir -p $(BENCH_OUT)/bad_bank
-	@$(call bench_files,'s#^$(BENCH_RTL)/csr_snap_buf.v$$#tests/mutants/top_103_csr_snap_buf.v#',$(BENCH_OUT)/bad_bank/files.f)
-	grep -q '^tests/mutants/top_103_csr_snap_buf.v$$' $(BENCH_OUT)/bad_bank/files.f
+	@$(call bench_files,'s#^$(BENCH_RTL)/csr_snap_buf.v$$#tests/mutants/top_102_csr_snap_buf.v#',$(BENCH_OUT)/bad_bank/files.f)
+	grep -q '^tests/mutants/top_102_csr_snap_buf.v$$' $(BENCH_OUT)/bad_bank/files.f
 	@$(call bench_run,bank_bad_21,$(BENCH_OUT)/bad_bank/files.f,$(BENCH_OUT)/bad_bank/bank_bad_21.log); \
 	if [ "$$verdict" = pass ]; then echo "test-bench-bank-read: the runs passed a bank read with no grant"; exit 1; fi; \
 	grep -Eq '^BANK READS [0-9]+ reads checked, [1-9][0-9]* violations$$' $(BENCH_OUT)/bad_bank/bank_bad_21.log \

@@ -20,9 +20,9 @@ MUTANT_TOP_BUDGET_S ?= 1200
 # job outside the whole top has one clock and one reset.
 MUTANT_PROOFS := corr_92 corr_106
 MUTANT_BAD    := corr_92_bare corr_106_bare
-MUTANT_TOP    := top_92 top_101 top_103 top_105
-MUTANT_UNITS  := ext_92 ext_105 dop_101
-MUTANT_UNITS_BAD := ext_92_bare
+MUTANT_TOP    := top_91 top_100 top_102 top_104
+MUTANT_UNITS  := ext_91 ext_104 dop_100
+MUTANT_UNITS_BAD := ext_91_bare
 
 mutant_libs_corr   = $(CELL_SLOW) $(call sram_slow,256x16)
 mutant_clocks_corr = 'clk'
@@ -83,47 +83,47 @@ mutant_lines_top_$(1)  := $(3)
 mutant_set_top_$(1)    := $$(mutant_set_top)
 endef
 
-$(eval $(call mutant_top_job,92,csr_extractor,5))
-$(eval $(call mutant_top_job,101,csr_doppler_ctrl,10))
-$(eval $(call mutant_top_job,103,csr_snap_buf,2))
-$(eval $(call mutant_top_job,105,csr_extractor,2))
+$(eval $(call mutant_top_job,91,csr_extractor,5))
+$(eval $(call mutant_top_job,100,csr_doppler_ctrl,10))
+$(eval $(call mutant_top_job,102,csr_snap_buf,2))
+$(eval $(call mutant_top_job,104,csr_extractor,2))
 
-# Top 92: the extractor with the sequencer and combiner that feed it its
+# Top 91: the extractor with the sequencer and combiner that feed it its
 # code length, periods and block maxima
-mutant_top_ext_92    := csr_extractor_scope
-mutant_rtl_ext_92    := rtl/csr_sequencer.v rtl/csr_combiner.v rtl/csr_max4.v rtl/csr_max_tree.v \
+mutant_top_ext_91    := csr_extractor_scope
+mutant_rtl_ext_91    := rtl/csr_sequencer.v rtl/csr_combiner.v rtl/csr_max4.v rtl/csr_max_tree.v \
                         rtl/csr_ext_maxima.v rtl/csr_ext_lane.v rtl/csr_path_list.v rtl/csr_extractor.v \
                         tests/mutants/csr_extractor_scope.v
-mutant_file_ext_92   := rtl/csr_extractor.v
-mutant_copy_ext_92   := tests/mutants/top_92_csr_extractor.v
-mutant_lines_ext_92  := 5
-mutant_set_ext_92    :=
+mutant_file_ext_91   := rtl/csr_extractor.v
+mutant_copy_ext_91   := tests/mutants/top_91_csr_extractor.v
+mutant_lines_ext_91  := 5
+mutant_set_ext_91    :=
 
 # Bad input: the same mutant in the extractor alone, with its code length
 # and block maxima free
-mutant_top_ext_92_bare    := csr_extractor
-mutant_rtl_ext_92_bare    := rtl/csr_max4.v rtl/csr_max_tree.v rtl/csr_ext_maxima.v rtl/csr_ext_lane.v \
+mutant_top_ext_91_bare    := csr_extractor
+mutant_rtl_ext_91_bare    := rtl/csr_max4.v rtl/csr_max_tree.v rtl/csr_ext_maxima.v rtl/csr_ext_lane.v \
                              rtl/csr_path_list.v rtl/csr_extractor.v
-mutant_file_ext_92_bare   := $(mutant_file_ext_92)
-mutant_copy_ext_92_bare   := $(mutant_copy_ext_92)
-mutant_lines_ext_92_bare  := $(mutant_lines_ext_92)
-mutant_set_ext_92_bare    :=
+mutant_file_ext_91_bare   := $(mutant_file_ext_91)
+mutant_copy_ext_91_bare   := $(mutant_copy_ext_91)
+mutant_lines_ext_91_bare  := $(mutant_lines_ext_91)
+mutant_set_ext_91_bare    :=
 
-# Top 105 on the extractor alone and top 101 on the Doppler control alone,
+# Top 104 on the extractor alone and top 100 on the Doppler control alone,
 # with every input free
-mutant_top_ext_105   := csr_extractor
-mutant_rtl_ext_105   := $(mutant_rtl_ext_92_bare)
-mutant_file_ext_105  := rtl/csr_extractor.v
-mutant_copy_ext_105  := tests/mutants/top_105_csr_extractor.v
-mutant_lines_ext_105 := 2
-mutant_set_ext_105   :=
+mutant_top_ext_104   := csr_extractor
+mutant_rtl_ext_104   := $(mutant_rtl_ext_91_bare)
+mutant_file_ext_104  := rtl/csr_extractor.v
+mutant_copy_ext_104  := tests/mutants/top_104_csr_extractor.v
+mutant_lines_ext_104 := 2
+mutant_set_ext_104   :=
 
-mutant_top_dop_101   := csr_doppler_ctrl
-mutant_rtl_dop_101   := rtl/csr_doppler_ctrl.v
-mutant_file_dop_101  := rtl/csr_doppler_ctrl.v
-mutant_copy_dop_101  := tests/mutants/top_101_csr_doppler_ctrl.v
-mutant_lines_dop_101 := 10
-mutant_set_dop_101   :=
+mutant_top_dop_100   := csr_doppler_ctrl
+mutant_rtl_dop_100   := rtl/csr_doppler_ctrl.v
+mutant_file_dop_100  := rtl/csr_doppler_ctrl.v
+mutant_copy_dop_100  := tests/mutants/top_100_csr_doppler_ctrl.v
+mutant_lines_dop_100 := 10
+mutant_set_dop_100   :=
 
 mutant_level  = $(if $(filter top_%,$(1)),top,corr)
 mutant_empty :=

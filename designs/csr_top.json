@@ -85,7 +85,7 @@
       "+case=workload +figures +ring_ns=40",
       "+case=gaps +ring_ns=7",
       "+case=len511 +ring_ns=7",
-      "+case=len63 +ring_ns=7",
+      "+case=windowend63 +ring_ns=7",
       "+case=len657 +ring_ns=7",
       "+case=twopaths +ring_ns=7",
       "+case=fullscale +ring_ns=7",

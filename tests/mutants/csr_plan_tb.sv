@@ -27,7 +27,7 @@ module csr_plan_tb;
 
     // The span registers take the values that the RTL computes for the peak,
     // as the pass that finds it loads them. The plan is then read the cycle
-    // after, where mutant 92 of the top still holds the last pass's third
+    // after, where mutant 91 of the top still holds the last pass's third
     // block.
     initial begin
         plans       = 0;

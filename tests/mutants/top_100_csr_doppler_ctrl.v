@@ -1,4 +1,4 @@
-// Deliberate test bug: mutant 101 of the top's draw, pending_snap loaded every cycle
+// Deliberate test bug: mutant 100 of the top's draw, pending_snap loaded every cycle
 // ============================================================================
 // csr_doppler_ctrl.v : Doppler set, window and job scheduling
 // ============================================================================
@@ -42,7 +42,6 @@ module csr_doppler_ctrl (
     // Unload
     output wire        unload_start,
     output reg  [2:0]  unload_bank,
-    output reg         unload_cut_only,
     output reg         tag_valid,
     output reg  [9:0]  tag_w0,
     output reg  [8:0]  tag_w,
@@ -118,7 +117,9 @@ module csr_doppler_ctrl (
     // ------------------------------------------------------------------------
     // Accumulating periods queue one job each
     // ------------------------------------------------------------------------
-    assign accum_idle = !job_active && !pending_valid && !mod_busy;
+    // Idle already in the cycle in which job_active clears, so that bank 0
+    // starts in the cycle after the last accumulation write
+    assign accum_idle = !pending_valid && !mod_busy && (!job_active || (!job_start && !reader_busy && !accum_busy));
     assign take       = pending_valid && !job_active && !mod_busy && !unload_lanes_busy;
 
     always @(posedge clk or negedge rst_n) begin
@@ -208,23 +209,21 @@ module csr_doppler_ctrl (
     // ------------------------------------------------------------------------
     // Unload one bank a period; bank 0 waits for the last write of the set
     // ------------------------------------------------------------------------
+    // A request always starts in its own period. A cut record leaves its
+    // beat in the unload's buffer and frees it within four cycles, and the
+    // eighth snapshot's last write comes W + d cycles into the period with
+    // q = 8.
     assign unload_start = unload_pending && !wr_first && unload_idle && (unload_bank != 3'd0 || accum_idle);
 
-    // A record that has not started when its period ends is reduced to its
-    // cut beat. A later request replaces it, since it would carry no data.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            unload_pending  <= 1'b0;
-            unload_bank     <= 3'd0;
-            unload_cut_only <= 1'b0;
-        end else if (wr_first && wr_q[3]) begin
-            unload_pending  <= 1'b1;
-            unload_bank     <= wr_q[2:0];
-            unload_cut_only <= 1'b0;
+            unload_pending <= 1'b0;
+            unload_bank    <= 3'd0;
         end else if (wr_first) begin
-            unload_cut_only <= unload_pending;
+            unload_pending <= wr_q[3];
+            unload_bank    <= wr_q[2:0];
         end else if (unload_start) begin
-            unload_pending  <= 1'b0;
+            unload_pending <= 1'b0;
         end
     end
 

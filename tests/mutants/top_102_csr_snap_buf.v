@@ -1,4 +1,4 @@
-// Deliberate test bug: mutant 103 of the top's draw, bank 3 of half 0 reads on every extractor read
+// Deliberate test bug: mutant 102 of the top's draw, bank 3 of half 0 reads on every extractor read
 // ============================================================================
 // csr_snap_buf.v : snapshot buffer, eight banks and their arbiter
 // ============================================================================

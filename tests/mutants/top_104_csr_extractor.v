@@ -1,4 +1,4 @@
-// Deliberate test bug: mutant 105 of the top's draw, dop_any stuck at 1
+// Deliberate test bug: mutant 104 of the top's draw, dop_any stuck at 1
 // ============================================================================
 // csr_extractor.v : path extractor over one snapshot
 // ============================================================================
@@ -91,7 +91,10 @@ module csr_extractor #(
     // The Doppler reader is always waited for. The output reader and the
     // sending of the previous path list are waited for only until the latest
     // start, so that a stall that ends late in a period costs no path beat.
-    wire        go             = loaded & ~running & dop_ok & ((rdr_ok & ~path_valid) | latest_start);
+    // The wait is on list_busy, since path_valid drops for one cycle while a
+    // waiting list is promoted.
+    wire        list_busy;
+    wire        go             = loaded & ~running & dop_ok & ((rdr_ok & ~list_busy) | latest_start);
 
     assign ext_half    = ext_snap[0];
     assign trk_snap    = ext_snap;
@@ -514,6 +517,7 @@ module csr_extractor #(
     reg  [127:0] read_data;
     reg  [31:0]  peak_value;
     reg  signed [9:0] response;
+    reg  [79:0]  response_rest;
     wire [161:0] terms_i;
     wire [161:0] terms_q;
     reg  [4:0]   value_index;
@@ -535,9 +539,9 @@ module csr_extractor #(
     end
 
     // One tap a cycle from the registered peak value and the registered
-    // response of the tap
+    // response of the tap. All nine taps are taken from RESP with the peak,
+    // so that a RESP write during the pass is first used by the next pass.
     wire               term_run   = (peak_known | tag2_peak) & (term_count < 4'd9);
-    wire [159:0]       responses  = {70'd0, cfg_resp};
     wire [3:0]         term_next  = term_count + 4'd1;
     wire signed [15:0] use_i      = peak_value[31:16];
     wire signed [15:0] use_q      = peak_value[15:0];
@@ -548,15 +552,22 @@ module csr_extractor #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            response    <= 10'd0;
-            peak_known  <= 1'b0;
-            term_count  <= 4'd0;
-            value_index <= 5'd0;
-            trk_valid   <= 1'b0;
-            trk_i       <= 16'd0;
-            trk_q       <= 16'd0;
+            response      <= 10'd0;
+            response_rest <= 80'd0;
+            peak_known    <= 1'b0;
+            term_count    <= 4'd0;
+            value_index   <= 5'd0;
+            trk_valid     <= 1'b0;
+            trk_i         <= 16'd0;
+            trk_q         <= 16'd0;
         end else begin
             trk_valid <= 1'b0;
+
+            if (at_peak) begin
+                response_rest <= cfg_resp[89:10];
+            end else if (term_run) begin
+                response_rest <= {10'd0, response_rest[79:10]};
+            end
 
             if (new_path) begin
                 response    <= cfg_resp[9:0];
@@ -574,7 +585,7 @@ module csr_extractor #(
                 end
                 if (term_run) begin
                     term_count <= term_next;
-                    response   <= responses[10*term_next +: 10];
+                    response   <= response_rest[9:0];
                 end
             end
         end
@@ -796,7 +807,8 @@ module csr_extractor #(
         .path_data      (path_data),
         .path_last      (path_last),
         .path_take      (path_take),
-        .cut_event      (list_cut)
+        .cut_event      (list_cut),
+        .list_busy      (list_busy)
     );
 
     reg extract_cut;

@@ -97,10 +97,13 @@ proc hold_routing_layers {layers nets} {
 # the extracted wires, so the routed design gets its own rounds of repair.
 # Its extraction is nominal at every corner, which sign-off scales by 1.12
 # at slow. On the layout of run 11 the repair read 0.28 ns more setup slack
-# than sign-off, so it aims 0.35 ns above zero.
+# than sign-off, so it aims 0.35 ns above zero. The paths that miss after
+# it cross the die on wires that the router took round crowded channels
+# (run 21), so the extra rounds move late nets to faster layers and
+# shorten those that go round.
 proc repair_extracted_wires {rules} {
     restore_via_resistance
-    repair_routed_timing -rounds 4 -setup_margin 0.35 -hold_margin 0.03 \
+    repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 0.35 -hold_margin 0.03 \
         -extract_args [list -ext_model_file $rules]
 }
 

@@ -421,8 +421,12 @@ proc net_latency {net} {
 
 # The net below a tap whose arrival comes nearest a target, among those
 # near a point with room for one more load and not yet taken. The delay
-# chains and the SRAM branches are not candidates.
-proc nearest_arrival {tap_net x y target tries reach taken {max_loads 8}} {
+# chains and the SRAM branches are not candidates, and neither is any net
+# below the moving cell's own output, which would close a loop (run 21).
+proc nearest_arrival {tap_net x y target tries reach taken {max_loads 8} {own NULL}} {
+    if {$own ne "NULL"} {
+        lappend taken {*}[lmap net [clock_nets_below $own] { $net getName }]
+    }
     set candidates {}
     foreach net [clock_nets_below $tap_net] {
         if {[llength [$net getITerms]] - 1 >= $max_loads || [$net getName] in $taken} continue

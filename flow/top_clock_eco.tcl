@@ -184,8 +184,9 @@ foreach entry [lsort -real -decreasing -index 2 $offsets] {
     }
     set old_net [$iterm getNet]
     set box     [$inst getBBox]
+    set own [[$inst findITerm [expr {[is_buffer $inst] ? "X" : "GCLK"}]] getNet]
     set net [nearest_arrival $tap_net [$box xCenter] [$box yCenter] [expr {[net_latency $old_net] - $late / 2.0}] \
-                 $gate_move_tries [dbu $eco_branch_reach] $taken $eco_max_loads]
+                 $gate_move_tries [dbu $eco_branch_reach] $taken $eco_max_loads $own]
     if {$net eq "" || $net eq $old_net} continue
     lappend taken [$net getName]
     puts $channel [list reconnect [$inst getName] [[$iterm getMTerm] getName] [$net getName]]

@@ -408,7 +408,7 @@ for {set round 0} {$round < 3} {incr round} {
         set own [[$leaf findITerm X] getNet]
         set box [$leaf getBBox]
         set net [nearest_arrival $tap_net [$box xCenter] [$box yCenter] [expr {[net_latency $old_net] - $late}] \
-                     $gate_move_tries [dbu $leaf_move_reach] [concat $taken [list [$own getName]]]]
+                     $gate_move_tries [dbu $leaf_move_reach] $taken 8 $own]
         if {$net eq "" || $net eq $old_net} continue
         $input disconnect
         $input connect $net

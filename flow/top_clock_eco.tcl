@@ -22,6 +22,9 @@ read_top_constraints 1
 set block    [ord::get_db_block]
 set tap_nets [lmap index {0 1 2 3} { $block findNet clk_tap$index }]
 
+# Size that a late leaf buffer and its driver take
+set eco_strong_buffer sg13g2_buf_16
+
 # ----------------------------------------------------------------------------
 # Changes
 # ----------------------------------------------------------------------------
@@ -37,6 +40,17 @@ proc reconnect {inst_name term net_name} {
     $iterm disconnect
     $iterm connect [$block findNet $net_name]
     $inst setDoNotTouch $held
+}
+
+proc resize_stage {inst_name master} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $inst_name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend ::touched [[$iterm getNet] getName]
+        }
+    }
 }
 
 proc drop_stage {inst_name} {
@@ -183,6 +197,31 @@ foreach entry [lsort -real -decreasing -index 2 $offsets] {
         }
     }
     set old_net [$iterm getNet]
+
+    # A late leaf buffer and the buffer that drives it take the strongest
+    # size before any move, because the late branches of run 21 hung on
+    # chains of the smallest clock buffers.
+    if {$late > 0 && [is_buffer $inst]} {
+        set stages [list $inst]
+        set driver [net_driver $old_net]
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]] && ![[$driver getInst] isDoNotTouch]
+            && ![regexp {^clk_(htree|delay|sram)} [[$driver getInst] getName]]} {
+            lappend stages [$driver getInst]
+        }
+        set resized {}
+        foreach stage $stages {
+            if {[[$stage getMaster] getName] eq $eco_strong_buffer || [$stage getName] in $taken} continue
+            puts $channel [list resize_stage [$stage getName] $eco_strong_buffer]
+            lappend taken [$stage getName]
+            lappend resized [$stage getName]
+        }
+        if {[llength $resized]} {
+            puts [format "round %s: branch %s %+.3f ns, %s to %s" $round [$inst getName] $late \
+                      [join $resized ", "] $eco_strong_buffer]
+            continue
+        }
+    }
+
     set box     [$inst getBBox]
     set own [[$inst findITerm [expr {[is_buffer $inst] ? "X" : "GCLK"}]] getNet]
     set net [nearest_arrival $tap_net [$box xCenter] [$box yCenter] [expr {[net_latency $old_net] - $late / 2.0}] \

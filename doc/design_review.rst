@@ -19,19 +19,16 @@ for any ``TAPS``. The build uses ``TAPS`` = 168 (finding 13), so the
 covering runs use codes of up to 671 chips.
 
 The named runs are the runs of the top-level testbench (csr_top testbench,
-section 3). All twelve pass on the present RTL in the sign-off bench
-check, with 16 of 16 items, and they cover 99.27% of the RTL's lines and
-98.61% of its branches. At the top level they catch 30 of 30 mutants, and
-16 of 20 in control logic (run 11). Where no test covers a case, the table
+section 3). All twelve pass on the RTL in the sign-off bench check, and the
+coverage check passes. At the top level they catch 29 of 30 mutants, and
+16 of 20 in control logic (run 21). Where no test covers a case, the table
 says so.
 
-Rows 18, 28, 31, 34, 35, 36 and 39 also name runs from a random start
+Rows 18, 28, 31, 34 to 36 and 39 to 46 also name runs from a random start
 state, which ``make ci-bench`` runs outside sign-off (csr_top testbench,
-section 7). Those runs pass, except ``dropstall_19`` and ``drop63_20`` of
-row 31, ``pathdrop_22`` of row 35 and ``pathreplace_23`` of row 36. These
-four fail on the RTL of release 1.1, which is not changed for them, and
-stand in the pending list as listed misses. The ECO of release 1.2 passes
-all but ``dropstall_19`` (section 5).
+section 7). Those runs pass on the RTL, except ``dropstall_19`` of rows 31
+and 39, whose stall lies beyond the allowance after a fall of L. It stands
+in the pending list as the one listed miss.
 
 .. table:: Findings of the review
 
@@ -41,7 +38,7 @@ all but ``dropstall_19`` (section 5).
    1   ``smp_valid`` low for one cycle: the top holds but  high      ``dl_en`` port on ``csr_corr`` from four       gaps run at 127 chips, single and burst
        all 1,024 taps shift, so the rest of the snapshot             equal registers in channel A, loaded on one    gaps and stray marks, against the model
        is one chip off its weights                                   edge. The valid bit travels with the sums.
-   2   511-chip code at ``TAPS`` = 256: 544 beats, 544     high      P = floor((L + 1) / 32) and W = floor((L + 1)  len511 and len63 runs
+   2   511-chip code at ``TAPS`` = 256: 544 beats, 544     high      P = floor((L + 1) / 32) and W = floor((L + 1)  len511 and windowend63 runs
        Doppler reader cycles and 576 extraction cycles in            / 4) for any L from 63 to 4 x ``TAPS`` - 1
        a 511-cycle period
    3   whole records in turn: the Doppler unload ends 590  high      records interleaved beat by beat, with         workload run at 671 chips with 21 paths a
@@ -57,9 +54,9 @@ all but ``dropstall_19`` (section 5).
        snapshot 8 is seen by bank 7 seven times and by               k is unloaded in the k-th of the next 8        record against the model, with a path that
        bank 0 never                                                  periods                                        starts in period 19, mid-set
    6   bank conflicts slow the Doppler reader to one read  medium    4-entry buffer and fetch-ahead on any free     no test of the finish itself. The workload
-       in three cycles and its pass ends 557 cycles late             bank slot                                      and len63 runs, with the window ending at
-                                                                                                                    bin L - 1, fail on any cut record or
-                                                                                                                    ``ext_cut`` flag
+       in three cycles and its pass ends 557 cycles late             bank slot                                      and windowend63 runs, with the window
+                                                                                                                    ending at bin L - 1, fail on any cut record
+                                                                                                                    or ``ext_cut`` flag
    7   window start at bin 1,000: reading in window order  medium    the wrapped head is read first, then the tail  wrap run, and shorten with a window that
        ends 535 cycles into the next period                          behind the writer                              wraps below bin 0
    8   ``ring_rst_n`` falls while a code write is in the   high      reset clears only the request and acknowledge  resets run: each reset at 200 ns, alone and
@@ -75,13 +72,12 @@ all but ``dropstall_19`` (section 5).
    10  paths at bins 100 and 110 share block 6, and a      medium    the maxima are rebuilt from all values read,   twopaths run, with paths at bins 100 and
        rebuild from the nine written bins drops bin 110              with the written values in place               110
    11  256x48 ``A_DIN`` hold of 1.02 to 1.09 ns at slow    medium    ``A_BM`` tied high, a delay cell at each       hold at both corners in sign-off, met at
-       is not met by the early SRAM clock, and closing it            driven address and data pin (864 cells,        both levels (run 08). The project's
-       by skew would pass the 0.8 ns limit                           14,100 um2) counted in the hold-buffer area,   clock-arrival check fails on the routed
-                                                                     registers' spread within 0.3 ns                top, with a register spread of 0.531 ns
-                                                                                                                    and SRAM leads from -0.030 to 0.431 ns,
-                                                                                                                    and the hold-area check fails for the top
-                                                                                                                    alone at 3.49%, 1.52% of the whole design
-                                                                                                                    (run 08, open)
+       is not met by the early SRAM clock, and closing it            driven address and data pin (864 cells,        both levels. The project's clock-arrival
+       by skew would pass the 0.8 ns limit                           14,100 um2) counted in the hold-buffer area,   and hold-area checks pass on the routed
+                                                                     registers' spread within 0.3 ns                top: register spread 0.271 ns, SRAM leads
+                                                                                                                    0.322 to 0.454 ns flat, hold-buffer area
+                                                                                                                    1.50% of the top and 0.66% of the design
+                                                                                                                    (run 21)
    12  256 taps of -128 against weight -1 sum to +32,768   medium    the derotator clamps to plus or minus 127      fullscale run
        and overflow the 16-bit partial sum
    13  without a full-adder cell a partition may reach     medium    ``TAPS`` = 168 after the first synthesis gave  run 01, and the workload run at the longest
@@ -132,10 +128,10 @@ build's ``TAPS`` = 168, where the longest code is 671 chips.
        0. Reading two blocks leaves part of the response             block, 22 cycles a pass (section 3.6)
        unsubtracted, which comes back as false paths
        whenever L mod 16 is 1 to 7
-   18  with the window ending at bin 670, the eighth       medium    bank 0 is unloaded only after the eighth       workload and len63 runs, with the window
-       snapshot is still being added to bank 0 for up to             snapshot's last accumulation write (section    ending at bin L - 1 and every Doppler
-       202 cycles of the first unloading period. An                  3.8)                                           record against the model; the order
-       unload that overtakes it sends and clears the                                                                checker of the random-start runs
+   18  with the window ending at bin 670, the eighth       medium    bank 0 is unloaded only after the eighth       workload and windowend63 runs, with the
+       snapshot is still being added to bank 0 for up to             snapshot's last accumulation write (section    window ending at bin L - 1 and every
+       202 cycles of the first unloading period. An                  3.8)                                           Doppler record against the model, and the
+       unload that overtakes it sends and clears the                                                                order checker of the random-start runs
        upper bins early and leaves late sums in the bank                                                            (``make ci-bench``)
    ==  ==================================================  ========  =============================================  ===========================================
 
@@ -219,22 +215,25 @@ covers it, and a row says so where no run does.
    ==  ==================================================  ========  =============================================  ===========================================
    #   Failing case                                        Severity  Fix or reason for none                         Covered by
    ==  ==================================================  ========  =============================================  ===========================================
-   28  L = 671, window ending at bin 670: the 20-cycle     high      the extractor waits, besides the output        random-start run ``pathstall_18``
-       passes on snapshot q = 7 end at cycle 589 of                  reader, until the path list of the snapshot    (``make ci-bench``): L = 671 with the
-       period q = 8. An 80-cycle stall from 588, within              before has been sent, still only up to its     window of set 1 ending at bin 670, and
-       the stated allowance, lets 4 of 21 path beats out             latest start. The path list of q = 7 can then  ``rec_ready`` low for 80 cycles from
-       before the extractor of q = 8 starts, and the path            finish in period q = 9, the Doppler record     bin 591 of period 24, where the passes on
-       list is cut. The largest stall that cuts nothing              sets the allowance again, and 80 cycles at     snapshot 23 end. The path list of
-       is 46 cycles (18 with the Doppler reader at its               671 and 50 at 511 stand (sections 7.1, 8.3     snapshot 23 ends whole at bin 82 of
-       bound), 36 at L = 511, against 88 in the current              and 9.1)                                       period 25 and every record matches the
-       design                                                                                                       model, passed. On a copy of
-                                                                                                                    ``csr_extractor.v`` without the path-list
-                                                                                                                    wait the run fails, with that path list cut
-                                                                                                                    after 2 beats and 43 path beats mismatched.
-                                                                                                                    The stalls run stalls in the first set,
-                                                                                                                    after the path list of snapshot 7 has been
-                                                                                                                    sent, and passes on that copy too. The run
-                                                                                                                    is not among the twelve of sign-off's bench
+   28  L = 671, window ending at bin 670: the 20-cycle     high      the extractor waits, besides the output        random-start run ``pathstall_18`` (``make
+       passes on snapshot q = 7 end at cycle 589 of                  reader, until the path list of the snapshot    ci-bench``): L = 671 with the window of set
+       period q = 8. An 80-cycle stall from 588, within              before has been sent, still only up to its     1 ending at bin 670, and ``rec_ready`` low
+       the stated allowance, lets 4 of 21 path beats out             latest start. The path list of q = 7 can then  for 80 cycles from bin 591 of period 24,
+       before the extractor of q = 8 starts, and the path            finish in period q = 9, the Doppler record     where the passes on snapshot 23 end. The
+       list is cut. The largest stall that cuts nothing              sets the allowance again, and 80 cycles at     path list of snapshot 23 ends whole in
+       is 46 cycles (18 with the Doppler reader at its               671 and 50 at 511 stand (sections 7.1, 8.3     period 25 and every record matches the
+       bound), 36 at L = 511, against 88 in the current              and 9.1)                                       model, passed. A copy of
+       design                                                                                                       ``csr_extractor.v`` without the path-list
+                                                                                                                    wait passes this run too, because the list
+                                                                                                                    stays ahead of the early extraction's
+                                                                                                                    writes. ``pathwait_21`` adds a second stall
+                                                                                                                    of 60 cycles in period 25 and fails on that
+                                                                                                                    copy, with that path list cut after 2 beats
+                                                                                                                    (``make test-bench-pathstall``). The stalls
+                                                                                                                    run stalls in the first set, after the path
+                                                                                                                    list of snapshot 7 has been sent, and
+                                                                                                                    passes on that copy too. Neither run is
+                                                                                                                    among the twelve of sign-off's bench
    29  the port holds Doppler beat D1 with ``rec_ready``   medium    the specification was changed to state the     stalls run: the beats of each kind against
        low and no snapshot beat is ready, so the skid                behaviour. A beat is chosen whenever the       the model in order, under random and long
        entry takes D2. Snapshot beat j is ready a cycle              spare entry is empty, so during a stall a      stalls, and the port assertions of every
@@ -254,24 +253,21 @@ covers it, and a row says so where no run does.
                                                                                                                     Since the cases' swaps now wait, seven
                                                                                                                     control mutants of the partition's code
                                                                                                                     load survive (run 10, open)
-   31  L falls from 671 to 63 at q = 0. The latest start   medium    the latest start is also reached once no pass  random-start runs ``dropstall_19`` and
-       of snapshot q = 15 is bin 243, beyond the 63 bins             can start any more, with fewer than T + 2      ``drop63_20`` (``make ci-bench``): L from
-       of the next period, so a stall of about 120                   bins of the running period left or the writer  671 to 63 at q = 0, the first with
-       cycles leaves the extractor to start on the half              beyond period n + 1. The snapshot record's     ``rec_ready`` low for 80 cycles from chip
-       that is being written again                                   deadline therefore falls inside period n + 1,  620 of period 15, the second with it high.
-                                                                     and the extraction of snapshot n ends with     Both fail on the released RTL and stand as
-                                                                     period n + 1 (sections 3.6, 3.11 and 7.1)      listed misses (open). With the stall, the
-                                                                                                                    extraction of snapshot 15 starts at bin 43
-                                                                                                                    of period 16, its latest start, with no
-                                                                                                                    pass, and cuts the snapshot record of 15
-                                                                                                                    after 329 of 336 beats. The start of
-                                                                                                                    snapshot 16 at bin 16 of period 17 cuts the
-                                                                                                                    path record of 15, 21 beats, after 12.
-                                                                                                                    Without the stall that path record is ready
-                                                                                                                    at bin 47 of period 16 and is cut after 15
-                                                                                                                    beats. Scratch copies without the stall
-                                                                                                                    fail at a new L of 95 and pass at 79 and
-                                                                                                                    127 (csr_top testbench, section 7)
+   31  L falls from 671 to 63 at q = 0. The latest start   medium    the latest start is also reached once no pass  random-start runs ``drop63_20`` and
+       of snapshot q = 15 is bin 243, beyond the 63 bins             can start any more, with fewer than T + 2      ``dropstall_19`` (``make ci-bench``): L
+       of the next period, so a stall of about 120                   bins of the running period left or the writer  from 671 to 63 at q = 0, the first with
+       cycles leaves the extractor to start on the half              beyond period n + 1. The snapshot record's     ``rec_ready`` high, the second low for 80
+       that is being written again                                   deadline therefore falls inside period n + 1,  cycles from chip 620 of period 15.
+                                                                     and the extraction of snapshot n ends with     ``drop63_20`` passes with every record
+                                                                     period n + 1 (sections 3.6, 3.11 and 7.1)      whole. With the stall, the extraction of
+                                                                                                                    snapshot 15 starts at bin 43 of period 16,
+                                                                                                                    its latest start, with no pass, and cuts
+                                                                                                                    the snapshot record of 15 after 329 of 336
+                                                                                                                    beats. That stall lies beyond the allowance
+                                                                                                                    of row 39, so ``dropstall_19`` fails and
+                                                                                                                    stays a listed miss. Release 1.1 fails both
+                                                                                                                    on the path record of 15 (csr_top
+                                                                                                                    testbench, section 7)
    32  the new bench case at L = 94 gives 47 snapshot      low       none in the design. S = floor(L / 2) + 1       midset run: the snapshot records at L = 94,
        beats. The rule of section 1 gives 48, the last               gives 48 at L = 94 (section 1), as the model   from period 32 on, have 48 beats each and
        one {32'h0, status}                                           does, and the case generator asserts 48 for    match the model, passed (run 10). The
@@ -317,42 +313,39 @@ The slack of the span path itself is not recorded.
 5 Review of the path record rule
 ================================
 
-The path record rule of release 1.2 (specification, section 3.10) changes
-how the path list cuts, orders and replaces its records, and goes into the
-routed top of release 1.1 by an ECO. Its RTL and documents were reviewed in
-the same way as the plan, before the ECO. The cases were worked cycle by
-cycle through the changed path list: L falling from 671 to 63 and to 95
-chips, with and without a recorder stall, a record that becomes ready in
+The path record rule (specification, section 3.10) changes how the path
+list cuts, orders and replaces its records. It went into the routed top of
+release 1.1 by the ECO of release 1.2 and is now part of the RTL. Its RTL
+and documents were reviewed in the same way as the plan, before that ECO.
+The cases were worked cycle by cycle through the changed path list: L
+falling from 671 to 63 and to 95 chips, with and without a recorder stall, a record that becomes ready in
 the cycle in which the sender goes idle while another one waits,
 back-to-back extractions that write unsent entries, and a reset of either
 domain in mid-record. They were simulated in the top-level testbench with
 the changed path list (80 runs, including stall sweeps of 40 to 130 cycles
 at L = 63 and 95) and in a bench of the path list alone, and each trace was
 judged against the rule's text. The findings are listed below with the fix
-and the run that covers it. "ECO RTL" is the path list that make builds
-from the ECO's patch, and "released RTL" the path list of release 1.1.
+and the run that covers it.
 
 .. table:: Findings of the path record review
 
    ==  ==================================================  ========  =============================================  ===========================================
    #   Failing case                                        Severity  Fix or reason for none                         Covered by
    ==  ==================================================  ========  =============================================  ===========================================
-   35  L = 63, recorder stall of 141 cycles from chip 50   high      a waiting record goes out before any record    random-start run ``pathdrop_22``: fails on
-       of period 5. The path record of snapshot 5 waits              that becomes ready after it, as one cut beat   the released RTL with 38 path beats
-       behind the cut beat of snapshot 4. That beat                  if its deadline has passed (section 3.10)      mismatched (listed miss) and passes on the
-       leaves as the record of snapshot 6 becomes ready,                                                            ECO RTL
+   35  L = 63, recorder stall of 141 cycles from chip 50   high      a waiting record goes out before any record    random-start run ``pathdrop_22``: passes.
+       of period 5. The path record of snapshot 5 waits              that becomes ready after it, as one cut beat   Release 1.1 fails it with 38 path beats
+       behind the cut beat of snapshot 4. That beat                  if its deadline has passed (section 3.10)      mismatched
+       leaves as the record of snapshot 6 becomes ready,
        and the released path list starts snapshot 6 and
        loses snapshot 5 without a beat
    36  a third record becomes ready while one is being     high      a two-bit count of replaced records. Each      random-start run ``pathreplace_23`` (the
        sent and one waits. The waiting record is                     replaced record is sent as one cut beat (path  case of row 35 with a 150-cycle stall):
-       replaced and lost without a beat and without                  0, ``valid`` 0, ``ext_cut`` 0, ``cut`` 1)      fails on the released RTL, 41 errors
-       ``cut_event``, so the recorder gives every later              ahead of the waiting record, with              (listed miss), and passes on the ECO RTL.
-       path list to the wrong snapshot. The released                 ``cut_event``. A fourth replacement before     The path list bench (``make
-       RTL and the first form of the rule do the same                the sender is free is lost, as section 3.10    test-path-list``) passes on the ECO RTL
-                                                                     states (interface specification, sections      with 290 replaced and 92 lost records over
-                                                                     6.2 and 6.3)                                   8 seeds, and fails on the released list,
-                                                                                                                    the first form of the rule and a copy whose
-                                                                                                                    count wraps
+       replaced and lost without a beat and without                  0, ``valid`` 0, ``ext_cut`` 0, ``cut`` 1)      passes, and release 1.1 fails it with 41
+       ``cut_event``, so the recorder gives every later              ahead of the waiting record, with              errors. The path list bench (``make
+       path list to the wrong snapshot. The released                 ``cut_event``. A fourth replacement before     test-path-list``) passes with 290 replaced
+       RTL and the first form of the rule do the same                the sender is free is lost, as section 3.10    and 92 lost records over 8 seeds, and fails
+                                                                     states (interface specification, sections      on the list of release 1.1, the first form
+                                                                     6.2 and 6.3)                                   of the rule and a copy whose count wraps
    37  the path list bench held back the take in the       low       none in the design. The bench now judges a     directed cases of the path list bench with
        cycle in which a third record becomes ready at                replacement on the sender's state before that  the third record 0, 1 and 2 cycles after
        the last beat of the record being sent, a cycle               cycle's take, as section 3.10 decides          the last beat. A copy of the list that does
@@ -361,70 +354,69 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
                                                                                                                     errors
    38  the cut beat of a cut path record keeps its         low       the interface specification, section 6.3, now  every run of the top-level testbench checks
        ``ext_cut`` (bit 14) in the RTL and in section                gives ``ext_cut`` on the cut beat              every bit of a cut path beat. Two copies of
-       3.11, but the interface specification gave its                                                               the released list, one that clears
+       3.11, but the interface specification gave its                                                               the list of release 1.1, one that clears
        other fields as 0                                                                                            ``ext_cut`` there and one that keeps the
                                                                                                                     power, fail on this check alone
-   39  L falls from 671 to 63 with an 80-cycle recorder    medium    none in release 1.2. Section 9.1 derives the   random-start run ``dropstall_19``: fails on
-       stall from chip 620 of period 15. With the ECO RTL            allowance of this stall after the fall, 59     both RTLs (listed miss). Random-start runs
-       every path record ends whole, but the extraction              cycles from chip 620 of period 15 against 80   ``allowstall_26`` (59 cycles, every record
-       of snapshot 15 must start at bin 43 of the first              at a constant length, so the 80-cycle stall    whole) and ``overstall_27`` (60 cycles,
-       63-chip period, and the snapshot records of 15 and            lies beyond it and its cuts are those of       snapshot record 16 cut after 31 beats
-       16 are cut at their deadlines                                 section 3.10 (section 3.11)                    alone) pass on the ECO RTL and fail on the
-                                                                                                                    released RTL, whose path list cuts path
-                                                                                                                    record 15 (listed misses). On the ECO RTL
-                                                                                                                    stalls of 36 to 59 cycles pass, 60 to 73
-                                                                                                                    cut the snapshot record of 16, and 74 to 80
-                                                                                                                    that of 15 as well
-   40  L = 63, recorder stall of 220 cycles from chip 50   medium    the extractor waits for list_busy (busy |      random-start run pathpromote_24: passes on
-       of period 5 that ends in a 120-cycle smp_valid gap            queued) of the path list in place of           the second ECO's RTL, fails on the first
-       before period 9, and rec_ready low for 40 cycles              path_valid, in the second ECO                  ECO's RTL with 2 errors and on the released
-       from the beat of the second replaced record. The              (eco/list_wait_status.patch, specification     RTL with 41 (listed miss in both lanes)
-       path list promotes the waiting record of snapshot             sections 3.6 and 8.3). Its layout is built
-       7 in the next cycle, path_valid is low for that               and EQUIVALENT to that RTL but not signed off
-       cycle, and the extractor, with the snapshot record            (run 20), so release 1.2 still has the fault
+   39  L falls from 671 to 63 with an 80-cycle recorder    medium    none in the design. Section 9.1 derives the    random-start run ``dropstall_19``: fails
+       stall from chip 620 of period 15. With the path               allowance of this stall after the fall, 59     (listed miss). Random-start runs
+       record rule every path record ends whole, but the             cycles from chip 620 of period 15 against 80   ``allowstall_26`` (59 cycles, every record
+       extraction of snapshot 15 must start at bin 43 of             at a constant length, so the 80-cycle stall    whole) and ``overstall_27`` (60 cycles,
+       the first 63-chip period, and the snapshot records            lies beyond it and its cuts are those of       snapshot record 16 cut after 31 beats
+       of 15 and 16 are cut at their deadlines                       section 3.10 (section 3.11)                    alone) pass, and each fails with the
+                                                                                                                    other's stall (``make
+                                                                                                                    test-bench-allowance``). Release 1.1 fails
+                                                                                                                    both, because its path list cuts path
+                                                                                                                    record 15
+   40  L = 63, recorder stall of 220 cycles from chip 50   medium    the extractor waits for ``list_busy`` (``busy  random-start run ``pathpromote_24``:
+       of period 5 that ends in a 120-cycle smp_valid gap            | queued``) of the path list in place of       passes. Release 1.2 fails it with 2 errors
+       before period 9, and rec_ready low for 40 cycles              ``path_valid`` (specification, sections 3.6    and release 1.1 with 41. The run also fails
+       from the beat of the second replaced record. The              and 8.3)                                       on an extractor without the wait (``make
+       path list promotes the waiting record of snapshot                                                            test-bench-pathstall``)
+       7 in the next cycle, path_valid is low for that
+       cycle, and the extractor, with the snapshot record
        of 8 sent and the writer short of the latest
        start, starts the extraction of 8. Its first write
        cuts the record of 7 before its first beat,
        against section 8.3
-   41  L = 63, recorder stall of 240 cycles from chip 50   low       a cut beat whose context snapshot n + 4 has    random-start run longstall_25: passes on
-       of period 5. The snapshot reader keeps the status             taken gets its status rebuilt from 19          the second ECO's RTL, fails on the first
-       of four snapshots, indexed by the snapshot number             registers (sticky mark from the first marked   ECO's RTL with 1 error and on the released
-       modulo 4. The cut beat of snapshot record 5 leaves            snapshot's number, clean from a first-record   RTL with 37 (listed miss in both lanes)
-       after snapshot 9 has started and taken its                    bit, q = n mod 16), in the second ECO
-       context, and carries mark_err, clean and q at 0               (section 3.10). Its layout is not signed off
-       (status 00058000 for 0005a005). A stall of 214                (run 20), so release 1.2 still has the fault
+   41  L = 63, recorder stall of 240 cycles from chip 50   low       a cut beat whose context snapshot n + 4 has    random-start run ``longstall_25``: passes.
+       of period 5. The snapshot reader keeps the status             taken gets its status rebuilt from 19          Release 1.2 fails it with 1 error and
+       of four snapshots, indexed by the snapshot number             registers: a sticky mark from the first        release 1.1 with 37
+       modulo 4. The cut beat of snapshot record 5 leaves            marked snapshot's number, clean from a
+       after snapshot 9 has started and taken its                    first-record bit and q = n mod 16 (section
+       context, and carries mark_err, clean and q at 0               3.10)
+       (status 00058000 for 0005a005). A stall of 214
        cycles keeps the status and one of 215 loses it
    42  a cut snapshot record's beat carries 0 in [63:32]   low       none in the design, whose cut beat follows     every run of the top-level testbench checks
        in both releases, while the interface                         the form of the last beat for L even (section  bits [63:32] of a cut snapshot beat. A copy
        specification, section 6.3, gives bin 2j there.               3.9). The interface specification now gives 0  of the snapshot reader that sends the upper
        The testbench compares only bits [31:0] of that               in [63:32]                                     half of the queue's head word there fails
        beat, so no run shows it                                                                                     the stall run from random start 26 on this
-                                                                                                                    check alone, with 2 errors on both RTLs
-                                                                                                                    (``make test-bench-cut-beat``)
-   43  L = 63, recorder stall of 110 cycles from chip 30   low       the Doppler unload keeps the cut beat of each  random-start run dopstall_28, and
-       of period 8, the first unloading period. The                  record in its beat buffer, up to four, and     doplost_51 and dopzero_52, in which a whole
-       Doppler record of bank 0 is cut at the end of the             starts the next bank's record on time behind   unloading period lies within the stall
-       period, and its cut beat waits at the unload.                 it. A record whose deadline passes while four
-       Period 10 starts before the stall ends, its                   wait is lost without a beat and sets STATUS
+                                                                                                                    check alone, with 2 errors (``make
+                                                                                                                    test-bench-cut-beat``)
+   43  L = 63, recorder stall of 110 cycles from chip 30   low       the Doppler unload keeps the cut beat of each  random-start runs ``dopstall_28``, and
+       of period 8, the first unloading period. The                  record in its beat buffer, up to four, and     ``doplost_51`` and ``dopzero_52``, in which
+       Doppler record of bank 0 is cut at the end of the             starts the next bank's record on time behind   a whole unloading period lies within the
+       period, and its cut beat waits at the unload.                 it. A record whose deadline passes while four  stall. All three pass, and release 1.2
+       Period 10 starts before the stall ends, its                   wait is lost without a beat and sets STATUS    fails each
        request of bank 2 takes the place of that of bank             cut (interface specification, section 6.3)
        1, which has sent nothing, and the record of bank
        1 is lost without a beat, against section 3.10.
        Stalls of 105 cycles and more from that chip do
        so, and so does one of 271 cycles from chip 50 of
        period 5
-   44  section 3.10 of the second ECO says that a stall    low       section 3.10 now gives the condition: the      longstall_25, whose cut beat of record 5
-       of four periods or more lets snapshot n + 4 take              context is rebuilt for a cut beat that leaves  takes the rebuilt status on the second
-       the context of n. The context is taken whenever               after snapshot n + 4 has started               ECO's RTL (seen with a probe at 215 and 240
-       the cut beat of n leaves after snapshot n + 4 has                                                            cycles, and not at 214)
+   44  section 3.10 of the second ECO says that a stall    low       section 3.10 now gives the condition: the      ``longstall_25``, whose cut beat of record
+       of four periods or more lets snapshot n + 4 take              context is rebuilt for a cut beat that leaves  5 must take the rebuilt status. A probe saw
+       the context of n. The context is taken whenever               after snapshot n + 4 has started               the context taken at 215 and 240 cycles,
+       the cut beat of n leaves after snapshot n + 4 has                                                            and not at 214
        started. From chip 50 of period 5 at L = 63 a
        stall of 215 cycles (3.4 periods) does so, and the
        240 cycles of longstall_25 are 3.8 periods. Read
        as a limit, the sentence leaves the rebuilt status
        untested below four periods
-   45  section 3.6 starts the extractor once the Doppler   low       section 3.6 now refers to section 8.3 for the  pathpromote_24 for the promotion cycle, and
-       reader has finished and either the output reader              start, which includes the wait, up to the      pathstall_18 and pathwait_21, which fail on
-       has finished or the latest start has come, with no            latest start, until the path list is free      an extractor without the wait (make
-       wait for the path list. Sections 7.1 and 8.3 add                                                             test-bench-pathstall)
+   45  section 3.6 starts the extractor once the Doppler   low       section 3.6 now refers to section 8.3 for the  ``pathpromote_24`` for the promotion cycle.
+       reader has finished and either the output reader              start, which includes the wait, up to the      It and ``pathwait_21`` fail on an extractor
+       has finished or the latest start has come, with no            latest start, until the path list is free      without the wait (``make
+       wait for the path list. Sections 7.1 and 8.3 add                                                             test-bench-pathstall``)
        that wait, and the second ECO makes it a wait for
        a free path list in 8.3 alone. Read from section
        3.6, an extractor that starts in the promotion
@@ -432,10 +424,10 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
        path list, meets the rule
    46  L = 63, one recorder stall of 2,080,000 cycles      low       none in the design. Section 3.10 now states    no run, because the case takes about 15
        (about 33,000 periods) in a run of synthetic                  the bound: a single stall of 32,768 periods    minutes in the simulator. It was seen in
-       samples. The snapshot reader takes the record                 or more (13 ms at L = 63, 142 ms at L = 671)   two scratch runs on the second ECO's RTL,
-       being sent as overdue while the number of the last            withdraws the cut beat, because the overdue    which are not kept. Both releases share the
-       extraction started, less its own number, is below             test takes a difference below 2^15             test of the difference
-       2^15. Once that difference reaches 32,768 the cut
+       samples. The snapshot reader takes the record                 or more (13 ms at L = 63, 142 ms at L = 671)   two scratch runs on the RTL of the second
+       being sent as overdue while the number of the last            withdraws the cut beat, because the overdue    ECO of release 1.2, which are not kept. The
+       extraction started, less its own number, is below             test takes a difference below 2^15             RTL and both releases share the test of the
+       2^15. Once that difference reaches 32,768 the cut                                                            difference
        beat is withdrawn and the fetch side waits for a
        snapshot that no context holds. In 40 periods
        after the stall no snapshot beat comes, while path
@@ -446,9 +438,9 @@ from the ECO's patch, and "released RTL" the path list of release 1.1.
    ==  ==================================================  ========  =============================================  ===========================================
 
 The review found the rest sound. With ``rec_ready`` high, L falling to 63
-and to 95 chips leaves every record whole on the ECO RTL (``drop63_20``
-passes, and a scratch copy at 95 chips did too), though at 63 chips the
-next extraction finds no path, so nothing is written while the record of
+and to 95 chips leaves every record whole with the path record rule
+(``drop63_20`` passes, and a scratch copy at 95 chips did too), though at
+63 chips the next extraction finds no path, so nothing is written while the record of
 q = 15 is out. Writes of entries that a record has already sent do not cut
 it, and back-to-back extractions cut only the records whose unsent entries
 they write (the stalls run cuts the records of snapshots 14 and 15 at beat
@@ -464,15 +456,14 @@ a waiting or replaced record is promoted, and the extractor reads that as
 The case of row 40 reaches it with a recorder stall that ends in a gap of
 ``smp_valid``, which holds the writer short of the latest start while the
 snapshot record drains. The ``pathdrop`` stimulus with a 240-cycle stall
-failed on both RTLs on a snapshot record's status, and row 41 gives the
-cause. Both faults need stalls far beyond the allowance of section 9.1,
-and neither is fixed in release 1.2, whose layout was built before they
-were found.
+failed on both releases on a snapshot record's status, and row 41 gives the
+cause. Both faults need stalls far beyond the allowance of section 9.1.
+Release 1.2 has both, and the RTL mends them (rows 40 and 41).
 
-The rules of the second ECO (``eco/list_wait_status.patch``, sections 3.10
-and 8.3) were then reviewed in the same way, on its RTL and on that of
-release 1.2. Rows 43 to 46 give the faults found. The cases were run from
-random start 25 in copies of ``pathpromote`` and ``longstall`` with other
+The rules of the second ECO of release 1.2 (sections 3.10 and 8.3), which
+the RTL now holds, were then reviewed in the same way, on that ECO's RTL and
+on that of release 1.2. Rows 43 to 46 give the faults found. The cases were
+run from random start 25 in copies of ``pathpromote`` and ``longstall`` with other
 stalls, gaps and holds, with probes bound into the extractor, the path
 list, the snapshot reader and the Doppler control, which are not kept.
 
@@ -489,7 +480,7 @@ every cut snapshot beat carries the model's status word, so ``mark_err`` is
 0 up to record 6 and 1 from record 7 on, and the runs fail only on the
 Doppler record and the lost path lists. The ``dropstall`` stimulus with
 stalls of 56 to 100 cycles from chip 620 of period 15 cuts the same records
-on both RTLs. Every record is whole at 56 and 59 cycles, snapshot record 16
+on both. Every record is whole at 56 and 59 cycles, snapshot record 16
 is cut from 60 cycles on and snapshot record 15 as well from 74 (row 39).
 With those cuts accepted, stalls of 80, 140, 252 and 315 cycles pass there
 on the RTL of the second ECO, and one of 504 cycles loses replaced path
@@ -526,5 +517,4 @@ the interface specification, section 9, gives it. On release 1.2 the runs
 whose reset came after the faults of rows 40 and 41 failed on those alone.
 A reset of ``ring_rst_n`` alone at the same points on the RTL of the second
 ECO left every record as the model gives it, and set only
-``ring_rst_seen``. Both were found sound. ``make bench-eco2`` passed, with
-``dropstall_19`` and ``dopstall_28`` as its listed misses.
+``ring_rst_seen``. Both were found sound.

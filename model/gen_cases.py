@@ -82,8 +82,8 @@ REPLACE_STALL_CYCLES = 150
 # The port is then held from its third path beat after the stall, the beat
 # of the second replaced list, while the list of snapshot 7 is promoted.
 # Stalls of 212 to 228 cycles, gaps of 80 to 200 cycles and holds of 10 to
-# 60 cycles did so in the RTL. The figures follow from the RTL's timing and
-# not from the model.
+# 60 cycles did so on release 1.2. The figures follow from the RTL's timing
+# and not from the model.
 PROMOTE_STALL_CYCLES = 220
 PROMOTE_GAP_CYCLES = 120
 PROMOTE_HOLD_BEAT = 3
@@ -97,8 +97,7 @@ LONG_STALL_CYCLES = 240
 # Recorder stall of the dopstall case, on the stimulus of pathdrop, from chip
 # 30 of period 8, the unloading period of bank 0. It holds the cut beat of
 # bank 0 until period 10 has started, so the unloading period of bank 1
-# passes without a beat. From 105 cycles on the RTL drops the record of
-# bank 1 when the request of bank 2 arrives.
+# passes without a beat.
 DOP_STALL_PERIOD = 8
 DOP_STALL_CHIP = 30
 DOP_STALL_CYCLES = 110
@@ -111,8 +110,8 @@ DOP_LOST_STALL = (26, 26, 141)
 DOP_ZERO_STALL = (29, 50, 157)
 
 # Recorder stalls of the dopstatus case, at L = 95 (W = 24), one in every
-# period with q = 15. On the released RTL the first two cut bank 7 after 23
-# of its 24 beats and the third after 20. The last holds rec_ready low for
+# period with q = 15. On release 1.2 the first two cut bank 7 after 23 of
+# its 24 beats and the third after 20. The last holds rec_ready low for
 # 50 of the 95 cycles of the period, which leaves too few ready cycles for
 # the snapshot beats and all 24 beats of bank 7. STATUS is read every 20 to
 # 220 ring_clk cycles in the run.

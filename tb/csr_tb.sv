@@ -1538,8 +1538,8 @@ module csr_tb;
                 $display("path list of snapshot %0d ends whole", whole_path);
         end
 
-        // The path list that waits behind a cut one passes its deadline
-        // before its first beat, so it must come as one cut beat.
+        // A path list that waits behind a cut one, or is replaced, passes
+        // its deadline before its first beat, so it must come as one cut beat.
         if (waiting_path >= 0) begin
             if (!waiting_path_cut)
                 fail($sformatf("the path list of snapshot %0d did not come as one cut beat", waiting_path));

@@ -18,8 +18,8 @@ CORR_STAMPS     := 1_synth.sha 2_floorplan.sha 3_place.sha 4_cts.sha 5_route.sha
 TOP_STAMPS      := 1_synth.sha 2_floorplan.sha 3_place.sha 4_1_htree.sha 4_cts.sha 5_1_groute.sha 5_route.sha 5_2_clock.sha 5_3_repair.sha 5_4_clock.sha 5_5_eco.sha 6_final.sha
 
 # The top's layout, its sign-off record and its stage stamps. By default the
-# top as the flow routes it; make handoff-eco gives the ECO's layout, whose
-# stamps are the ECO stage's and, for its start, the routed top's.
+# top as the flow routes it. A layout made from another by a stage of its
+# own names that start as its base, with the base's stamps.
 HANDOFF_TOP         ?= $(TOP)
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/csr_top
 HANDOFF_TOP_STAMPS  ?= $(TOP_STAMPS)

@@ -11,7 +11,8 @@ gives the figures of each, at the slow corner unless stated. Hold is at the
 fast corner. Rows of a routed layout give the sign-off figures over both
 modes, and the area includes the code SRAM. A run of the working tree rests
 on the commit named in its record. Run 19, the release build of release
-1.2, is recorded in section 9 of the record of run 18.
+1.2, is recorded in section 9 of the record of run 18, and run 22, the
+release build of release 1.3, in section 5 of the record of run 21.
 
 .. table:: Runs
 
@@ -70,4 +71,16 @@ on the commit named in its record. Run 19, the release build of release
    19   both levels, ECO layout, checks     68584a4       +0.038    0         +0.092     --        --     3,487,021
    20   csr_top ECO 2, flow                 761a8ec       -0.017    -0.017    +0.025     14        0      1,405,322
    20   csr_top ECO 2, sign-off             761a8ec       -0.011    -0.011    +0.024     --        0      1,405,322
+   21   csr_top global route, density 0.65  working tree  +0.318    0         +0.102     64        --     --
+   21   csr_top global route, density 0.55  working tree  +0.356    0         --         70        --     --
+   21   csr_top routed, flow's own report   working tree  +0.003    0         +0.067     64        0      --
+   21   csr_top the same, sign-off slack    working tree  -0.084    -0.206    --         --        --     --
+   21   csr_top more repair rounds, flow    working tree  +0.196    0         +0.068     64        0      --
+   21   csr_top final, flow's own report    d4c2f88       +0.191    0         +0.064     64        0      1,421,987
+   21   csr_corr sign-off                   d4c2f88       +0.349    0         +0.057     0         0      549,794
+   21   csr_top sign-off                    d4c2f88       +0.054    0         +0.077     --        0      1,421,987
+   21   both levels, project checks         d4c2f88       +0.053    0         +0.077     --        --     3,508,656
+   22   csr_corr release sign-off           d4c2f88       +0.349    0         +0.057     0         0      549,794
+   22   csr_top release sign-off            d4c2f88       +0.054    0         +0.077     --        0      1,421,987
+   22   both levels, project checks         d4c2f88       +0.053    0         +0.077     --        --     3,508,656
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

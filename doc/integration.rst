@@ -18,17 +18,16 @@ pair and 21 scan chains. What is seen at the ports and the registers is
 specified in the interface specification. These notes cover what the chip
 needs to place, connect, time and test the block.
 
-This is release 1.2, built from a clean checkout of commit 68584a4 (run
-19). The repository carries no release tags. Releases are named by commit
-in section 14. All three sign-off configurations, the partition, the
-base top level and the top level after the path record ECO, give SIGNOFF
-PASS under sign-off's release bars. The partition is the one of release
-1.0. The top level is that of release 1.1, with its clock tree of run 15,
-and a functional ECO on its routed layout that brings in the path record
-rule of the specification, section 3.10. The ECO changes nothing at the
-ports or pins (section 13). The hand-off views are those of the ECO's
-layout, and the figures in these notes come from the runs named beside
-them.
+This is release 1.3, built from commit d4c2f88. The repository carries no
+release tags. Releases are named by commit in section 14. The partition is
+the layout of release 1.0, which the flow rebuilds byte for byte. The top
+level was laid out again from its RTL, which holds the path record rule of
+the specification, section 3.10, and the fixes that section 13 lists.
+Nothing changes at the ports or pins. The release build (run 22) made both
+layouts from a clean clone of commit d4c2f88, equal byte for byte to those
+of run 21, and both levels gave SIGNOFF PASS under sign-off's release bars,
+``csr_corr`` with 30 checks and ``csr_top`` with 31. The figures in these
+notes come from the runs named beside them.
 
 2 Outline
 =========
@@ -126,11 +125,11 @@ a minimum of 0, against a 40 ns period. The resets are bounded to 6.0 ns
 from the pin to their synchronizers, and their release is timed inside the
 block.
 
-The reference edge lies 2.488 ns after the edge at the ``clk`` pin at the
-slow corner and 1.043 ns after it at the fast corner (final stage report of
-the base layout of run 19, whose clock tree the ECO keeps). The chip must therefore clock the down-converter's
-output register and the recorder's input register about that much after
-the edge at the ``clk`` pin, or carry the difference in its own budget. The
+The reference edge lies 2.477 ns after the edge at the ``clk`` pin at the
+slow corner and 1.034 ns after it at the fast corner (final stage report,
+run 21). The chip must therefore clock the down-converter's output register
+and the recorder's input register about that much after the edge at the
+``clk`` pin, or carry the difference in its own budget. The
 timing views (section 9) hold the same requirements as setup and hold
 arcs at the pins, counted from the ``clk`` pin, and serve the chip's timing
 directly.
@@ -166,28 +165,28 @@ arrivals are these.
    ================================  ==================  ==================  ==================================
    Figure                            Slow                Fast                Source
    ================================  ==================  ==================  ==================================
-   clk pin to the four taps          0.752 to 0.758 ns   0.322 to 0.327 ns   project check, flat (slow), and
-                                                                             final stage report (fast), run 19
-   clk pin of a partition to its     1.695 ns            0.738 ns            final stage report, run 19
+   clk pin to the four taps          0.727 to 0.743 ns   0.316 to 0.325 ns   project check, flat (slow), and
+                                                                             final stage report (fast), run 21
+   clk pin of a partition to its     1.694 ns            0.738 ns            final stage report, run 21
    registers
-   mean arrival at the registers     2.488 ns            1.043 ns            final stage report, run 19
-   latest arrival at a flop or SRAM  2.611 ns            --                  project check, flat, run 19
+   mean arrival at the registers     2.477 ns            1.034 ns            final stage report, run 21
+   latest arrival at a flop or SRAM  2.631 ns            1.159 ns            project check, flat (slow), and
+                                                                             final stage report (fast), run 21
    ================================  ==================  ==================  ==================================
 
-The stage reports are those of the base top, whose tree the ECO keeps. The
-tree meets the targets of the specification, section 13.2. The project's
-clock check of run 19 reads these figures on the ECO's layout at the slow
-corner, with the parasitics of the release sign-off of each level.
+The tree meets the targets of the specification, section 13.2. The
+project's clock check of run 21 reads these figures on the final layouts
+at the slow corner, with the parasitics of each level's sign-off.
 
-.. table:: Clock targets, run 19
+.. table:: Clock targets, run 21
 
    ================================  ==================  ==================  ==================
    Figure                            Top level           Flat                Limit
    ================================  ==================  ==================  ==================
-   tap-to-tap spread                 6 ps                6 ps                100 ps
-   skew between any two sinks        0.559 ns            0.559 ns            0.8 ns
-   registers' spread                 0.266 ns            0.266 ns            0.3 ns
-   SRAM clock pin ahead of the       0.334 to 0.430 ns   0.333 to 0.429 ns   0.3 to 0.5 ns
+   tap-to-tap spread                 17 ps               16 ps               100 ps
+   skew between any two sinks        0.616 ns            0.616 ns            0.8 ns
+   registers' spread                 0.271 ns            0.271 ns            0.3 ns
+   SRAM clock pin ahead of the       0.330 to 0.463 ns   0.322 to 0.454 ns   0.3 to 0.5 ns
    registers
    ================================  ==================  ==================  ==================
 
@@ -202,7 +201,7 @@ their enables while the clock is low.
    ============================  ======================================================
    period                        6.45 ns in ``func`` (155 MHz), 40 ns in ``shift``
    waveform                      50% duty cycle
-   drive                         at least that of an ``sg13g2_buf_4``, into 126 fF at
+   drive                         at least that of an ``sg13g2_buf_4``, into 134 fF at
                                  the pin (slow view), transition at most 2.5 ns
    pulse width                   at least 0.62 ns high and 0.52 ns low (slow view)
    jitter and outside skew       within the 0.2 ns setup and 0.05 ns hold
@@ -245,19 +244,15 @@ and the drop of the chip's own grid up to the straps is not included.
    ==========================  =================  ========================================
    Figure                      Value              Source
    ==========================  =================  ========================================
-   IR drop, ``csr_top``        0.100% (1.19 mV),  sign-off of the ECO, run 19, ``VDD``
-                               share 2%           (``VSS`` 0.091%, 1.09 mV)
-   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off, run 19
-                               share 1%
-   power, whole block          103.0 mW           sign-off of the ECO, run 19, typical
-                                                  corner
-   power, top level's own      30.5 mW            the whole block less four partitions
+   IR drop, ``csr_top``        0.254% (3.04 mV),  sign-off, run 21, ``VSS``
+                               share 2%           (``VDD`` 0.169%, 2.02 mV)
+   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off, run 21, ``VSS``
+                               share 1%           (``VDD`` 0.057%, 0.68 mV)
+   power, whole block          102.4 mW           sign-off, run 21, typical corner
+   power, top level's own      29.9 mW            the whole block less four partitions
    cells and SRAMs
-   power, one ``csr_corr``     18.1 mW            sign-off, run 19, typical corner
+   power, one ``csr_corr``     18.1 mW            sign-off, run 21, typical corner
    ==========================  =================  ========================================
-
-The top's drop was 0.315% in release 1.0 (run 12) and changed with the clock
-tree of release 1.1, as the record of run 17 describes.
 
 The top's power check simulates the partitions as RTL and counts each of
 them at the 18.13 mW of the partition's own run, so the block's figure
@@ -265,8 +260,8 @@ holds the four partitions. The top level's own figure is that total less
 the four partitions. The workload is the testbench's sustained run at the
 longest code, with ``ring_clk`` at 40 ns, and its activity leaves out
 glitches. Both levels meet the electromigration limits on every layer at
-the currents of their own sign-off runs, the worst at 0.178 of 1.0 mA/um on
-the top's Metal1 (project check on the ECO's layout, run 19).
+the currents of their own sign-off runs, the worst at 0.279 of 1.0 mA/um on
+``VSS`` in the top's Metal1 (project check, run 21).
 
 7 Scan
 ======
@@ -278,7 +273,7 @@ the west edge, and no chain mixes clocks or edges. For a scan test,
 with ``clk`` and ``ring_clk`` at 25 MHz. In ``scan_mode`` the reset
 synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly,
 and every clock gate is open. The chains are these, with their lengths
-from the chain report of the ECO's layout in run 19.
+from the project's scan check on the final netlists of run 21.
 
 .. table:: Scan chains
 
@@ -288,15 +283,15 @@ from the chain report of the ECO's layout in run 19.
    4p + c       chain c of partition p (p and c     clk       1,089 for c = 0
                 from 0 to 3)                                  to 2, 1,088 for
                                                               c = 3
-   16 to 19     the top's ``clk`` flops             clk       2,688, 2,684,
-                                                              2,684, 2,681
-   20           the top's ``ring_clk`` flops        ring_clk  197
+   16 to 19     the top's ``clk`` flops             clk       2,733, 2,733,
+                                                              2,733, 2,730
+   20           the top's ``ring_clk`` flops        ring_clk  198
    ===========  ==================================  ========  =================
 
-The longest chain takes 2,688 shift cycles, about 108 us at 25 MHz. The
+The longest chain takes 2,733 shift cycles, about 109 us at 25 MHz. The
 project's scan check shifted 64 bits through each of the 21 chains on the
-routed netlists of the ECO's layout in run 19, and each chain returned them
-after as many shifts as it has flops.
+routed netlists of run 21, and each chain returned them after as many
+shifts as it has flops.
 
 8 Resets
 ========
@@ -339,25 +334,24 @@ SPEF files of a level carry the same wires. Sign-off times slow with
 maximum and fast with minimum RC, which these files do not reproduce.
 
 The top's timing views time the partitions by their own timing views, so
-their figures are estimates. The views of ``csr_top`` written in run 19
-give a minimum period for ``clk`` of 6.13 ns at the slow corner, 3.91 ns at
-the typical and 2.71 ns at the fast corner. Sign-off, which times the slow
-corner with 12% more wire capacitance, has only +0.037 ns of setup slack at
-6.45 ns (run 19), so the slow view's figure is optimistic. The views leave
-out the top's path exceptions that name an end point, which are the
-bounds between ``clk`` and ``ring_clk``, so the crossings may read tighter
-in the views than in the block.
+their figures are estimates. The views of ``csr_top`` that the release
+build wrote (run 22) give a minimum period for ``clk`` of 6.05 ns at the slow
+corner, 3.83 ns at the typical and 2.78 ns at the fast corner. Sign-off,
+which times the slow corner with 12% more wire capacitance, has only
++0.054 ns of setup slack at 6.45 ns (run 22), so the slow view's figure is
+optimistic. The views leave out the top's path exceptions that name an end
+point, which are the bounds between ``clk`` and ``ring_clk``, so the
+crossings may read tighter in the views than in the block.
 
 10 Hand-off files
 =================
 
-``make handoff-eco`` writes the hand-off from the partition's final layout
-and views and the ECO's layout of the top into one folder
-(``build/handoff``, or ``HANDOFF_OUT``), and ``make handoff`` does the same
-with the base top. Both depend on the final files by path only, so they
-never rebuild a stage, and they stop on a missing input. In run 19 the
-hand-off took about 1.6 minutes with eight threads and wrote 712 MB. The
-folder holds these files.
+``make handoff`` writes the hand-off from the final layouts and views of
+both levels into one folder (``build/handoff``, or ``HANDOFF_OUT``), and
+``make release`` runs it after the top's sign-off. It depends on the final
+files by path only, so it never rebuilds a stage, and it stops on a missing
+input. In the release build (run 22) the hand-off took 27 s with eight
+threads and wrote 706 MB. The folder holds these files.
 
 .. table:: Hand-off folder
 
@@ -399,31 +393,23 @@ final database that the GDS was written from, by the hash that the views'
 stamp records. A mismatch stops the hand-off. Where no sign-off record is
 available, the manifest says so and only the database check holds. For the
 top it records the verdict of the top's sign-off record and whether that
-run read the same layout and the same partition views. For the ECO's
-layout it names that layout and its start, and checks the stamps of the
-ECO stage and of the routed top that the stage started from.
+run read the same layout and the same partition views.
 
 11 Not checked
 ==============
 
 The following was not run or does not hold for the hand-off of release
-1.2 (run 19).
+1.3 (run 22).
 
-* Under recorder stalls far beyond the allowance of the specification,
-  section 9.1, two rules are not met (design review, rows 40 and 41). A
-  stall that ends in a gap of ``smp_valid`` can let an extraction start
-  while a waiting path record is promoted, which then cuts that record
-  before its first beat (testbench run ``pathpromote_24``). A cut snapshot
-  beat that leaves after snapshot n + 4 has started carries ``mark_err``,
-  ``clean`` and q at 0 (``longstall_25``). Both runs stand as listed
-  misses.
 * A decrease of the code length from 671 to 63 chips with a recorder stall
-  of 80 cycles at the end of the last long period cuts the snapshot
-  records of q = 15 and q = 16 at their 63-chip deadlines (specification,
-  section 3.11, testbench run ``dropstall_19``, a listed miss). Every path
-  record ends whole there. Without the stall, every record ends whole. A
-  host that must keep every snapshot record whole should not stall the
-  recorder while it decreases L from the longest code to 63 chips.
+  of 80 cycles from chip 620 of the last long period cuts the snapshot
+  records of snapshots 15 and 16 at their 63-chip deadlines
+  (specification, section 3.11, testbench run ``dropstall_19``, a listed
+  miss). The allowance for a stall from that chip after this fall is 59
+  cycles (section 9.1). Every path record ends whole there, and without
+  the stall every record ends whole. A host that must keep every snapshot
+  record whole should not stall the recorder while it decreases L from the
+  longest code to 63 chips.
 * The kit's extra rule decks and the density rule were not run at either
   level.
 * The timing views of ``csr_top`` were not compared with flat timing or
@@ -433,8 +419,6 @@ The following was not run or does not hold for the hand-off of release
 * The netlists with supply pins were not put through LVS. Sign-off's LVS
   compared each GDS with its own netlist.
 * The resolved constraints were not read by sign-off.
-* The H-tree script was copied as HEAD holds it and was not run again.
-  Its stamp in the base layout equals that file.
 * The antenna values that the abstracts carry were not compared with the
   layouts.
 
@@ -442,66 +426,93 @@ The following was not run or does not hold for the hand-off of release
 ================
 
 The requirements ask for a note of the measured tap-to-tap spread and the
-hold-buffer area with the hand-off. The figures below were measured on
-the release build of run 19 (commit 68584a4), on the ECO's layout of the
-top and the partition's layout.
+hold-buffer area with the hand-off. The figures below were measured in run
+21 on the final layouts of both levels, whose sources equal those of
+commit d4c2f88.
 
 .. table:: Hand-off figures
 
    =================================  ============  ====================================  ========  ============
    Figure                             Limit         Measured                              Run       Layout of
    =================================  ============  ====================================  ========  ============
-   tap-to-tap spread, slow corner     100 ps        6 ps at the top level (taps 0.759,    19        ECO of
-                                                    0.756, 0.761 and 0.762 ns), 6 ps                d73637c
-                                                    flat (0.755, 0.752, 0.757 and
-                                                    0.758 ns)
-   hold-buffer area, whole design     2% of cell    0.67% (23,395 of 3,487,021 um2, each  19        ECO of
-                                      area          partition counted four times)                   d73637c
-   hold-buffer area, csr_top alone    2%            1.56% (21,798 um2 in 1,602 cells of   19        ECO of
-                                                    1,400,352 um2)                                  d73637c
-   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            19        8eaa112
+   tap-to-tap spread, slow corner     100 ps        17 ps at the top level (taps 0.731,   21        d4c2f88
+                                                    0.742, 0.748 and 0.747 ns), 16 ps
+                                                    flat (0.727, 0.739, 0.743 and
+                                                    0.743 ns)
+   hold-buffer area, whole design     2% of cell    0.66% (22,983 of 3,508,656 um2, each  21        d4c2f88
+                                      area          partition counted four times)
+   hold-buffer area, csr_top alone    2%            1.50% (21,386 um2 in 1,570 cells of   21        d4c2f88
+                                                    1,421,987 um2)
+   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            21        8eaa112
    =================================  ============  ====================================  ========  ============
 
-Both figures come from the project's own checks (``make checks-eco``) on
-the final layouts, with the parasitics of each level's release sign-off
-run. The hold-buffer area counts the SRAM delay cells and every cell that
-hold repair added. The ECO's stage adds the cells of its own hold repair
-to the base top's list, and the list kept its 1,602 cells.
+Both figures come from the project's own checks (``make checks``) on the
+final layouts, with the parasitics of each level's sign-off run. The
+hold-buffer area counts the SRAM delay cells and every cell that a hold
+repair added. The check takes them from the flow's list of hold cells, the
+repair's instance names and the delay cells at the SRAM pins.
 
-13 Changes from release 1.1
+13 Changes from release 1.2
 ===========================
 
-Release 1.2 puts the path record rule of the specification, section 3.10,
-into the routed top of release 1.1 by a functional ECO (run 18). The
-outline, the pin shapes and order, the partitions, the clock tree and the
-place of every cell of release 1.1 are kept, as sign-off's frozen check
-of the ECO confirms. Nothing changes at the block's ports or pins. The
+Release 1.3 is laid out again from the RTL, where release 1.2 was a
+functional ECO on the routed top of release 1.1. The outline, the signal
+and supply pins and the places of the partitions and SRAMs are those of
+release 1.2, as a comparison of the two final DEF files shows. The top's
+standard cells and its clock tree are placed and routed anew. The
 differences that the chip sees are these.
 
-.. table:: Changes from release 1.1
+.. table:: Changes from release 1.2
 
-   ==============================  =============================  ============================
-   Item                            Release 1.1                    Release 1.2
-   ==============================  =============================  ============================
-   ports, pins, outline            as in section 3                unchanged
-   scan chain 16                   2,684 flops                    2,688 flops, four added
-                                                                  flops of the path list
-   longest chain, shift cycles     2,684                          2,688
-   path record stream              records cut or lost when L     section 3.10 of the
-                                   falls to 63 chips and under    specification, with the
-                                   long recorder stalls           cases of section 11
-   setup, hold at sign-off         +0.042 ns, +0.094 ns           +0.037 ns, +0.091 ns
-   power at typical                102.9 mW                       103.0 mW
-   ==============================  =============================  ============================
+   ==============================  ==============================  ==============================
+   Item                            Release 1.2                     Release 1.3
+   ==============================  ==============================  ==============================
+   ports, pins, outline            as in section 3                 unchanged
+   scan chains 0 to 15             1,088 and 1,089 flops           unchanged
+   scan chains 16 to 19            2,688, 2,684, 2,684 and 2,681   2,733, 2,733, 2,733 and 2,730
+                                   flops                           flops
+   scan chain 20                   197 flops                       198 flops
+   longest chain, shift cycles     2,688                           2,733
+   STATUS ``cut``                  not set by a cut Doppler        set by a cut Doppler record as
+                                   record                          well
+   setup, hold at sign-off         +0.037 ns, +0.091 ns (run 19)   +0.054 ns, +0.077 ns (run 21)
+   static IR drop, ``csr_top``     0.100% (run 19)                 0.254% (run 21)
+   power at typical                103.0 mW (run 19)               102.4 mW (run 21)
+   ==============================  ==============================  ==============================
 
-A scan pattern set for release 1.1 does not fit chain 16 of release 1.2.
+The record stream and the configuration ring now behave as the sections of
+the specification named below state, where release 1.2 did not.
 
-14 Releases and a pending change
-================================
+* A Doppler record that misses its deadline leaves as one cut beat that
+  carries its window bin, and the next bank's record starts on time behind
+  it (section 3.10 and the interface specification, section 6.3). Release
+  1.2 could lose such a record, or send its cut beat with a zero bin.
+* Bank 0 of a Doppler set is never cut without a recorder stall. Release
+  1.2 cut it at L = 63 to 71 when the window ended at bin L - 1 (sections
+  8.2 and 9.1).
+* The extractor waits until the path list is free, up to its latest start
+  (section 8.3), and a cut snapshot beat carries its status after a stall
+  of any length (section 3.10).
+* Every extraction pass uses one whole response, so a RESP write during a
+  pass first acts in a later pass (section 3.6).
+* A tracking update that comes before chip 0 of period n + 1, after a gap
+  of ``smp_valid``, acts from period n + 2 (section 3.7).
+* A code write waits only for the reads of a load (section 3.4), so it no
+  longer holds the ring while samples stop.
+* The ring side sees ``rst_n`` through a two-flop synchronizer in
+  ``ring_clk`` (section 5.3), so a ring update is taken whole or refused at
+  a reset.
+
+Scan patterns must be generated again for release 1.3, because the top's
+logic and the lengths of chains 16 to 20 have changed.
+
+14 Releases
+===========
 
 Each release is named by the commit that it was built from. The table
-gives the first eight digits of the SHA-256 of each handed-off layout, from
-the build of run 19.
+gives the run that built each release and the first eight digits of the
+SHA-256 of each handed-off layout. Release 1.3's release build (run 22)
+gave the same layouts as run 21.
 
 .. table:: Releases
 
@@ -511,13 +522,5 @@ the build of run 19.
    1.0      8eaa112   12   not recorded           82450a38 / 16c5db9a
    1.1      11a068c   17   d7a8033e / 1d308b80    82450a38 / 16c5db9a
    1.2      68584a4   19   ee95556b / 87088ee0    82450a38 / 16c5db9a
+   1.3      d4c2f88   22   afb054ab / f785e543    82450a38 / 16c5db9a
    =======  ========  ===  =====================  =====================
-
-A second ECO on release 1.2's routed top (run 20) makes the extractor wait
-until the path list is free and keeps the status of a cut snapshot beat
-after any recorder stall (specification, sections 3.10 and 8.3, design
-review, rows 40 and 41). It would add 19 flops to the snapshot reader and
-to scan chains in its area, and change nothing at the ports or pins. Its
-layout misses setup by 0.011 ns at sign-off and is not handed off. Release 1.2 stays
-the block to integrate, with the two faults of those rows under recorder
-stalls far beyond the allowance of section 9.1 of the specification.

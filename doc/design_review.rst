@@ -435,6 +435,16 @@ and the run that covers it.
        cycles the cut beats come at one a cycle. Section
        3.10 of the second ECO gives the cut beat after a
        stall of any length
+   47  L from 671 to 63 at q = 0, ``track_en`` = 1, a      low       none in the design. Section 3.7 now states     no run of the bench, since the model uses
+       recorder stall of 65 cycles from chip 620 of                  that such a stall can delay the update of the  every update from n + 2. Seen in scratch
+       period 15. The extractor waits for snapshot                   last snapshot of the old L to n + 3, and       runs on the present RTL, which are not
+       record 15 until bin 38 of period 16, and the                  interface section 10 repeats it                kept. Every stall that delayed an update
+       update from snapshot 15 comes one cycle before                                                               was longer than one that already cut a
+       the NCO latches chip 0 of period 17, where it                                                                snapshot record, from 41 cycles at chip
+       needs two, so period 17 runs on the older adj.                                                               670 to 70 at chip 600. Stalls of the
+       Falls from 671 to 127 and from 255 to 63 do the                                                              allowance's length left the update 5 to 9
+       same with stalls of their own lengths                                                                        cycles ahead, and 54 falls without a stall
+                                                                                                                    at least 21
    ==  ==================================================  ========  =============================================  ===========================================
 
 The review found the rest sound. With ``rec_ready`` high, L falling to 63

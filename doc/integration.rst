@@ -410,6 +410,9 @@ The following was not run or does not hold for the hand-off of release
   the stall every record ends whole. A host that must keep every snapshot
   record whole should not stall the recorder while it decreases L from the
   longest code to 63 chips.
+* Such a stall beyond the allowance after a fall of L can also delay the
+  tracking update of the last snapshot of the old length by one period
+  (specification, section 3.7). No run of the testbench covers it.
 * The kit's extra rule decks and the density rule were not run at either
   level.
 * The timing views of ``csr_top`` were not compared with flat timing or

@@ -543,7 +543,10 @@ follows.
                                                          n + 2, whether the first pass ended in period n (in a
                                                          gap before chip 0 of period n + 1) or in period n + 1,
                                                          so no result depends on ``rec_ready`` or on gaps.
-                                                         STATUS ``adj`` shows the new value at once.
+                                                         After a fall of L, a recorder stall beyond the
+                                                         allowance can delay the update of the last snapshot
+                                                         of the old L to period n + 3 (specification, section
+                                                         3.7). STATUS ``adj`` shows the new value at once.
    bank 0 unload and the eighth accumulation             the unload starts only after the last accumulation
                                                          write.
    extraction near the period end                        no pass starts with fewer than T + 2 bins of the

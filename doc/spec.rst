@@ -221,7 +221,15 @@ ended in: f_m = (``nco_freq`` + adj_m) mod 2^20, with adj_m the value after
 the updates from snapshots up to m - 2. When a gap of ``smp_valid`` holds
 back chip 0 of period n + 1, the update from snapshot n can come before that
 chip. It is then kept out of period n + 1 and used from period n + 2. The
-``adj`` field of STATUS shows the value after the latest update at once.
+one exception follows a fall of the code length. A recorder stall beyond
+the allowance of section 9.1 can hold the extraction of snapshot n, the
+last of the old length, until late in period n + 1, because the extractor
+waits for the snapshot record. The update must come at least 2 cycles
+before chip 0 of period n + 2 reaches the NCO, and a later one is used from
+period n + 3. In simulation of the fall from 671 to 63 chips, every stall
+within the allowance left the update 5 cycles or more ahead of that chip.
+The ``adj`` field of STATUS shows the value after the latest update at
+once.
 A write of ``track_en`` = 0 clears ``adj`` at once, without the delay of
 two periods that updates have, so every period that starts after the write
 uses ``nco_freq`` alone.

@@ -305,6 +305,15 @@ project's checks with their bad inputs.
                                                            on its bad input
    ==========================================  ==========  =====================================
 
+The last lines of each sign-off run were these.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS csr_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS csr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Both sign-off reports carry ``release: true`` and an empty list of checks
 not run. The lock check passed at both levels (2 of 2 items each), and the
 record checks compared the figures with ``runs/signoff.csv``, which the

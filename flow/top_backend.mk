@@ -124,7 +124,7 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.sha
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
 $(TOP)/6_final.sha: $(TOP)/5_5_eco.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) flow/top_final.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(TOP_BACKEND) flow/antenna.tcl flow/top_final.tcl,$(TOP_FLOW))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sha
 	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/6_final.log flow/top_final.tcl > /dev/null

@@ -5,6 +5,7 @@
 source flow/top_config.tcl
 source flow/setup.tcl
 source flow/top_backend.tcl
+source flow/antenna.tcl
 
 read_db $build_dir/5_5_eco.odb
 read_top_constraints 1
@@ -14,21 +15,19 @@ read_top_constraints 1
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {smp_data[*] smp_valid smp_mark rec_ready}]
 
 # ----------------------------------------------------------------------------
-# Antennas left by the repairs
+# Antennas after the repairs
 # ----------------------------------------------------------------------------
-# The routed repair's last round can be undone after its antenna pass, and
-# the data path ECO routes its nets without one, which can leave a few nets
-# over the ratio. Diodes on those nets are routed in place.
-if {[check_antennas] > 0} {
-    unset_dont_use $diode_cell
-    repair_antennas $diode_cell -ratio_margin $antenna_margin
-    set_dont_use $diode_cell
-    detailed_route \
-        -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer \
-        -droute_end_iter 64 \
-        -or_seed 1
-}
+# Global route placed diodes at the partitions' pins and repaired with a
+# small margin. The routed repairs and the data path ECO have added and
+# rerouted cells since. Guard diodes now go beside every macro input and
+# every gate that a partition drives where none stands, and a diode beside
+# each gate over antenna_share of the limit whose net has antenna_min_slack
+# of setup slack on the extracted wires (antenna.tcl). A diode that finds
+# no free site within guard_reach is taken out again and counted.
+set antenna_min_slack 0.3
+time_extracted_wires $rcx_rules
+lassign [repair_routed_antennas [srams] [partitions] $build_dir/reports/6_final $antenna_min_slack] \
+    guards guards_without_room rounds over_share highest
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -59,5 +58,8 @@ write_sdc $build_dir/6_final.sdc
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 time_extracted_wires $rcx_rules
-stage_report 6_final [list router_drc $markers antenna_nets $antennas wiring_faults $wiring_faults]
+stage_report 6_final [list router_drc $markers antenna_nets $antennas wiring_faults $wiring_faults \
+                              guard_diodes $guards guard_diodes_without_room $guards_without_room \
+                              antenna_gates_over_share [join $rounds /] \
+                              antenna_over_share $over_share antenna_highest $highest]
 report_clock_figures $build_dir/reports/6_final_clock.rpt $block_views

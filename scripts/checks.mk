@@ -4,7 +4,7 @@
 
 .PHONY: checks check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop \
         check-netlists test-checks test-clock-arrivals test-hold-area test-flat-timing test-em-check \
-        test-scan-shift test-xprop
+        test-scan-shift test-xprop check-antenna check-antenna-corr check-antenna-top test-antenna
 
 CHECKS      := $(BUILD)/checks
 CHECK_TESTS ?= $(BUILD)/tests
@@ -43,7 +43,7 @@ session = $(1) > $(2) 2>&1; code=$$?; grep -E '^(PASS|FAIL|NOTE)  ' $(2); \
 
 need_file = [ -f $(1) ] || { echo "FAIL  $(2): missing $(1)"; exit 1; }
 
-checks: check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop
+checks: check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop check-antenna
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of both levels
@@ -259,4 +259,82 @@ test-xprop:
 	    echo "test-xprop: the check passed an output without reset"; exit 1; \
 	fi; grep '^FAIL  xprop rec_kind' $(CHECK_TESTS)/xprop/check.log
 
-test-checks: test-clock-arrivals test-hold-area test-flat-timing test-em-check test-scan-shift test-xprop test-check-floorplan
+test-checks: test-clock-arrivals test-hold-area test-flat-timing test-em-check test-scan-shift test-xprop test-check-floorplan \
+             test-antenna
+
+# ----------------------------------------------------------------------------
+# Antennas on the GDS
+# ----------------------------------------------------------------------------
+# The kit's antenna deck, in a strict form made from it at run time: a
+# driver or diode protects a gate only from the layer whose metal joins
+# them, and wire below that layer counts in full against the technology
+# LEF's cumulative limit, as the router's own check counts it. The GDS holds
+# the macros' metal and gates, which that check sees only by their LEF.
+# Each level's final GDS is read whole, the top's with the partitions and
+# SRAMs in it. Ratios from ANTENNA_REPORT_FROM up are reported, so that the
+# notes show how near the limit the gates come; a ratio at or over the
+# limit, or an item of any other rule of the deck, fails.
+ANTENNA_DECK        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_REPORT_FROM := 100
+ANTENNA_THREADS     ?= 4
+ANTENNA_OUT         := $(CHECKS)/antenna
+
+# The deck's diode flag is taken off, each layer's ratio is zero where a
+# diode joins the gate by that layer's metal, and the cumulative metal rule
+# reports from ANTENNA_REPORT_FROM. Each edit must take exactly once.
+define antenna_deck
+mkdir -p $(dir $(1)); \
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+    -e 's/>= #{ant_b_ratio})/>= $(ANTENNA_REPORT_FROM))/' \
+    -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(1) && \
+for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' \
+            '>= $(ANTENNA_REPORT_FROM))' "script_dir = '$(dir $(ANTENNA_DECK))'"; do \
+    [ "$$(grep -cF -- "$$edit" $(1))" = 1 ] || { echo "FAIL  antenna: the deck edit '$$edit' did not take once"; exit 1; }; \
+done
+endef
+
+antenna_run = klayout -b -r $(abspath $(ANTENNA_OUT))/$(2).drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+    -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(3)) > $(4) 2>&1 \
+    || { echo "FAIL  antenna $(2): the deck stopped, see $(4)"; exit 1; }
+
+antenna_report = $(PYTHON_EXE) scripts/antenna_report.py --lyrdb $(1) --level $(2) --top $(2) \
+    --tech-lef $(TECH_LEF) --cells-gds $(CELLS)/gds/sg13g2_stdcell.gds --cells-lef $(CELL_LEF) \
+    --report-from $(ANTENNA_REPORT_FROM) $(3)
+
+ANTENNA_LEFS := $(foreach kind,256x16 256x32 256x48,--lef $(call sram_lef,$(kind))) --lef $(CORR)/views/csr_corr.lef
+
+check-antenna: check-antenna-corr check-antenna-top
+
+check-antenna-corr:
+	@$(call need_file,$(CORR)/6_final.gds,check-antenna-corr)
+	@$(call antenna_deck,$(ANTENNA_OUT)/csr_corr.drc)
+	@$(call antenna_run,$(CORR)/6_final.gds,csr_corr,$(ANTENNA_OUT)/csr_corr.lyrdb,$(ANTENNA_OUT)/csr_corr.log)
+	@status=0; $(call session,$(call antenna_report,$(ANTENNA_OUT)/csr_corr.lyrdb,csr_corr,\
+	    --def $(CORR)/6_final.def $(ANTENNA_LEFS)),$(CHECKS)/antenna_corr.log); exit $$status
+
+check-antenna-top:
+	@$(call need_file,$(TOP)/6_final.gds,check-antenna-top)
+	@$(call antenna_deck,$(ANTENNA_OUT)/csr_top.drc)
+	@$(call antenna_run,$(TOP)/6_final.gds,csr_top,$(ANTENNA_OUT)/csr_top.lyrdb,$(ANTENNA_OUT)/csr_top.log)
+	@status=0; $(call session,$(call antenna_report,$(ANTENNA_OUT)/csr_top.lyrdb,csr_top,\
+	    --def $(TOP)/6_final.def --partition csr_corr=$(CORR)/6_final.def $(ANTENNA_LEFS)),$(CHECKS)/antenna_top.log); \
+	exit $$status
+
+# Two small layouts (scripts/antenna_case.py): a gate whose diode joins its
+# long Metal1 wire only through Metal2 must fail, and the same gate with the
+# diode joined on Metal1 must pass.
+test-antenna:
+	@mkdir -p $(CHECK_TESTS)/antenna
+	@$(call antenna_deck,$(CHECK_TESTS)/antenna/strict.drc)
+	@for kind in high low; do \
+	    $(PYTHON_EXE) scripts/antenna_case.py --kind $$kind --out $(CHECK_TESTS)/antenna/$$kind.gds || exit 1; \
+	    klayout -b -r $(CHECK_TESTS)/antenna/strict.drc -rd input=$(abspath $(CHECK_TESTS))/antenna/$$kind.gds \
+	        -rd topcell=antenna_case -rd threads=1 -rd report=$(abspath $(CHECK_TESTS))/antenna/$$kind.lyrdb \
+	        > $(CHECK_TESTS)/antenna/$$kind.deck.log 2>&1 || { echo "test-antenna: the deck stopped on $$kind"; exit 1; }; \
+	done
+	@if $(call antenna_report,$(CHECK_TESTS)/antenna/high.lyrdb,antenna_case,) > $(CHECK_TESTS)/antenna/high.log; then \
+	    cat $(CHECK_TESTS)/antenna/high.log; echo "test-antenna: the check passed a diode joined only through Metal2"; exit 1; \
+	fi; grep '^FAIL  antenna antenna_case: antenna_case at .* on Metal1, against 200' $(CHECK_TESTS)/antenna/high.log
+	@$(call antenna_report,$(CHECK_TESTS)/antenna/low.lyrdb,antenna_case,) > $(CHECK_TESTS)/antenna/low.log || \
+	    { cat $(CHECK_TESTS)/antenna/low.log; echo "test-antenna: the check failed a diode joined on Metal1"; exit 1; }; \
+	grep '^PASS  antenna antenna_case' $(CHECK_TESTS)/antenna/low.log

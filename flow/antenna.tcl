@@ -17,7 +17,7 @@
 
 set antenna_share         0.5
 set antenna_rounds        3
-set guard_reach           20.0
+set guard_reach           40.0
 set diode_spots           [dict create]
 
 proc antenna_dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }

@@ -12,7 +12,8 @@ fast corner. Rows of a routed layout give the sign-off figures over both
 modes, and the area includes the code SRAM. A run of the working tree rests
 on the commit named in its record. Run 19, the release build of release
 1.2, is recorded in section 9 of the record of run 18, and run 22, the
-release build of release 1.3, in section 5 of the record of run 21.
+release build of release 1.3, in section 5 of the record of run 21. Run
+23 has no release build.
 
 .. table:: Runs
 
@@ -83,4 +84,10 @@ release build of release 1.3, in section 5 of the record of run 21.
    22   csr_corr release sign-off           d4c2f88       +0.349    0         +0.057     0         0      549,794
    22   csr_top release sign-off            d4c2f88       +0.054    0         +0.077     --        0      1,421,987
    22   both levels, project checks         d4c2f88       +0.053    0         +0.077     --        --     3,508,656
+   23   csr_top rerouted diodes, flow       working tree  -1.317    -13.829   +0.060     --        0      --
+   23   csr_top router's cure, flow         working tree  -2.221    -179.154  -0.044     --        --     --
+   23   csr_top ECO, cured partition, flow  working tree  -0.432    -15.642   +0.081     --        --     --
+   23   csr_top diodes within 20 um, flow   working tree  +0.191    0         +0.062     64        0      1,426,859
+   23   csr_top final, flow's own report    2e7d61d       +0.187    0         +0.061     64        0      1,427,485
+   23   csr_top sign-off                    2e7d61d       +0.057    0         +0.080     --        0      1,427,485
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========

@@ -17,20 +17,20 @@ csr_corr,wire_length_um,999466
 csr_top,bench_beats_per_1023_cycles,890
 csr_top,bench_bin_latency_cycles,13
 csr_top,bench_pass_cycles,20
-csr_top,cell_area_um2,1.42199e+06
+csr_top,cell_area_um2,1.42748e+06
 csr_top,core_area_um2,8.63602e+06
 csr_top,die_area_um2,8.73805e+06
 csr_top,die_aspect,4.00016
 csr_top,excepted_endpoints,1224
 csr_top,exceptions,16
-csr_top,hold_slack_ns,0.076876
+csr_top,hold_slack_ns,0.07972
 csr_top,max_delays_ns,6
 csr_top,period_ns,6.45
-csr_top,power_mw,102.447
-csr_top,setup_slack_ns,0.053536
+csr_top,power_mw,102.469
+csr_top,setup_slack_ns,0.057065
 csr_top,synth_cells,51301
 csr_top,timed_endpoints,71206
-csr_top,wire_length_um,6.93649e+06
+csr_top,wire_length_um,6.94994e+06
 csr_top_eco,bench_beats_per_1023_cycles,890
 csr_top_eco,bench_bin_latency_cycles,13
 csr_top_eco,bench_pass_cycles,20

@@ -211,7 +211,8 @@ ci-early: ci-flow
 	signoff run signoff/csr_corr.toml --early $(CORR)/3_place.def -j $(THREADS) --out $(CI_OUT)/csr_corr_early
 	signoff run signoff/csr_top.toml --early $(TOP)/3_place.def -j $(THREADS) --out $(CI_OUT)/csr_top_early
 
-ci-checks: check-floorplan-corr check-floorplan-top test-check-floorplan test-equiv test-ci-gate test-antenna
+ci-checks: check-floorplan-corr check-floorplan-top test-check-floorplan test-equiv test-ci-gate test-antenna \
+           test-guard-diodes
 
 # The gate must fail on a level whose report shows negative slack and router
 # markers that the pending list does not name.

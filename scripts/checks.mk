@@ -4,7 +4,8 @@
 
 .PHONY: checks check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop \
         check-netlists test-checks test-clock-arrivals test-hold-area test-flat-timing test-em-check \
-        test-scan-shift test-xprop check-antenna check-antenna-corr check-antenna-top test-antenna
+        test-scan-shift test-xprop check-antenna check-antenna-corr check-antenna-top test-antenna \
+        check-guard-diodes check-guard-diodes-corr check-guard-diodes-top test-guard-diodes
 
 CHECKS      := $(BUILD)/checks
 CHECK_TESTS ?= $(BUILD)/tests
@@ -43,7 +44,8 @@ session = $(1) > $(2) 2>&1; code=$$?; grep -E '^(PASS|FAIL|NOTE)  ' $(2); \
 
 need_file = [ -f $(1) ] || { echo "FAIL  $(2): missing $(1)"; exit 1; }
 
-checks: check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop check-antenna
+checks: check-clock-arrivals check-hold-area check-flat-timing check-em check-scan-shift check-xprop check-antenna \
+        check-guard-diodes
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of both levels
@@ -260,7 +262,7 @@ test-xprop:
 	fi; grep '^FAIL  xprop rec_kind' $(CHECK_TESTS)/xprop/check.log
 
 test-checks: test-clock-arrivals test-hold-area test-flat-timing test-em-check test-scan-shift test-xprop test-check-floorplan \
-             test-antenna
+             test-antenna test-guard-diodes
 
 # ----------------------------------------------------------------------------
 # Antennas on the GDS
@@ -338,3 +340,57 @@ test-antenna:
 	@$(call antenna_report,$(CHECK_TESTS)/antenna/low.lyrdb,antenna_case,) > $(CHECK_TESTS)/antenna/low.log || \
 	    { cat $(CHECK_TESTS)/antenna/low.log; echo "test-antenna: the check failed a diode joined on Metal1"; exit 1; }; \
 	grep '^PASS  antenna antenna_case' $(CHECK_TESTS)/antenna/low.log
+
+# ----------------------------------------------------------------------------
+# Guard diodes at the hardened blocks
+# ----------------------------------------------------------------------------
+# Every input of an SRAM, every gate that an SRAM or a partition drives,
+# and every input port of the partition needs a diode of its net within
+# GUARD_REACH um. The partitions' inputs at the top count as protected by
+# the diodes at their ports. Pins held by a tie cell, and clock pins whose
+# tree buffer stands within reach, are counted apart.
+# The first 20 misses are printed, and the log keeps them all.
+GUARD_REACH ?= 40
+
+guard_run = CHECK_LEVEL=$(1) CHECK_DEF=$(2) GUARD_REACH=$(GUARD_REACH) $(OPENROAD_RUN) scripts/guard_diodes.tcl
+
+guard_misses = grep -m 20 '^MISS  ' $(1); count=$$(grep -c '^MISS  ' $(1)); \
+    [ $$count -le 20 ] || echo "      $$((count - 20)) more in $(1)"
+
+check-guard-diodes: check-guard-diodes-corr check-guard-diodes-top
+
+check-guard-diodes-corr:
+	@mkdir -p $(CHECKS)
+	@status=0; $(call session,$(call guard_run,corr,$(CORR_DB)),$(CHECKS)/guard_diodes_corr.log); \
+	$(call guard_misses,$(CHECKS)/guard_diodes_corr.log); exit $$status
+
+check-guard-diodes-top:
+	@mkdir -p $(CHECKS)
+	@status=0; $(call session,CORR_VIEWS=$(CORR)/views $(call guard_run,top,$(TOP_DB)),$(CHECKS)/guard_diodes_top.log); \
+	$(call guard_misses,$(CHECKS)/guard_diodes_top.log); exit $$status
+
+# Two small layouts around one code SRAM (scripts/guard_case.py), read with
+# that SRAM's LEF alone. The bad one has the address diode and the clock
+# buffer 60 um below their pins and no diode at the gate that the SRAM
+# drives or at the input port, and must fail at those four pins alone. The
+# good one has all four beside their pins and must pass.
+GUARD_TEST = $(CHECK_TESTS)/guard_diodes
+guard_case = CHECK_LEFS=$(call sram_lef,256x16) $(call guard_run,case,$(GUARD_TEST)/$(1).def) > $(GUARD_TEST)/$(1).log 2>&1
+
+test-guard-diodes:
+	@mkdir -p $(GUARD_TEST)
+	@for kind in bad good; do \
+	    python3 scripts/guard_case.py --case $$kind --sram-lef $(call sram_lef,256x16) --out $(GUARD_TEST)/$$kind.def || exit 1; \
+	done
+	@if $(call guard_case,bad); then \
+	    grep -E '^(PASS|FAIL)  ' $(GUARD_TEST)/bad.log; echo "test-guard-diodes: the check passed pins without a diode"; exit 1; \
+	fi; grep -E '^(MISS|NOTE|FAIL)  ' $(GUARD_TEST)/bad.log; \
+	for miss in 'sram/A_ADDR\[0\] net address nearest diode 60.0 um' 'load/A net data nearest diode none' \
+	            'sram/A_CLK net clock nearest diode none' 'port enable net enable nearest diode none'; do \
+	    grep -q "^MISS  $$miss" $(GUARD_TEST)/bad.log || { echo "test-guard-diodes: no miss '$$miss'"; exit 1; }; \
+	done; \
+	grep -q '^FAIL  guard_diodes case: 4 of 4 pins' $(GUARD_TEST)/bad.log \
+	    || { echo "test-guard-diodes: the bad case did not fail its four pins alone"; exit 1; }
+	@$(call guard_case,good) || { grep -E '^(MISS|FAIL)  ' $(GUARD_TEST)/good.log; \
+	    echo "test-guard-diodes: the check failed diodes beside their pins"; exit 1; }; \
+	grep -E '^(NOTE|PASS)  ' $(GUARD_TEST)/good.log && grep -q '^PASS  guard_diodes case' $(GUARD_TEST)/good.log

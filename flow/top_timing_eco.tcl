@@ -73,8 +73,14 @@ proc move_cell {name location} {
     lappend ::moved $name
 }
 
+# The repair may buffer the net in front of an SRAM's dont_touch delay
+# cell, which moves that cell's input to the new net. The database refuses
+# to reconnect a dont_touch cell, so the mark is lifted for the change.
 proc connect_pin {name term net_name} {
-    set iterm [[[ord::get_db_block] findInst $name] findITerm $term]
+    set inst [[ord::get_db_block] findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $term]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         lappend ::touched [$old getName]
@@ -84,6 +90,7 @@ proc connect_pin {name term net_name} {
         $iterm connect [eco_net $net_name]
         lappend ::touched $net_name
     }
+    $inst setDoNotTouch $held
 }
 
 proc remove_cell {name} {

@@ -44,9 +44,11 @@ set sram_strap_pitch   20.0
 # Group names and the register names that each takes, with the netlist's
 # escapes removed. A unit group takes its logic as well, a register group
 # its registers alone. The bank strips of the SRAM rows are named by the
-# floorplan, one for each macro.
+# floorplan, one for each macro. The threshold setting stays free: only the
+# extractor reads it, in a compare against the tree's 16-bit peak power,
+# which the west column would hold and lead the extractor's paths through.
 set unit_groups {
-    west_column  {{^u_front\.} {^u_config\.} {^u_rst_[a-z_]+\.(?!g_copy)}}
+    west_column  {{^u_front\.} {^u_config\.(?!u_settings\.cfg_threshold)} {^u_rst_[a-z_]+\.(?!g_copy)}}
     recorder     {{^u_outstage\.}}
 }
 set register_groups {}

@@ -1,24 +1,30 @@
 # ============================================================================
-# antenna.tcl : guard diodes and antenna diodes on the routed top level
+# antenna.tcl : guard diodes at the macros and input ports
 # ============================================================================
 # The kit's antenna rule lets a driver or diode protect a gate only from the
 # layer whose metal joins them, so that wire on a lower layer between a gate
 # and its first hop upwards counts in full against the technology LEF's
 # cumulative limit. The router's check counts the same way, but it sees the
 # gates and wires behind a macro's pins only by the macro's LEF, and a new
-# route can move a gate near the limit over it. The top's final stage
-# therefore gives every macro input a guard diode, and then a diode to every
-# gate over antenna_share of the limit whose net has the setup slack to
-# carry it. The router's own repair command is not used for this, because
-# on routed wires it passed gates just under the limit whatever its margin.
+# route can move a gate near the limit over it. Every SRAM input, every
+# input port of a partition and every gate that a macro drives therefore
+# gets a guard diode before global route. antenna_routed.tcl adds the
+# diodes of the routed layout.
 #
-# Needs diode_cell, min_routing_layer and max_routing_layer from the top's
-# settings.
+# Needs diode_cell from the level's settings.
 
-set antenna_share         0.5
-set antenna_rounds        3
 set guard_reach           40.0
 set diode_spots           [dict create]
+
+# The placer keeps cells out of a region unless they join its group, and a
+# macro's pin edge faces its bank strip across a halo without rows. A diode
+# spot in that halo joins the region within region_reach, a diode beside a
+# gate the gate's group.
+set region_reach          10.0
+
+# Where a diode finds no free site within guard_reach, cells within
+# room_reach of its spot may move aside. The clock tree's cells stay.
+set room_reach            20.0
 
 proc antenna_dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 proc antenna_um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
@@ -30,20 +36,74 @@ proc antenna_driver {net} {
     return NULL
 }
 
+proc is_diode {inst} {
+    global diode_cell
+    expr {[[$inst getMaster] getName] eq $diode_cell}
+}
+
 # A diode of the net within guard_reach of a point
 proc diode_near {net x y} {
-    global diode_cell guard_reach
+    global guard_reach
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $diode_cell} continue
+        if {![is_diode $inst]} continue
         lassign [$inst getLocation] dx dy
         if {abs([antenna_um [expr {$dx - $x}]]) + abs([antenna_um [expr {$dy - $y}]]) <= $guard_reach} { return 1 }
     }
     return 0
 }
 
-# A diode on a net, put at a point and left to legalization
-proc add_guard_diode {net x y} {
+# A diode of the net within guard_reach of a gate or of a macro's pin
+proc diode_beside {net inst pin_name} {
+    if {[[$inst getMaster] isBlock]} {
+        lassign [outside_pin [$inst findITerm $pin_name]] x y
+    } else {
+        lassign [gate_spot $net $inst] x y
+    }
+    diode_near $net $x $y
+}
+
+# A spot on a gate's row at its edge that faces the net's driver, so that
+# the diode stands on the way that the net takes anyway
+proc gate_spot {net gate} {
+    set box [$gate getBBox]
+    set x [$box xMax]
+    set driver [antenna_driver $net]
+    if {$driver ne "NULL"} {
+        set toward [[$driver getBBox] xCenter]
+        set x [expr {min(max($toward, [$box xMin]), [$box xMax])}]
+    }
+    list $x [$box yMin]
+}
+
+# A driver within guard_reach of a point
+proc driver_near {driver x y} {
+    global guard_reach
+    lassign [[$driver getInst] getLocation] dx dy
+    expr {abs([antenna_um [expr {$dx - $x}]]) + abs([antenna_um [expr {$dy - $y}]]) <= $guard_reach}
+}
+
+# Group of the region nearest to a point, within region_reach
+proc spot_group {x y} {
+    global region_reach
+    set block [ord::get_db_block]
+    set found NULL
+    set nearest [antenna_dbu $region_reach]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+            set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+            if {$dx + $dy <= $nearest} {
+                set nearest [expr {$dx + $dy}]
+                set found [$block findGroup [$region getName]]
+            }
+        }
+    }
+    return $found
+}
+
+# A diode on a net, put at a point in a group and left to legalization
+proc add_guard_diode {net x y group} {
     global diode_cell
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $diode_cell]
@@ -53,190 +113,61 @@ proc add_guard_diode {net x y} {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
+    if {$group ne "NULL"} { $group addInst $inst }
     dict set ::diode_spots [$inst getName] [$inst getLocation]
     return [$inst getName]
 }
 
-# New diodes that legalization moved more than guard_reach from their
-# spots, which no longer protect the gate beside the spot and only load
-# the net, are taken out again. Returns the names that stay and the count
-# taken out.
-proc keep_near_diodes {names} {
+# Diode beside a gate, in the gate's group
+proc add_gate_diode {net gate} {
+    lassign [gate_spot $net $gate] x y
+    add_guard_diode $net $x $y [$gate getGroup]
+}
+
+# Names of new diodes that stand more than guard_reach from their spots
+proc far_diodes {names} {
     global guard_reach
     set block [ord::get_db_block]
-    set kept {}
-    set dropped 0
+    set far {}
     foreach name $names {
-        set inst [$block findInst $name]
         lassign [dict get $::diode_spots $name] sx sy
-        lassign [$inst getLocation] x y
+        lassign [[$block findInst $name] getLocation] x y
         if {abs([antenna_um [expr {$x - $sx}]]) + abs([antenna_um [expr {$y - $sy}]]) > $guard_reach} {
-            odb::dbInst_destroy $inst
-            incr dropped
-        } else {
-            lappend kept $name
+            lappend far $name
         }
     }
-    return [list $kept $dropped]
+    return $far
 }
 
-# A spot just outside the macro's edge nearest to a pin of it
-proc outside_pin {iterm} {
-    set box [$iterm getBBox]
-    set outline [[$iterm getInst] getBBox]
-    set x [$box xCenter]
-    if {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax]} {
-        set y [expr {[$outline yMin] - [antenna_dbu 8.0]}]
-    } else {
-        set y [expr {[$outline yMax] + [antenna_dbu 4.0]}]
-    }
-    return [list $x $y]
-}
-
-# A diode goes beside each input pin of an SRAM or a partition, and beside
-# each gate that a partition output drives, unless one already stands on
-# that net within guard_reach. Clock pins are left out, since their nets
-# end on the tree's buffers a few microns away, and so are pins held by a
-# tie cell, whose own diffusion protects the short net. The diode goes just
-# outside the macro's edge that is nearest to the pin. Returns the new
-# diodes' names.
-proc guard_diodes {srams partitions} {
-    set added {}
-    foreach macro [concat $srams $partitions] {
-        set is_partition [expr {$macro in $partitions}]
-        foreach iterm [$macro getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            if {[[$iterm getMTerm] getName] in {clk A_CLK}} continue
-            if {[$iterm isInputSignal]} {
-                set driver [antenna_driver $net]
-                if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-                lassign [outside_pin $iterm] x y
-                if {![diode_near $net $x $y]} { lappend added [add_guard_diode $net $x $y] }
-            } elseif {$is_partition && [$iterm isOutputSignal]} {
-                foreach load [$net getITerms] {
-                    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-                    set gate [[$load getInst] getBBox]
-                    if {![diode_near $net [$gate xMax] [$gate yMin]]} {
-                        lappend added [add_guard_diode $net [$gate xMax] [$gate yMin]]
-                    }
-                }
-            }
-        }
-    }
-    return $added
-}
-
-proc routed_detail {drc_report} {
-    global min_routing_layer max_routing_layer
-    detailed_route \
-        -output_drc $drc_report \
-        -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer \
-        -droute_end_iter 64 \
-        -or_seed 1
-}
-
-# Gates over antenna_share of the limit. The router's check writes, for
-# every pin and layer, the cumulative ratio and the ratio that the layer
-# allows, which is the technology LEF's limit where no driver or diode is
-# joined by that layer's metal, and far higher where one is. Returns the
-# limit; for each gate over the share its instance, pin and net, the ratio
-# and the layer; and the highest ratio of any gate on a layer without a
-# joined driver or diode.
-proc unprotected_gates {report} {
-    global antenna_share
-    check_antennas -verbose -report_file $report
-    set channel [open $report]
-    set limit 0.0
-    set records {}
-    set net ""
-    set pin ""
-    set layer ""
-    set cumulative ""
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-            set net $name
-        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-            set pin $name
-        } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> name]} {
-            set layer $name
-            set cumulative ""
-        } elseif {[regexp {^\s+Cumulative area ratio:\s+(\S+)} $line -> value]} {
-            set cumulative $value
-        } elseif {[regexp {^\s+Required ratio:\s+(\S+)\s+\(Cumulative area\)} $line -> allowed]
-                  && $cumulative ne "" && [string match *Metal* $layer]} {
-            # The smallest ratio that a metal allows is the limit without a
-            # diode.
-            if {$limit == 0.0 || $allowed < $limit} { set limit $allowed }
-            if {$cumulative > 10.0} { lappend records [list $pin $net $cumulative $allowed $layer] }
-            set cumulative ""
-        }
-    }
-    close $channel
-    if {$limit == 0.0} { error "no cumulative limit in $report" }
-    set worst [dict create]
-    set highest 0.0
-    foreach record $records {
-        lassign $record pin net cumulative allowed layer
-        if {$allowed > $limit} continue
-        set highest [expr {max($highest, $cumulative)}]
-        if {$cumulative <= $antenna_share * $limit} continue
-        if {[dict exists $worst $pin] && [lindex [dict get $worst $pin] 3] >= $cumulative} continue
-        set slash [string last / $pin]
-        dict set worst $pin [list [string range $pin 0 [expr {$slash - 1}]] \
-                                 [string range $pin [expr {$slash + 1}] end] $net $cumulative $layer]
-    }
-    return [list $limit [dict values $worst] $highest]
-}
-
-# Diodes beside the gates over the share, on nets whose driver has at least
-# min_slack of setup slack, since each diode adds to the net's load. The
-# diodes are legalized with every other cell locked, those moved away from
-# their gates are taken out, and the router joins the rest to the wires
-# that stand. Returns the diodes added, the gates left for their slack and
-# those left for want of room.
-proc diodes_at_gates {gates min_slack drc_report} {
+# New diodes still far from their spots protect nothing and only load the
+# net, so they are taken out again. Returns the names that stay and the
+# count taken out.
+proc keep_near_diodes {names} {
     set block [ord::get_db_block]
-    global_route -start_incremental
-    set added {}
-    set skipped 0
-    foreach gate $gates {
-        lassign $gate inst_name pin_name net_name
-        set inst [$block findInst $inst_name]
-        set net [$block findNet $net_name]
-        if {$inst eq "NULL" || $net eq "NULL"} { error "antenna report names $inst_name/$pin_name on $net_name" }
-        set driver [antenna_driver $net]
-        if {$driver ne "NULL"} {
-            set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
-            if {$slack ne "" && $slack ne "INF" && $slack < $min_slack} {
-                incr skipped
-                continue
-            }
-        }
-        if {[[$inst getMaster] isBlock]} {
-            lassign [outside_pin [$inst findITerm $pin_name]] x y
-        } else {
-            set box [$inst getBBox]
-            set x [$box xMax]
-            set y [$box yMin]
-        }
-        lappend added [add_guard_diode $net $x $y]
+    set far [far_diodes $names]
+    foreach name $far {
+        odb::dbInst_destroy [$block findInst $name]
     }
-    global_connect
-    place_new_cells $added
-    lassign [keep_near_diodes $added] added dropped
-    global_route -end_incremental
-    if {[llength $added]} { routed_detail $drc_report }
-    return [list [llength $added] $skipped $dropped]
+    set kept {}
+    foreach name $names {
+        if {$name ni $far} { lappend kept $name }
+    }
+    return [list $kept [llength $far]]
 }
 
-# New cells legalized with every other cell locked, which keeps its status
-proc place_new_cells {names} {
-    if {![llength $names]} return
+# Cells that drive the clock, the tree's buffers and clock gates
+proc on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# Legalization with only the given cells free, which keeps every other
+# cell's status
+proc legalize_only {free} {
     set block [ord::get_db_block]
-    set free [dict create]
-    foreach name $names { dict set free $name 1 }
     set held {}
     foreach inst [$block getInsts] {
         if {[dict exists $free [$inst getName]] || ![$inst isPlaced]} continue
@@ -251,36 +182,137 @@ proc place_new_cells {names} {
     check_placement
 }
 
-# Guard diodes, then a diode beside each gate over the share whose net has
-# min_slack (diodes_at_gates), on a routed design ahead of fill, for at most
-# antenna_rounds rounds. Returns the guard diodes' count, the count of
-# those taken out for want of room near their pins, the gates over the
-# share before each round, the count of the gates still over the share, and
-# the highest ratio of any gate.
-proc repair_routed_antennas {srams partitions report_prefix min_slack} {
-    global antenna_share antenna_rounds
-    global_route -start_incremental
-    set guards [guard_diodes $srams $partitions]
-    global_connect
-    place_new_cells $guards
-    lassign [keep_near_diodes $guards] guards dropped_guards
-    global_route -end_incremental
-    if {[llength $guards]} { routed_detail ${report_prefix}_guard_drc.rpt }
-    puts "[llength $guards] guard diodes, $dropped_guards without room near their pins"
-
-    set rounds {}
-    for {set round 1} {$round <= $antenna_rounds} {incr round} {
-        lassign [unprotected_gates ${report_prefix}_antenna_round.rpt] limit gates
-        lappend rounds [llength $gates]
-        if {![llength $gates]} break
-        lassign [diodes_at_gates $gates $min_slack ${report_prefix}_antenna_drc.rpt] added skipped dropped
-        puts "antenna round $round: [llength $gates] gates over the share, $added diodes,\
-              $skipped left for slack, $dropped without room near the gate"
-        if {$added == 0} break
+# The far diodes go back to their spots, and the movable cells within
+# room_reach of a spot are legalized with them.
+proc make_room {names} {
+    global room_reach
+    set block [ord::get_db_block]
+    set size [antenna_dbu $room_reach]
+    set free [dict create]
+    set bins [dict create]
+    foreach name $names {
+        lassign [dict get $::diode_spots $name] sx sy
+        [$block findInst $name] setLocation $sx $sy
+        dict set free $name 1
+        dict lappend bins "[expr {$sx / $size}],[expr {$sy / $size}]" [list $sx $sy]
     }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $free [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] isBlock] || [on_clock $inst]} continue
+        lassign [$inst getLocation] x y
+        set bx [expr {$x / $size}]
+        set by [expr {$y / $size}]
+        set near 0
+        foreach ox {-1 0 1} {
+            foreach oy {-1 0 1} {
+                set key "[expr {$bx + $ox}],[expr {$by + $oy}]"
+                if {![dict exists $bins $key]} continue
+                foreach spot [dict get $bins $key] {
+                    lassign $spot sx sy
+                    if {abs($x - $sx) + abs($y - $sy) <= $size} { set near 1 }
+                }
+            }
+        }
+        if {$near} {
+            dict set free [$inst getName] 1
+            incr moved
+        }
+    }
+    legalize_only $free
+    return $moved
+}
 
-    lassign [unprotected_gates ${report_prefix}_antenna_share.rpt] limit gates highest
-    puts [format "after the diodes: %d gates over %.0f, highest %.1f" [llength $gates] \
-              [expr {$antenna_share * $limit}] $highest]
-    return [list [llength $guards] $dropped_guards $rounds [llength $gates] $highest]
+# New diodes legalized with every other cell locked, then those without a
+# free site near their spots with their neighbours free, and those still
+# far taken out. Returns the names that stay and the count taken out.
+proc place_diodes {names} {
+    if {![llength $names]} { return [list {} 0] }
+    global_connect
+    set free [dict create]
+    foreach name $names { dict set free $name 1 }
+    legalize_only $free
+    set far [far_diodes $names]
+    if {[llength $far]} {
+        set moved [make_room $far]
+        puts "[llength $far] diodes without a free site near their spots, $moved cells moved aside"
+    }
+    keep_near_diodes $names
+}
+
+# A diode goes beside each input pin of an SRAM, and beside each gate that
+# an SRAM or a partition drives, unless one already stands on that net
+# within guard_reach. A partition's inputs have diodes beside its ports,
+# inside it. A clock pin whose buffer stands within guard_reach is left
+# out, since the buffer protects it, and so is a pin held by a tie cell,
+# whose own diffusion protects the net. The diode of a pin goes just outside
+# the macro's edge that is nearest to the pin. Returns the new diodes'
+# names.
+proc guard_diodes {srams partitions} {
+    set added {}
+    foreach macro [concat $srams $partitions] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal] && $macro in $srams} {
+                set driver [antenna_driver $net]
+                if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+                lassign [outside_pin $iterm] x y
+                if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [driver_near $driver $x $y]} continue
+                if {![diode_near $net $x $y]} { lappend added [add_guard_diode $net $x $y [spot_group $x $y]] }
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set gate [$load getInst]
+                    if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [is_diode $gate]} continue
+                    lassign [gate_spot $net $gate] x y
+                    if {![diode_near $net $x $y]} { lappend added [add_gate_diode $net $gate] }
+                }
+            }
+        }
+    }
+    return $added
+}
+
+# A diode beside each input port of a hardened level, at the core's edge
+# nearest to the port, so that the level protects its own inputs whatever
+# the wires outside. Returns the new diodes' names.
+proc port_diodes {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set added {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getIoType] ne "INPUT"} continue
+        set box [$port getBBox]
+        set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+        set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [antenna_dbu 4.0])}]
+        if {![diode_near $net $x $y]} { lappend added [add_guard_diode $net $x $y NULL] }
+    }
+    return $added
+}
+
+# A spot just outside the macro's edge nearest to a pin of it
+proc outside_pin {iterm} {
+    set box [$iterm getBBox]
+    set outline [[$iterm getInst] getBBox]
+    set gaps [list \
+        [expr {[$box yMin] - [$outline yMin]}] south \
+        [expr {[$outline yMax] - [$box yMax]}] north \
+        [expr {[$box xMin] - [$outline xMin]}] west \
+        [expr {[$outline xMax] - [$box xMax]}] east]
+    set edge [lindex [lsort -stride 2 -integer -index 0 $gaps] 1]
+    switch $edge {
+        south { list [$box xCenter] [expr {[$outline yMin] - [antenna_dbu 8.0]}] }
+        north { list [$box xCenter] [expr {[$outline yMax] + [antenna_dbu 4.0]}] }
+        west  { list [expr {[$outline xMin] - [antenna_dbu 8.0]}] [$box yCenter] }
+        east  { list [expr {[$outline xMax] + [antenna_dbu 4.0]}] [$box yCenter] }
+    }
+}
+
+# Guard diodes placed where cells can still move, ahead of global route.
+# Returns the count placed and the count without room near their pins.
+proc place_guard_diodes {names} {
+    lassign [place_diodes $names] kept dropped
+    puts "[llength $kept] guard diodes, $dropped without a free site near their pins"
+    return [list [llength $kept] $dropped]
 }

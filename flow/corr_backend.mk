@@ -28,21 +28,21 @@ $(CORR)/4_cts.odb: $(CORR)/4_cts.sha
 # Global and detailed route
 # ----------------------------------------------------------------------------
 $(CORR)/5_route.sha: $(CORR)/4_cts.odb FORCE
-	$(call stamp,$< $(CORR_BACKEND) flow/corr_route.tcl,$(CORR_FLOW))
+	$(call stamp,$< $(CORR_BACKEND) flow/antenna.tcl flow/corr_route.tcl,$(CORR_FLOW))
 
 $(CORR)/5_route.odb: $(CORR)/5_route.sha
 	$(CORR_FLOW) $(PNR_RUN) $(PNR_LOG) $(CORR)/logs/5_route.log flow/corr_route.tcl > /dev/null
-	@grep -E "^(wns|hold_wns_fast|overflow_edges)" $(CORR)/reports/5_global_route.rpt
+	@grep -E "^(wns|hold_wns_fast|overflow_edges|guard_diodes)" $(CORR)/reports/5_global_route.rpt
 
 # ----------------------------------------------------------------------------
 # Fill, checks and final views
 # ----------------------------------------------------------------------------
 $(CORR)/6_final.sha: $(CORR)/5_route.odb FORCE
-	$(call stamp,$< $(CORR_BACKEND) flow/corr_final.tcl,$(CORR_FLOW))
+	$(call stamp,$< $(CORR_BACKEND) flow/antenna.tcl flow/antenna_routed.tcl flow/corr_final.tcl,$(CORR_FLOW))
 
 $(CORR)/6_final.odb $(CORR)/6_final.def $(CORR)/6_final.v &: $(CORR)/6_final.sha
 	$(CORR_FLOW) $(PNR_RUN) $(PNR_LOG) $(CORR)/logs/6_final.log flow/corr_final.tcl > /dev/null
-	@grep -E "^(wns|tns|hold_wns_fast|antenna_nets|drc_markers|utilization)" $(CORR)/reports/6_final.rpt
+	@grep -E "^(wns|tns|hold_wns_fast|antenna|guard_diodes|drc_markers|utilization)" $(CORR)/reports/6_final.rpt
 
 # ----------------------------------------------------------------------------
 # GDS

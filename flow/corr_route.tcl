@@ -5,11 +5,22 @@
 source flow/corr_config.tcl
 source flow/setup.tcl
 source flow/corr_backend.tcl
+source flow/antenna.tcl
 
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_values
+
+# ----------------------------------------------------------------------------
+# Guard diodes
+# ----------------------------------------------------------------------------
+# The router's antenna check sees the gates behind the code SRAM's pins only
+# by its LEF, which leaves out most of the wire inside, and the top sees
+# the partition only by its abstract. The SRAM's inputs, the gates that it
+# drives and every input port get diodes while the cells around can still
+# move.
+lassign [place_guard_diodes [concat [port_diodes] [guard_diodes [list [code_sram]] {}]]] guards guards_without_room
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -57,7 +68,7 @@ if {[file exists $build_dir/reports/5_route_congestion.rpt]} {
     set overflow [llength [regexp -all -inline {violation type} [read $channel]]]
     close $channel
 }
-stage_report 5_global_route [list overflow_edges $overflow]
+stage_report 5_global_route [list overflow_edges $overflow guard_diodes $guards guard_diodes_without_room $guards_without_room]
 
 # ----------------------------------------------------------------------------
 # Detailed route

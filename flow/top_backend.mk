@@ -40,11 +40,11 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sha
 # Routing
 # ----------------------------------------------------------------------------
 $(TOP)/5_1_groute.sha: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) flow/top_groute.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(TOP_BACKEND) flow/antenna.tcl flow/top_groute.tcl,$(TOP_FLOW))
 
 $(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.sha
 	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/5_1_groute.log flow/top_groute.tcl > /dev/null
-	@grep -E "^(wns|tns|hold_wns_fast|overflow)" $(TOP)/reports/5_1_groute.rpt
+	@grep -E "^(wns|tns|hold_wns_fast|overflow|guard_diodes)" $(TOP)/reports/5_1_groute.rpt
 
 # Detailed routing starts only from a nearly clean global route. The
 # overflow counts against the capacity left after the layer adjustments,
@@ -124,11 +124,11 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.sha
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
 $(TOP)/6_final.sha: $(TOP)/5_5_eco.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) flow/antenna.tcl flow/top_final.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(TOP_BACKEND) flow/antenna.tcl flow/antenna_routed.tcl flow/top_final.tcl,$(TOP_FLOW))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sha
 	$(TOP_FLOW) $(PNR_RUN) $(PNR_LOG) $(TOP)/logs/6_final.log flow/top_final.tcl > /dev/null
-	@grep -E "^(wns|tns|hold_wns_fast|router_drc|antenna_nets|utilization)" $(TOP)/reports/6_final.rpt
+	@grep -E "^(wns|tns|hold_wns_fast|router_drc|antenna|guard_diodes|utilization)" $(TOP)/reports/6_final.rpt
 
 PYTHON_EXE ?= python3
 TOP_SRAM_GDS = $(foreach kind,256x32 256x48,$(SRAMS)/gds/RM_IHPSG13_1P_$(kind)_c2_bm_bist.gds)

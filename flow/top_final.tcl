@@ -6,6 +6,7 @@ source flow/top_config.tcl
 source flow/setup.tcl
 source flow/top_backend.tcl
 source flow/antenna.tcl
+source flow/antenna_routed.tcl
 
 read_db $build_dir/5_5_eco.odb
 read_top_constraints 1
@@ -17,17 +18,12 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {smp_data[*] smp_va
 # ----------------------------------------------------------------------------
 # Antennas after the repairs
 # ----------------------------------------------------------------------------
-# Global route placed diodes at the partitions' pins and repaired with a
-# small margin. The routed repairs and the data path ECO have added and
-# rerouted cells since. Guard diodes now go beside every macro input and
-# every gate that a partition drives where none stands, and a diode beside
-# each gate over antenna_share of the limit whose net has antenna_min_slack
-# of setup slack on the extracted wires (antenna.tcl). A diode that finds
-# no free site within guard_reach is taken out again and counted.
-set antenna_min_slack 0.3
+# The routed repairs and the data path ECO have added and rerouted cells
+# since global route. Their macro pins and gates get guard diodes too, and
+# the gates over half the limit get theirs by the extracted wires' slack.
 time_extracted_wires $rcx_rules
 lassign [repair_routed_antennas [srams] [partitions] $build_dir/reports/6_final $antenna_min_slack] \
-    guards guards_without_room rounds over_share highest
+    guards guards_without_room rounds over_share highest router_nets
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -60,6 +56,6 @@ write_sdc $build_dir/6_final.sdc
 time_extracted_wires $rcx_rules
 stage_report 6_final [list router_drc $markers antenna_nets $antennas wiring_faults $wiring_faults \
                               guard_diodes $guards guard_diodes_without_room $guards_without_room \
-                              antenna_gates_over_share [join $rounds /] \
+                              antenna_gates_over_share [join $rounds /] antenna_router_nets $router_nets \
                               antenna_over_share $over_share antenna_highest $highest]
 report_clock_figures $build_dir/reports/6_final_clock.rpt $block_views

@@ -1,10 +1,11 @@
 # ============================================================================
-# top_groute.tcl : partition antenna diodes, global route and repair
+# top_groute.tcl : guard diodes, global route and repair
 # ============================================================================
 
 source flow/top_config.tcl
 source flow/setup.tcl
 source flow/top_backend.tcl
+source flow/antenna.tcl
 
 read_db $build_dir/4_cts.odb
 read_top_constraints 1
@@ -13,45 +14,13 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Diodes at the partitions' edges
+# Guard diodes
 # ----------------------------------------------------------------------------
-# The partition's abstract carries no gate area for its inputs, so the
-# router's antenna check cannot see the gates behind them. A diode goes
-# beside every partition input pin and beside every gate that a partition
-# output drives. The clock pins are left out, since their nets end on the
-# tap buffers a few microns away.
-set diode_master [$db findMaster $diode_cell]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set inst [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
-    $inst setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr diodes
-}
-
-foreach partition [partitions] {
-    foreach iterm [$partition getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[[$iterm getMTerm] getName] eq "clk"} continue
-        set box [$iterm getBBox]
-        if {[$iterm isInputSignal]} {
-            add_diode $net [$box xCenter] [expr {[$box yMin] - [dbu 16.0]}]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-                set gate [[$load getInst] getBBox]
-                add_diode $net [$gate xMax] [$gate yMin]
-            }
-        }
-    }
-}
-global_connect
-detailed_placement
-check_placement
-puts "$diodes diodes at the partitions' pins"
+# The router's antenna check sees the gates behind the macros' pins only by
+# their LEFs, which leave out most of the wire inside. Every SRAM input and
+# every gate that a macro drives gets a diode while the cells around can
+# still move. The partitions have diodes beside their own inputs.
+lassign [place_guard_diodes [guard_diodes [srams] [partitions]]] guards guards_without_room
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -104,5 +73,5 @@ set overflow [congestion_count $congestion_file]
 write_db $build_dir/5_1_groute.odb
 
 estimate_parasitics -global_routing
-stage_report 5_1_groute [list overflow $overflow partition_diodes $diodes]
+stage_report 5_1_groute [list overflow $overflow guard_diodes $guards guard_diodes_without_room $guards_without_room]
 report_clock_figures $build_dir/reports/5_1_groute_clock.rpt $block_views

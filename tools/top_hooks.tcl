@@ -107,6 +107,14 @@ proc repair_extracted_wires {rules} {
         -extract_args [list -ext_model_file $rules]
 }
 
+# Slew and load limits once more after the final stage's diodes, in two
+# rounds at most, without moving clocks
+proc repair_limits_on_extracted_wires {rules} {
+    restore_via_resistance
+    repair_routed_timing -rounds 2 -setup_margin 0.35 -hold_margin 0.03 -skip_layers \
+        -design_args {-cap_margin 8} -extract_args [list -ext_model_file $rules]
+}
+
 proc wiring_faults {} {
     check_wiring
 }

@@ -165,6 +165,38 @@ proc repair_router_antennas {drc_report} {
     return $violations
 }
 
+# Gates still over the share, each written with its ratio and the reason
+# that it has no diode of its own. Returns their count and the highest
+# ratio of any gate.
+proc gates_left {report_prefix min_slack} {
+    global antenna_share
+    set block [ord::get_db_block]
+    lassign [unprotected_gates ${report_prefix}_antenna_share.rpt] limit gates highest
+    set channel [open ${report_prefix}_antenna_left.txt w]
+    puts $channel [format "%-40s %-8s %-24s %8s %-10s %s" instance pin net ratio layer reason]
+    foreach gate $gates {
+        lassign $gate inst_name pin_name net_name ratio layer
+        set inst [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        set driver [antenna_driver $net]
+        set slack ""
+        if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+        }
+        if {[diode_beside $net $inst $pin_name]} {
+            set reason "diode joined above"
+        } elseif {$slack ne "" && $slack ne "INF" && $slack < $min_slack} {
+            set reason slack
+        } else {
+            set reason room
+        }
+        puts $channel [format "%-40s %-8s %-24s %8.1f %-10s %s" $inst_name $pin_name $net_name $ratio $layer $reason]
+    }
+    close $channel
+    puts [format "gates left: %d over %.0f, highest %.1f" [llength $gates] [expr {$antenna_share * $limit}] $highest]
+    return [list [llength $gates] $highest]
+}
+
 # Guard diodes on cells added since global route, then a diode beside each
 # gate over the share whose net has min_slack (diodes_at_gates), for at
 # most antenna_rounds rounds, and the router's repair, on a routed design
@@ -197,24 +229,6 @@ proc repair_routed_antennas {srams partitions report_prefix min_slack} {
     }
     set violations [repair_router_antennas ${report_prefix}_antenna_repair_drc.rpt]
 
-    lassign [unprotected_gates ${report_prefix}_antenna_share.rpt] limit gates highest
-    set channel [open ${report_prefix}_antenna_left.txt w]
-    puts $channel [format "%-40s %-8s %-24s %8s %-10s %s" instance pin net ratio layer reason]
-    foreach gate $gates {
-        lassign $gate inst_name pin_name net_name ratio layer
-        set inst [[ord::get_db_block] findInst $inst_name]
-        set net [[ord::get_db_block] findNet $net_name]
-        if {[lsearch -index 0 $skipped $inst_name] >= 0} {
-            set reason slack
-        } elseif {[diode_beside $net $inst $pin_name]} {
-            set reason "diode joined above"
-        } else {
-            set reason room
-        }
-        puts $channel [format "%-40s %-8s %-24s %8.1f %-10s %s" $inst_name $pin_name $net_name $ratio $layer $reason]
-    }
-    close $channel
-    puts [format "after the diodes: %d gates over %.0f, highest %.1f" [llength $gates] \
-              [expr {$antenna_share * $limit}] $highest]
-    return [list [llength $guards] $dropped_guards $rounds [llength $gates] $highest $violations]
+    lassign [gates_left $report_prefix $min_slack] left highest
+    return [list [llength $guards] $dropped_guards $rounds $left $highest $violations]
 }

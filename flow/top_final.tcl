@@ -26,6 +26,27 @@ lassign [repair_routed_antennas [srams] [partitions] $build_dir/reports/6_final 
     guards guards_without_room rounds over_share highest router_nets
 
 # ----------------------------------------------------------------------------
+# Limits after the diodes
+# ----------------------------------------------------------------------------
+# The diodes' routes push some neighbouring nets round crowded spots. On
+# the first layout of run 24, sign-off then found a D pin at 2.603 ns of
+# slew and an inv_1 driving 315 fF. The routed repair runs again, with the
+# slew bound of the routed repair stage and a capacitance margin for
+# sign-off's heavier extraction, and keeps only rounds that lose no slack.
+set_max_transition 2.2 [current_design]
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+repair_limits_on_extracted_wires $rcx_rules
+set limit_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} { incr limit_cells }
+}
+incr router_nets [repair_router_antennas $build_dir/reports/6_final_limits_antenna_drc.rpt]
+lassign [gates_left $build_dir/reports/6_final $antenna_min_slack] over_share highest
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Plain filler cells only, because the kit's decap cells break rule M1.b.
@@ -57,5 +78,6 @@ time_extracted_wires $rcx_rules
 stage_report 6_final [list router_drc $markers antenna_nets $antennas wiring_faults $wiring_faults \
                               guard_diodes $guards guard_diodes_without_room $guards_without_room \
                               antenna_gates_over_share [join $rounds /] antenna_router_nets $router_nets \
-                              antenna_over_share $over_share antenna_highest $highest]
+                              antenna_over_share $over_share antenna_highest $highest \
+                              limit_cells $limit_cells]
 report_clock_figures $build_dir/reports/6_final_clock.rpt $block_views

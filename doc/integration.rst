@@ -18,16 +18,19 @@ pair and 21 scan chains. What is seen at the ports and the registers is
 specified in the interface specification. These notes cover what the chip
 needs to place, connect, time and test the block.
 
-This is release 1.3, built from commit d4c2f88. The repository carries no
-release tags. Releases are named by commit in section 14. The partition is
-the layout of release 1.0, which the flow rebuilds byte for byte. The top
-level was laid out again from its RTL, which holds the path record rule of
-the specification, section 3.10, and the fixes that section 13 lists.
-Nothing changes at the ports or pins. The release build (run 22) made both
-layouts from a clean clone of commit d4c2f88, equal byte for byte to those
-of run 21, and both levels gave SIGNOFF PASS under sign-off's release bars,
-``csr_corr`` with 30 checks and ``csr_top`` with 31. The figures in these
-notes come from the runs named beside them.
+This is release 1.4, built from commit 0234901. The repository carries no
+release tags. Releases are named by commit in section 14. Release 1.4 has
+the RTL of release 1.3 and adds antenna diodes (``sg13g2_antennanp``).
+Every SRAM input, every gate that an SRAM or a partition drives and every
+input port of ``csr_corr`` has a diode within 40 um, placed before global
+route. Both levels were laid out again for them. The partition's GDS,
+abstract and timing views are new, and the top's standard cells and clock
+tree are placed and routed anew. Nothing changes at the ports or pins.
+Run 24 built both layouts in a working build. The release build (run 25)
+made both layouts again from a clean clone of commit 0234901, equal byte
+for byte to those of run 24, and both levels gave SIGNOFF PASS under
+sign-off's release bars, ``csr_corr`` with 30 checks and ``csr_top`` with
+31. The figures in these notes come from the runs named beside them.
 
 2 Outline
 =========
@@ -125,9 +128,9 @@ a minimum of 0, against a 40 ns period. The resets are bounded to 6.0 ns
 from the pin to their synchronizers, and their release is timed inside the
 block.
 
-The reference edge lies 2.477 ns after the edge at the ``clk`` pin at the
-slow corner and 1.034 ns after it at the fast corner (final stage report,
-run 21). The chip must therefore clock the down-converter's output register
+The reference edge lies 2.529 ns after the edge at the ``clk`` pin at the
+slow corner and 1.060 ns after it at the fast corner (final stage report,
+run 24). The chip must therefore clock the down-converter's output register
 and the recorder's input register about that much after the edge at the
 ``clk`` pin, or carry the difference in its own budget. The
 timing views (section 9) hold the same requirements as setup and hold
@@ -165,28 +168,29 @@ arrivals are these.
    ================================  ==================  ==================  ==================================
    Figure                            Slow                Fast                Source
    ================================  ==================  ==================  ==================================
-   clk pin to the four taps          0.727 to 0.743 ns   0.316 to 0.325 ns   project check, flat (slow), and
-                                                                             final stage report (fast), run 21
-   clk pin of a partition to its     1.694 ns            0.738 ns            final stage report, run 21
+   clk pin to the four taps          0.767 to 0.773 ns   0.332 to 0.335 ns   project check, flat (slow), and
+                                                                             final stage report (fast), run 24
+   clk pin of a partition to its     1.698 ns            0.739 ns            final stage report, run 24
    registers
-   mean arrival at the registers     2.477 ns            1.034 ns            final stage report, run 21
-   latest arrival at a flop or SRAM  2.631 ns            1.159 ns            project check, flat (slow), and
-                                                                             final stage report (fast), run 21
+   mean arrival at the registers     2.529 ns            1.060 ns            final stage report, run 24
+   latest arrival at a flop or SRAM  2.668 ns            1.155 ns            project check, flat (slow), and
+                                                                             final stage report (fast), run 24
    ================================  ==================  ==================  ==================================
 
 The tree meets the targets of the specification, section 13.2. The
-project's clock check of run 21 reads these figures on the final layouts
-at the slow corner, with the parasitics of each level's sign-off.
+project's clock check of run 24 reads these figures on the final layouts
+of release 1.4 at the slow corner, with the parasitics of each level's
+sign-off.
 
-.. table:: Clock targets, run 21
+.. table:: Clock targets, run 24
 
    ================================  ==================  ==================  ==================
    Figure                            Top level           Flat                Limit
    ================================  ==================  ==================  ==================
-   tap-to-tap spread                 17 ps               16 ps               100 ps
-   skew between any two sinks        0.616 ns            0.616 ns            0.8 ns
-   registers' spread                 0.271 ns            0.271 ns            0.3 ns
-   SRAM clock pin ahead of the       0.330 to 0.463 ns   0.322 to 0.454 ns   0.3 to 0.5 ns
+   tap-to-tap spread                 11 ps               6 ps                100 ps
+   skew between any two sinks        0.600 ns            0.600 ns            0.8 ns
+   registers' spread                 0.279 ns            0.279 ns            0.3 ns
+   SRAM clock pin ahead of the       0.333 to 0.455 ns   0.318 to 0.441 ns   0.3 to 0.5 ns
    registers
    ================================  ==================  ==================  ==================
 
@@ -201,9 +205,11 @@ their enables while the clock is low.
    ============================  ======================================================
    period                        6.45 ns in ``func`` (155 MHz), 40 ns in ``shift``
    waveform                      50% duty cycle
-   drive                         at least that of an ``sg13g2_buf_4``, into 134 fF at
+   drive                         at least that of an ``sg13g2_buf_4``, into 126 fF at
                                  the pin (slow view), transition at most 2.5 ns
-   pulse width                   at least 0.62 ns high and 0.52 ns low (slow view)
+   pulse width                   at least 0.63 ns high and 0.52 ns low at a sharp
+                                 edge, 0.69 and 0.55 ns at a 2.5 ns transition
+                                 (slow view)
    jitter and outside skew       within the 0.2 ns setup and 0.05 ns hold
                                  uncertainty of the constraints
    ============================  ======================================================
@@ -244,14 +250,14 @@ and the drop of the chip's own grid up to the straps is not included.
    ==========================  =================  ========================================
    Figure                      Value              Source
    ==========================  =================  ========================================
-   IR drop, ``csr_top``        0.254% (3.04 mV),  sign-off, run 21, ``VSS``
-                               share 2%           (``VDD`` 0.169%, 2.02 mV)
-   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off, run 21, ``VSS``
-                               share 1%           (``VDD`` 0.057%, 0.68 mV)
-   power, whole block          102.4 mW           sign-off, run 21, typical corner
-   power, top level's own      29.9 mW            the whole block less four partitions
+   IR drop, ``csr_top``        0.178% (2.14 mV),  sign-off, run 24, ``VDD``
+                               share 2%           (``VSS`` 0.166%, 1.99 mV)
+   IR drop, ``csr_corr``       0.060% (0.72 mV),  sign-off, run 24, ``VSS``
+                               share 1%           (``VDD`` 0.056%, 0.68 mV)
+   power, whole block          104.6 mW           sign-off, run 24, typical corner
+   power, top level's own      32.1 mW            the whole block less four partitions
    cells and SRAMs
-   power, one ``csr_corr``     18.1 mW            sign-off, run 21, typical corner
+   power, one ``csr_corr``     18.1 mW            sign-off, run 24, typical corner
    ==========================  =================  ========================================
 
 The top's power check simulates the partitions as RTL and counts each of
@@ -260,8 +266,8 @@ holds the four partitions. The top level's own figure is that total less
 the four partitions. The workload is the testbench's sustained run at the
 longest code, with ``ring_clk`` at 40 ns, and its activity leaves out
 glitches. Both levels meet the electromigration limits on every layer at
-the currents of their own sign-off runs, the worst at 0.279 of 1.0 mA/um on
-``VSS`` in the top's Metal1 (project check, run 21).
+the currents of their own sign-off runs, the worst at 0.280 of 1.0 mA/um on
+``VDD`` in the top's Metal1 (project check, run 24).
 
 7 Scan
 ======
@@ -273,7 +279,7 @@ the west edge, and no chain mixes clocks or edges. For a scan test,
 with ``clk`` and ``ring_clk`` at 25 MHz. In ``scan_mode`` the reset
 synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly,
 and every clock gate is open. The chains are these, with their lengths
-from the project's scan check on the final netlists of run 21.
+from the project's scan check on the final netlists of run 24.
 
 .. table:: Scan chains
 
@@ -290,7 +296,7 @@ from the project's scan check on the final netlists of run 21.
 
 The longest chain takes 2,733 shift cycles, about 109 us at 25 MHz. The
 project's scan check shifted 64 bits through each of the 21 chains on the
-routed netlists of run 21, and each chain returned them after as many
+routed netlists of run 24, and each chain returned them after as many
 shifts as it has flops.
 
 8 Resets
@@ -335,10 +341,10 @@ maximum and fast with minimum RC, which these files do not reproduce.
 
 The top's timing views time the partitions by their own timing views, so
 their figures are estimates. The views of ``csr_top`` that the release
-build wrote (run 22) give a minimum period for ``clk`` of 6.05 ns at the slow
-corner, 3.83 ns at the typical and 2.78 ns at the fast corner. Sign-off,
+build wrote (run 25) give a minimum period for ``clk`` of 6.06 ns at the slow
+corner, 3.87 ns at the typical and 2.66 ns at the fast corner. Sign-off,
 which times the slow corner with 12% more wire capacitance, has only
-+0.054 ns of setup slack at 6.45 ns (run 22), so the slow view's figure is
++0.166 ns of setup slack at 6.45 ns (run 25), so the slow view's figure is
 optimistic. The views leave out the top's path exceptions that name an end
 point, which are the bounds between ``clk`` and ``ring_clk``, so the
 crossings may read tighter in the views than in the block.
@@ -350,8 +356,8 @@ crossings may read tighter in the views than in the block.
 both levels into one folder (``build/handoff``, or ``HANDOFF_OUT``), and
 ``make release`` runs it after the top's sign-off. It depends on the final
 files by path only, so it never rebuilds a stage, and it stops on a missing
-input. In the release build (run 22) the hand-off took 27 s with eight
-threads and wrote 706 MB. The folder holds these files.
+input. In the release build (run 25) the hand-off took 38 s with eight
+threads and wrote 712 MB. The folder holds these files.
 
 .. table:: Hand-off folder
 
@@ -399,7 +405,7 @@ run read the same layout and the same partition views.
 ==============
 
 The following was not run or does not hold for the hand-off of release
-1.3 (run 22).
+1.4 (run 25).
 
 * A decrease of the code length from 671 to 63 chips with a recorder stall
   of 80 cycles from chip 620 of the last long period cuts the snapshot
@@ -430,23 +436,24 @@ The following was not run or does not hold for the hand-off of release
 
 The requirements ask for a note of the measured tap-to-tap spread and the
 hold-buffer area with the hand-off. The figures below were measured in run
-21 on the final layouts of both levels, whose sources equal those of
-commit d4c2f88.
+24 on the final layouts of both levels, whose sources equal those of
+commit 0234901.
 
 .. table:: Hand-off figures
 
    =================================  ============  ====================================  ========  ============
    Figure                             Limit         Measured                              Run       Layout of
    =================================  ============  ====================================  ========  ============
-   tap-to-tap spread, slow corner     100 ps        17 ps at the top level (taps 0.731,   21        d4c2f88
-                                                    0.742, 0.748 and 0.747 ns), 16 ps
-                                                    flat (0.727, 0.739, 0.743 and
-                                                    0.743 ns)
-   hold-buffer area, whole design     2% of cell    0.66% (22,983 of 3,508,656 um2, each  21        d4c2f88
+   tap-to-tap spread, slow corner     100 ps        11 ps at the top level (taps 0.777,   24        0234901
+                                                    0.782, 0.771 and 0.771 ns), 6 ps
+                                                    flat (0.773, 0.773, 0.767 and
+                                                    0.768 ns)
+   hold-buffer area, whole design     2% of cell    0.66% (23,484 of 3,554,850 um2, each  24        0234901
                                       area          partition counted four times)
-   hold-buffer area, csr_top alone    2%            1.50% (21,386 um2 in 1,570 cells of   21        d4c2f88
-                                                    1,421,987 um2)
-   hold-buffer area, csr_corr alone   2%            0.08% (399 of 521,667 um2)            21        8eaa112
+   hold-buffer area, csr_top alone    2%            1.49% (21,887 um2 in 1,630 cells of   24        0234901
+                                                    1,464,807 um2)
+   hold-buffer area, csr_corr alone   2%            0.08% (399 um2 in 25 cells of         24        0234901
+                                                    522,511 um2)
    =================================  ============  ====================================  ========  ============
 
 Both figures come from the project's own checks (``make checks``) on the
@@ -455,59 +462,47 @@ hold-buffer area counts the SRAM delay cells and every cell that a hold
 repair added. The check takes them from the flow's list of hold cells, the
 repair's instance names and the delay cells at the SRAM pins.
 
-13 Changes from release 1.2
+13 Changes from release 1.3
 ===========================
 
-Release 1.3 is laid out again from the RTL, where release 1.2 was a
-functional ECO on the routed top of release 1.1. The outline, the signal
-and supply pins and the places of the partitions and SRAMs are those of
-release 1.2, as a comparison of the two final DEF files shows. The top's
-standard cells and its clock tree are placed and routed anew. The
-differences that the chip sees are these.
+Release 1.4 has the RTL of release 1.3. Both levels are laid out again
+with the antenna diodes of section 1. The partition keeps the placement of
+release 1.3, and its diodes go in before global route. The outline, the
+signal and supply pins and the places of the partitions and SRAMs are
+those of release 1.3, as a comparison of the final DEF files of both
+levels shows. The partition's abstract differs from release 1.3's in its
+antenna figures only, since its input pins now carry the diffusion area of
+their diodes. The top's standard cells and its clock tree are placed and
+routed anew. The differences that the chip sees are these.
 
-.. table:: Changes from release 1.2
+.. table:: Changes from release 1.3
 
    ==============================  ==============================  ==============================
-   Item                            Release 1.2                     Release 1.3
+   Item                            Release 1.3                     Release 1.4
    ==============================  ==============================  ==============================
    ports, pins, outline            as in section 3                 unchanged
-   scan chains 0 to 15             1,088 and 1,089 flops           unchanged
-   scan chains 16 to 19            2,688, 2,684, 2,684 and 2,681   2,733, 2,733, 2,733 and 2,730
-                                   flops                           flops
-   scan chain 20                   197 flops                       198 flops
-   longest chain, shift cycles     2,688                           2,733
-   STATUS ``cut``                  not set by a cut Doppler        set by a cut Doppler record as
-                                   record                          well
-   setup, hold at sign-off         +0.037 ns, +0.091 ns (run 19)   +0.054 ns, +0.077 ns (run 21)
-   static IR drop, ``csr_top``     0.100% (run 19)                 0.254% (run 21)
-   power at typical                103.0 mW (run 19)               102.4 mW (run 21)
+   antenna diodes, ``csr_top``     400 (run 21)                    2,671 (run 24)
+   antenna diodes, ``csr_corr``    0 (run 21)                      155 (run 24)
+   scan chains 0 to 15             1,088 and 1,089 flops           unchanged, same order
+   scan chains 16 to 19            2,733, 2,733, 2,733 and 2,730   same lengths, new order
+                                   flops
+   scan chain 20                   198 flops                       same length, new order
+   setup, hold at sign-off,        +0.054 ns, +0.077 ns (run 21)   +0.166 ns, +0.086 ns (run 24)
+   ``csr_top``
+   setup, hold at sign-off,        +0.349 ns, +0.057 ns (run 21)   +0.350 ns, +0.058 ns (run 24)
+   ``csr_corr``
+   static IR drop, ``csr_top``     0.254% (run 21)                 0.178% (run 24)
+   static IR drop, ``csr_corr``    0.060% (run 21)                 0.060% (run 24)
+   power at typical, whole block   102.4 mW (run 21)               104.6 mW (run 24)
    ==============================  ==============================  ==============================
 
-The record stream and the configuration ring now behave as the sections of
-the specification named below state, where release 1.2 did not.
-
-* A Doppler record that misses its deadline leaves as one cut beat that
-  carries its window bin, and the next bank's record starts on time behind
-  it (section 3.10 and the interface specification, section 6.3). Release
-  1.2 could lose such a record, or send its cut beat with a zero bin.
-* Bank 0 of a Doppler set is never cut without a recorder stall. Release
-  1.2 cut it at L = 63 to 71 when the window ended at bin L - 1 (sections
-  8.2 and 9.1).
-* The extractor waits until the path list is free, up to its latest start
-  (section 8.3), and a cut snapshot beat carries its status after a stall
-  of any length (section 3.10).
-* Every extraction pass uses one whole response, so a RESP write during a
-  pass first acts in a later pass (section 3.6).
-* A tracking update that comes before chip 0 of period n + 1, after a gap
-  of ``smp_valid``, acts from period n + 2 (section 3.7).
-* A code write waits only for the reads of a load (section 3.4), so it no
-  longer holds the ring while samples stop.
-* The ring side sees ``rst_n`` through a two-flop synchronizer in
-  ``ring_clk`` (section 5.3), so a ring update is taken whole or refused at
-  a reset.
-
-Scan patterns must be generated again for release 1.3, because the top's
-logic and the lengths of chains 16 to 20 have changed.
+The chains are stitched by location at placement. The top's placement is
+new, so its chains keep their lengths but not their order. Of the 11,059
+links from one flop to the next in the top's chains, 874 are the same as in
+release 1.3 (placed layouts of run 24 and of release 1.3). The partition's
+placement and chains are those of release 1.3. Scan patterns must be
+generated again for release 1.4. Release 1.3 had mended nine faults of
+release 1.2's RTL and laid the top out again from that RTL.
 
 14 Releases
 ===========
@@ -515,7 +510,8 @@ logic and the lengths of chains 16 to 20 have changed.
 Each release is named by the commit that it was built from. The table
 gives the run that built each release and the first eight digits of the
 SHA-256 of each handed-off layout. Release 1.3's release build (run 22)
-gave the same layouts as run 21.
+gave the same layouts as run 21, and release 1.4's (run 25) the same
+layouts as run 24.
 
 .. table:: Releases
 
@@ -526,4 +522,5 @@ gave the same layouts as run 21.
    1.1      11a068c   17   d7a8033e / 1d308b80    82450a38 / 16c5db9a
    1.2      68584a4   19   ee95556b / 87088ee0    82450a38 / 16c5db9a
    1.3      d4c2f88   22   afb054ab / f785e543    82450a38 / 16c5db9a
+   1.4      0234901   25   a226160c / 2b964e84    291b2def / 76331dd3
    =======  ========  ===  =====================  =====================

@@ -13,7 +13,8 @@ modes, and the area includes the code SRAM. A run of the working tree rests
 on the commit named in its record. Run 19, the release build of release
 1.2, is recorded in section 9 of the record of run 18, and run 22, the
 release build of release 1.3, in section 5 of the record of run 21. Run
-23 has no release build.
+23 has no release build. Run 25, the release build of release 1.4, is
+recorded in section 6 of the record of run 24.
 
 .. table:: Runs
 
@@ -90,4 +91,16 @@ release build of release 1.3, in section 5 of the record of run 21. Run
    23   csr_top diodes within 20 um, flow   working tree  +0.191    0         +0.062     64        0      1,426,859
    23   csr_top final, flow's own report    2e7d61d       +0.187    0         +0.061     64        0      1,427,485
    23   csr_top sign-off                    2e7d61d       +0.057    0         +0.080     --        0      1,427,485
+   24   csr_top diodes at far gate edge     working tree  -0.192    --        +0.100     140       --     --
+   24   csr_top diodes facing the driver    working tree  -0.449    -4.630    +0.094     39        0      --
+   24   csr_top compare gates left free     working tree  -0.229    -0.503    +0.097     239       --     --
+   24   csr_top threshold setting free      1d3694d       +0.216    0         +0.090     63        0      1,464,769
+   24   csr_top sign-off, limits failed     1d3694d       +0.166    0         +0.086     --        0      --
+   24   csr_corr final, flow's own report   1d3694d       +0.199    0         +0.076     0         0      550,638
+   24   csr_corr sign-off                   1d3694d       +0.350    0         +0.058     0         0      550,638
+   24   csr_top limits after diodes, flow   71ae352       +0.216    0         +0.090     63        0      1,464,807
+   24   csr_top sign-off                    71ae352       +0.166    0         +0.086     --        0      1,464,807
+   25   csr_corr release sign-off           0234901       +0.350    0         +0.058     0         0      550,638
+   25   csr_top release sign-off            0234901       +0.166    0         +0.086     --        0      1,464,807
+   25   both levels, project checks         0234901       +0.160    0         +0.086     --        --     3,554,850
    ===  ==================================  ============  ========  ========  =========  ========  =====  ==========
